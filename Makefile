@@ -7,9 +7,9 @@ BUILD := build
 KIT         := $(PDK_ROOT)/ihp-sg13g2
 SRAM_VERILOG := $(KIT)/libs.ref/sg13g2_sram/verilog
 
-.PHONY: all ci clean FORCE
+.PHONY: all ci signoff own-checks clean FORCE
 
-all: lane-place lane-abstract top-place
+all: lane-gds lane-abstract top-gds
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs changes, so that a
@@ -28,14 +28,48 @@ SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	signoff run signoff/destage_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
 	signoff run signoff/destage_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane
-	$(MAKE) depth-sweep depth-sweep-fault
-	$(MAKE) lane-place lane-abstract lane-check lane-check-faults top-synth
+	$(MAKE) depth-sweep depth-sweep-fault xcheck xcheck-fault
+	$(MAKE) lane-place lane-abstract-placed lane-check lane-check-faults top-synth
 	signoff run signoff/destage_lane.toml --early $(BUILD)/destage_lane/placed.odb --out $(SIGNOFF_OUT)/early_lane
-	signoff run signoff/destage_top.toml --early $(BUILD)/destage_top/synth.v --out $(SIGNOFF_OUT)/early_top
+	signoff run signoff/destage_top.toml --early $(BUILD)/destage_top/synth.v \
+	  -D lane_views=$(BUILD)/destage_lane/placed_views --out $(SIGNOFF_OUT)/early_top
+
+# SIGN-OFF
+# Every level to GDS, the full sign-off of the lane and then the top, and the
+# project's own checks. Each step runs even when one before it failed, and
+# the target fails at the end if any did.
+SIGNOFF_STEPS := signoff-lane signoff-top own-checks
+signoff: lane-gds lane-abstract top-gds
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF STEPS FAILED:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF STEPS PASSED"
+
+# The project's own checks, each with the run on a bad input that must fail.
+OWN_CHECKS := xcheck xcheck-fault scan-shift-lane scan-shift scan-shift-fault chain-lists mbist-netlist \
+              flat-sta flat-sta-fault targets targets-fault
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASSED"
+
+.PHONY: signoff-lane signoff-top
+signoff-lane:
+	signoff run signoff/destage_lane.toml --out $(SIGNOFF_OUT)/destage_lane
+signoff-top:
+	signoff run signoff/destage_top.toml --out $(SIGNOFF_OUT)/destage_top
 
 -include flow/*.mk
 -include tb/bench.mk
 -include model/model.mk
+-include tb/xcheck/xcheck.mk
+-include scripts/gatesim/gatesim.mk
+-include scripts/own_checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

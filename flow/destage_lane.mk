@@ -1,6 +1,7 @@
 # DESTAGE_LANE
 
 include flow/common/rules.mk
+include flow/common/layout.mk
 
 LANE     := $(BUILD)/destage_lane
 LANE_RTL ?= rtl/destage_lane.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/mbist_march.sv \
@@ -9,7 +10,7 @@ LANE_SDC ?= constraints/destage_lane.flow.sdc
 LANE_VIEW_SDC ?= constraints/destage_lane.view.sdc
 LANE_ENV  = SDC_FILE=$(LANE_SDC)
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-abstract lane-groute lane-picture \
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-abstract lane-abstract-placed lane-picture \
         lane-check lane-check-faults
 
 lane-synth:     $(LANE)/synth.v
@@ -17,7 +18,6 @@ lane-floorplan: $(LANE)/2_floorplan.odb
 lane-gpl:       $(LANE)/3_1_gpl.odb
 lane-place:     $(LANE)/placed.odb
 lane-abstract:  $(LANE)/destage_lane_slow.lib $(LANE)/destage_lane_typ.lib $(LANE)/destage_lane_fast.lib
-lane-groute:    $(LANE)/5_1_groute.odb
 lane-picture:   $(LANE)/placed.png
 
 # SYNTHESIS
@@ -65,21 +65,32 @@ $(LANE)/placed.odb: $(BUILD)/stamps/lane_place.sha
 	$(call run_stage,destage_lane,flow/common/place.tcl,3_2_place,$(LANE_ENV))
 
 # ABSTRACT AND TIMING VIEWS
-# From the placed lane for now, one corner a session. The slow session also
-# writes the LEF.
-STAMP_lane_views = $(LANE)/placed.odb $(LANE_VIEW_SDC) $(SDC_FILES) \
+# From the routed lane with its extracted parasitics, one corner a session.
+# The slow session also writes the LEF.
+STAMP_lane_views = $(LANE)/final.odb $(LANE)/final.spef $(LANE_VIEW_SDC) $(SDC_FILES) \
                    flow/destage_lane/abstract.tcl $(FLOW_TCL)
-$(BUILD)/stamps/lane_views.sha: $(LANE)/placed.odb
+$(BUILD)/stamps/lane_views.sha: $(LANE)/final.odb
 $(LANE)/destage_lane_%.lib: $(BUILD)/stamps/lane_views.sha
-	$(call run_stage,destage_lane,flow/destage_lane/abstract.tcl,4_views_$*,VIEW_SDC_FILE=$(LANE_VIEW_SDC) CORNER=$*)
+	$(call run_stage,destage_lane,flow/destage_lane/abstract.tcl,4_views_$*,VIEW_SDC_FILE=$(LANE_VIEW_SDC) CORNER=$* VIEW_STAGE=final VIEW_DIR=$(LANE))
 $(LANE)/destage_lane.lef: $(LANE)/destage_lane_slow.lib
 
-# GLOBAL ROUTE
-# An estimate of congestion at placement; the routed flow comes later.
-STAMP_lane_groute = $(LANE)/placed.odb $(LANE_SDC) $(SDC_FILES) flow/common/global_route.tcl $(FLOW_TCL)
-$(BUILD)/stamps/lane_groute.sha: $(LANE)/placed.odb
-$(LANE)/5_1_groute.odb: $(BUILD)/stamps/lane_groute.sha
-	$(call run_stage,destage_lane,flow/common/global_route.tcl,5_1_groute,$(LANE_ENV))
+# Views of the placed lane, for the early runs of the top in CI.
+LANE_PLACED_VIEWS := $(LANE)/placed_views
+STAMP_lane_placed_views = $(LANE)/placed.odb $(LANE_VIEW_SDC) $(SDC_FILES) flow/destage_lane/abstract.tcl $(FLOW_TCL)
+$(BUILD)/stamps/lane_placed_views.sha: $(LANE)/placed.odb
+$(LANE_PLACED_VIEWS)/destage_lane_%.lib: $(BUILD)/stamps/lane_placed_views.sha
+	@mkdir -p $(LANE_PLACED_VIEWS)
+	$(call run_stage,destage_lane,flow/destage_lane/abstract.tcl,4_placed_views_$*,VIEW_SDC_FILE=$(LANE_VIEW_SDC) CORNER=$* VIEW_STAGE=placed VIEW_DIR=$(LANE_PLACED_VIEWS))
+$(LANE_PLACED_VIEWS)/destage_lane.lef: $(LANE_PLACED_VIEWS)/destage_lane_slow.lib
+lane-abstract-placed: $(LANE_PLACED_VIEWS)/destage_lane_slow.lib $(LANE_PLACED_VIEWS)/destage_lane_typ.lib \
+                      $(LANE_PLACED_VIEWS)/destage_lane_fast.lib
+
+# SCAN STITCHING TO GDS
+LANE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+            $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+LANE_GDS  = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+            $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+$(eval $(call layout_stages,destage_lane,lane,$(LANE),$(LANE_ENV),$(LANE_SDC),,$(LANE_LEFS),$(LANE_GDS)))
 
 # LAYOUT PICTURE
 STAMP_lane_picture = $(LANE)/placed.odb flow/common/picture.tcl flow/common/picture.py $(FLOW_TCL)

@@ -1,6 +1,7 @@
 # DESTAGE_TOP
 
 include flow/common/rules.mk
+include flow/common/layout.mk
 
 TOP     := $(BUILD)/destage_top
 TOP_RTL ?= $(sort rtl/destage_top.sv $(wildcard rtl/top_*.sv) rtl/destage_sorter.sv \
@@ -8,16 +9,15 @@ TOP_RTL ?= $(sort rtl/destage_top.sv $(wildcard rtl/top_*.sv) rtl/destage_sorter
 TOP_SDC ?= constraints/destage_top.flow.sdc
 TOP_ENV  = SDC_FILE=$(TOP_SDC)
 
-# The lane's views, from its placed database for now.
+# The lane's views, from its routed database.
 LANE_VIEWS = $(LANE)/destage_lane.lef $(LANE)/destage_lane_slow.lib $(LANE)/destage_lane_fast.lib
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-groute top-picture top-check
+.PHONY: top-synth top-floorplan top-gpl top-place top-picture top-check
 
 top-synth:     $(TOP)/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-gpl:       $(TOP)/3_1_gpl.odb
 top-place:     $(TOP)/placed.odb
-top-groute:    $(TOP)/5_1_groute.odb
 top-picture:   $(TOP)/placed.png
 
 # SYNTHESIS
@@ -66,12 +66,16 @@ $(BUILD)/stamps/top_place.sha: $(TOP)/3_1_gpl.odb
 $(TOP)/placed.odb: $(BUILD)/stamps/top_place.sha
 	$(call run_stage,destage_top,flow/common/place.tcl,3_2_place,$(TOP_ENV))
 
-# GLOBAL ROUTE
-# An estimate of congestion at placement; the routed flow comes later.
-STAMP_top_groute = $(TOP)/placed.odb $(TOP_SDC) $(SDC_FILES) flow/common/global_route.tcl $(FLOW_TCL)
-$(BUILD)/stamps/top_groute.sha: $(TOP)/placed.odb
-$(TOP)/5_1_groute.odb: $(BUILD)/stamps/top_groute.sha
-	$(call run_stage,destage_top,flow/common/global_route.tcl,5_1_groute,$(TOP_ENV))
+# SCAN STITCHING TO GDS
+# The top's chains run on into the lanes' chains, so stitching reads the
+# lane's chain list.
+TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+           $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+           $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(LANE)/destage_lane.lef
+TOP_GDS  = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+           $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
+           $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(LANE)/final.gds
+$(eval $(call layout_stages,destage_top,top,$(TOP),$(TOP_ENV),$(TOP_SDC),$(LANE)/scan_chains.txt,$(TOP_LEFS),$(TOP_GDS)))
 
 # LAYOUT PICTURE
 STAMP_top_picture = $(TOP)/placed.odb flow/common/picture.tcl flow/common/picture.py $(FLOW_TCL)

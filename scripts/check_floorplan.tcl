@@ -298,14 +298,14 @@ if {$level eq "destage_lane"} {
 }
 
 # ROUTING LAYERS
-# The flow routes signals on Metal2 to Metal5. Signal pins are on those
-# layers, supply straps on Metal1, Metal4 (the RAMs' pins), Metal5 and
-# TopMetal1, supply pins on TopMetal1, and nothing is on TopMetal2, which
-# belongs to the chip.
+# The flow routes signals on Metal2 to TopMetal1 and clocks on Metal2 to
+# Metal5. Signal pins are on Metal2 to Metal5, supply straps on Metal1,
+# Metal4 (the RAMs' pins), Metal5 and TopMetal1, supply pins on TopMetal1,
+# and nothing is on TopMetal2, which belongs to the chip.
 set layer_faults [list]
 set tracks [open flow/common/tracks.tcl]
-if {![regexp -line {^set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5$} [read $tracks]]} {
-  lappend layer_faults "the flow does not route signals on Metal2 to Metal5"
+if {![regexp -line {^set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5$} [read $tracks]]} {
+  lappend layer_faults "the flow does not route signals on Metal2 to TopMetal1"
 }
 close $tracks
 set signal_layers {Metal2 Metal3 Metal4 Metal5}
@@ -335,7 +335,7 @@ foreach net [$block getNets] {
   }
 }
 result routing-layers [expr {[llength $layer_faults] == 0}] \
-  [expr {[llength $layer_faults] ? [join [lsort -unique [lrange $layer_faults 0 5]] {, }] : "signals Metal2 to Metal5, supply pins on TopMetal1"}]
+  [expr {[llength $layer_faults] ? [join [lsort -unique [lrange $layer_faults 0 5]] {, }] : "signals Metal2 to TopMetal1, signal pins Metal2 to Metal5, supply pins on TopMetal1"}]
 
 # SCAN FLOPS
 # Every flop is a scan flop but the first stage of each synchronizer (meta)

@@ -12,12 +12,16 @@ switch $level {
     set sram_macros {RM_IHPSG13_2P_512x32_c2_bm_bist}
     set blocks {}
     set scan_chains 8
+    set place_density 0.60
     set halos {RM_IHPSG13_2P_512x32_c2_bm_bist {20 40}}
   }
   destage_top {
     set sram_macros {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
     set blocks [list destage_lane [file dirname $build_dir]/destage_lane]
     set scan_chains 32
+    # The band's cells are spread, since at 0.60 they gathered under the read
+    # port and global routing overflowed there.
+    set place_density 0.35
     set halos {RM_IHPSG13_1P_256x48_c2_bm_bist {20 40} RM_IHPSG13_1P_256x32_c2_bm_bist {20 40}
                destage_lane {16 7.56}}
   }
@@ -220,13 +224,16 @@ proc report_floorplan_area {} {
 }
 
 # OPEN A STAGE
-proc open_stage {name} {
+# After the clock tree the SDC's port budgets follow the tree's arrivals.
+proc open_stage {name {tree_built 0}} {
   global build_dir platform_dir sram_macros blocks
   read_db $build_dir/$name.odb
   read_libraries $sram_macros $blocks
+  set ::clock_tree_built $tree_built
   read_checked_sdc $::env(SDC_FILE)
   source $platform_dir/setRC.tcl
   set_dont_use_cells
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 }
 
 # The platform's list: the clock gates are instantiated by the RTL alone, and
@@ -356,8 +363,8 @@ proc check_supplies {{stage placed}} {
 }
 
 # REPORTS
-proc report_stage_timing {title} {
-  estimate_parasitics -placement
+proc report_stage_timing {title {parasitics placement}} {
+  estimate_parasitics -$parasitics
   puts "\n$title"
   # Setup binds at the slow corner and hold at the fast one.
   report_worst_slack -max -digits 3

@@ -9,7 +9,8 @@ set corner_files [dict create \
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
 lassign [dict get $corner_files $corner] cell_lib sram_suffix
 
-read_db $build_dir/placed.odb
+set view_dir $::env(VIEW_DIR)
+read_db $build_dir/$::env(VIEW_STAGE).odb
 read_liberty $platform_dir/lib/$cell_lib.lib
 foreach macro $sram_macros {
   read_liberty $sram_dir/lib/${macro}_$sram_suffix.lib
@@ -19,21 +20,26 @@ foreach macro $sram_macros {
 # into every arc.
 read_checked_sdc $::env(VIEW_SDC_FILE)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$::env(VIEW_STAGE) eq "final"} {
+  read_spef $build_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name destage_lane_$corner -cell_name destage_lane \
-  $build_dir/destage_lane_$corner.lib
+  $view_dir/destage_lane_$corner.lib
 
 # The obstruction is the lane's core on Metal1 to Metal5. The margins hold
-# only the pins, so the top reaches them from outside, and the TopMetal1
-# straps stay pins for the top to overlay.
+# only the pins, so the top reaches them from outside. On TopMetal1 only the
+# lane's own wires are obstructions, and its straps stay pins for the top to
+# overlay.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/destage_lane.lef
+  write_abstract_lef -bloat_factor 0 $view_dir/destage_lane.lef
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set obstruction [format "%.3f %.3f %.3f %.3f" [expr {[$core xMin] / double($dbu)}] \
     [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
-  set file [open $build_dir/destage_lane.lef]
+  set file [open $view_dir/destage_lane.lef]
   set text [read $file]
   close $file
   set obs_start [string first "\n  OBS\n" $text]
@@ -42,7 +48,17 @@ if {$corner eq "slow"} {
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     append layers "\n    LAYER $layer ;\n     RECT  $obstruction ;"
   }
-  set file [open $build_dir/destage_lane.lef w]
-  puts -nonewline $file "[string range $text 0 $obs_start]  OBS$layers[string range $text $obs_end end]"
+  set top_metal ""
+  set in_top_metal 0
+  foreach line [split [string range $text $obs_start $obs_end] "\n"] {
+    if {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
+      set in_top_metal [expr {$layer eq "TopMetal1"}]
+    }
+    if {$in_top_metal} {
+      append top_metal "\n$line"
+    }
+  }
+  set file [open $view_dir/destage_lane.lef w]
+  puts -nonewline $file "[string range $text 0 $obs_start]  OBS$layers$top_metal[string range $text $obs_end end]"
   close $file
 }

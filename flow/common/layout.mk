@@ -1,0 +1,61 @@
+ifndef FLOW_COMMON_LAYOUT
+FLOW_COMMON_LAYOUT := 1
+
+KLAYOUT_ENV = QT_QPA_PLATFORM=offscreen
+
+# $(call layout_stages,LEVEL,PREFIX,DIR,ENV,SDC,EXTRA_STITCH_INPUTS,LEFS,GDS)
+# Scan stitching, clock tree, global and detailed route, final database and
+# GDS of one level, each stage restarting from the saved database of the
+# one before.
+define layout_stages
+.PHONY: $(2)-stitch $(2)-cts $(2)-groute $(2)-route $(2)-final $(2)-gds
+$(2)-stitch: $(3)/3_3_stitch.odb
+$(2)-cts:    $(3)/4_cts.odb
+$(2)-groute: $(3)/5_1_groute.odb
+$(2)-route:  $(3)/5_2_route.odb
+$(2)-final:  $(3)/final.odb
+$(2)-gds:    $(3)/final.gds
+
+# SCAN STITCHING
+STAMP_$(2)_stitch = $(3)/placed.odb $(6) $(5) $$(SDC_FILES) flow/common/stitch.tcl flow/common/scan_order.py $$(FLOW_TCL)
+$$(BUILD)/stamps/$(2)_stitch.sha: $(3)/placed.odb $(6)
+$(3)/3_3_stitch.odb: $$(BUILD)/stamps/$(2)_stitch.sha
+	$$(call run_stage,$(1),flow/common/stitch.tcl,3_3_stitch,$(4))
+$(3)/scan_chains.txt: $(3)/3_3_stitch.odb
+
+# CLOCK TREE AND REPAIR
+STAMP_$(2)_cts = $(3)/3_3_stitch.odb $(5) $$(SDC_FILES) flow/common/cts.tcl $$(FLOW_TCL)
+$$(BUILD)/stamps/$(2)_cts.sha: $(3)/3_3_stitch.odb
+$(3)/4_cts.odb: $$(BUILD)/stamps/$(2)_cts.sha
+	$$(call run_stage,$(1),flow/common/cts.tcl,4_cts,$(4))
+
+# GLOBAL ROUTE, REPAIR AND ANTENNAS
+STAMP_$(2)_groute = $(3)/4_cts.odb $(5) $$(SDC_FILES) flow/common/route_global.tcl $$(FLOW_TCL)
+$$(BUILD)/stamps/$(2)_groute.sha: $(3)/4_cts.odb
+$(3)/5_1_groute.odb: $$(BUILD)/stamps/$(2)_groute.sha
+	$$(call run_stage,$(1),flow/common/route_global.tcl,5_1_groute,$(4))
+
+# FILL AND DETAILED ROUTE
+STAMP_$(2)_route = $(3)/5_1_groute.odb $(5) $$(SDC_FILES) flow/common/route_detail.tcl $$(FLOW_TCL)
+$$(BUILD)/stamps/$(2)_route.sha: $(3)/5_1_groute.odb
+$(3)/5_2_route.odb: $$(BUILD)/stamps/$(2)_route.sha
+	$$(call run_stage,$(1),flow/common/route_detail.tcl,5_2_route,$(4))
+
+# FINAL DATABASE, NETLIST AND PARASITICS
+STAMP_$(2)_final = $(3)/5_2_route.odb $(5) $$(SDC_FILES) flow/common/final.tcl $$(FLOW_TCL)
+$$(BUILD)/stamps/$(2)_final.sha: $(3)/5_2_route.odb
+$(3)/final.odb: $$(BUILD)/stamps/$(2)_final.sha
+	$$(call run_stage,$(1),flow/common/final.tcl,6_final,$(4))
+$(3)/final.def $(3)/final.v $(3)/final.spef: $(3)/final.odb
+
+# GDS
+STAMP_$(2)_gds = $(3)/final.odb $(7) $(8) flow/common/gds.py
+$$(BUILD)/stamps/$(2)_gds.sha: $(3)/final.odb $(7) $(8)
+$(3)/final.gds: $$(BUILD)/stamps/$(2)_gds.sha
+	cd $$(ROOT) && $$(KLAYOUT_ENV) DESIGN=$(1) BUILD_DIR=$(3) LEF_FILES="$$(abspath $(7))" GDS_FILES="$$(abspath $(8))" \
+	  /usr/bin/time -f "gds: %e s elapsed, %M kB" -o $(3)/logs/6_gds.time \
+	  $$(PYTHON_EXE) flow/common/gds.py > $(3)/logs/6_gds.log 2>&1 || { tail -20 $(3)/logs/6_gds.log; exit 1; }
+	@cat $(3)/logs/6_gds.time
+endef
+
+endif

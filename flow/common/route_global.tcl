@@ -1,0 +1,80 @@
+source flow/common/procs.tcl
+open_stage 4_cts 1
+
+# BLOCK ANTENNAS
+# The lane's abstract carries no antenna values, so a net that crosses its
+# edge can break the rule in the GDS while check_antennas passes. Each lane
+# input, and each gate that a lane drives, gets a diode beside it.
+if {[llength $blocks] > 0} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $blocks [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set targets [list]
+      if {[$iterm isInputSignal]} {
+        lappend targets $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [$load getInst] ne $inst} {
+            lappend targets $load
+          }
+        }
+      }
+      foreach target $targets {
+        lassign [$target getAvgXY] found x y
+        if {!$found} {
+          set box [[$target getInst] getBBox]
+          set x [$box xMin]
+          set y [$box yMin]
+        }
+        set diode [odb::dbInst_create $block $diode_master "block_antenna_$diodes"]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr diodes
+      }
+    }
+  }
+  connect_supplies
+  detailed_placement
+  puts "block antennas: $diodes diodes"
+}
+
+# GLOBAL ROUTE
+# Metal2 carries the cell pins and Metal3 most of the pin traffic, so they
+# keep more room.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -congestion_report_file $build_dir/logs/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing "global route before repair" global_routing
+
+# REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_design
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/logs/congestion_repair.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# CHECKS
+connect_supplies
+check_supplies
+report_clock_skew -digits 3
+report_stage_timing "global route" global_routing
+
+save_stage 5_1_groute
