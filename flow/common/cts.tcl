@@ -30,10 +30,37 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -repair_clock_nets -dont_use_dummy_load
+# The macros hang on a branch of their own, one buffer after the root, so
+# that their wire does not slow the registers' tree.
+set macro_nets [dict create]
 foreach pair $macro_clock_pins {
   lassign $pair iterm net
-  $iterm connect $net
+  if {![dict exists $macro_nets [$net getName]]} {
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "macro_clock_[dict size $macro_nets]"]
+    set branch [odb::dbNet_create $block "macro_clock_[dict size $macro_nets]"]
+    $branch setSigType CLOCK
+    [$driver findITerm A] connect $net
+    [$driver findITerm X] connect $branch
+    set driver_x 0
+    set driver_y 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lassign [[$other getInst] getLocation] driver_x driver_y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set driver_x [$box xMin]
+      set driver_y [$box yMin]
+    }
+    $driver setLocation $driver_x $driver_y
+    $driver setPlacementStatus PLACED
+    dict set macro_nets [$net getName] $branch
+  }
+  $iterm connect [dict get $macro_nets [$net getName]]
 }
+connect_supplies
+detailed_placement
 repair_clock_nets
 detailed_placement
 puts "macro clock pins on the tree's root: [llength $macro_clock_pins]"

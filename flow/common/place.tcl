@@ -59,6 +59,34 @@ puts "tie cells: $before before sharing, $after after"
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
+# SOUTH STRIP
+# In the top the strip under the lanes is a fence for the flash port
+# buffers alone. Repair buffers that the legalizer would otherwise drop
+# there, from Steiner points over a lane, take their net across the lane
+# twice.
+if {$level eq "destage_top"} {
+  set lane_bottom [lindex [lsort -integer [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "destage_lane" ? [[$inst getBBox] yMin] : 2147483647}}]] 0]
+  set core [$block getCoreArea]
+  set strip [odb::dbRegion_create $block south_strip]
+  odb::dbBox_create $strip [$core xMin] [$core yMin] [$core xMax] $lane_bottom
+  $strip setRegionType EXCLUSIVE
+  set flash_buffers [odb::dbGroup_create $strip flash_buffers]
+  set fenced 0
+  foreach bterm [$block getBTerms] {
+    if {![string match flash* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        $flash_buffers addInst [$iterm getInst]
+        incr fenced
+      }
+    }
+  }
+  puts "south strip: $fenced flash port buffers"
+}
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design

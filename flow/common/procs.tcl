@@ -13,6 +13,7 @@ switch $level {
     set blocks {}
     set scan_chains 8
     set place_density 0.60
+    set metal3_adjustment 0.5
     set halos {RM_IHPSG13_2P_512x32_c2_bm_bist {20 40}}
   }
   destage_top {
@@ -22,6 +23,10 @@ switch $level {
     # The band's cells are spread, since at 0.60 they gathered under the read
     # port and global routing overflowed there.
     set place_density 0.35
+    # At that density the band's cells need less of Metal3 for pin access,
+    # and at 0.5 its horizontal capacity overflowed between the read port
+    # and the command and log pins.
+    set metal3_adjustment 0.3
     set halos {RM_IHPSG13_1P_256x48_c2_bm_bist {20 40} RM_IHPSG13_1P_256x32_c2_bm_bist {20 40}
                destage_lane {16 7.56}}
   }

@@ -49,10 +49,10 @@ if {[llength $blocks] > 0} {
 }
 
 # GLOBAL ROUTE
-# Metal2 carries the cell pins and Metal3 most of the pin traffic, so they
+# Metal2 carries the cell pins and Metal3 much of the pin traffic, so they
 # keep more room.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 $metal3_adjustment
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_report_file $build_dir/logs/congestion.rpt -verbose
 estimate_parasitics -global_routing
