@@ -121,3 +121,8 @@ reason = "scan flops, lockup latches and chains are inserted after placement, an
 what = "constant_output"
 names = ["rdreq_len", "rdreq_addr[0]"]
 reason = "above EGRESS_DEPTH 8 the lane asks only for two-beat bursts from 64-byte aligned addresses"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_exit_*"]
+reason = "lockup latches at the end of each scan chain, open while clk is low, so that the top's chain segment after the lane takes the bit half a cycle later"

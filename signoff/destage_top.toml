@@ -135,3 +135,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, lockup latches and chains are inserted after placement, and the RTL declares the scan ports with the outputs tied low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_entry_*"]
+reason = "lockup latches where each top chain segment enters its lane, open while clk is low, so that the lane's first flop takes the bit half a cycle later"

@@ -3,8 +3,9 @@ open_stage 3_3_stitch
 
 # MACRO CLOCKS
 # The tree builder put the RAMs on a macro tree of their own and clocked them
-# 1.8 ns after the registers, against a 7.0 ns read at the slow corner. Their
-# clock pins are taken off before the tree and joined to its root after it,
+# 1.8 ns after the registers, against a 7.0 ns read at the slow corner, and
+# their inputs need 0.8 ns of hold there. Their clock pins, BIST clocks too,
+# are taken off before the tree and joined to its root after it,
 # so that the RAMs are clocked early and their read path gains the tree's
 # insertion delay. Their inputs have several nanoseconds to spare. In the top
 # the lanes' clock pins join the root likewise, and each lane's own tree then
@@ -16,7 +17,7 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[regexp {^([AB]_CLK|clk)$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+    if {[regexp {^([AB]_(BIST_)?CLK|clk)$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
       lappend macro_clock_pins [list $iterm [$iterm getNet]]
       $iterm disconnect
     }
@@ -62,6 +63,72 @@ foreach pair $macro_clock_pins {
 connect_supplies
 detailed_placement
 repair_clock_nets
+
+# LONG LEAVES
+# Some leaf nets of the tree reached sinks up to 900 um apart, whose clock
+# pins then saw 0.3 ns of slew at the typical corner. Each leaf's sinks are
+# grouped in 100 um squares, and every square but the driver's gets a buffer
+# of its own, fed from the leaf driver's input.
+set dbu [$block getDbUnitsPerMicron]
+set square [expr {100 * $dbu}]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks [list]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  set parent_loads [llength [$parent getITerms]]
+  lassign [$driver getLocation] driver_x driver_y
+  set home [list [expr {$driver_x / $square}] [expr {$driver_y / $square}]]
+  set groups [dict create]
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend groups [list [expr {$x / $square}] [expr {$y / $square}]] $iterm
+  }
+  if {[dict size $groups] < 2} {
+    continue
+  }
+  dict for {key members} $groups {
+    if {$key eq $home || $parent_loads >= 8} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "leaf_split_$split"]
+    set leaf [odb::dbNet_create $block "leaf_split_$split"]
+    $leaf setSigType CLOCK
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $leaf
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr parent_loads
+    incr split
+  }
+}
+connect_supplies
+detailed_placement
+puts "long clock leaves: $split buffers added"
 detailed_placement
 puts "macro clock pins on the tree's root: [llength $macro_clock_pins]"
 
@@ -73,8 +140,9 @@ report_clock_skew -digits 3
 report_stage_timing "clock tree before repair"
 
 # TIMING REPAIR
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
+puts "flash port buffers fenced: [fence_flash_buffers]"
 detailed_placement
 check_placement -verbose
 

@@ -380,3 +380,43 @@ proc report_stage_timing {title {parasitics placement}} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_design_area
 }
+
+# FLASH PORT FENCE
+# In the top, buffers and delay cells that repair adds between a flash port
+# and its lane join the south strip's group, so that legalization keeps them
+# beside the port instead of in the band.
+proc fence_flash_buffers {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup flash_buffers]
+  if {$group eq "NULL"} {
+    return 0
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {![string match flash* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        if {[$inst getGroup] eq "NULL"} {
+          $group addInst $inst
+          incr added
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $added
+}

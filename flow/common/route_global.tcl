@@ -59,11 +59,16 @@ estimate_parasitics -global_routing
 report_stage_timing "global route before repair" global_routing
 
 # REPAIR
+# Sign-off reads the typical corner too, whose slew and capacitance limits at
+# the RAMs' pins are a fifth below the slow corner's, and its slow corner has
+# 12% more capacitance than these estimates: repair keeps that margin.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_design
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 15
+repair_design -slew_margin 25 -cap_margin 25
+puts "flash port buffers fenced: [fence_flash_buffers]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/logs/congestion_repair.rpt
 
