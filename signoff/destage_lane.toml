@@ -124,5 +124,5 @@ reason = "above EGRESS_DEPTH 8 the lane asks only for two-beat bursts from 64-by
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_exit_*"]
-reason = "lockup latches at the end of each scan chain, open while clk is low, so that the top's chain segment after the lane takes the bit half a cycle later"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, open while clk is low: the last element of each chain, where the top takes the bit half a cycle later, and beside the far flop of any stitch over 150 um"

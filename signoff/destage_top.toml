@@ -138,5 +138,5 @@ reason = "scan flops, lockup latches and chains are inserted after placement, an
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_entry_*"]
-reason = "lockup latches where each top chain segment enters its lane, open while clk is low, so that the lane's first flop takes the bit half a cycle later"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, open while clk is low: where each top chain segment enters its lane, whose first flop takes the bit half a cycle later, and beside the far flop of any stitch over 150 um"

@@ -179,10 +179,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set input [$lane_pin getNet]
     $lane_pin disconnect
   }
+  # A stitch over 150 um, where the order must jump between the regions
+  # that the RAMs separate, gets a lockup latch beside its far flop.
   set previous $input
+  set elements [list]
+  set last_flop ""
   foreach flop $members {
+    if {$last_flop ne ""} {
+      lassign [center $last_flop] x1 y1
+      lassign [center $flop] x2 y2
+      if {abs($x2 - $x1) + abs($y2 - $y1) > 150} {
+        set latch [lockup_latch "scan_lockup_long_${chain}_[llength $elements]" $last_flop $x2 $y2]
+        lappend elements [list lockup $latch]
+        set previous [output_net $latch Q]
+      }
+    }
     attach $flop SCD $previous
     set previous [output_net $flop Q]
+    lappend elements [list flop $flop]
+    set last_flop $flop
   }
 
   if {$level eq "destage_lane"} {
@@ -193,7 +208,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set output [odb::dbNet_create $block "scan_out_$chain"]
     $scan_out connect $output
     attach $latch Q $output
-    set length [expr {[llength $members] + 1}]
+    set length [expr {[llength $elements] + 1}]
   } else {
     lassign [$lane_pin getAvgXY] found pin_x pin_y
     set latch [lockup_latch "scan_lockup_entry_$chain" [lindex $members end] \
@@ -202,13 +217,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     attach $latch Q $output
     $lane_pin connect $output
     set lane_length [lindex $lane_lengths [expr {$chain % 8}]]
-    set length [expr {[llength $members] + 1 + $lane_length}]
+    set length [expr {[llength $elements] + 1 + $lane_length}]
   }
 
   puts $listing "chain $chain scan_in\[$chain\] scan_out\[$chain\] length $length"
   set position 0
-  foreach flop $members {
-    puts $listing "$position flop [$flop getName] [[$flop getMaster] getName]"
+  foreach element $elements {
+    lassign $element kind inst
+    puts $listing "$position $kind [$inst getName] [[$inst getMaster] getName]"
     incr position
   }
   puts $listing "$position lockup [$latch getName] sg13g2_dllrq_1"
