@@ -66,9 +66,9 @@ repair_clock_nets
 
 # LONG LEAVES
 # Some leaf nets of the tree reached sinks up to 900 um apart, whose clock
-# pins then saw 0.3 ns of slew at the typical corner. Each leaf's sinks are
-# grouped in 100 um squares, and every square but the driver's gets a buffer
-# of its own, fed from the leaf driver's input.
+# pins then saw 0.3 ns of slew at the typical corner. The sinks of a leaf
+# that spans over 200 um are grouped in 100 um squares, and every square but
+# the driver's gets a buffer of its own, fed from the leaf driver's input.
 set dbu [$block getDbUnitsPerMicron]
 set square [expr {100 * $dbu}]
 set split 0
@@ -93,11 +93,17 @@ foreach net [$block getNets] {
   lassign [$driver getLocation] driver_x driver_y
   set home [list [expr {$driver_x / $square}] [expr {$driver_y / $square}]]
   set groups [dict create]
+  set xs [list]
+  set ys [list]
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
     dict lappend groups [list [expr {$x / $square}] [expr {$y / $square}]] $iterm
   }
-  if {[dict size $groups] < 2} {
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= 2 * $square || [dict size $groups] < 2} {
     continue
   }
   dict for {key members} $groups {

@@ -242,9 +242,11 @@ proc open_stage {name {tree_built 0}} {
 }
 
 # The platform's list: the clock gates are instantiated by the RTL alone, and
-# sighold and dfrbp_2 are not to be used.
+# sighold and dfrbp_2 are not to be used. buf_1 is left out too, because the
+# resizer built fanout trees of it that cost 0.4 ns a level and that timing
+# repair did not undo (the lane's flash_tready to its 64 skid registers).
 proc set_dont_use_cells {} {
-  set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+  set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}]
 }
 
 proc save_stage {name} {
