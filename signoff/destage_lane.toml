@@ -126,3 +126,12 @@ reason = "above EGRESS_DEPTH 8 the lane asks only for two-beat bursts from 64-by
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches, open while clk is low: the last element of each chain, where the top takes the bit half a cycle later, and beside the far flop of any stitch over 150 um"
+
+# POWER
+# Sustained destage, when all four lanes stream, is the heaviest load; the
+# workload run prints its window.
+[power]
+workload = "workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+mode = "func"

@@ -140,3 +140,16 @@ reason = "scan flops, lockup latches and chains are inserted after placement, an
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches, open while clk is low: where each top chain segment enters its lane, whose first flop takes the bit half a cycle later, and beside the far flop of any stitch over 150 um"
+
+# POWER
+# Sustained destage, when all four lanes stream, is the heaviest load; the
+# workload run prints its window.
+[power]
+workload = "workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+mode = "func"
+# The chip's five taps per rail land on the TopMetal1 bars, at a tenth, three
+# tenths, half, seven tenths and nine tenths of the die's width.
+sources.VDD = [["TopMetal1", 373.63, 2282.78], ["TopMetal1", 1120.90, 2282.78], ["TopMetal1", 1868.16, 2282.78], ["TopMetal1", 2615.42, 2282.78], ["TopMetal1", 3362.69, 2282.78]]
+sources.VSS = [["TopMetal1", 373.63, 11.68], ["TopMetal1", 1120.90, 11.68], ["TopMetal1", 1868.16, 11.68], ["TopMetal1", 2615.42, 11.68], ["TopMetal1", 3362.69, 11.68]]

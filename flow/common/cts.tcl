@@ -67,7 +67,7 @@ repair_clock_nets
 # LONG LEAVES
 # Some leaf nets of the tree reached sinks up to 900 um apart, whose clock
 # pins then saw 0.3 ns of slew at the typical corner. The sinks of a leaf
-# that spans over 200 um are grouped in 100 um squares, and every square but
+# (a net that drives no clock buffer or gate) that spans over 200 um are grouped in 100 um squares, and every square but
 # the driver's gets a buffer of its own, fed from the leaf driver's input.
 set dbu [$block getDbUnitsPerMicron]
 set square [expr {100 * $dbu}]
@@ -86,6 +86,15 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+    continue
+  }
+  set leaf_net 1
+  foreach iterm $sinks {
+    if {[regexp {^sg13g2_(buf|inv|slgcp)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf_net 0
+    }
+  }
+  if {!$leaf_net} {
     continue
   }
   set parent [[$driver findITerm A] getNet]
