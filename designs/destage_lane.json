@@ -59,7 +59,18 @@
     ],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=errors +seed=2",
+      "+test=descriptors +seed=3",
+      "+test=config +seed=4",
+      "+test=fault",
+      "+test=resets +seed=5",
+      "+test=crossing +seed=6",
+      "+test=tap",
+      "+test=mbist",
+      "+test=stall",
+      "+test=lanes +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

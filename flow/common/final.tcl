@@ -1,5 +1,5 @@
 source flow/common/procs.tcl
-open_stage 5_2_route 1
+open_stage 5_3_eco 1
 
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches.

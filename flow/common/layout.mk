@@ -8,11 +8,12 @@ KLAYOUT_ENV = QT_QPA_PLATFORM=offscreen
 # GDS of one level, each stage restarting from the saved database of the
 # one before.
 define layout_stages
-.PHONY: $(2)-stitch $(2)-cts $(2)-groute $(2)-route $(2)-final $(2)-gds
+.PHONY: $(2)-stitch $(2)-cts $(2)-groute $(2)-route $(2)-eco $(2)-final $(2)-gds
 $(2)-stitch: $(3)/3_3_stitch.odb
 $(2)-cts:    $(3)/4_cts.odb
 $(2)-groute: $(3)/5_1_groute.odb
 $(2)-route:  $(3)/5_2_route.odb
+$(2)-eco:    $(3)/5_3_eco.odb
 $(2)-final:  $(3)/final.odb
 $(2)-gds:    $(3)/final.gds
 
@@ -41,9 +42,19 @@ $$(BUILD)/stamps/$(2)_route.sha: $(3)/5_1_groute.odb
 $(3)/5_2_route.odb: $$(BUILD)/stamps/$(2)_route.sha
 	$$(call run_stage,$(1),flow/common/route_detail.tcl,5_2_route,$(4))
 
+# ECO ON THE ROUTED DATABASE
+STAMP_$(2)_eco = $(3)/5_2_route.odb $(5) $$(SDC_FILES) flow/common/eco.tcl flow/common/eco_extract.tcl \
+                 flow/common/scale_spef.py $$(FLOW_TCL)
+$$(BUILD)/stamps/$(2)_eco.sha: $(3)/5_2_route.odb
+$(3)/5_3_eco.odb: $$(BUILD)/stamps/$(2)_eco.sha
+	$$(call run_stage,$(1),flow/common/eco_extract.tcl,5_3_extract,$(4))
+	python3 flow/common/scale_spef.py $(3)/5_2_route.spef $(3)/5_2_route_max.spef 1.12
+	python3 flow/common/scale_spef.py $(3)/5_2_route.spef $(3)/5_2_route_min.spef 0.88
+	$$(call run_stage,$(1),flow/common/eco.tcl,5_3_eco,$(4))
+
 # FINAL DATABASE, NETLIST AND PARASITICS
-STAMP_$(2)_final = $(3)/5_2_route.odb $(5) $$(SDC_FILES) flow/common/final.tcl $$(FLOW_TCL)
-$$(BUILD)/stamps/$(2)_final.sha: $(3)/5_2_route.odb
+STAMP_$(2)_final = $(3)/5_3_eco.odb $(5) $$(SDC_FILES) flow/common/final.tcl $$(FLOW_TCL)
+$$(BUILD)/stamps/$(2)_final.sha: $(3)/5_3_eco.odb
 $(3)/final.odb: $$(BUILD)/stamps/$(2)_final.sha
 	$$(call run_stage,$(1),flow/common/final.tcl,6_final,$(4))
 $(3)/final.def $(3)/final.v $(3)/final.spef: $(3)/final.odb

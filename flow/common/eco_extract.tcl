@@ -1,0 +1,8 @@
+source flow/common/procs.tcl
+open_stage 5_2_route 1
+
+# PARASITICS OF THE ROUTED DATABASE
+# Extracted in a session of their own, which saves nothing, because
+# extraction leaves wires that the router cannot read back.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/5_2_route.spef
