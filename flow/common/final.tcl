@@ -1,5 +1,19 @@
 source flow/common/procs.tcl
-open_stage 5_3_eco 1
+open_stage 5_2_route 1
+
+# NET NAMES
+# The clock tree stage named its own branch and leaf nets after their
+# buffers. Yosys cannot read a netlist in which a net shares its name with an
+# instance, and sign-off took such nets for unannotated, so they are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed: $renamed"
 
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches.

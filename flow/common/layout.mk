@@ -43,6 +43,8 @@ $(3)/5_2_route.odb: $$(BUILD)/stamps/$(2)_route.sha
 	$$(call run_stage,$(1),flow/common/route_detail.tcl,5_2_route,$(4))
 
 # ECO ON THE ROUTED DATABASE
+# Not yet part of the chain to the final database: its detailed route has
+# not converged (runs/lane_full_run.rst).
 STAMP_$(2)_eco = $(3)/5_2_route.odb $(5) $$(SDC_FILES) flow/common/eco.tcl flow/common/eco_extract.tcl \
                  flow/common/scale_spef.py $$(FLOW_TCL)
 $$(BUILD)/stamps/$(2)_eco.sha: $(3)/5_2_route.odb
@@ -53,8 +55,8 @@ $(3)/5_3_eco.odb: $$(BUILD)/stamps/$(2)_eco.sha
 	$$(call run_stage,$(1),flow/common/eco.tcl,5_3_eco,$(4))
 
 # FINAL DATABASE, NETLIST AND PARASITICS
-STAMP_$(2)_final = $(3)/5_3_eco.odb $(5) $$(SDC_FILES) flow/common/final.tcl $$(FLOW_TCL)
-$$(BUILD)/stamps/$(2)_final.sha: $(3)/5_3_eco.odb
+STAMP_$(2)_final = $(3)/5_2_route.odb $(5) $$(SDC_FILES) flow/common/final.tcl $$(FLOW_TCL)
+$$(BUILD)/stamps/$(2)_final.sha: $(3)/5_2_route.odb
 $(3)/final.odb: $$(BUILD)/stamps/$(2)_final.sha
 	$$(call run_stage,$(1),flow/common/final.tcl,6_final,$(4))
 $(3)/final.def $(3)/final.v $(3)/final.spef: $(3)/final.odb
@@ -67,6 +69,13 @@ $(3)/final.gds: $$(BUILD)/stamps/$(2)_gds.sha
 	  /usr/bin/time -f "gds: %e s elapsed, %M kB" -o $(3)/logs/6_gds.time \
 	  $$(PYTHON_EXE) flow/common/gds.py > $(3)/logs/6_gds.log 2>&1 || { tail -20 $(3)/logs/6_gds.log; exit 1; }
 	@cat $(3)/logs/6_gds.time
+
+# PICTURE OF THE GDS
+.PHONY: $(2)-final-picture
+$(2)-final-picture: $(3)/final.png
+$(3)/final.png: $(3)/final.gds flow/common/gds_picture.py
+	cd $$(ROOT) && $$(KLAYOUT_ENV) $$(PYTHON_EXE) flow/common/gds_picture.py $(3)/final.gds $$@ 1000 \
+	  > $(3)/logs/6_picture.log 2>&1 || { tail -20 $(3)/logs/6_picture.log; exit 1; }
 endef
 
 endif
