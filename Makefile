@@ -48,7 +48,8 @@ signoff: lane-gds lane-abstract top-gds
 	echo "SIGN-OFF STEPS PASSED"
 
 # The project's own checks, each with the run on a bad input that must fail.
-OWN_CHECKS := xcheck xcheck-fault scan-shift-lane scan-shift scan-shift-fault chain-lists mbist-netlist \
+OWN_CHECKS := xcheck xcheck-fault scan-shift-lane scan-shift-lane-fault scan-shift scan-shift-fault \
+              chain-lists chain-lists-fault mbist-netlist mbist-netlist-fault \
               flat-sta flat-sta-fault targets targets-fault
 own-checks:
 	@failed=""; \

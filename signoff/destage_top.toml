@@ -145,7 +145,7 @@ reason = "scan lockup latches, open while clk is low: where each top chain segme
 # Sustained destage, when all four lanes stream, is the heaviest load; the
 # workload run prints its window.
 [power]
-workload = "workload"
+workload = "test=workload"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 mode = "func"

@@ -1,0 +1,42 @@
+# OWN SIGN-OFF SCRIPTS
+# Flat timing and the targets that the sign-off command does not measure. They
+# read what the flow and the sign-off runs left behind and start neither, so no
+# target here has a file prerequisite. Every input can be pointed elsewhere.
+
+OWN_CHECKS_DIR ?= $(BUILD)/own_checks
+
+LANE_SIGNOFF_DIR ?= $(BUILD)/signoff/destage_lane
+TOP_SIGNOFF_DIR  ?= $(BUILD)/signoff/destage_top
+FLAT_STA_ENV = FLAT_STA_LANE_DIR=$(LANE_SIGNOFF_DIR) FLAT_STA_TOP_DIR=$(TOP_SIGNOFF_DIR)
+
+TARGETS_LANE_DB     ?= $(BUILD)/destage_lane/final.odb
+TARGETS_TOP_DB      ?= $(BUILD)/destage_top/final.odb
+TARGETS_LANE_CHAINS ?= $(BUILD)/destage_lane/scan_chains.txt
+TARGETS_TOP_CHAINS  ?= $(BUILD)/destage_top/scan_chains.txt
+TARGETS_ENV = TARGETS_LANE_DB=$(TARGETS_LANE_DB) TARGETS_TOP_DB=$(TARGETS_TOP_DB) \
+              TARGETS_LANE_CHAINS=$(TARGETS_LANE_CHAINS) TARGETS_TOP_CHAINS=$(TARGETS_TOP_CHAINS) \
+              TARGETS_LANE_SIGNOFF=$(LANE_SIGNOFF_DIR) TARGETS_TOP_SIGNOFF=$(TOP_SIGNOFF_DIR)
+
+.PHONY: flat-sta flat-sta-fault targets targets-fault
+
+# FLAT TIMING
+# Eight sta sessions, two at a time; FLAT_STA_JOBS raises that where memory allows.
+flat-sta:
+	cd $(ROOT) && $(FLAT_STA_ENV) FLAT_STA_OUT=$(OWN_CHECKS_DIR)/flat_sta scripts/flat_sta/run.sh
+
+# Flat timing must fail with the core clock tightened and with nets missing
+# from the lane's SPEF (tests/cases).
+flat-sta-fault:
+	cd $(ROOT) && $(FLAT_STA_ENV) FLAT_STA_FAULT_OUT=$(OWN_CHECKS_DIR)/flat_sta_fault scripts/flat_sta/faults.sh
+
+# PHYSICAL TARGETS
+targets:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	cd $(ROOT) && $(TARGETS_ENV) openroad -no_init -threads 4 -exit scripts/targets/targets.tcl 2>&1 \
+	  | tee $(OWN_CHECKS_DIR)/targets.log | grep -E "^(PASS|FAIL|N/A|TARGETS)"; \
+	  exit $${PIPESTATUS[0]}
+
+# The targets check must fail on copies of the final inputs with faults planted
+# by tests/cases/targets_faults.tcl.
+targets-fault:
+	cd $(ROOT) && $(TARGETS_ENV) TARGETS_FAULT_OUT=$(OWN_CHECKS_DIR)/targets_fault scripts/targets/faults.sh

@@ -1,0 +1,59 @@
+#!/bin/bash
+set -u
+
+out=${TARGETS_FAULT_OUT:-build/own_checks/targets_fault}
+export TARGETS_LANE_DB=${TARGETS_LANE_DB:-build/destage_lane/final.odb}
+export TARGETS_TOP_DB=${TARGETS_TOP_DB:-build/destage_top/final.odb}
+export TARGETS_LANE_CHAINS=${TARGETS_LANE_CHAINS:-build/destage_lane/scan_chains.txt}
+export TARGETS_TOP_CHAINS=${TARGETS_TOP_CHAINS:-build/destage_top/scan_chains.txt}
+export TARGETS_LANE_SIGNOFF=${TARGETS_LANE_SIGNOFF:-build/signoff/destage_lane}
+export TARGETS_TOP_SIGNOFF=${TARGETS_TOP_SIGNOFF:-build/signoff/destage_top}
+openroad="openroad -no_init -threads 4 -exit"
+
+for file in $TARGETS_LANE_DB $TARGETS_TOP_DB $TARGETS_LANE_CHAINS $TARGETS_TOP_CHAINS \
+            $TARGETS_LANE_SIGNOFF/report.json $TARGETS_TOP_SIGNOFF/report.json; do
+  [[ -r $file ]] || { echo "the fault runs need $file"; exit 1; }
+done
+rm -rf $out
+mkdir -p $out
+
+# FAULTY INPUTS
+if ! FAULT_OUT=$out $openroad tests/cases/targets_faults.tcl > $out/plant.log 2>&1; then
+  grep -E "^Error" $out/plant.log
+  echo "the faults could not be planted (see $out/plant.log)"
+  exit 1
+fi
+
+# RUNS
+$openroad scripts/targets/targets.tcl > $out/unchanged.log 2>&1
+TARGETS_TOP_DB=$out/destage_top.odb TARGETS_TOP_CHAINS=$out/scan_chains.txt TARGETS_LANE_SIGNOFF=$out/signoff_lane \
+  $openroad scripts/targets/targets.tcl > $out/faulty.log 2>&1
+status=$?
+
+# JUDGEMENT
+# Each planted fault must fail its check, with a figure other than on the unchanged inputs.
+line() {
+  grep -E "^(PASS|FAIL|N/A) +$2 " $out/$1.log | head -n 1
+}
+missed=0
+if (( status == 0 )); then
+  echo "the targets check passed the faulty inputs"
+  missed=1
+fi
+for check in lanes pins-top hold-top scan-stitches scan-lockups scan-ends scan-balance ir-VDD; do
+  faulty=$(line faulty $check)
+  if [[ $faulty != FAIL* ]]; then
+    echo "not caught: $check (${faulty:-no line})"
+    missed=$((missed + 1))
+  elif [[ $faulty == "$(line unchanged $check)" ]]; then
+    echo "not shown: $check fails alike on the unchanged inputs"
+    missed=$((missed + 1))
+  else
+    echo "caught: ${faulty:0:150}"
+  fi
+done
+if (( missed )); then
+  echo "TARGETS FAULT CASES FAILED: $missed not caught"
+  exit 1
+fi
+echo "TARGETS FAULT CASES PASSED: all 8 faults were caught"
