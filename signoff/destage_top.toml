@@ -141,6 +141,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches, open while clk is low: where each top chain segment enters its lane, whose first flop takes the bit half a cycle later, and beside the far flop of any stitch over 150 um"
 
+[[allow]]
+what = "unread_input"
+names = ["rd_rlast", "rd_rresp[0]"]
+reason = "the interface accepts rd_rlast without using it, since the top issues the burst length itself, and rd_rresp 0 and 1 are both good, so only bit 1 marks a read error"
+
 # POWER
 # Sustained destage, when all four lanes stream, is the heaviest load; the
 # workload run prints its window.

@@ -59,6 +59,44 @@ bench: $(BENCH_DIR)/obj/destage_tb
 	done; \
 	exit $$failed
 
+# BENCH FAULTS
+# Each case edits a copy of the RTL with a sed script and must make one run
+# fail with its own message: an early reset release, a flash stream that waits
+# for tready, and an idle cycle per segment. Logs go to build/bench_fault/CASE.
+# A case is NAME:RUN:MESSAGE, with commas between the run's plusargs and dots
+# for the spaces of the message, which is a regular expression.
+BENCH_FAULT_DIR   := $(BUILD)/bench_fault
+BENCH_FAULT_CASES := bench_reset_release_early:+test=resets,+seed=5:after.reset:.rd_rready.1 \
+                     bench_flash_valid_waits:+test=backpressure,+seed=1:destages.still.expected \
+                     bench_flash_idle:+test=workload:idled.for
+
+.PHONY: bench-fault
+bench-fault:
+	@failed=0; \
+	for entry in $(BENCH_FAULT_CASES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; pattern=$${rest#*:}; \
+	  dir=$(BENCH_FAULT_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  cp $(BENCH_RTL) $$dir/rtl/; \
+	  before=$$(cat $$dir/rtl/*.sv | sha256sum); \
+	  sed -i -f tests/cases/$$name.sed $$dir/rtl/*.sv; \
+	  if [ "$$(cat $$dir/rtl/*.sv | sha256sum)" = "$$before" ]; then \
+	    echo "$$name: the sed script changed nothing"; failed=1; continue; \
+	  fi; \
+	  if ! verilator $(BENCH_FLAGS) --Mdir $(ROOT)/$$dir/obj -o destage_tb \
+	       $(addprefix $(ROOT)/,$(BENCH_FILES)) $$(for file in $(BENCH_RTL); do echo $(ROOT)/$$dir/rtl/$$(basename $$file); done) \
+	       $(addprefix $(ROOT)/,$(BENCH_CELLS)) $(BENCH_SRAMS) > $$dir/build.log 2>&1; then \
+	    echo "$$name: build failed, see $$dir/build.log"; failed=1; continue; \
+	  fi; \
+	  $$dir/obj/destage_tb $$(echo $$run | tr ',' ' ') $(BENCH_PERIOD) > $$dir/run.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$dir/run.log && grep -q "^ERROR: .*$$pattern" $$dir/run.log; then \
+	    echo "$$name: the bench failed on $$(echo $$run | tr ',' ' '), as it must"; \
+	  else \
+	    echo "$$name: the bench did not fail as it must, see $$dir/run.log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # DEPTH SWEEP
 # Finding R1: stripe_cycles stays 2560 at depths 8, 16 and 24. The second target
 # must fail: two-beat bursts at depth 8 starve the flash stream.

@@ -220,17 +220,33 @@ module destage_tb;
 
   // RESET BEHAVIOUR AT THE PORTS
   // No port may accept or offer a transfer from the assertion of rst_n until
-  // every lane is out of reset. The release passes two synchronizers of two
-  // stages, so the ports stay closed for at least four edges.
+  // every lane is out of reset. The release passes the top's synchronizer and
+  // then the lane's, two stages each. lane_ready follows from a register in the
+  // lane and a register on the top's side of the boundary, and the ports are
+  // driven from a register, so rd_rready and cmd_tready can rise at the seventh
+  // edge after the release and no earlier. At each edge release_edges holds the
+  // number of edges between the release and this one, and the values read are
+  // those from before this edge.
+  localparam int CLOSED_EDGES = 7;
 
-  bit reset_seen = 1'b0;
-  int release_edges = 0;
-  bit rready_seen = 1'b0;
-  bit cmd_ready_seen = 1'b0;
-  bit port_checks = 1'b0;
+  bit  reset_seen = 1'b0;
+  int  release_edges = 0;
+  bit  rready_seen = 1'b0;
+  bit  cmd_ready_seen = 1'b0;
+  bit  port_checks = 1'b0;
+  real release_ns = -1.0;
+  real edge_ns = -1.0;
+  bit  release_on_edge = 1'b0;
 
   always @(negedge rst_n)
     reset_seen = 1'b1;
+
+  // A release in the same time step as a clock edge may or may not count that
+  // edge in the design, so it is allowed one edge less.
+  always @(posedge rst_n) begin
+    release_ns = $realtime;
+    release_on_edge = edge_ns == $realtime;
+  end
 
   function automatic void check_ports_closed(string when);
     if (rd_rready || cmd_tready || rd_arvalid || log_tvalid || flash_tvalid != 4'd0)
@@ -239,6 +255,9 @@ module destage_tb;
   endfunction
 
   always @(posedge clk) begin
+    edge_ns = $realtime;
+    if (release_ns == $realtime)
+      release_on_edge = 1'b1;
     if (!rst_n || reset_seen) begin
       if (port_checks)
         check_ports_closed("in reset");
@@ -247,7 +266,7 @@ module destage_tb;
       cmd_ready_seen = 1'b0;
     end else begin
       release_edges++;
-      if (release_edges <= 4) begin
+      if (release_edges < CLOSED_EDGES - int'(release_on_edge)) begin
         if (port_checks)
           check_ports_closed($sformatf("edge %0d after reset", release_edges));
       end else begin
@@ -782,6 +801,12 @@ module destage_tb;
       for (int l = 0; l < 4; l++)
         foreach (q_cycles[l][i])
           $display("lane %0d stripe %0d done %0d", l, i, q_cycles[l][i]);
+
+    // With tready high a lane's stream never idles between its first word and
+    // its last, which covers the first stripe and the batch boundary as well.
+    for (int l = 0; l < 4; l++)
+      if (idle_cycles[l] != 0)
+        fail($sformatf("flash%0d idled for %0d cycles with tready high", l, idle_cycles[l]));
     if (stall) begin
       $display("stall stripe_cycles %0d", stripe_interval(stall_end));
       if (stripe_interval(stall_end) != 2560)
@@ -799,14 +824,15 @@ module destage_tb;
     watchdog_cycles = 90000;
     new_memory();
     for (int l = 0; l < 4; l++)
-      flash_mode[l] = 1;
+      flash_mode[l] = l % 2 == 0 ? 1 : 3;
     q_hold = 1'b1;
-    log_mode = 1;
+    log_mode = 3;
     random_arready = 1'b1;
     random_order = 1'b1;
     cmd_gaps = 1'b1;
 
-    // random tready, with stalls of all four lanes released in one cycle
+    // random tready, with stalls of all four lanes released in one cycle; on
+    // lanes 1 and 3 and on log_ tready follows tvalid
     start = full_stripes(12);
     cfg = table_config(start, 96, 4'hF);
     configure(cfg);

@@ -17,7 +17,10 @@ package tb_env_pkg;
 
   // KNOBS
   // Modes of the bench's flash and log tready: 0 always high, 1 random mix,
-  // 2 hold every tlast word until all lanes hold one, then release together.
+  // 2 hold every tlast word until all lanes hold one, then release together,
+  // 3 random mix but only in a cycle after one with tvalid high. Mode 3 stalls
+  // a source that waits for tready before it raises tvalid, which AXI4-Stream
+  // forbids.
 
   int flash_mode[4] = '{0, 0, 0, 0};
   bit flash_stall[4] = '{0, 0, 0, 0};  // forces tready low
@@ -66,6 +69,7 @@ package tb_env_pkg;
   longint first_rid0_cycle;
   longint q_cycles[4][$];
   real    last_q_ns[4];
+  longint idle_cycles[4];         // tready high and tvalid low while the lane has words left
 
   function automatic void clear_progress();
     for (int l = 0; l < 4; l++) begin
@@ -88,6 +92,7 @@ package tb_env_pkg;
       first_valid_ns[l] = 0.0;
       q_cycles[l].delete();
       last_q_ns[l] = 0.0;
+      idle_cycles[l] = 0;
     end
     first_rid0_cycle = -1;
   endfunction

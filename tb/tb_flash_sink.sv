@@ -83,6 +83,9 @@ module tb_flash_sink #(
         first_valid_cycle[LANE] = cycle;
         first_valid_ns[LANE] = $realtime;
       end
+      if (tready && !tvalid && active && first_valid_cycle[LANE] >= 0
+          && flash_stripe[LANE] < lane_plan[LANE].size())
+        idle_cycles[LANE]++;
 
       if (tvalid && tready)
         take_word();

@@ -71,6 +71,7 @@ module tb_ready_driver (
     for (int l = 0; l < 4; l++) begin
       case (flash_mode[l])
         1:       ready[l] = random_ready(l);
+        3:       ready[l] = random_ready(l) && flash_tvalid[l];
         default: ready[l] = 1'b1;
       endcase
 
@@ -124,6 +125,8 @@ module tb_ready_driver (
       log_tready <= 1'b0;
     else if (log_mode == 1)
       log_tready <= random_ready(4);
+    else if (log_mode == 3)
+      log_tready <= random_ready(4) && log_tvalid;
     else
       log_tready <= 1'b1;
   end
