@@ -28,17 +28,19 @@ if {$::env(VIEW_STAGE) eq "final"} {
 write_timing_model -library_name destage_lane_$corner -cell_name destage_lane \
   $view_dir/destage_lane_$corner.lib
 
-# The obstruction is the lane's core on Metal1 to Metal5. The margins hold
-# only the pins, so the top reaches them from outside. On TopMetal1 only the
-# lane's own wires are obstructions, and its straps stay pins for the top to
-# overlay.
+# The obstruction covers the lane on Metal1 to Metal5 but for a 1 um strip
+# along its edges, where the pins are: the lane's own router uses the
+# margins outside its core too, and with the core alone obstructed the top's
+# wires met the lane's there (778 faults in the top's LVS). On TopMetal1 only
+# the lane's own wires are obstructions, and its straps stay pins for the top
+# to overlay.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 0 $view_dir/destage_lane.lef
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set obstruction [format "%.3f %.3f %.3f %.3f" [expr {[$core xMin] / double($dbu)}] \
-    [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+  set die [$block getDieArea]
+  set obstruction [format "%.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu) + 1.0}] \
+    [expr {[$die yMin] / double($dbu) + 1.0}] [expr {[$die xMax] / double($dbu) - 1.0}] [expr {[$die yMax] / double($dbu) - 1.0}]]
   set file [open $view_dir/destage_lane.lef]
   set text [read $file]
   close $file
