@@ -132,9 +132,9 @@ reason = "fixed by the read port's protocol: 32-byte INCR bursts of one or two b
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, lockup latches and chains are inserted after placement, the RTL declares the scan ports with the outputs tied low, and each lane's scan inputs are rewired to the top's chain segments"
+reason = "scan flops, lockup latches and chains are inserted after placement, and the RTL declares the scan ports with the outputs tied low"
 
 [[allow]]
 what = "latch"
