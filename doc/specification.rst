@@ -787,38 +787,56 @@ parity-context pipeline, cycle by cycle. Their findings, the decisions they forc
 and what each leaves out are in the `models`_ document. ``make model`` runs them
 outside CI.
 
-The results so far are these:
+The results of the first full run of both levels are these:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - bench, ``signoff run --only bench``
-     - all twelve runs pass, with the figures given under Latency of a read beat,
+   * - bench, under the sign-off command
+     - all twelve runs pass at both levels (the lane is tested where it
+       stands), with the figures given under Latency of a read beat,
        Throughput and Power grid
+   * - gate-level bench runs of the sign-off command
+     - pass on the lane's synthesized and final netlists
    * - ``tests/depth_sweep.sh``
      - passes at every depth (see Throughput)
    * - mutants, under the sign-off command
-     - 50 of 50 caught (one more proved equivalent and replaced)
+     - top 30 of 30 and 20 of 20; lane 26 of 30 and 19 of 20
+   * - coverage, under the sign-off command
+     - top 99.0% of lines and 98.2% of branches; lane 99.3% and 99.4%
+   * - four-state simulation, ``make xcheck``
+     - no control output is unknown after reset
+   * - scan shift on the final netlists, ``make scan-shift``
+     - all 32 chains of the top (783 and 784 flops) and the lane's 8 shift
+       correctly
+   * - MBIST through the TAP on the final netlists, ``make mbist-netlist``
+     - 10,314 cycles, all 19 fail bits clear, and a planted fault reads back
+       exactly its macro's bit
    * - Murphi models, ``make model``
      - both pass
-   * - floorplan check on the placed lane and top
-     - passes at both levels (83.2 um of rows in each pin channel), and fails as
-       it must on the faulty lane case
+   * - layout and timing
+     - see ``runs/lane_full_run.rst`` and ``runs/top_full_run.rst``: neither
+       level is signed off
 
-An earlier draw, on the RTL at ``EGRESS_DEPTH`` 16 before the read arbiter and
-the lane's word path were pipelined, left two survivors: an inverted clock at one
-egress FIFO entry's clock gate, which a zero-delay simulation cannot tell apart
-from the original, and the read arbiter's round-robin pointer stuck so that the
-last requester wins. Both lines have changed since, and no test was added for
-either, so whether the bench would catch them now is not known.
+Five lane mutants survive, and none of them changes anything at the ports: an
+inverted port-B BIST write enable (March C- still passes, since each read then
+writes the expected value through), a flipped bit in the times-four stage of Q
+for members 2, 3, 6 and 7 (the four flips cancel in Q), a parity read slot that
+never clears (the extra D0 reads read nothing), an inverted clock at one job
+entry's gate (stored half a cycle early, which a zero-delay simulation cannot
+tell apart), and a request that waits one cycle longer than the room rule needs
+(equal throughput at memory latencies of 16 to 22 cycles).
 
-Coverage under the sign-off command is 99.0% of lines and 98.2% of branches.
+RTL freeze
+----------
 
-Not run yet: the clock tree, routing, DRC, LVS, power, IR drop,
-gate-level simulation, scan stitching and the scan shift simulation, and flat
-timing across the hierarchy.
+The RTL is frozen at the commit that records the first full run of both
+levels. Its layout runs call for no RTL change: the misses that remain are
+repair, clock-tree and constraint matters of the flow. A later RTL change
+needs a reason from a report, a review or a failing test, and is then made
+as an ECO patch with its own sign-off configuration.
 
 Results are kept in ``runs/``, as one table of the runs and a short record of each
 run that decided something. The coverage of each review finding is listed in the

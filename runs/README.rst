@@ -2,11 +2,12 @@ Runs
 ====
 
 These are the runs of the lane (``destage_lane``) and the top (``destage_top``)
-through placement that decided something about the flow, the floorplan or the
-RTL. Every run used 4 threads. Timing is at placement, with ideal clocks, scan
-flops, clock gates, the SDC's 5% derate and 0.25 ns setup uncertainty: setup at
-the slow corner (1.08 V, 125 C), hold at the fast one. The lane's views used by
-the top come from the placed lane, so every top figure is an estimate.
+that decided something about the flow, the floorplan or the RTL. Every run used
+4 threads. Up to L6 and T6, timing is at placement with ideal clocks; later runs
+give it at the stage reached, with propagated clocks after the tree. All timing
+has scan flops, clock gates, the SDC's 5% derate and 0.25 ns setup
+uncertainty: setup at the slow corner (1.08 V, 125 C), hold at the fast one.
+Runs L10 and T12 are the first full runs, timed by sign-off itself.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +130,98 @@ the top come from the placed lane, so every top figure is an estimate.
      - not run
      - 56.9% of a 3,736 x 2,294 um die
 
-Hold is reported before any hold repair, which comes with the clock tree.
+   * - L7, layout_flow.rst
+     - lane
+     - global route (scratch, from L4)
+     - -0.466
+     - -10.647
+     - not read
+     - 0
+     - not run
+     - as L4
+   * - L8, layout_flow.rst
+     - lane
+     - global route (scratch)
+     - -1.145
+     - -175.976
+     - -0.291
+     - 0
+     - not run
+     - RAMs on the tree builder's macro tree
+   * - L9, layout_flow.rst
+     - lane
+     - sign-off without function, power, IR and decks (trial)
+     - -1.019
+     - not read
+     - -0.087
+     - 0
+     - 0 router violations
+     - trial lane, RAMs on the clock root
+   * - L10, lane_full_run.rst
+     - lane
+     - full sign-off
+     - -0.581
+     - see record
+     - -0.004
+     - 0
+     - 0
+     - 604,890 um2 of cells, 73.6% of the lane's core
+   * - T7, layout_flow.rst
+     - top
+     - global route (scratch)
+     - -1.285
+     - -42.787
+     - not read
+     - 0
+     - not run
+     - density 0.35, south strip open
+   * - T8, layout_flow.rst
+     - top
+     - global route (scratch)
+     - -0.705
+     - -14.723
+     - not read
+     - 0
+     - not run
+     - density 0.35, south strip free in placement
+   * - T9, layout_flow.rst
+     - top
+     - global route after stitching (scratch)
+     - not read
+     - not read
+     - not read
+     - 529 horizontal, 257 over lane 2
+     - not run
+     - Metal3 at 0.5, strip open to repair
+   * - T10, layout_flow.rst
+     - top
+     - global route (scratch)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - strip fenced, Metal3 at 0.3
+   * - T11, layout_flow.rst
+     - top
+     - global route (scratch)
+     - -1.273
+     - -6.564
+     - -0.632
+     - 0
+     - not run
+     - lanes' clock pins on the macro branch
+   * - T12, top_full_run.rst
+     - top
+     - full sign-off
+     - T12_WNS
+     - T12_TNS
+     - T12_HOLD
+     - 0
+     - T12_DRC
+     - T12_AREA
+
+Hold is reported before any hold repair up to L6 and T6.
 Area counts the standard cells of the level. The utilization counts, as the
 floorplan check does, every standard cell and RAM, and in the top the placed
 lane four times, over the core.
@@ -179,4 +271,6 @@ The placed lane of run L3 and the placed top of run T5:
 
 RAMs are drawn in rose, flops in dark blue, other logic in light blue,
 buffers in green, clock gates in red, Metal5 and TopMetal1 supply straps as
-orange and green outlines.
+orange and green outlines. The routed lane of run L10 and the routed top of
+run T12, drawn from their GDS in the kit's layer colours, are
+``destage_lane_final.png`` and ``destage_top_final.png``.

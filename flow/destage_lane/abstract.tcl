@@ -28,39 +28,54 @@ if {$::env(VIEW_STAGE) eq "final"} {
 write_timing_model -library_name destage_lane_$corner -cell_name destage_lane \
   $view_dir/destage_lane_$corner.lib
 
-# The obstruction covers the lane on Metal1 to Metal5 but for a 1 um strip
-# along its edges, where the pins are: the lane's own router uses the
-# margins outside its core too, and with the core alone obstructed the top's
-# wires met the lane's there (778 faults in the top's LVS). On TopMetal1 only
-# the lane's own wires are obstructions, and its straps stay pins for the top
-# to overlay.
+# The obstruction is the lane's core on Metal1 to Metal5, and in the margins
+# outside it the lane's own wires, shape by shape: with the core alone the
+# top's wires met the lane's in the margins (778 faults in the top's LVS),
+# and with the whole lane obstructed the top's global route overflowed at
+# the lane's pins. On TopMetal1 only the lane's own wires are obstructions,
+# and its straps stay pins for the top to overlay.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 0 $view_dir/destage_lane.lef
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set obstruction [format "%.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu) + 1.0}] \
-    [expr {[$die yMin] / double($dbu) + 1.0}] [expr {[$die xMax] / double($dbu) - 1.0}] [expr {[$die yMax] / double($dbu) - 1.0}]]
+  set core [$block getCoreArea]
+  set core_x1 [expr {[$core xMin] / double($dbu)}]
+  set core_y1 [expr {[$core yMin] / double($dbu)}]
+  set core_x2 [expr {[$core xMax] / double($dbu)}]
+  set core_y2 [expr {[$core yMax] / double($dbu)}]
+  set obstruction [format "%.3f %.3f %.3f %.3f" $core_x1 $core_y1 $core_x2 $core_y2]
   set file [open $view_dir/destage_lane.lef]
   set text [read $file]
   close $file
   set obs_start [string first "\n  OBS\n" $text]
   set obs_end [string first "\n  END\n" $text $obs_start]
-  set layers ""
-  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    append layers "\n    LAYER $layer ;\n     RECT  $obstruction ;"
-  }
-  set top_metal ""
-  set in_top_metal 0
+  set shapes [dict create]
+  set layer ""
   foreach line [split [string range $text $obs_start $obs_end] "\n"] {
     if {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
-      set in_top_metal [expr {$layer eq "TopMetal1"}]
+      continue
     }
-    if {$in_top_metal} {
-      append top_metal "\n$line"
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      set inside [expr {$x1 >= $core_x1 && $y1 >= $core_y1 && $x2 <= $core_x2 && $y2 <= $core_y2}]
+      if {$layer eq "TopMetal1" || !$inside} {
+        dict lappend shapes $layer $line
+      }
+    }
+  }
+  set layers ""
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    if {$layer eq "TopMetal1" && ![dict exists $shapes $layer]} {
+      continue
+    }
+    append layers "\n    LAYER $layer ;"
+    if {$layer ne "TopMetal1"} {
+      append layers "\n     RECT  $obstruction ;"
+    }
+    if {[dict exists $shapes $layer]} {
+      append layers "\n[join [dict get $shapes $layer] "\n"]"
     }
   }
   set file [open $view_dir/destage_lane.lef w]
-  puts -nonewline $file "[string range $text 0 $obs_start]  OBS$layers$top_metal[string range $text $obs_end end]"
+  puts -nonewline $file "[string range $text 0 $obs_start]  OBS$layers[string range $text $obs_end end]"
   close $file
 }

@@ -9,79 +9,106 @@ on the same port and deals whole stripes to four lanes. Each lane streams its
 (GF(2^8)) and a CRC-32C per segment over four two-port 512x32 SRAMs. For every
 stripe the top sends a log record on a 32-bit AXI4-Stream, so that restore can
 rebuild consistent stripes. Configuration arrives as packets on a 32-bit
-AXI4-Stream, and a IEEE 1149.1 TAP starts memory BIST and scan mode.
+AXI4-Stream, and an IEEE 1149.1 TAP starts memory BIST and scan mode.
 
 The block is built in IHP SG13G2 at 120 MHz as a top level (`destage_top`) with
 one hardened partition, the lane (`destage_lane`), placed four times.
 
-![placed top level](runs/destage_top_placed.png)
+![routed top level with its four lanes](runs/destage_top_final.png)
 
 The specification is `doc/specification.rst`, the ports, registers and records
 are in `doc/interface.rst`, and the review findings with their tests are in
-`doc/design_review.rst`.
+`doc/design_review.rst`. The RTL is frozen (see the specification): later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from commit `38319c7`; the run records are in `runs/`. Timing
-is at placement, with ideal clocks: no level is routed yet.
+Both levels are routed to GDS and have been through a whole sign-off run.
+Neither is signed off. Figures come from commit `FIGURES_COMMIT`; the runs
+are recorded in `runs/` (lane: run L10, `runs/lane_full_run.rst`; top: run
+T12, `runs/top_full_run.rst`).
 
-| target | specification | measured | source |
+| target | specification | lane | top |
 |---|---|---|---|
-| stripe interval | 2,560 cycles at most | 2,560 | bench run `workload` (`signoff run --only bench`) |
-| read beat to flash word | 9 cycles at most | 5 | bench run `workload` |
-| lane cells | about 14,000 | 13,844 at `EGRESS_DEPTH` 10 | lane flow synthesis, ABC buffers aside |
-| top cells (own logic) | about 16,000 | 14,424 | top flow synthesis, ABC buffers aside |
-| placed setup slack, slow corner | -0.42 ns or better before routing | lane -0.022 ns, top -0.019 ns | runs L4 and T6 |
-| utilization | 56% | 56.9% at placement | run T6, floorplan check |
-| outline | near 1.6:1 | 3,736.32 x 2,294.46 um (1.63:1) | run T6 |
-| channels between lanes | 40 um at most | 27.84 um | run T6 |
-| parity RAM pin channels (R9) | 80 um of rows | 83.2 um | run L4, floorplan check |
-| global route overflow, lane | none | 682 tiles over the RAM stack | run L4 |
-| mutants | 26 of 30, 14 of 20 | 50 of 50 caught | `signoff run --only mutants` |
-| coverage | 90% of lines and of branches | 99.0% of lines, 98.2% of branches | `signoff run --only coverage` |
-| memory BIST | 40,000 cycles at most | 10,247 per lane engine (RTL) | lane unit test; bench run `mbist` |
-| clock skew, hold buffers, IR drop, scan chains, DRC, LVS | see the specification | not run | needs the clock tree and routing |
+| stripe interval | 2,560 cycles at most | 2,560 (bench run `workload`) | 2,560 |
+| read beat to flash word | 9 cycles at most | 5 | 5 |
+| setup, slow corner, all modes | 0 ns or better | -0.581 ns, 24 endpoints (func, mbist) | TOP_SETUP |
+| hold, fast corner | 0 ns or better | -0.004 ns, 1 endpoint | TOP_HOLD |
+| DRC and LVS | clean | DRC 0, LVS pass | TOP_DECKS |
+| routing and antennas | clean | 0 router violations, no antenna fault | TOP_ROUTING |
+| slew, capacitance, fanout | Liberty's limits | 17 slew and 13 capacitance misses | TOP_ELECTRICAL |
+| clock pin slew, typical corner | 150 ps at most | 300 ps, 18 pins | TOP_CLOCKS |
+| static IR drop at sustained power | lane 0.5%, top 1.1% | LANE_IR | TOP_IR |
+| utilization, all cells and RAMs over the top's core | 56% | 73.6% of the lane's own core | TOP_UTIL |
+| outline | near 1.6:1, channels 40 um at most | 908.16 x 1,871.10 um | 3,736.32 x 2,294.46 um, channels 27.84 um |
+| scan | 32 chains within 2%, no stitch over 150 um but at a lockup latch | 8 chains of 672 to 674 elements | 32 chains of 783 and 784 flops |
+| memory BIST through the TAP, final netlist | 40,000 cycles at most, 19 fail bits | | 10,314 cycles, all bits clear; planted faults read back |
+| clock skew across lanes and top | 0.8 ns | | FLAT_SKEW |
+| coverage | 90% of lines and branches | 99.3%, 99.4% | 99.0%, 98.2% |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 30 of 30, 20 of 20 |
 
 ## What is closed and what is open
 
 Closed:
-- RTL of both levels at full size, with the RAM, clock-gate and synchronizer
-  wrappers; `EGRESS_DEPTH` set to 10 from the cell counts.
-- The self-checking bench: all twelve runs pass under the sign-off command,
-  and the mutant bars are met.
-- Two Murphi models (`make model`), whose rules the RTL follows.
-- Constraints for `func`, `shift`, `capture` and `mbist` at both levels; early
-  sign-off passes on the placed lane.
-- Both levels synthesized, floorplanned, scan-replaced, gridded and placed on
-  the designed floorplan; the floorplan check passes at both levels.
+- RTL of both levels, frozen; `EGRESS_DEPTH` 10.
+- The twelve-run bench, with coverage and mutants at both levels, the four-state
+  Icarus check, and the gate-level scan shift and MBIST runs on the routed
+  netlists.
+- Layout of both levels to GDS: scan stitching with lockup latches, clock trees
+  for `clk` and `tck` with the RAMs and lanes on an early branch, global route
+  with no overflow at either level, detailed route to no violations, antenna
+  repair, fill, the lane's abstract and timing views one corner a session.
+- The lane's DRC, LVS, routing, equivalence, crossings, gate-level runs, power
+  and IR pass at sign-off.
 
-Open:
-- The design is not signed off: no level has a clock tree, routing or GDS, so
-  timing with parasitics, power, IR, DRC and LVS have not been run.
-- The lane overflows in global route (682 tiles, all over the RAM stack) at
-  64% of its own core, which the top's 56% needs; its worst path with
-  global-route parasitics is -1.14 ns before repair (run L4).
-- The parity RAMs' write-data pins miss hold by up to 0.65 ns at the fast corner
-  before repair.
-- Each rail's TopMetal1 bar is on one side of the top (VDD north, VSS south), so
-  each lane strap is fed from one end; IR drop has not been analysed.
-- Scan chains are replaced but not stitched, and the scan shift simulation,
-  the four-state simulation, MBIST on the netlist and flat timing are not written.
+Open (each with its figure and cause in `signoff/pending` and `tb/pending`):
+- Setup and hold misses at both levels, which sign-off's corners (1.12 and 0.88
+  times the extracted capacitance) expose on weak drivers of long wires. The ECO
+  stage (`make lane-eco`) repairs them in its estimate, but its detailed route
+  has not converged, so it is not yet in the chain to the final database.
+- Slew, capacitance and clock-pin slew misses at both levels.
+- The top's own misses: OPEN_TOP.
+- `scan_out` in the functional modes: the exit lockup latch launches on the
+  falling edge, so the 40% output budget that the configurations give the scan
+  ports at 120 MHz leaves about 0.6 ns.
+- Utilization: repair, the clock trees and hold buffers took the lane from 64%
+  of its core at placement to 74%, so the die no longer gives 56%.
+- Five lane mutants change nothing at the ports (`tb/pending`).
+- The stricter antenna deck of the kit (for nets that cross the lane's edge)
+  was not run.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the bench, coverage and mutants
-through the sign-off command, the depth sweep of finding R1 (and its fault case), the lane through placement with the floorplan
-check (also on a faulty case, where it must fail) and early sign-off of both
-levels. Other targets: `make lane-place`, `make top-place` (both levels through
-placement), `make model` (the Murphi models, outside CI, with Debian's
-`rumur`), `make bench` (the bench runs locally with Verilator).
+The test command is `bash .ci/run`, which runs `make ci`: the bench, coverage and
+mutants through the sign-off command, the depth sweep of finding R1 and the
+bench's, four-state check's and depth sweep's fault cases, the lane through
+placement with the floorplan check (also on a faulty case) and early sign-off of
+both levels.
+
+`make signoff` rebuilds both levels to GDS from the committed files, runs
+`signoff run` on `destage_lane` and then on `destage_top` (every check, mode and
+corner), and then the project's own checks (`make own-checks`). It fails at the
+end if any step failed, so it fails today.
+
+| target | what it does |
+|---|---|
+| `make lane-gds`, `make top-gds` | one level to GDS; `lane-abstract` writes the lane's LEF and Liberty views |
+| `make lane-eco` | the ECO stage on the routed lane (not in the chain yet) |
+| `make own-checks` | the checks that sign-off does not make, each with its fault case |
+| `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset |
+| `make scan-shift`, `scan-shift-lane` | scan shift through every chain on the final netlists |
+| `make chain-lists` | chain lists for the test house, in `build/gatesim/chains/` |
+| `make mbist-netlist` | MBIST through the TAP on the final netlists, with planted RAM faults |
+| `make flat-sta` | flat timing of the top with the four lanes, every mode, slow and fast |
+| `make targets` | utilization, outline, channels, pin edges, hold buffer area, chains, IR at 1.25 times sustained power |
+| `make model`, `make bench` | the Murphi models (Debian's `rumur`) and the bench under Verilator |
 
 Stages rerun when the content of their inputs changes: a stamp under
 `build/stamps` holds a hash of each stage's inputs.
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off; only SIGNOFF PASS signs a level off),
-OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis), OpenROAD, Yosys with
-`read_slang`, Verilator, KLayout's Python module (`$PYTHON_EXE`, pictures),
-the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and `rumur` for `make model`.
+OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis), OpenROAD and OpenSTA,
+Yosys with `read_slang`, Verilator, Icarus Verilog 13, KLayout's Python
+module (`$PYTHON_EXE`, GDS and pictures), the IHP SG13G2 kit in
+`$PDK_ROOT/ihp-sg13g2`, and `rumur` for `make model`.
