@@ -27,7 +27,7 @@ FORCE:
 SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	signoff run signoff/destage_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
-	signoff run signoff/destage_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane
+	signoff run signoff/destage_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_lane
 	$(MAKE) depth-sweep depth-sweep-fault xcheck xcheck-fault bench-fault
 	$(MAKE) lane-place lane-abstract-placed lane-check lane-check-faults top-synth
 	signoff run signoff/destage_lane.toml --early $(BUILD)/destage_lane/placed.odb --out $(SIGNOFF_OUT)/early_lane

@@ -99,10 +99,12 @@ or the `interface`_ document.
      - floorplan check in CI, ``signoff run --early`` and the placed timing report
        of the lane
      - Floorplan check passes on the placed lane with 83.2 um of rows in each
-       channel, and fails as it must on the faulty lane case. Placed WNS
-       -0.022 ns (run L4). Global route of the lane overflows in 682 tiles
-       over the RAM stack (run L4): open. ``signoff run --early`` ends PARTIAL (lock, sdc, constrained
-       and exceptions pass).
+       channel, and fails as it must on the faulty lane case. With signals on
+       TopMetal1 the lane routes with no overflow and to no violations (runs
+       L7 and L10). At sign-off the RAMs' outputs stay within capacitance but
+       one (73 fF against 64 at the fast corner), and the read path meets
+       timing with the RAMs clocked early; the lane still misses setup by
+       0.58 ns on the parity read pointer's paths (run L10): open.
    * - R10
      - IR drop is judged at the whole run's power, about 7% below sustained
        destage, so a design at 1.6% there is at 2.15% at 1.25 times sustained power.
@@ -110,8 +112,10 @@ or the `interface`_ document.
      - The ``workload`` run prints the window in which all lanes stream, and both
        levels take their power from it.
      - power and ``ir`` at both levels
-     - ``workload`` prints the window, 52,767 to 378,110 ns. Power and IR not
-       run yet: they need the routed layout.
+     - ``workload`` prints the window, 52,767 to 378,109 ns, and both levels'
+       power and IR take their activity from it. The lane's IR passes at
+       sign-off (run L10); the drop at 1.25 times sustained power, both levels
+       added, is in ``make targets`` (run T12).
    * - S1
      - A power fault in the middle of a configuration packet starts a destage with
        part of the packet in force, such as a new base with the old count.
@@ -159,8 +163,8 @@ or the `interface`_ document.
 The bench runs named in the status column are those of ``signoff run --only
 bench``, in which all twelve runs pass. The Murphi models run with ``make model``,
 and the floorplan check and early sign-off run on the lane and top placed at
-``EGRESS_DEPTH`` 10. Nothing that needs the clock tree or the routed layout has
-been run.
+``EGRESS_DEPTH`` 10. The first full runs of both levels (L10, T12) are in
+``runs/``.
 
 This record holds no review of the changes made after it: the ring that sorts the
 runs of eight, the merge from both ends of each pair of runs, ``EGRESS_DEPTH`` 10,

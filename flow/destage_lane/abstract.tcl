@@ -28,11 +28,12 @@ if {$::env(VIEW_STAGE) eq "final"} {
 write_timing_model -library_name destage_lane_$corner -cell_name destage_lane \
   $view_dir/destage_lane_$corner.lib
 
-# The obstruction is the lane's core on Metal1 to Metal5, and in the margins
-# outside it the lane's own wires, shape by shape: with the core alone the
-# top's wires met the lane's in the margins (778 faults in the top's LVS),
-# and with the whole lane obstructed the top's global route overflowed at
-# the lane's pins. On TopMetal1 only the lane's own wires are obstructions,
+# The obstruction is the lane's core on Metal1 to Metal5, and on Metal1 and
+# Metal2 the margins as well, but for a 1 um strip along the edges where the
+# pins are. With the core alone the top's Metal2 wires met the lane's in the
+# margins (778 faults in the top's LVS); with the margins obstructed on every
+# layer, or with the lane's wires there shape by shape, the top's global
+# route overflowed. On TopMetal1 only the lane's own wires are obstructions,
 # and its straps stay pins for the top to overlay.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 0 $view_dir/destage_lane.lef
@@ -56,10 +57,20 @@ if {$corner eq "slow"} {
       continue
     }
     if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
-      set inside [expr {$x1 >= $core_x1 && $y1 >= $core_y1 && $x2 <= $core_x2 && $y2 <= $core_y2}]
-      if {$layer eq "TopMetal1" || !$inside} {
+      if {$layer eq "TopMetal1"} {
         dict lappend shapes $layer $line
       }
+    }
+  }
+  set die [$block getDieArea]
+  set die_x1 [expr {[$die xMin] / double($dbu) + 1.0}]
+  set die_y1 [expr {[$die yMin] / double($dbu) + 1.0}]
+  set die_x2 [expr {[$die xMax] / double($dbu) - 1.0}]
+  set die_y2 [expr {[$die yMax] / double($dbu) - 1.0}]
+  foreach layer {Metal1 Metal2} {
+    foreach box [list [list $die_x1 $die_y1 $core_x1 $die_y2] [list $core_x2 $die_y1 $die_x2 $die_y2] \
+                      [list $core_x1 $die_y1 $core_x2 $core_y1] [list $core_x1 $core_y2 $core_x2 $die_y2]] {
+      dict lappend shapes $layer "     RECT  [format "%.3f %.3f %.3f %.3f" {*}$box] ;"
     }
   }
   set layers ""
