@@ -63,17 +63,23 @@ Flow
 Sign-off
 --------
 
-``signoff run signoff/destage_lane.toml``, on the final database and GDS of
-that run. The function checks are recorded in ``lane_full_run`` of
-``README.rst``'s table as they stood after the bench's lane runs were
-extended; the layout and timing lines are:
+``signoff run signoff/destage_lane.toml --record``, on the final database and
+GDS of that run, with the bench's twelve runs (25 checks pass; slack, clocks
+and electrical fail):
 
 ::
 
+  PASS  bench        15 of 15 items passed
+  PASS  coverage     3 of 3 items passed (99.3% of lines, 99.4% of branches)
+  PASS  mutants      2 of 2 items passed (26 of 30, 19 of 20)
+  PASS  gatesim      24 of 24 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  power        3 of 3 items passed (60.1 mW in the sustained window)
+  PASS  ir           2 of 2 items passed (0.12%, 1.46 mV)
   PASS  placement    3 of 3 items passed
   PASS  routing      6 of 6 items passed
   PASS  antenna      1 of 1 items passed
-  PASS  drc          3 of 3 items passed, 624 s
+  PASS  drc          3 of 3 items passed, 698 s
   PASS  lvs          10 of 10 items passed
   PASS  equiv        6 of 6 items passed
   PASS  crossings    9 of 9 items passed

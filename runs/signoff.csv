@@ -11,6 +11,7 @@ destage_lane,exceptions,8
 destage_lane,hold_slack_ns,-0.003745
 destage_lane,max_delays_ns,8
 destage_lane,period_ns,8.333
+destage_lane,power_mw,60.1431
 destage_lane,setup_slack_ns,-0.580715
 destage_lane,synth_cells,15030
 destage_lane,timed_endpoints,47816

@@ -32,18 +32,18 @@ T12, `runs/top_full_run.rst`).
 |---|---|---|---|
 | stripe interval | 2,560 cycles at most | 2,560 (bench run `workload`) | 2,560 |
 | read beat to flash word | 9 cycles at most | 5 | 5 |
-| setup, slow corner, all modes | 0 ns or better | -0.581 ns, 24 endpoints (func, mbist) | TOP_SETUP |
-| hold, fast corner | 0 ns or better | -0.004 ns, 1 endpoint | TOP_HOLD |
+| setup, slow corner, all modes | 0 ns or better | -0.581 ns, 24 endpoints (func, mbist) | -1.445 ns, 57 endpoints; `scan_out` -1.81 ns (func, mbist) |
+| hold, fast corner | 0 ns or better | -0.004 ns, 1 endpoint | -0.002 ns, 1 endpoint |
 | DRC and LVS | clean | DRC 0, LVS pass | TOP_DECKS |
-| routing and antennas | clean | 0 router violations, no antenna fault | TOP_ROUTING |
-| slew, capacitance, fanout | Liberty's limits | 17 slew and 13 capacitance misses | TOP_ELECTRICAL |
-| clock pin slew, typical corner | 150 ps at most | 300 ps, 18 pins | TOP_CLOCKS |
-| static IR drop at sustained power | lane 0.5%, top 1.1% | LANE_IR | TOP_IR |
-| utilization, all cells and RAMs over the top's core | 56% | 73.6% of the lane's own core | TOP_UTIL |
+| routing and antennas | clean | 0 router violations, no antenna fault | 0 router violations, no antenna fault |
+| slew, capacitance, fanout | Liberty's limits | 17 slew and 13 capacitance misses | 431 slew, 127 capacitance misses; `tck` root fanout 16 |
+| clock pin slew, typical corner | 150 ps at most | 300 ps, 18 pins | passes |
+| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.12% (1.46 mV) | TOP_IR |
+| utilization, all cells and RAMs over the top's core | 56% | 73.6% of the lane's own core | 65.7% (`make targets`) |
 | outline | near 1.6:1, channels 40 um at most | 908.16 x 1,871.10 um | 3,736.32 x 2,294.46 um, channels 27.84 um |
 | scan | 32 chains within 2%, no stitch over 150 um but at a lockup latch | 8 chains of 672 to 674 elements | 32 chains of 783 and 784 flops |
 | memory BIST through the TAP, final netlist | 40,000 cycles at most, 19 fail bits | | 10,314 cycles, all bits clear; planted faults read back |
-| clock skew across lanes and top | 0.8 ns | | FLAT_SKEW |
+| clock skew across lanes and top | 0.8 ns | | 3.13 ns slow, counting the RAMs' early clock pins (`make flat-sta`) |
 | coverage | 90% of lines and branches | 99.3%, 99.4% | 99.0%, 98.2% |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 30 of 30, 20 of 20 |
 
@@ -67,7 +67,12 @@ Open (each with its figure and cause in `signoff/pending` and `tb/pending`):
   stage (`make lane-eco`) repairs them in its estimate, but its detailed route
   has not converged, so it is not yet in the chain to the final database.
 - Slew, capacitance and clock-pin slew misses at both levels.
-- The top's own misses: OPEN_TOP.
+- The top's own misses: unbuffered buses behind the block antenna diodes
+  (431 slew and 127 capacitance misses), LVS faults where the top's Metal3
+  meets the lanes' own wires in their margins, the `tck` root's fanout, and
+  equivalence at the 32 rewired lane scan inputs, which the command cannot
+  list (`tool:`; `make scan-shift` stands in).
+- Flat timing (`make flat-sta`) fails in every mode and corner.
 - `scan_out` in the functional modes: the exit lockup latch launches on the
   falling edge, so the 40% output budget that the configurations give the scan
   ports at 120 MHz leaves about 0.6 ns.
