@@ -161,7 +161,7 @@ Runs L10 and T12 are the first full runs, timed by sign-off itself.
      - lane
      - full sign-off
      - -0.581
-     - see record
+     - -4.33
      - -0.004
      - 0
      - 0
@@ -214,12 +214,12 @@ Runs L10 and T12 are the first full runs, timed by sign-off itself.
    * - T12, top_full_run.rst
      - top
      - full sign-off
-     - T12_WNS
-     - T12_TNS
-     - T12_HOLD
+     - -1.445
+     - -30.12
+     - -0.002
      - 0
-     - T12_DRC
-     - T12_AREA
+     - 38 (spacing at the lanes' edges)
+     - 468,981 um2 of cells; all levels 65.7% of the core
 
 Hold is reported before any hold repair up to L6 and T6.
 Area counts the standard cells of the level. The utilization counts, as the

@@ -118,6 +118,7 @@ The ECO stage (``make lane-eco``) reads the routed database's own
 extraction scaled to sign-off's corners. Its repair reached +0.181 ns
 against a 0.3 ns margin by its own estimate (8 cells upsized, 69 buffers,
 6 hold buffers), but its detailed route of the 913 touched nets stayed at 4
-to 6 violations from the 3rd to beyond the 33rd pass. The stage is not in
+to 6 violations from the 3rd pass on, and was stopped after more than two
+hours, past its 57th pass, with 5 left. The stage is not in
 the chain to the final database until it converges, so the figures above are
 those of the routed database before it.

@@ -88,11 +88,14 @@ that run:
   FAIL  lvs          macro/destage_lane: 553 faults at the macro's edge: a wire touches its inner Metal3 at (1713.60, 1926.12), ...
   FAIL  lvs          shorts: 31 shorts
 
-DRC_LINE
+::
+
+  FAIL  drc          rule/M3.b: 11, rule/M4.b: 22, rule/M5.b: 3, rule/M5.e: 2, at the lanes' north and south edges (y near 1,921 to 1,931 and 69 um), 1,533 s
+  FAIL  levels       destage_lane: build/signoff/destage_lane/report.json says FAIL
 
 Figures: 23,458 placed cells of its own with 468,981 um2 of cells (fill aside),
-191,188 um2 of RAM. Power in the sustained window 300.8 mW with each lane's
-60.1 mW. All cells of every level and all 19 RAMs fill 65.7% of the core
+191,188 um2 of RAM. Power in the sustained window 287.8 mW, each lane counted with
+the 60.1 mW of its own run. All cells of every level and all 19 RAMs fill 65.7% of the core
 (``make targets``).
 
 Causes
@@ -115,10 +118,11 @@ Causes
   top's chain segments. The command's ``[[inserted]]`` list takes ports only,
   so the 32 lane pins count as differences. The gate-level scan shift
   (``make scan-shift``) passes through every chain and stands in.
-- LVS. The lanes' own router uses the margins between their cores and their
+- LVS and DRC. The lanes' own router uses the margins between their cores and their
   edges on Metal3, and the lane's abstract obstructs the margins on Metal1 and
   Metal2 only, so the top's Metal3 wires meet the lane's there (553 places,
-  and 31 shorts that follow from them). Obstructing the margins on every
+  31 shorts that follow from them, and 38 spacing faults on Metal3 to
+  Metal5 at the lanes' edges). Obstructing the margins on every
   layer, or the lane's wires there shape by shape, overflowed the top's global
   route at the lanes' pins. The fix is on the lane's side: keep its routing
   out of its margins except at the pins.
@@ -136,7 +140,13 @@ Own checks
   FAIL flat-sta        skew 3.130 ns slow, 1.600 ns fast, from the RAMs' early clock pins to the lanes' latest registers
   FAIL utilization     65.69% of a 8358015 um2 core (55 to 57%)
   FAIL scan-list       7 flops upsized by repair after stitching keep their first master in the flow's chain list
-  IR_LINE
+  PASS ir-VDD          lane 0.095% + top 0.832% at sustained power, 1.159% at 1.25 times (at most 2.0%)
+  PASS ir-VSS          lane 0.122% + top 0.732% at sustained power, 1.068% at 1.25 times (at most 2.0%)
+  PASS hold-lane       5.96% of the lane's cell area; hold-top 5.06%
+  PASS scan-balance    780 to 782 flops, 0.26% apart; scan-stitches longest without a lockup latch 146.0 um
 
-The flat skew counts the RAMs' clock pins, which the flow clocks early on
+The fault case of flat timing with a 6 ns clock failed the run, as it must,
+but by 0.6 ns less than the 2 ns that the fault script demands, because the
+worst path is the half-cycle lockup path; ``make flat-sta-fault`` therefore
+fails. The flat skew counts the RAMs' clock pins, which the flow clocks early on
 purpose; the registers' own spread was not separated in this run.

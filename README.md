@@ -34,11 +34,11 @@ T12, `runs/top_full_run.rst`).
 | read beat to flash word | 9 cycles at most | 5 | 5 |
 | setup, slow corner, all modes | 0 ns or better | -0.581 ns, 24 endpoints (func, mbist) | -1.445 ns, 57 endpoints; `scan_out` -1.81 ns (func, mbist) |
 | hold, fast corner | 0 ns or better | -0.004 ns, 1 endpoint | -0.002 ns, 1 endpoint |
-| DRC and LVS | clean | DRC 0, LVS pass | TOP_DECKS |
+| DRC and LVS | clean | DRC 0, LVS pass | DRC 38 spacing faults, LVS 553 edge faults and 31 shorts at the lanes' margins |
 | routing and antennas | clean | 0 router violations, no antenna fault | 0 router violations, no antenna fault |
 | slew, capacitance, fanout | Liberty's limits | 17 slew and 13 capacitance misses | 431 slew, 127 capacitance misses; `tck` root fanout 16 |
 | clock pin slew, typical corner | 150 ps at most | 300 ps, 18 pins | passes |
-| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.12% (1.46 mV) | TOP_IR |
+| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.12% (1.46 mV) | lane 0.12%, top 0.83%; both added at 1.25 times, 1.16% (`make targets`) |
 | utilization, all cells and RAMs over the top's core | 56% | 73.6% of the lane's own core | 65.7% (`make targets`) |
 | outline | near 1.6:1, channels 40 um at most | 908.16 x 1,871.10 um | 3,736.32 x 2,294.46 um, channels 27.84 um |
 | scan | 32 chains within 2%, no stitch over 150 um but at a lockup latch | 8 chains of 672 to 674 elements | 32 chains of 783 and 784 flops |
@@ -69,7 +69,7 @@ Open (each with its figure and cause in `signoff/pending` and `tb/pending`):
 - Slew, capacitance and clock-pin slew misses at both levels.
 - The top's own misses: unbuffered buses behind the block antenna diodes
   (431 slew and 127 capacitance misses), LVS faults where the top's Metal3
-  meets the lanes' own wires in their margins, the `tck` root's fanout, and
+  meets the lanes' own wires in their margins (and 38 DRC spacing faults there), the `tck` root's fanout, and
   equivalence at the 32 rewired lane scan inputs, which the command cannot
   list (`tool:`; `make scan-shift` stands in).
 - Flat timing (`make flat-sta`) fails in every mode and corner.
