@@ -24,7 +24,7 @@ changes need a reason from a report, a review or a failing test.
 ## Targets and results
 
 Both levels are routed to GDS and have been through a whole sign-off run.
-Neither is signed off. Figures come from commit `FIGURES_COMMIT`; the runs
+Neither is signed off. Figures come from commit `712ba8e`; the runs
 are recorded in `runs/` (lane: run L10, `runs/lane_full_run.rst`; top: run
 T12, `runs/top_full_run.rst`).
 
