@@ -9,7 +9,7 @@ SRAM_VERILOG := $(KIT)/libs.ref/sg13g2_sram/verilog
 
 .PHONY: all ci signoff own-checks clean FORCE
 
-all: lane-gds lane-abstract top-gds
+all: lane-gds lane-abstract top-gds handoff
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs changes, so that a

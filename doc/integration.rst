@@ -11,28 +11,29 @@ west to east), so the chip places ``destage_top`` only.
    * - item
      - size (um)
    * - ``destage_top`` die
-     - 3,736.32 x 2,294.46 (1.63:1)
+     - 4,014.24 x 2,525.04 (1.59:1, 10.14 mm2)
    * - ``destage_top`` core
-     - 3,716.16 x 2,249.10
+     - 3,994.08 x 2,479.68
    * - ``destage_lane`` die
-     - 908.16 x 1,871.10
-   * - lane pitch (thirteen TopMetal1 strap pitches of 72.00 um)
-     - 936.00
+     - 980.16 x 2,101.68
+   * - lane pitch (thirteen TopMetal1 strap pitches of 77.28 um)
+     - 1,004.64
    * - channel between lanes
-     - 27.84
+     - 24.48
 
-These are the sizes of the flow's floorplan, which reaches 56.9% utilization at
-placement (see the floorplan in the `specification`_). The outline is fixed at RTL
-freeze. The read port, ``cmd_``, ``log_`` and ``clk`` are on the north edge, each
-flash stream on the south edge under its lane, and the TAP, ``bsr_``, scan,
-``power_fault`` and ``rst_n`` on the west edge beside the top band.
+These are the sizes of the flow's floorplan. The core is sized for 56%
+utilization once routed, from the area that the first full runs measured (see the
+floorplan in the `specification`_). The outline is fixed at RTL freeze. The read
+port, ``cmd_``, ``log_`` and ``clk`` are on the north edge, each flash stream on
+the south edge under its lane, and the TAP, ``bsr_``, scan, ``power_fault`` and
+``rst_n`` on the west edge beside the top band.
 
 Power
 -----
 
 - The lane's supply pins are its TopMetal1 straps over its full height, 4 um
-  wide at a pitch of 72.00 um. The top overlays them with its own TopMetal1
-  straps.
+  wide at a pitch of 77.28 um, with VDD and VSS 38.64 um apart. The top overlays
+  them with its own TopMetal1 straps.
 - The block's supply pins are two TopMetal1 bars, 12 um wide, across the width
   of the straps: VDD in the north margin and VSS in the south margin, each 5 um
   from the core. One TopMetal1 layer cannot carry both rails across each other's
@@ -40,7 +41,8 @@ Power
   south bar, and each lane strap is fed from one end.
 - TopMetal2 belongs to the chip. The chip lands five taps per rail on these bars,
   so the five VDD taps are on the north bar and the five VSS taps on the south
-  bar.
+  bar. Sign-off assumes them at the positions below, at a tenth, three tenths,
+  half, seven tenths and nine tenths of the die's width.
 - The chip's TopMetal2 must keep 5 um between lines where one is wider than 5 um and
   they run side by side for over 50 um (the kit's TM2.bR), straps and rings
   included.
@@ -48,6 +50,19 @@ Power
   counted from the taps and is used up inside the block (1.1% in the top and 0.5% in
   the lane at sustained power). The drop in the chip's grid up to the taps is the
   chip's own budget.
+
+.. list-table:: Supply taps in the block's coordinates
+   :header-rows: 1
+
+   * - rail
+     - bar centre y (um)
+     - tap x (um)
+   * - VDD
+     - 2,513.36
+     - 401.42, 1,204.27, 2,007.12, 2,809.97, 3,612.82
+   * - VSS
+     - 11.68
+     - 401.42, 1,204.27, 2,007.12, 2,809.97, 3,612.82
 
 Test access
 -----------
@@ -61,9 +76,11 @@ Test access
   11:1 that the chip sets to its own code. Version and part number can be set in the
   same parameter.
 - In the scan modes the tester drives ``clk`` at 25 MHz, and the 32 chains are on
-  ``scan_in`` and ``scan_out``. The TAP instruction codes are in the `interface`_
-  document. Chain lists and the scan and BIST simulation results go to the test
-  house with the views below.
+  ``scan_in`` and ``scan_out``. Chain i starts in lane i div 8 and ends in the
+  top, where a buffer after a flop on the rising edge of ``clk`` drives
+  ``scan_out[i]``. The TAP instruction codes are in the `interface`_ document.
+  Chain lists and the scan and BIST simulation results go to the test house with
+  the views below.
 
 Resets and the power-fault input
 --------------------------------
@@ -89,9 +106,11 @@ The rules are those of the `interface`_ document. For the chip they mean:
 Hand-off views
 --------------
 
-The Makefile will build the views of each level into its own folder,
-``build/handoff/destage_lane/`` and ``build/handoff/destage_top/``. None of them is
-built yet.
+``make handoff`` builds the views of each level from its routed database into its
+own folder, ``build/handoff/destage_lane/`` and ``build/handoff/destage_top/``. The
+SDC files are each mode's constraints as the timer resolves them on the routed level
+at the slow corner, so the port budgets hold numbers. The source constraints are in
+``constraints/``. The chain lists (``LEVEL_chains.txt``) go with them.
 
 .. list-table::
    :header-rows: 1
@@ -106,35 +125,42 @@ built yet.
      - ``LEVEL.lef``
      - abstract with pins, supply straps and obstructions
    * - Liberty
-     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
-     - timing model of the routed block at each corner
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model of the routed block at each corner, with its clock tree
+       propagated
    * - netlist
      - ``LEVEL.v``
      - final netlist with scan and lockup latches
    * - SPEF
-     - ``LEVEL.spef``
-     - extracted parasitics of the routed block
+     - ``LEVEL.spef``, ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - extracted parasitics of the routed block, nominal and with sign-off's
+       capacitance scale of each corner (1.12 and 0.88)
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.capture.sdc``,
        ``LEVEL.mbist.sdc``
      - constraints by mode, with the port budgets of the specification
 
+The lane's LEF obstructs its core and all four margins on Metal1 to Metal5. In the
+north and south margins, which the lane's own routing keeps clear, it leaves a
+corridor 1.2 um wide on Metal4 from each pin to the core and a 1 um strip along the
+edge on the other layers. The west and east margins carry the lane's own wires. On
+TopMetal1 only the lane's own wires are obstructions, and its straps are pins.
+
 Open
 ----
 
-Both levels are synthesized and placed, with ``EGRESS_DEPTH`` 10. The bench passes
-all twelve runs, and the floorplan check passes at both levels. No level has a
-clock tree, routing or sign-off yet, and these items are open:
+Both levels went to GDS and through a whole sign-off run in the first full runs
+(L10 for the lane, T12 for the top), with ``EGRESS_DEPTH`` 10, and neither is
+signed off. Since then the outline, the lane's margins and views, the scan order
+and the clock structure have changed as the `specification`_ describes, so every
+layout figure of the present design comes from the next full run. These items are
+open:
 
-- IR drop has not been analysed. Each lane strap is fed from one end, so the
-  bars and the tap positions can still change.
-- The lane's global route overflows in 682 tiles over its RAM stack at 64% of
-  its core (run L4), and its worst path there is -1.14 ns before repair.
-- The parity RAMs' ``B_DIN`` pins miss hold by up to 0.65 ns at the fast corner
-  before repair. Delay cells or an early RAM clock come with the clock tree.
-- Not run yet: clock tree, routing, DRC, LVS, power, gate-level
-  simulation, scan stitching and the scan shift simulation, and flat timing. The
-  chain lists and the scan and BIST simulation results follow from these.
+- The misses of the first full runs, each with its figure and cause in
+  ``signoff/pending``: setup and hold, slew and capacitance, clock pin slew, the
+  top's LVS and DRC faults in the lanes' margins, and flat timing.
+- IR drop on the present outline. Each lane strap is fed from one end, and the
+  first full runs analysed the previous outline only.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field.
 

@@ -413,8 +413,8 @@ pin channels between parity RAMs carry rows (see Floorplan).
 
 The write data has a hold problem instead. In the placed lane, before hold
 repair, the parity RAMs' ``B_DIN`` pins miss hold by up to 0.65 ns at the fast
-corner. Delay cells on these pins, or an earlier clock at the RAMs, come with the
-clock tree, and until then the fix is open.
+corner (run L3). The RAMs' early clock branch (see Clocks) and hold repair after
+the tree clear it, and no RAM input missed hold in run L10.
 
 Clocks, resets and test
 -----------------------
@@ -422,12 +422,34 @@ Clocks, resets and test
 Clocks
 ~~~~~~
 
-Each level has one tree for ``clk``. The lane builds its own tree, and the top's tree
-balances its sinks against the lane's insertion delay as the lane's timing model
-gives it. The skew limit is 0.8 ns across the lanes and the top. The parity RAMs may
-be clocked early on purpose to lengthen their read path. Clock gates are
-``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, with ``scan_en`` as test
-enable, so every gated register shifts.
+Each level builds its own tree for ``clk``, and the top one for ``tck``. The skew
+limit is 0.8 ns across the lanes and the top. Clock gates are ``sg13g2_slgcp_1``
+cells behind the ``clock_gate`` wrapper, with ``scan_en`` as test enable, so every
+gated register shifts.
+
+The tree builder puts a buffer every 100 um on the trunk and clusters at most
+eight sinks on a leaf. With a buffer every 200 um, registers that it hung on trunk
+nets 600 um from their driver saw 0.3 ns of slew at the typical corner, against
+sign-off's 0.15 ns. Any clock net with more than eight loads has its loads split
+over buffers of eight by position (the ``tck`` tree's root drove 16 in run T12).
+
+The RAMs' clock pins, BIST clocks included, are taken off before the tree is built
+and hang on a branch of their own, one buffer after the root. They are clocked
+early on purpose, so that the read path gains the tree's insertion delay. In the
+top, the four lanes' clock pins hang on a small balanced tree of their own: one
+buffer between each pair of neighbouring lanes (``lane_clock_pair_0`` and
+``lane_clock_pair_1``) and one between the pairs (``lane_clock_root``), so that
+every lane sees the same wire. Each lane's own tree then stands in for the depth
+of the top's tree.
+
+The routed lane's Liberty views are written with its clock tree propagated (the
+view SDC is read with the tree built), one corner per session, each with
+sign-off's parasitics of that corner: the extraction with 1.12 times the
+capacitance at the slow corner, 0.88 times at the fast one and the nominal
+extraction at the typical one. Every arc then holds the lane's insertion delay,
+about 1.8 ns at the slow corner. The earlier views had ideal clocks and lacked
+it, so the top's timing at the lanes' pins was wrong by that much (the setup
+time at ``flash_tready`` read 2.75 ns, against 0.96 ns with the tree).
 
 Resets
 ~~~~~~
@@ -479,16 +501,33 @@ data-domain boundary-scan test vector generator*, section 1.1).
 
 There are 32 chains, one per tester channel, and their lengths must be within 2% of
 each other. Each lane has eight chains of equal length (``scan_in[7:0]`` and
-``scan_out[7:0]`` at its boundary), and the top has 32 segments. Chain i is top
-segment i followed by chain (i mod 8) of lane (i div 8). The lane chains are equal
-by construction, and the top segments even out the rest.
+``scan_out[7:0]`` at its boundary), and the top has 32 segments. Chain i runs from
+the top's ``scan_in[i]`` port straight into chain (i mod 8) of lane (i div 8), which
+is the RTL's connection and is left alone by stitching. It passes through that lane
+chain, leaves at the lane's ``scan_out`` pin into top segment i, and goes from the
+segment's last flop through a buffer to the top's ``scan_out[i]`` port. The lane
+chains are equal by construction, and the top segments even out the rest, so that
+whole chains are within one element of each other.
+
+Chains are stitched by placement, with no stitch longer than 150 um except at a
+lockup latch. The top segments are ordered from the west edge, where the scan
+ports are, and each segment runs against that order, from its lane to its port.
+The TAP and the first stage of every synchronizer are not scanned.
 
 A lockup latch (``sg13g2_dllrq_1``) sits at every crossing between clock branches.
 It is transparent while its clock is low, so it is clocked by the launching side.
-The entry latch is in the top, and the exit latch is the last element of each lane
-chain. Chains are stitched by placement, with no stitch longer than 150 um except
-at a lockup latch. The TAP and the first stage of every synchronizer are not
-scanned.
+The last element of each lane chain is the lane's exit latch, which is also the
+lockup latch of the crossing from the lane's clock branch to the top's, so the top
+has no entry latch. Every lockup latch takes its clock ahead of any clock gate. On
+a gated branch, the exit latches far from their registers got 0.4 ns more latency
+than the mean.
+
+In the first full run (T12) chain i began with top segment i, entered its lane
+through an entry latch in the top and ended at the lane's exit latch. Each
+``scan_out`` port was then driven by an exit latch, which launches on the falling
+edge, so the path to ``scan_out`` had half a cycle against the port budget at
+120 MHz (-1.81 ns). Stitching also rewired the lanes' ``scan_in`` pins, which the
+equivalence check cannot list as inserted.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -516,15 +555,17 @@ Floorplan
 
 The sizes below are those of the flow's floorplan and power grid scripts
 (``flow/destage_lane/`` and ``flow/destage_top/``). Areas marked as measured are
-taken from the placed lane and top, which have scan flops, ties and repaired
-logic but no clock tree or hold repair yet.
+taken from the routed lane and top of the first full runs (L10 and T12), with
+scan, the clock trees, hold buffers and repair, on the previous outline.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
 
 Utilization is 56%, counted as all standard cells of every level (fill and decap
 aside) plus all RAM macros, over the top's core. The floorplan check counts it
-this way on the placed top.
+this way on the placed top. At placement the clock trees, hold buffers and most
+of the repair are still to come, so the check accepts 45 to 52% for the top and
+50 to 56% for the lane over its own core.
 
 .. list-table::
    :header-rows: 1
@@ -541,43 +582,46 @@ this way on the placed top.
    * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - 416.64 x 118.78
      - 0.0495
-   * - lane: 4 parity RAMs and placed cells (measured, 64.1% of its 1.641 mm2 core)
+   * - lane: 4 parity RAMs and routed cells (measured, run L10, 73.6% of its
+       previous 1.641 mm2 core)
      -
-     - 0.603 + 0.429 = 1.032
-   * - top: 2 sort RAMs, the log RAM and placed cells (measured, the top's count
-       less the lanes)
+     - 0.6026 + 0.6049 = 1.2075
+   * - top: 2 sort RAMs, the log RAM and routed cells (measured, run T12)
      -
-     - 0.191 + 0.420 = 0.611
-   * - block: 4 lanes and the top (measured, 56.9% of 8.358 mm2)
+     - 0.1912 + 0.4690 = 0.6602
+   * - block: 4 lanes and the top (measured, runs L10 and T12, 65.7% of the
+       previous 8.358 mm2 core)
      -
-     - 4.128 + 0.611 = 4.739
+     - 4.830 + 0.660 = 5.49
 
-At 56% the block needs 4.739 / 0.56 = 8.46 mm2 of core. The width of the core is
-set by the lane row. Four lanes stand at a pitch of thirteen TopMetal1 strap
-pitches, 13 x 72.00 = 936.00 um, so the core is 3 x 936.00 + 908.16 = 3,716.16 um
-wide for a lane die of 908.16 um. At that width 8.46 mm2 would be 2,277 um tall.
-The core height is the lane's die and the rows around it:
+At 56% the block needs 5.49 / 0.56 = 9.80 mm2 of core. We size the core at
+9.90 mm2 to leave room for the repair that is still to come. The width of the
+core is set by the lane row. Four lanes stand at a pitch of thirteen TopMetal1
+strap pitches, 13 x 77.28 = 1,004.64 um, so the core is 3 x 1,004.64 + 980.16 =
+3,994.08 um wide for a lane die of 980.16 um. At that width 9.90 mm2 is 2,479 um
+tall, and the lane's height is chosen to reach it. The core height is the lane's
+die and the rows around it:
 
 - south strip, 8 rows: 30.24 um
 - gap below the lanes, 2 rows: 7.56 um
-- lane die: 1,871.10 um
+- lane die: 2,101.68 um
 - gap above the lanes, 2 rows: 7.56 um
 - top band, 88 rows: 332.64 um
 
-This is 2,249.10 um, so the core is 3,716.16 x 2,249.10 um (8.358 mm2), 1.2% short
-of the 56% figure. The placed top measures 56.9% on it (run T6), and the clock tree and hold
-repair are still to add. The die adds 10.08 um on the west and east sides for pin
-access, and 22.68 um on the north and south sides for the supply bars, which gives
-3,736.32 x 2,294.46 um (1.63:1).
+This is 2,479.68 um, so the core is 3,994.08 x 2,479.68 um (9.904 mm2), on which
+the 5.49 mm2 of the first full runs would be 55.4%. The measured figure on this
+core comes from the next full run. The die adds 10.08 um on the west and east
+sides for pin access, and 22.68 um on the north and south sides for the supply
+bars, which gives 4,014.24 x 2,525.04 um (1.59:1, 10.14 mm2).
 
 Lanes
 ~~~~~
 
-A lane's core is 888.00 x 1,848.42 um (1,850 sites by 489 rows) and its die
-908.16 x 1,871.10 um. The lanes stand side by side at the 936.00 um pitch across the
-south part of the top's core, so the plain channels between them are 936.00 -
-908.16 = 27.84 um wide. The lanes' 16 um halos close the channels, which hold no
-rows.
+A lane's core is 960.00 x 2,079.00 um (2,000 sites by 550 rows, 1.996 mm2) and
+its die 980.16 x 2,101.68 um. The lanes stand side by side at the 1,004.64 um
+pitch across the south part of the top's core, so the plain channels between
+them are 1,004.64 - 980.16 = 24.48 um wide. The lanes' 16 um halos close the
+channels, which hold no rows.
 
 Inside a lane the four parity RAMs are stacked against the west edge from the
 south, in two pairs. The upper RAM of a pair is placed R0 with its pins on its
@@ -591,11 +635,31 @@ put the capture flops hundreds of microns from the pins and break the ``DOUT``
 budget above.
 
 The stack is then 4 x 219.77 + 164.2 + 166.8 + 40 = 1,250 um tall (the 40 um are
-the halo between the pairs), and with its east halo 705 um wide. The egress FIFO
-fills the region above the stack, about 888 x 558 um, where the read beat's pins
-arrive in bit order on the north edge. The east column, 182.5 um wide, carries the
-64-bit word stream south to the flash output stage, whose pins are on the lane's
-south edge. The placed lane fills 64.1% of its own core (run L4).
+the halo between the pairs) and takes the south 1,260 um of the core. With its
+east halo it is 705.5 um wide. The egress FIFO fills the region above the stack,
+about 960 x 790 um, where the read beat's pins arrive in bit order on the north
+edge. The east column, 254.5 um wide, carries the 64-bit word stream south to the
+flash output stage, whose pins are on the lane's south edge.
+
+The placed lane fills 53.0% of its own core (1,057,307 um2 of cells and RAMs
+over 1,995,840 um2), and the floorplan's own report gives 49.6% before placement
+repair. The routed figure comes from the next full run.
+
+The lane keeps its own routing out of its north and south margins. Routing
+obstructions on Metal1 to Metal5 cover them, half a micron off the core, except
+for a corridor 1.2 um wide on Metal4, the pins' layer, from each pin to the core.
+They are created after the power grid, because the top row's cells lost their
+VSS connection when the grid was built around them. The west and east margins
+stay open and carry the lane's wires past the RAM stack. Obstructing them too
+made the lane's global route overflow there (163 overflows).
+
+The lane's abstract obstructs its core and all four margins on Metal1 to Metal5.
+In the north and south margins it leaves the corridors open on Metal4 and a 1 um
+strip along the edge on the other layers. On TopMetal1 only the lane's own wires
+are obstructions. In the first full top run (T12) the abstract obstructed the
+margins on Metal1 and Metal2 only, and the top's Metal3 to Metal5 wires met the
+lane's own wires in its margins (553 LVS faults at the lane's edge, 31 shorts and
+38 spacing faults).
 
 Top band and south strip
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -645,8 +709,9 @@ Power grid
 ----------
 
 The grid uses Metal1 followpins and TopMetal1 vertical straps. Signals route on
-Metal2 to Metal5, and TopMetal2 belongs to the chip. The TopMetal1 straps are 4 um
-wide at a pitch of 72.00 um, with VDD and VSS 36 um apart. Over the RAMs, Metal5
+Metal2 to TopMetal1 (on TopMetal1 between the straps), clocks on Metal2 to Metal5,
+and TopMetal2 belongs to the chip. The TopMetal1 straps are 4 um
+wide at a pitch of 77.28 um, with VDD and VSS 38.64 um apart. Over the RAMs, Metal5
 straps (2 um wide at a 20 um pitch) cross the RAMs' Metal4 supply pins and connect
 them to TopMetal1. The lane's supply pins are its TopMetal1 straps, which run over
 the lane's full height.
@@ -660,7 +725,9 @@ One TopMetal1 layer cannot carry both rails across each other's straps. VDD's
 TopMetal1 bar (12 um wide) is therefore in the north margin and VSS's in the south
 margin, each 5 um from the core. The VSS straps stop at the core's north edge and
 the VDD straps at its south edge, so every lane strap is fed from one end only. The
-chip's five taps per rail land on the bars, which are the block's supply pins.
+chip's five taps per rail land on the bars, which are the block's supply pins. The
+sign-off configuration places them at a tenth, three tenths, half, seven tenths
+and nine tenths of the die's width (see Power in the `integration`_ notes).
 
 The static drop limit is 2% per rail at 1.25 times the power of sustained destage.
 Static drop scales with current, so this is 1.6% at sustained power, which we split
@@ -674,8 +741,10 @@ stream. The ``workload`` run prints that window as ``sustained_start_ns`` and
 ``sustained_end_ns`` (52,767 to 378,110 ns), and the power settings of both levels
 use it, because the whole run averages about 7% lower (an estimate). The parity
 RAMs dominate the power, at about 9 mW each during read-modify-write (an estimate).
-IR drop has not been analysed, so the drop along straps fed from one end is
-open.
+On the previous outline the drop at sustained power was at most 0.12% in the lane
+(run L10) and 0.83% in the top (run T12), and at most 1.16% per rail at 1.25
+times. The figures for the present outline and tap positions come from the next
+full run.
 
 Timing budgets
 --------------
@@ -690,7 +759,7 @@ buffers and wire to the pin. The lane's flash outputs, and its ``flash_tready``
 input, are therefore budgeted with the top's 4.2 ns plus the delay of the top's
 buffers and wire, taken from the placed top.
 
-The broadcast bus crosses up to 1.9 mm of the band in one cycle, with repeaters.
+The broadcast bus crosses up to 2 mm of the band in one cycle, with repeaters.
 If placed timing shows that it needs a register stage, the latency budget above has
 room for it.
 
@@ -728,11 +797,26 @@ path is -0.01 ns at global route. The lane's worst path there is -1.14 ns, from
 the serializer's member register to the parity write data and the CRC, with no
 repair run.
 
-Run L4 also shows 682 overflowed tiles in the lane's global route, all vertical
-ones of zero capacity over the RAM stack. At 64% of its core the lane has too
-little vertical capacity past the stack, and run L5, a wider and shorter lane,
-was worse (2,908). The lane must route without overflow (R9), so this is open and
-decides the next floorplan.
+Run L4 also showed 682 overflowed tiles in the lane's global route, all vertical
+ones of zero capacity over the RAM stack, and run L5, a wider and shorter lane,
+was worse (2,908). With signals allowed on TopMetal1 between the lane's straps,
+the same placed lane routed without overflow (run L7), and so did the first full
+run (L10). The lane must route without overflow (R9).
+
+The flow estimates parasitics with sign-off's corner scales and via resistances:
+
+- capacitance 1.12 times nominal at the slow corner and 0.88 times at the fast one
+- 20 ohms per cut on Via1 to Via4, 4 ohms on TopVia1 and 2.2 ohms on TopVia2
+
+With nominal estimates, repair left weak drivers of long wires that sign-off's
+slow corner then failed, by 0.6 ns in the lane (run L10). The final stage extracts
+with the same cut resistances and writes ``final.spef`` (nominal),
+``final_slow.spef`` and ``final_fast.spef``.
+
+In the top, the block antenna diodes at the lanes' pins are placed after
+global-route repair. Placed before it, they kept the resizer from buffering those
+nets, and the job, completion and read-data buses reached 928 fF against the
+limit of 600 fF (run T12).
 
 Verification
 ------------
@@ -843,5 +927,6 @@ run that decided something. The coverage of each review finding is listed in the
 `design review`_ record.
 
 .. _interface: interface.rst
+.. _integration: integration.rst
 .. _models: models.rst
 .. _design review: design_review.rst

@@ -90,3 +90,15 @@ top-check: $(TOP)/placed.odb $(LANE)/placed.odb
 	cd $(ROOT) && LEVEL=destage_top $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(TOP)/logs/check_floorplan.log | grep -E "^(PASS|FAIL|FLOORPLAN)"; \
 	  exit $${PIPESTATUS[0]}
+
+# TIMING VIEWS AND ABSTRACT OF THE TOP
+# One corner a session; the slow session also writes the LEF.
+TOP_VIEW_SDC ?= constraints/destage_top.view.sdc
+STAMP_top_views = $(TOP)/final.odb $(TOP)/final.spef $(LANE_VIEWS) $(LANE)/destage_lane_typ.lib $(TOP_VIEW_SDC) \
+                  $(SDC_FILES) flow/destage_top/views.tcl $(FLOW_TCL)
+$(BUILD)/stamps/top_views.sha: $(TOP)/final.odb $(LANE_VIEWS) $(LANE)/destage_lane_typ.lib
+$(TOP)/destage_top_%.lib: $(BUILD)/stamps/top_views.sha
+	$(call run_stage,destage_top,flow/destage_top/views.tcl,7_views_$*,VIEW_SDC_FILE=$(TOP_VIEW_SDC) CORNER=$* VIEW_DIR=$(TOP))
+$(TOP)/destage_top.lef: $(TOP)/destage_top_slow.lib
+.PHONY: top-views
+top-views: $(TOP)/destage_top_slow.lib $(TOP)/destage_top_typ.lib $(TOP)/destage_top_fast.lib

@@ -66,12 +66,12 @@ set halos {
   RM_IHPSG13_1P_256x32_c2_bm_bist {20 40}
   destage_lane {16 7.56}
 }
-# The die of the top is to be 56% full, counted with the lanes' cells and
-# RAMs; at placement the clock tree and hold repair, about two points, are
-# still to come. The lane is sized from its synthesized area at 56%, and
-# scan, ties and repair bring it to about 63%; beyond 65% its pin channels
-# and the RAM stack's edges crowd.
-set utilization_range [dict get {destage_lane {56.0 65.0} destage_top {52.0 58.0}} $level]
+# The die of the top is to be 56% full once routed, counted with the lanes'
+# cells and RAMs. The clock trees, hold buffers and repair after placement
+# added 15% to the lane's placed area in its first full run, so the lane
+# stands at 50 to 56% at placement and the top, whose band is spread, at 45
+# to 52%.
+set utilization_range [dict get {destage_lane {50.0 56.0} destage_top {45.0 52.0}} $level]
 set channel_rows_min 80.0
 set lane_channel_max 40.0
 

@@ -139,7 +139,7 @@ reason = "scan flops, lockup latches and chains are inserted after placement, an
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "scan lockup latches, open while clk is low: where each top chain segment enters its lane, whose first flop takes the bit half a cycle later, and beside the far flop of any stitch over 150 um"
+reason = "scan lockup latches of the top, open while clk is low, beside the far flop of any stitch over 150 um; each lane chain ends in its own, from which the top segment's first flop takes the bit half a cycle later"
 
 [[allow]]
 what = "unread_input"
@@ -156,5 +156,5 @@ to_ns = "sustained_end_ns"
 mode = "func"
 # The chip's five taps per rail land on the TopMetal1 bars, at a tenth, three
 # tenths, half, seven tenths and nine tenths of the die's width.
-sources.VDD = [["TopMetal1", 373.63, 2282.78], ["TopMetal1", 1120.90, 2282.78], ["TopMetal1", 1868.16, 2282.78], ["TopMetal1", 2615.42, 2282.78], ["TopMetal1", 3362.69, 2282.78]]
-sources.VSS = [["TopMetal1", 373.63, 11.68], ["TopMetal1", 1120.90, 11.68], ["TopMetal1", 1868.16, 11.68], ["TopMetal1", 2615.42, 11.68], ["TopMetal1", 3362.69, 11.68]]
+sources.VDD = [["TopMetal1", 401.42, 2513.36], ["TopMetal1", 1204.27, 2513.36], ["TopMetal1", 2007.12, 2513.36], ["TopMetal1", 2809.97, 2513.36], ["TopMetal1", 3612.82, 2513.36]]
+sources.VSS = [["TopMetal1", 401.42, 11.68], ["TopMetal1", 1204.27, 11.68], ["TopMetal1", 2007.12, 11.68], ["TopMetal1", 2809.97, 11.68], ["TopMetal1", 3612.82, 11.68]]

@@ -8,17 +8,22 @@ open_stage 3_3_stitch
 # are taken off before the tree and joined to its root after it,
 # so that the RAMs are clocked early and their read path gains the tree's
 # insertion delay. Their inputs have several nanoseconds to spare. In the top
-# the lanes' clock pins join the root likewise, and each lane's own tree then
+# the lanes' clock pins are taken off too, and each lane's own tree then
 # stands in for the depth of the top's tree.
 set block [ord::get_db_block]
 set macro_clock_pins [list]
+set lane_clock_pins [list]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     if {[regexp {^([AB]_(BIST_)?CLK|clk)$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend macro_clock_pins [list $iterm [$iterm getNet]]
+      if {[dict exists $blocks [[$inst getMaster] getName]]} {
+        lappend lane_clock_pins [list $iterm [$iterm getNet]]
+      } else {
+        lappend macro_clock_pins [list $iterm [$iterm getNet]]
+      }
       $iterm disconnect
     }
   }
@@ -26,10 +31,12 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold eight
-# sinks at most.
+# sinks at most. With buffers every 200 um on the trunk, registers that the
+# builder hung on trunk nets 600 um from their driver saw 0.3 ns of slew at
+# the typical corner against sign-off's 0.15.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -repair_clock_nets -dont_use_dummy_load
 # The macros hang on a branch of their own, one buffer after the root, so
 # that their wire does not slow the registers' tree.
@@ -59,6 +66,55 @@ foreach pair $macro_clock_pins {
     dict set macro_nets [$net getName] $branch
   }
   $iterm connect [dict get $macro_nets [$net getName]]
+}
+
+# LANE CLOCKS
+# The lanes' clock pins hang on a balanced tree of their own, one buffer
+# between each pair of neighbouring lanes and one between the pairs, so that
+# every lane sees the same wire. On the RAMs' branch the lanes were clocked
+# up to 0.73 ns apart, as the flat timing of the whole die showed.
+proc new_clock_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  return $net
+}
+
+if {[llength $lane_clock_pins] > 0} {
+  set lane_pins [list]
+  foreach pair $lane_clock_pins {
+    lassign $pair iterm net
+    lassign [$iterm getAvgXY] found x y
+    lappend lane_pins [list $iterm $x $y]
+  }
+  set lane_pins [lsort -integer -index 1 $lane_pins]
+  if {[llength $lane_pins] % 2 != 0 || [llength [lsort -unique [lmap pair $lane_clock_pins {[lindex $pair 1] getName}]]] != 1} {
+    utl::error FLW 41 "the lane clock tree needs an even number of lanes on one clock net"
+  }
+  set root_net [lindex $lane_clock_pins 0 1]
+  # Buffers stand 20 um above the pins, in the band's rows.
+  set above [expr {20 * [$block getDbUnitsPerMicron]}]
+  set pair_points [list]
+  foreach {first second} $lane_pins {
+    lappend pair_points [list [expr {([lindex $first 1] + [lindex $second 1]) / 2.0}] \
+      [expr {max([lindex $first 2], [lindex $second 2]) + $above}] $first $second]
+  }
+  set root_x [expr {[tcl::mathop::+ {*}[lmap point $pair_points {lindex $point 0}]] / double([llength $pair_points])}]
+  set root_y [lindex $pair_points 0 1]
+  set lane_root [new_clock_buffer lane_clock_root $root_x $root_y $root_net]
+  set index 0
+  foreach point $pair_points {
+    lassign $point x y first second
+    set pair_net [new_clock_buffer "lane_clock_pair_$index" $x $y $lane_root]
+    [lindex $first 0] connect $pair_net
+    [lindex $second 0] connect $pair_net
+    incr index
+  }
 }
 connect_supplies
 detailed_placement
@@ -90,7 +146,8 @@ foreach net [$block getNets] {
   }
   set leaf_net 1
   foreach iterm $sinks {
-    if {[regexp {^sg13g2_(buf|inv|slgcp)} [[[$iterm getInst] getMaster] getName]]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|slgcp)} $master] || [dict exists $blocks $master]} {
       set leaf_net 0
     }
   }
@@ -141,11 +198,71 @@ foreach net [$block getNets] {
     incr split
   }
 }
+puts "long clock leaves: $split buffers added"
+
+# New clock buffer with its output net, at the centre of the given sinks,
+# which move onto it.
+proc clock_buffer {name parent members} {
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# FANOUT
+# The kit's fanout limit of 8 holds on clocks too; the tree's roots drove up
+# to 16. The loads of a wider clock net go to buffers of eight, by position.
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  # A port drives a net that no pin drives, and is a load of any other.
+  set loads [list]
+  set driver_pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr driver_pins
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set port_loads [expr {$driver_pins > 0 ? [llength [$net getBTerms]] : 0}]
+  if {[llength $loads] + $port_loads <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  if {$groups > 8} {
+    utl::error FLW 40 "clock net [$net getName] has [llength $loads] loads"
+  }
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lmap load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $load 2}]
+    clock_buffer "clock_fanout_${split_nets}_$group" $net $members
+  }
+  incr split_nets
+}
+puts "wide clock nets: $split_nets split"
 connect_supplies
 detailed_placement
-puts "long clock leaves: $split buffers added"
-detailed_placement
-puts "macro clock pins on the tree's root: [llength $macro_clock_pins]"
+puts "macro clock pins on their branch: [llength $macro_clock_pins], lane clock pins on theirs: [llength $lane_clock_pins]"
 
 # The port budgets follow the tree, so the constraints are read again.
 set ::clock_tree_built 1

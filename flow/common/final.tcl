@@ -15,6 +15,31 @@ foreach net [$block getNets] {
 }
 puts "nets renamed: $renamed"
 
+# CHAIN LIST
+# The stitching stage's list with each element's final master, since repair
+# resized some scan flops after stitching.
+set handle [open $build_dir/scan_chains.txt]
+set lines [split [string trimright [read $handle] "\n"] "\n"]
+close $handle
+set listing [open $build_dir/final_chains.txt w]
+set resized 0
+foreach line $lines {
+  if {[regexp {^(\d+) (flop|lockup) (\S+) (\S+)$} $line -> position kind name master]} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 90 "$name of the chain list is not in the final database"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      set master [[$inst getMaster] getName]
+      incr resized
+    }
+    set line "$position $kind $name $master"
+  }
+  puts $listing $line
+}
+close $listing
+puts "chain list: $resized elements resized after stitching"
+
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches.
 connect_supplies
@@ -24,8 +49,15 @@ write_verilog $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_pg.v
 
 # PARASITICS
+# Extracted as sign-off extracts, with its cut resistances, and written for
+# each corner with sign-off's capacitance scale.
+set_extraction_cuts
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/final.spef
+write_corner_spef $build_dir/final.spef $build_dir/final_slow.spef 1.12
+write_corner_spef $build_dir/final.spef $build_dir/final_fast.spef 0.88
+read_spef -corner slow $build_dir/final_slow.spef
+read_spef -corner fast $build_dir/final_fast.spef
 
 # TIMING AT BOTH CORNERS
 report_worst_slack -max -digits 3

@@ -59,7 +59,7 @@ STAMP_$(2)_final = $(3)/5_2_route.odb $(5) $$(SDC_FILES) flow/common/final.tcl $
 $$(BUILD)/stamps/$(2)_final.sha: $(3)/5_2_route.odb
 $(3)/final.odb: $$(BUILD)/stamps/$(2)_final.sha
 	$$(call run_stage,$(1),flow/common/final.tcl,6_final,$(4))
-$(3)/final.def $(3)/final.v $(3)/final.spef: $(3)/final.odb
+$(3)/final.def $(3)/final.v $(3)/final.spef $(3)/final_slow.spef $(3)/final_fast.spef $(3)/final_chains.txt: $(3)/final.odb
 
 # GDS
 STAMP_$(2)_gds = $(3)/final.odb $(7) $(8) flow/common/gds.py

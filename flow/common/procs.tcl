@@ -236,9 +236,156 @@ proc open_stage {name {tree_built 0}} {
   read_libraries $sram_macros $blocks
   set ::clock_tree_built $tree_built
   read_checked_sdc $::env(SDC_FILE)
-  source $platform_dir/setRC.tcl
+  set_flow_rc
   set_dont_use_cells
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+}
+
+# PARASITIC ESTIMATES
+# The platform's layer and wire values at sign-off's corners: sign-off
+# extracts with 20 ohms on each cut of Via1 to Via4, 4 on TopVia1 and 2.2 on
+# TopVia2, and times the slow corner with 1.12 times the capacitance and the
+# fast corner with 0.88 times it. With the nominal values the flow's repair
+# stopped 0.5 ns short of sign-off's slack on weak drivers of long wires.
+# A session with one corner, as the views' are, gives {"" FACTOR}.
+proc set_flow_rc {{corners {slow 1.12 fast 0.88}}} {
+  global platform_dir
+  set handle [open $platform_dir/setRC.tcl]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach {corner factor} $corners {
+    set which [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    set layers 0
+    set wires 0
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)\s*$} $line -> layer r c]} {
+        set_layer_rc {*}$which -layer $layer -resistance $r -capacitance [expr {$c * $factor}]
+        incr layers
+      } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)\s*$} $line -> kind r c]} {
+        set_wire_rc {*}$which -$kind -resistance $r -capacitance [expr {$c * $factor}]
+        incr wires
+      }
+    }
+    if {$layers != 5 || $wires != 2} {
+      utl::error FLW 6 "setRC.tcl gave $layers layers and $wires wire values, not 5 and 2"
+    }
+    foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+      set_layer_rc {*}$which -via $via -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+}
+
+# Sign-off's cut resistances in the technology, for extraction.
+proc set_extraction_cuts {} {
+  set tech [[ord::get_db] getTech]
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
+# A corner's parasitics from the nominal extraction: sign-off scales the
+# capacitance by the SPEF's unit.
+proc write_corner_spef {nominal target factor} {
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" text]
+  if {$count != 1} {
+    utl::error FLW 7 "$nominal has no *C_UNIT 1 PF line"
+  }
+  set handle [open $target w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# MARGIN OBSTRUCTIONS
+# A hard block keeps its routing out of the margins between its core and its
+# north and south edges, so that the parent's wires along them cannot meet its
+# own. Each pin keeps a corridor of 1.2 um on its layer from the edge to the
+# core. Returns {layer {{x1 y1 x2 y2} ...} ...} in um for Metal1 to Metal5,
+# for the given edges. On a layer without pins the north and south boxes leave
+# a strip of the given width open along the edge, where the parent may land a
+# via beside a pin; the west and east boxes reach the edge and the corners. A
+# clearance keeps the boxes off the core's edge, where the rows' rails reach
+# into the margin.
+proc margin_obstructions {edges strip {clearance 0.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  lassign [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$v / double($dbu)}}] dx1 dy1 dx2 dy2
+  lassign [lmap v [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$v / double($dbu)}}] cx1 cy1 cx2 cy2
+  set half 0.6
+  # Corridors by {layer edge}: x intervals on the north and south edges, y
+  # intervals on the west and east edges.
+  set corridors [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {[$box yMax] >= [$die yMax]} {
+          dict lappend corridors "$layer north" [list [expr {$x - $half}] [expr {$x + $half}]]
+        } elseif {[$box yMin] <= [$die yMin]} {
+          dict lappend corridors "$layer south" [list [expr {$x - $half}] [expr {$x + $half}]]
+        } elseif {[$box xMin] <= [$die xMin]} {
+          dict lappend corridors "$layer west" [list [expr {$y - $half}] [expr {$y + $half}]]
+        } elseif {[$box xMax] >= [$die xMax]} {
+          dict lappend corridors "$layer east" [list [expr {$y - $half}] [expr {$y + $half}]]
+        } else {
+          utl::error FLW 8 "pin [$bterm getName] is not on the die's edge"
+        }
+      }
+    }
+  }
+  set result [dict create]
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set pins 0
+    foreach edge {north south west east} {
+      set pins [expr {$pins || [dict exists $corridors "$layer $edge"]}]
+    }
+    set inset [expr {$pins ? 0.0 : $strip}]
+    # The west and east margins take the corners; the north and south
+    # margins lie between them.
+    set x1 [expr {$cx1 - $clearance}]
+    set y1 [expr {$cy1 - $clearance}]
+    set x2 [expr {$cx2 + $clearance}]
+    set y2 [expr {$cy2 + $clearance}]
+    set margins [dict create \
+      west  [list $dx1 $dy1 $x1 $dy2] \
+      east  [list $x2 $dy1 $dx2 $dy2] \
+      south [list $x1 [expr {$dy1 + $inset}] $x2 $y1] \
+      north [list $x1 $y2 $x2 [expr {$dy2 - $inset}]]]
+    set boxes [list]
+    foreach edge $edges {
+      set margin [dict get $margins $edge]
+      lassign $margin left bottom right top
+      set cuts [list]
+      if {[dict exists $corridors "$layer $edge"]} {
+        set cuts [lsort -real -index 0 [dict get $corridors "$layer $edge"]]
+      }
+      set along [expr {$edge in {north south}}]
+      set position [expr {$along ? $left : $bottom}]
+      set end [expr {$along ? $right : $top}]
+      foreach cut [concat $cuts [list [list $end $end]]] {
+        lassign $cut low high
+        if {$low > $position} {
+          if {$along} {
+            lappend boxes [list $position $bottom [expr {min($low, $end)}] $top]
+          } else {
+            lappend boxes [list $left $position $right [expr {min($low, $end)}]]
+          }
+        }
+        set position [expr {max($position, $high)}]
+      }
+    }
+    dict set result $layer $boxes
+  }
+  return $result
 }
 
 # The platform's list: the clock gates are instantiated by the RTL alone, and

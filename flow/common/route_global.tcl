@@ -1,10 +1,37 @@
 source flow/common/procs.tcl
 open_stage 4_cts 1
+set block [ord::get_db_block]
+
+# GLOBAL ROUTE
+# Metal2 carries the cell pins and Metal3 much of the pin traffic, so they
+# keep more room.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 $metal3_adjustment
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -congestion_report_file $build_dir/logs/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing "global route before repair" global_routing
+
+# REPAIR
+# Sign-off reads the typical corner too, whose slew and capacitance limits at
+# the RAMs' pins are a fifth below the slow corner's: repair keeps that margin.
+# The estimates carry sign-off's corner scales (set_flow_rc).
+global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 15
+repair_design -slew_margin 25 -cap_margin 25
+puts "flash port buffers fenced: [fence_flash_buffers]"
+detailed_placement
 
 # BLOCK ANTENNAS
 # The lane's abstract carries no antenna values, so a net that crosses its
 # edge can break the rule in the GDS while check_antennas passes. Each lane
-# input, and each gate that a lane drives, gets a diode beside it.
+# input, and each gate that a lane drives, gets a diode beside it. They are
+# placed after repair: placed before global routing, they kept the resizer
+# from buffering those nets, and the buses to the lanes ran 3 mm from single
+# registers (928 fF against 600 at sign-off).
 if {[llength $blocks] > 0} {
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -48,28 +75,6 @@ if {[llength $blocks] > 0} {
   puts "block antennas: $diodes diodes"
 }
 
-# GLOBAL ROUTE
-# Metal2 carries the cell pins and Metal3 much of the pin traffic, so they
-# keep more room.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 $metal3_adjustment
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-global_route -congestion_report_file $build_dir/logs/congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage_timing "global route before repair" global_routing
-
-# REPAIR
-# Sign-off reads the typical corner too, whose slew and capacitance limits at
-# the RAMs' pins are a fifth below the slow corner's, and its slow corner has
-# 12% more capacitance than these estimates: repair keeps that margin.
-global_route -start_incremental
-repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
-repair_design -slew_margin 25 -cap_margin 25
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 15
-repair_design -slew_margin 25 -cap_margin 25
-puts "flash port buffers fenced: [fence_flash_buffers]"
-detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/logs/congestion_repair.rpt
 
 # ANTENNAS

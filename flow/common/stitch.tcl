@@ -79,11 +79,30 @@ proc new_cell {master name x y} {
 # flop's value through the high phase of that flop's clock. It launches on
 # the falling edge, so it stands at the pin that it drives, and the long
 # stitch to it from the chain's last flop has the whole cycle.
+# The latch takes the clock ahead of any clock gate: on a gated branch, the
+# clock tree gave the lane's exit latches, far from their gated registers,
+# 0.4 ns more latency than the mean.
+proc ungated_clock {net} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      return $net
+    }
+    set net [[$gate findITerm CLK] getNet]
+  }
+  return $net
+}
+
 proc lockup_latch {name last_flop x y} {
   global block
   set latch [new_cell sg13g2_dllrq_1 $name $x $y]
   attach $latch D [output_net $last_flop Q]
-  attach $latch GATE_N [[$last_flop findITerm CLK] getNet]
+  attach $latch GATE_N [ungated_clock [[$last_flop findITerm CLK] getNet]]
   set tie [new_cell sg13g2_tiehi ${name}_tie $x $y]
   attach $latch RESET_B [output_net $tie L_HI]
   return $latch
@@ -99,8 +118,10 @@ foreach inst [$block getInsts] {
 set flop_count [dict size $flops]
 
 # CHAIN LENGTHS
-# Lane chains are equal to one flop. Top segment i joins chain i mod 8 of lane
-# i div 8, and the segments make the whole chains equal to one element.
+# Lane chains are equal to one flop. Chain i of the top runs from its scan_in
+# port through chain i mod 8 of lane i div 8, whose exit lockup latch ends it
+# in the lane, and then through top segment i to its scan_out port. The
+# segments make the whole chains equal to one element.
 set lane_lengths [list]
 if {$level eq "destage_lane"} {
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -119,15 +140,15 @@ if {$level eq "destage_lane"} {
   if {[llength $lane_lengths] != 8} {
     utl::error FLW 70 "$lane_file lists [llength $lane_lengths] chains, not 8"
   }
-  set total [expr {$flop_count + $scan_chains}]
+  set total $flop_count
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr total [lindex $lane_lengths [expr {$chain % 8}]]
   }
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set whole [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
-    lappend segments [expr {$whole - 1 - [lindex $lane_lengths [expr {$chain % 8}]]}]
+    lappend segments [expr {$whole - [lindex $lane_lengths [expr {$chain % 8}]]}]
   }
-  set start [pin_center [$block findBTerm "scan_in\[0\]"]]
+  set start [pin_center [$block findBTerm "scan_out\[0\]"]]
 }
 
 # ORDER BY PLACEMENT
@@ -151,6 +172,13 @@ while {[gets $handle line] >= 0} {
   dict lappend chains $chain [dict get $flops $name]
 }
 close $handle
+# The tour starts at the west edge, where the top's scan_out ports are, so
+# each top segment runs against the tour: from its lane to its port.
+if {$level eq "destage_top"} {
+  dict for {chain members} $chains {
+    dict set chains $chain [lreverse $members]
+  }
+}
 
 # SCAN ENABLE
 set scan_en [[$block findBTerm scan_en] getNet]
@@ -165,8 +193,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
 
-  # Chain input: the lane's scan_in port, or in the top the port's net, which
-  # the RTL takes straight to the lane.
+  # Chain input: the lane's scan_in port, or in the top the lane's scan_out
+  # pin, whose net the RTL takes to the top's scan_out port. The top's
+  # scan_in ports stay on the lanes' scan_in pins, as the RTL has them.
   if {$level eq "destage_lane"} {
     set input [$scan_in getNet]
     if {$input eq "NULL"} {
@@ -175,9 +204,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   } else {
     set lane [$block findInst "u_lane[expr {$chain / 8}]"]
-    set lane_pin [$lane findITerm "scan_in\[[expr {$chain % 8}]\]"]
+    set lane_pin [$lane findITerm "scan_out\[[expr {$chain % 8}]\]"]
     set input [$lane_pin getNet]
-    $lane_pin disconnect
+    if {$input eq "NULL"} {
+      utl::error FLW 72 "[$lane getName]/scan_out\[[expr {$chain % 8}]\] is open"
+    }
   }
   # A stitch over 150 um, where the order must jump between the regions
   # that the RAMs separate, gets a lockup latch beside its far flop.
@@ -210,27 +241,36 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     attach $latch Q $output
     set length [expr {[llength $elements] + 1}]
   } else {
-    lassign [$lane_pin getAvgXY] found pin_x pin_y
-    set latch [lockup_latch "scan_lockup_entry_$chain" [lindex $members end] \
-      [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-    set output [odb::dbNet_create $block "scan_lane_in_$chain"]
-    attach $latch Q $output
-    $lane_pin connect $output
+    # The lane's exit lockup latch launches on the falling edge, so the
+    # stitch from the lane's pin to the segment's first flop has half a cycle.
+    # The segment's last flop drives the port through a buffer of its own,
+    # which keeps the wire to the west edge off its functional net, with the
+    # whole cycle.
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    sweep_dead_driver $old
+    set buffer [new_cell sg13g2_buf_4 "scan_out_buffer_$chain" {*}[center [lindex $members end]]]
+    attach $buffer A [output_net [lindex $members end] Q]
+    set output [odb::dbNet_create $block "scan_out_$chain"]
+    $scan_out connect $output
+    attach $buffer X $output
     set lane_length [lindex $lane_lengths [expr {$chain % 8}]]
-    set length [expr {[llength $elements] + 1 + $lane_length}]
+    set length [expr {$lane_length + [llength $elements]}]
   }
 
   puts $listing "chain $chain scan_in\[$chain\] scan_out\[$chain\] length $length"
   set position 0
+  if {$level eq "destage_top"} {
+    puts $listing "$position block u_lane[expr {$chain / 8}] [expr {$chain % 8}]"
+    incr position
+  }
   foreach element $elements {
     lassign $element kind inst
     puts $listing "$position $kind [$inst getName] [[$inst getMaster] getName]"
     incr position
   }
-  puts $listing "$position lockup [$latch getName] sg13g2_dllrq_1"
-  incr position
-  if {$level eq "destage_top"} {
-    puts $listing "$position block u_lane[expr {$chain / 8}] [expr {$chain % 8}]"
+  if {$level eq "destage_lane"} {
+    puts $listing "$position lockup [$latch getName] sg13g2_dllrq_1"
   }
   puts $listing "end"
 }

@@ -17,34 +17,35 @@ foreach macro $sram_macros {
 }
 
 # The view SDC has no driving cells, which write_timing_model would count
-# into every arc.
-read_checked_sdc $::env(VIEW_SDC_FILE)
-source $platform_dir/setRC.tcl
+# into every arc. The routed lane's views are written with its clock tree
+# propagated, so that every arc holds the tree's insertion delay, and with
+# sign-off's parasitics of the corner. The placed lane has no tree yet.
 if {$::env(VIEW_STAGE) eq "final"} {
-  read_spef $build_dir/final.spef
+  set ::clock_tree_built 1
+  read_checked_sdc $::env(VIEW_SDC_FILE)
+  set_flow_rc [list "" [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]]
+  read_spef $build_dir/[dict get {slow final_slow typ final fast final_fast} $corner].spef
 } else {
+  set ::clock_tree_built 0
+  read_checked_sdc $::env(VIEW_SDC_FILE)
+  set_flow_rc [list "" [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]]
   estimate_parasitics -placement
 }
 write_timing_model -library_name destage_lane_$corner -cell_name destage_lane \
   $view_dir/destage_lane_$corner.lib
 
-# The obstruction is the lane's core on Metal1 to Metal5, and on Metal1 and
-# Metal2 the margins as well, but for a 1 um strip along the edges where the
-# pins are. With the core alone the top's Metal2 wires met the lane's in the
-# margins (778 faults in the top's LVS); with the margins obstructed on every
-# layer, or with the lane's wires there shape by shape, the top's global
-# route overflowed. On TopMetal1 only the lane's own wires are obstructions,
+# The obstruction is the lane's core on Metal1 to Metal5 and its margins. In
+# the north and south margins, which the lane keeps clear, a corridor stays
+# open from each pin to the core, and on layers without pins a 1 um strip
+# along the edge. The west and east margins carry the lane's own wires. On TopMetal1 only the lane's own wires are obstructions,
 # and its straps stay pins for the top to overlay.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 0 $view_dir/destage_lane.lef
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set core_x1 [expr {[$core xMin] / double($dbu)}]
-  set core_y1 [expr {[$core yMin] / double($dbu)}]
-  set core_x2 [expr {[$core xMax] / double($dbu)}]
-  set core_y2 [expr {[$core yMax] / double($dbu)}]
-  set obstruction [format "%.3f %.3f %.3f %.3f" $core_x1 $core_y1 $core_x2 $core_y2]
+  set obstruction [format "%.3f %.3f %.3f %.3f" [expr {[$core xMin] / double($dbu)}] \
+    [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
   set file [open $view_dir/destage_lane.lef]
   set text [read $file]
   close $file
@@ -56,20 +57,12 @@ if {$corner eq "slow"} {
     if {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
       continue
     }
-    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
-      if {$layer eq "TopMetal1"} {
-        dict lappend shapes $layer $line
-      }
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line] && $layer eq "TopMetal1"} {
+      dict lappend shapes $layer $line
     }
   }
-  set die [$block getDieArea]
-  set die_x1 [expr {[$die xMin] / double($dbu) + 1.0}]
-  set die_y1 [expr {[$die yMin] / double($dbu) + 1.0}]
-  set die_x2 [expr {[$die xMax] / double($dbu) - 1.0}]
-  set die_y2 [expr {[$die yMax] / double($dbu) - 1.0}]
-  foreach layer {Metal1 Metal2} {
-    foreach box [list [list $die_x1 $die_y1 $core_x1 $die_y2] [list $core_x2 $die_y1 $die_x2 $die_y2] \
-                      [list $core_x1 $die_y1 $core_x2 $core_y1] [list $core_x1 $core_y2 $core_x2 $die_y2]] {
+  dict for {layer boxes} [margin_obstructions {north south west east} 1.0] {
+    foreach box $boxes {
       dict lappend shapes $layer "     RECT  [format "%.3f %.3f %.3f %.3f" {*}$box] ;"
     }
   }

@@ -8,7 +8,7 @@ read_libraries $sram_macros
 read_verilog $build_dir/synth.v
 link_design destage_lane
 read_checked_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_flow_rc
 set_dont_use_cells
 check_constraints
 
@@ -17,17 +17,18 @@ set block [ord::get_db_block]
 prepare_netlist
 
 # DIE
-# The core is sized for the top: the top's die comes to 56% once scan, ties
-# and repair have filled the lanes (0.34 mm2 of synthesized cells and 0.60 mm2
-# of RAM over 1.64 mm2 here, 63% at placement). The width, thirteen strap
-# pitches less the lane channel, puts the top near 1.6:1. The RAM stack takes
-# the south 1,260 um, the FIFO the rest. The margins are whole sites and whole
-# rows, so that the tracks meet the cells.
+# The core is sized for the top's utilization of 56%: with the frozen netlist
+# all cells of every level and the 19 RAMs, after scan, the clock trees and
+# repair, take 5.49 mm2, so the top's core needs about 9.9 mm2. The lane's
+# core of 960 x 2,079 um (550 rows) gives the top a core of 3,994 x 2,480 um
+# and a die near 1.6:1. The width is thirteen strap pitches less the lane
+# channel. The RAM stack takes the south 1,260 um, the FIFO the rest. The
+# margins are whole sites and whole rows, so that the tracks meet the cells.
 set dbu [$block getDbUnitsPerMicron]
 set margin_x    10.08
 set margin_y    11.34
-set core_width  888.00
-set core_height 1848.42
+set core_width  960.00
+set core_height 2079.00
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
-set strap_pitch 72.00
+set strap_pitch 77.28
 set lane_channel [expr {13 * $strap_pitch - $die_width}]
 if {$lane_channel < 20 || $lane_channel > 40} {
   utl::error FLW 50 "strap pitch $strap_pitch leaves a lane channel of $lane_channel um"
@@ -33,6 +33,26 @@ add_pdn_connect -grid parity_rams -layers {Metal4 Metal5}
 add_pdn_connect -grid parity_rams -layers {Metal5 TopMetal1}
 
 pdngen
+
+# MARGINS
+# The lane routes nothing in its north and south margins but for a corridor
+# from each pin to the core, so the top's wires along those edges cannot meet
+# the lane's own. Its west and east margins carry its wires past the RAM stack,
+# and the abstract obstructs them whole. With the obstructions
+# in place before the grid, the top row's cells lost their VSS connection
+# (PSM-0069), so they come after it, half a micron off the core, where the
+# rows' rails reach into the margin.
+set dbu [$block getDbUnitsPerMicron]
+set obstructions 0
+foreach {layer boxes} [margin_obstructions {north south} 0.0 0.5] {
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu / 5) * 5}}] x1 y1 x2 y2
+    odb::dbObstruction_create $block $tech_layer $x1 $y1 $x2 $y2
+    incr obstructions
+  }
+}
+puts "margin obstructions: $obstructions"
 
 # CHECKS
 check_supplies floorplan

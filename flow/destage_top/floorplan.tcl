@@ -6,7 +6,7 @@ read_libraries $sram_macros $blocks
 read_verilog $build_dir/synth.v
 link_design destage_top
 read_checked_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_flow_rc
 set_dont_use_cells
 check_constraints
 
