@@ -268,6 +268,122 @@ puts "macro clock pins on their branch: [llength $macro_clock_pins], lane clock 
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# GATED BRANCHES
+# A clock gate's branch is as deep as the registers it serves demand, so a
+# gate with many registers spread over the block clocked them up to 0.7 ns
+# after the others (the serializer's parity word in the lane). The clock pin
+# of a gate whose registers are over 0.2 ns late moves up the tree, to the net
+# above it whose arrival comes nearest to making up that time, among those
+# with room under the fanout limit.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    return ""
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  return [expr {$arrival eq "INF" || $arrival eq "" ? "" : $arrival}]
+}
+
+proc branch_registers {net} {
+  set found [list]
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      } elseif {[string match sg13g2_sdf* [$master getName]] || [string match sg13g2_dl* [$master getName]]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [pin_arrival $iterm]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+set registers [list]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend registers [$inst findITerm CLK]
+  }
+}
+set block_mean [mean_arrival $registers]
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set gated [branch_registers [[$inst findITerm GCLK] getNet]]
+  set gate_mean [mean_arrival $gated]
+  if {[llength $gated] == 0 || $gate_mean eq ""} {
+    continue
+  }
+  set late [expr {$gate_mean - $block_mean}]
+  if {$late < 0.2} {
+    continue
+  }
+  set gate_arrival [pin_arrival $clock_pin]
+  # Up the tree through buffers; each step is a candidate net.
+  set net [$clock_pin getNet]
+  set best ""
+  set best_error $late
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upper [clock_driver $net]
+    if {$upper eq ""} {
+      break
+    }
+    set upper_arrival [pin_arrival $upper]
+    if {$upper_arrival eq ""} {
+      break
+    }
+    set error [expr {abs($gate_arrival - $upper_arrival - $late)}]
+    if {[llength [$net getITerms]] - 1 < 8 && $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved_gates
+    puts [format "gated branch %s: %d registers %.3f ns late, clock pin moved to %s" \
+      [$inst getName] [llength $gated] $late [$best getName]]
+  }
+}
+puts "gated branches moved up: $moved_gates"
+estimate_parasitics -placement
 report_clock_skew -digits 3
 report_stage_timing "clock tree before repair"
 

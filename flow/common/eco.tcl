@@ -4,8 +4,8 @@ open_stage 5_2_route 1
 # PARASITICS
 # The routed wires at sign-off's corners drive the repair.
 set_propagated_clock [all_clocks]
-read_spef -corner slow $build_dir/5_2_route_max.spef
-read_spef -corner fast $build_dir/5_2_route_min.spef
+read_spef -corner slow $build_dir/5_2_route_slow.spef
+read_spef -corner fast $build_dir/5_2_route_fast.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -25,22 +25,61 @@ foreach net [$block getNets] {
 puts "nets renamed: $renamed"
 
 # REPAIR
-# Sign-off missed setup by 0.58 ns on the routed lane, on fanout trees and
-# weak gates that drive long wires, which the estimates before routing had
-# put lower. Cells that exist keep their places. New and resized cells move,
-# and the nets whose pins moved or changed lose their wires and are routed
-# again.
+# The routed wires of a few weak gates came out longer than global routing
+# had them, and setup then missed by up to 0.08 ns at sign-off. Cells that
+# exist keep their places. New and resized cells move, and the nets whose
+# pins moved or changed lose their wires and are routed again; the RAMs and
+# other fixed cells keep theirs. A repair with the margins of global route,
+# which also took the RAMs' nets for changed, touched 913 nets, whose detailed
+# route did not converge, so this one keeps to what sign-off misses.
 remove_fillers
 set placed [dict create]
+set fixed [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+  } else {
+    dict set fixed [$inst getName] 1
   }
 }
 global_route -start_incremental
-repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+
+# CLOCK PIN SLEW
+# A few registers that the tree builder hung on trunk nets, far from the
+# driver, see over 0.15 ns of slew at the typical corner, about 0.22 ns at the
+# slow one. Each gets a buffer of its own beside it, fed from that net; timing
+# repair then takes up the buffer's delay.
+set slow_clock_pins 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {$pin eq "" || [get_property $pin slew_max] <= 0.22} {
+    continue
+  }
+  set net [$iterm getNet]
+  lassign [$inst getLocation] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "clock_pin_buffer_$slow_clock_pins"]
+  set leaf [odb::dbNet_create $block "clock_pin_buffer_$slow_clock_pins"]
+  $leaf setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  $iterm disconnect
+  $iterm connect $leaf
+  incr slow_clock_pins
+}
+connect_supplies
+puts "clock pins over 0.22 ns at the slow corner: $slow_clock_pins buffered"
+
+# Sign-off's typical corner holds the RAMs' pins to a slew and capacitance a
+# fifth below the slow corner's.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
 puts "flash port buffers fenced: [fence_flash_buffers]"
 dict for {name state} $placed {
   set inst [$block findInst $name]
@@ -58,7 +97,8 @@ dict for {name state} $placed {
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+  if {[dict exists $fixed $name] || ([dict exists $placed $name] \
+      && [dict get $placed $name] eq [list [$inst getMaster] [$inst getLocation]])} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -43,20 +43,17 @@ $(3)/5_2_route.odb: $$(BUILD)/stamps/$(2)_route.sha
 	$$(call run_stage,$(1),flow/common/route_detail.tcl,5_2_route,$(4))
 
 # ECO ON THE ROUTED DATABASE
-# Not yet part of the chain to the final database: its detailed route has
-# not converged (runs/lane_full_run.rst).
-STAMP_$(2)_eco = $(3)/5_2_route.odb $(5) $$(SDC_FILES) flow/common/eco.tcl flow/common/eco_extract.tcl \
-                 flow/common/scale_spef.py $$(FLOW_TCL)
+# Repair at sign-off's corners on the extracted wires, and the detailed route
+# of the nets that it touched.
+STAMP_$(2)_eco = $(3)/5_2_route.odb $(5) $$(SDC_FILES) flow/common/eco.tcl flow/common/eco_extract.tcl $$(FLOW_TCL)
 $$(BUILD)/stamps/$(2)_eco.sha: $(3)/5_2_route.odb
 $(3)/5_3_eco.odb: $$(BUILD)/stamps/$(2)_eco.sha
 	$$(call run_stage,$(1),flow/common/eco_extract.tcl,5_3_extract,$(4))
-	python3 flow/common/scale_spef.py $(3)/5_2_route.spef $(3)/5_2_route_max.spef 1.12
-	python3 flow/common/scale_spef.py $(3)/5_2_route.spef $(3)/5_2_route_min.spef 0.88
 	$$(call run_stage,$(1),flow/common/eco.tcl,5_3_eco,$(4))
 
 # FINAL DATABASE, NETLIST AND PARASITICS
-STAMP_$(2)_final = $(3)/5_2_route.odb $(5) $$(SDC_FILES) flow/common/final.tcl $$(FLOW_TCL)
-$$(BUILD)/stamps/$(2)_final.sha: $(3)/5_2_route.odb
+STAMP_$(2)_final = $(3)/5_3_eco.odb $(5) $$(SDC_FILES) flow/common/final.tcl $$(FLOW_TCL)
+$$(BUILD)/stamps/$(2)_final.sha: $(3)/5_3_eco.odb
 $(3)/final.odb: $$(BUILD)/stamps/$(2)_final.sha
 	$$(call run_stage,$(1),flow/common/final.tcl,6_final,$(4))
 $(3)/final.def $(3)/final.v $(3)/final.spef $(3)/final_slow.spef $(3)/final_fast.spef $(3)/final_chains.txt: $(3)/final.odb

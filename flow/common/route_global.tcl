@@ -32,10 +32,19 @@ detailed_placement
 # placed after repair: placed before global routing, they kept the resizer
 # from buffering those nets, and the buses to the lanes ran 3 mm from single
 # registers (928 fF against 600 at sign-off).
+# Diodes at the lanes' south pins and under them join the south strip's
+# fence; outside it, the legalizer moved them and the cells in their way up
+# to 2.2 mm.
 if {[llength $blocks] > 0} {
-  set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set diodes 0
+  set strip_group [$block findGroup flash_buffers]
+  set strip_top -1
+  if {$strip_group ne "NULL"} {
+    foreach box [[$strip_group getRegion] getBoundaries] {
+      set strip_top [expr {max($strip_top, [$box yMax])}]
+    }
+  }
   foreach inst [$block getInsts] {
     if {![dict exists $blocks [[$inst getMaster] getName]]} {
       continue
@@ -66,13 +75,16 @@ if {[llength $blocks] > 0} {
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect $net
+        if {$y < $strip_top + 10 * [$block getDbUnitsPerMicron]} {
+          $strip_group addInst $diode
+        }
         incr diodes
       }
     }
   }
   connect_supplies
   detailed_placement
-  puts "block antennas: $diodes diodes"
+  puts "block antennas: $diodes diodes, [llength [$strip_group getInsts]] cells in the south strip's fence"
 }
 
 global_route -end_incremental -congestion_report_file $build_dir/logs/congestion_repair.rpt

@@ -61,8 +61,18 @@ if {$corner eq "slow"} {
       dict lappend shapes $layer $line
     }
   }
-  dict for {layer boxes} [margin_obstructions {north south west east} 1.0] {
-    foreach box $boxes {
+  # The margins as the lane's floorplan clears them, 2 um off the core, and
+  # the ring between, where the lane's wires reach the core.
+  set ring 2.0
+  lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}] \
+    core_x1 core_y1 core_x2 core_y2
+  set ring_boxes [list \
+    [list [expr {$core_x1 - $ring}] [expr {$core_y1 - $ring}] [expr {$core_x2 + $ring}] $core_y1] \
+    [list [expr {$core_x1 - $ring}] $core_y2 [expr {$core_x2 + $ring}] [expr {$core_y2 + $ring}]] \
+    [list [expr {$core_x1 - $ring}] $core_y1 $core_x1 $core_y2] \
+    [list $core_x2 $core_y1 [expr {$core_x2 + $ring}] $core_y2]]
+  dict for {layer boxes} [margin_obstructions {north south west east} 1.0 $ring] {
+    foreach box [concat $boxes $ring_boxes] {
       dict lappend shapes $layer "     RECT  [format "%.3f %.3f %.3f %.3f" {*}$box] ;"
     }
   }

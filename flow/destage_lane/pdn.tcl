@@ -38,13 +38,14 @@ pdngen
 # The lane routes nothing in its north and south margins but for a corridor
 # from each pin to the core, so the top's wires along those edges cannot meet
 # the lane's own. Its west and east margins carry its wires past the RAM stack,
-# and the abstract obstructs them whole. With the obstructions
-# in place before the grid, the top row's cells lost their VSS connection
-# (PSM-0069), so they come after it, half a micron off the core, where the
-# rows' rails reach into the margin.
+# and the abstract obstructs them whole. With the obstructions in place before
+# the grid, the top row's cells lost their VSS connection (PSM-0069), so they
+# come after it. They keep 2 um off the core: half a micron off, the wires down
+# the corridors met the grid's via stacks on the outer rows' rails (29 shorts
+# that the router did not clear).
 set dbu [$block getDbUnitsPerMicron]
 set obstructions 0
-foreach {layer boxes} [margin_obstructions {north south} 0.0 0.5] {
+foreach {layer boxes} [margin_obstructions {north south} 0.0 2.0] {
   set tech_layer [[[ord::get_db] getTech] findLayer $layer]
   foreach box $boxes {
     lassign [lmap value $box {expr {round($value * $dbu / 5) * 5}}] x1 y1 x2 y2

@@ -138,7 +138,10 @@ set_io_pin_constraint -region top:[expr {$middle + 720}]-[expr {$middle + 1200}]
   -pin_names [lmap port [get_ports {cmd_* log_*}] {get_name $port}]
 set_io_pin_constraint -region left:[expr {$core_top - $band_height}]-[expr {$core_top - 10}] \
   -pin_names [lmap port [get_ports {tck tms tdi trst_n tdo tdo_en bsr_* scan_* power_fault rst_n}] {get_name $port}]
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 1.44 -corner_avoidance 20
+# The pin placer put a read-data pin 0.21 um from clk, which the router could
+# not clear of Metal4's spacing rule, so clk keeps 5 um of the edge to itself.
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 1.44 -corner_avoidance 20 \
+  -exclude top:[expr {$middle - 5}]-[expr {$middle + 5}]
 
 report_floorplan_area
 
