@@ -11,8 +11,8 @@ FLAT_STA_ENV = FLAT_STA_LANE_DIR=$(LANE_SIGNOFF_DIR) FLAT_STA_TOP_DIR=$(TOP_SIGN
 
 TARGETS_LANE_DB     ?= $(BUILD)/destage_lane/final.odb
 TARGETS_TOP_DB      ?= $(BUILD)/destage_top/final.odb
-TARGETS_LANE_CHAINS ?= $(BUILD)/destage_lane/scan_chains.txt
-TARGETS_TOP_CHAINS  ?= $(BUILD)/destage_top/scan_chains.txt
+TARGETS_LANE_CHAINS ?= $(BUILD)/destage_lane/final_chains.txt
+TARGETS_TOP_CHAINS  ?= $(BUILD)/destage_top/final_chains.txt
 TARGETS_ENV = TARGETS_LANE_DB=$(TARGETS_LANE_DB) TARGETS_TOP_DB=$(TARGETS_TOP_DB) \
               TARGETS_LANE_CHAINS=$(TARGETS_LANE_CHAINS) TARGETS_TOP_CHAINS=$(TARGETS_TOP_CHAINS) \
               TARGETS_LANE_SIGNOFF=$(LANE_SIGNOFF_DIR) TARGETS_TOP_SIGNOFF=$(TOP_SIGNOFF_DIR)
@@ -24,8 +24,8 @@ TARGETS_ENV = TARGETS_LANE_DB=$(TARGETS_LANE_DB) TARGETS_TOP_DB=$(TARGETS_TOP_DB
 flat-sta:
 	cd $(ROOT) && $(FLAT_STA_ENV) FLAT_STA_OUT=$(OWN_CHECKS_DIR)/flat_sta scripts/flat_sta/run.sh
 
-# Flat timing must fail with the core clock tightened and with nets missing
-# from the lane's SPEF (tests/cases).
+# Flat timing must fail with the core clock tightened, with nets missing from
+# the lane's SPEF and with one lane's clock made late (tests/cases).
 flat-sta-fault:
 	cd $(ROOT) && $(FLAT_STA_ENV) FLAT_STA_FAULT_OUT=$(OWN_CHECKS_DIR)/flat_sta_fault scripts/flat_sta/faults.sh
 

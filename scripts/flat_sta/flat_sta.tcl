@@ -214,65 +214,255 @@ if {[catch {
       -fields {slew cap fanout input_pins} -digits 3 > $out/$check.rpt
   }
 
-  # CLOCK SKEW
-  # The spread of the core clock's rising edge at every register and RAM clock
-  # pin, each taken midway between its early and late arrival.
-  set arrivals [list]
-  set unclocked [list]
-  set ram_pins 0
-  foreach pin [all_registers -clock_pins -clock clk] {
-    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      incr ram_pins
+  # CLOCK ARRIVAL
+  # The latency of clk at a pin for one edge, midway between the early and the
+  # late arrival, which under the symmetric 5% derate is the underated latency.
+  # The source edge is read from the path tag, so an inverted branch is
+  # measured from the edge that it came from.
+  proc clock_latency {pin edge} {
+    set clock [get_clocks clk]
+    set vertex [lindex [$pin vertices] 0]
+    set times [dict create]
+    set kind prop
+    foreach side {min max} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ clk ([v^]) \(clock (prop|ideal)\)} [$path tag] -> mark tag_kind]} {
+          continue
+        }
+        if {$tag_kind eq "ideal"} {
+          set kind ideal
+        }
+        dict lappend times $side [expr {[$path arrival] - [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]}]
+      }
+      $paths finish
     }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e3 || abs($early) > 1e3} {
-      lappend unclocked [get_full_name $pin]
-      continue
+    if {[dict size $times] != 2} {
+      return ""
     }
-    lappend arrivals [list [expr {($early + $late) / 2.0}] [get_full_name $pin] [get_property $pin slew_max_rise]]
+    set early [tcl::mathfunc::min {*}[dict get $times min]]
+    set late [tcl::mathfunc::max {*}[dict get $times max]]
+    return [list [expr {($early + $late) / 2.0 * 1e9}] $kind]
   }
-  if {[llength $arrivals] == 0} {
-    error "no clk arrival at any register"
-  }
-  set arrivals [lsort -real -index 0 $arrivals]
-  lassign [lindex $arrivals 0] first first_pin
-  lassign [lindex $arrivals end] last last_pin
-  set report [open $out/skew.rpt w]
-  puts $report [format "%-10s %8s %8s %8s %8s" level sinks earliest latest "max slew"]
-  foreach level [concat top $lanes] {
-    set times [list]
-    set slews [list]
-    foreach entry $arrivals {
-      set in_lane [regexp {^(u_lane\d+)/} [lindex $entry 1] -> owner]
-      if {($level eq "top" && !$in_lane) || ($in_lane && $owner eq $level)} {
-        lappend times [lindex $entry 0]
-        lappend slews [lindex $entry 2]
+
+  # The edge that a clock pin acts on, and whether its cell is a flip-flop or
+  # a latch. A RAM's BIST clock has setup checks but no output arc.
+  proc active_edge {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set kind ""
+    set edge ""
+    set arcs [$vertex out_edge_iterator]
+    while {[$arcs has_next]} {
+      set arc [$arcs next]
+      set role [$arc role]
+      if {$role eq "Reg Clk to Q" || $role eq "Latch En to Q"} {
+        set kind [expr {$role eq "Reg Clk to Q" ? "flip-flop" : "latch"}]
+        set edge [[lindex [$arc timing_arcs] 0] from_edge_name]
+        break
+      }
+      if {$role eq "setup" && $edge eq ""} {
+        set edge [[lindex [$arc timing_arcs] 0] from_edge_name]
       }
     }
-    if {[llength $times]} {
-      puts $report [format "%-10s %8d %8.3f %8.3f %8.3f" $level [llength $times] \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [tcl::mathfunc::max {*}$slews]]
-    } else {
-      puts $report [format "%-10s %8d" $level 0]
+    $arcs finish
+    if {$edge eq ""} {
+      error "[get_full_name $pin] has neither a clock-to-output arc nor a setup check"
+    }
+    return [list $kind $edge]
+  }
+
+  # {latency pin} entries of one level, top or a lane
+  proc in_level {entries level} {
+    lmap entry $entries {
+      set lane [expr {[regexp {^(u_lane\d+)/} [lindex $entry 1] -> lane] ? $lane : "top"}]
+      if {$lane ne $level} {
+        continue
+      }
+      set entry
     }
   }
-  puts $report "\nearliest"
-  foreach entry [lrange $arrivals 0 9] {
-    puts $report [format "  %8.3f  %s" {*}[lrange $entry 0 1]]
+
+  # {count earliest latest mean} of {latency pin} entries
+  proc spread {entries} {
+    set times [lmap entry $entries {lindex $entry 0}]
+    if {![llength $times]} {
+      return [list 0 "" "" ""]
+    }
+    return [list [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
   }
-  puts $report "latest"
-  foreach entry [lreverse [lrange $arrivals end-9 end]] {
-    puts $report [format "  %8.3f  %s" {*}[lrange $entry 0 1]]
+
+  # REGISTERS
+  set registers [list]
+  set register_pins [dict create flip-flop [list] latch [list]]
+  set unclocked [list]
+  set ideal [list]
+  foreach pin [all_registers -clock_pins -clock clk] {
+    if {[get_property [[$pin instance] liberty_cell] is_memory]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    lassign [active_edge $pin] kind edge
+    if {$kind eq ""} {
+      error "$name is a register clock pin without a clock-to-output arc"
+    }
+    set arrival [clock_latency $pin $edge]
+    if {$arrival eq ""} {
+      lappend unclocked $name
+      continue
+    }
+    if {[lindex $arrival 1] eq "ideal"} {
+      lappend ideal $name
+    }
+    dict lappend register_pins $kind [get_property $pin lib_pin_name]
+    lappend registers [list [lindex $arrival 0] $name]
   }
-  if {[llength $unclocked]} {
-    puts $report "without a clk arrival"
-    foreach pin $unclocked {
-      puts $report "  $pin"
+  if {![llength $registers]} {
+    error "no clk arrival at any flip-flop or latch clock pin"
+  }
+  set registers [lsort -real -index 0 $registers]
+  lassign [spread $registers] register_count earliest latest mean
+  set skew [expr {$latest - $earliest}]
+  set counted [list]
+  foreach {kind plural} {flip-flop flip-flops latch latches} {
+    set pins [dict get $register_pins $kind]
+    lappend counted "[llength $pins] $plural ([join [lsort -unique $pins] {, }])"
+  }
+
+  # RAMS AND CLOCK GATES
+  set rams [list]
+  set ram_ports [list]
+  set ram_instances 0
+  set ram_unclocked [list]
+  set gates [list]
+  set gate_cells [list]
+  foreach instance $leaves {
+    set cell [$instance liberty_cell]
+    if {[get_property $cell is_memory]} {
+      incr ram_instances
+      foreach pin [get_pins -of_objects $instance] {
+        set port [get_property $pin lib_pin_name]
+        if {![regexp {^[AB]_(BIST_)?CLK$} $port]} {
+          continue
+        }
+        lappend ram_ports $port
+        set arrival [clock_latency $pin [lindex [active_edge $pin] 1]]
+        if {$arrival eq ""} {
+          lappend ram_unclocked [get_full_name $pin]
+        } else {
+          lappend rams [list [lindex $arrival 0] [get_full_name $pin]]
+        }
+      }
+    } elseif {[string match sg13g2_slgcp* [$cell name]]} {
+      set arrival [clock_latency [get_pins -of_objects $instance -filter "lib_pin_name == CLK"] rise]
+      if {$arrival ne ""} {
+        lappend gates [list [lindex $arrival 0] [get_full_name $instance]]
+        lappend gate_cells [$cell name]
+      }
+    }
+  }
+  lassign [spread $rams] ram_count ram_earliest ram_latest
+  lassign [spread $gates] gate_count gate_earliest gate_latest
+
+  # REPORT
+  set report [open $out/skew.rpt w]
+  puts $report "clk arrival in $mode mode at the $corner corner, ns: the latency of each pin's active edge,"
+  puts $report "midway between its early and late arrival"
+  puts $report "\nREGISTERS"
+  puts $report "Counted: the clock pins of [join $counted { and }] of clk in the top and u_lane0 to u_lane3."
+  puts $report "Not counted: RAM clock pins and clock gate CLK pins."
+  puts $report [format "%-10s %7s %9s %9s %9s" level pins earliest latest spread]
+  foreach level [concat top $lanes] {
+    lassign [spread [in_level $registers $level]] count first last
+    if {$count} {
+      puts $report [format "%-10s %7d %9.3f %9.3f %9.3f" $level $count $first $last [expr {$last - $first}]]
+      emit registers $level $count [format %.4f $first] [format %.4f $last]
+    } else {
+      puts $report [format "%-10s %7d" $level 0]
+      emit registers $level 0
+    }
+  }
+  puts $report [format "%-10s %7d %9.3f %9.3f %9.3f" all $register_count $earliest $latest $skew]
+  puts $report [format "Skew %.3f ns against %.1f ns, mean arrival %.3f ns." $skew $skew_limit $mean]
+
+  puts $report "\nRAM CLOCK PINS"
+  puts $report "Not judged. The RAMs' clock pins hang on a branch of their own one buffer after the root,"
+  puts $report "so they are clocked early by design and their read paths gain the tree's insertion delay."
+  puts $report "Counted: the [join [lsort -unique $ram_ports] {, }] pins of $ram_instances RAMs ([llength $ram_ports] pins)."
+  puts $report [format "%-10s %7s %9s %9s %20s" level pins earliest latest "from register mean"]
+  foreach level [concat top $lanes] {
+    lassign [spread [in_level $rams $level]] count first last
+    if {$count} {
+      puts $report [format "%-10s %7d %9.3f %9.3f %9.3f to %6.3f" $level $count $first $last \
+        [expr {$first - $mean}] [expr {$last - $mean}]]
+    }
+  }
+  if {$ram_count} {
+    puts $report [format "%-10s %7d %9.3f %9.3f %9.3f to %6.3f" all $ram_count $ram_earliest $ram_latest \
+      [expr {$ram_earliest - $mean}] [expr {$ram_latest - $mean}]]
+    puts $report [format "RAM arrival less the earliest register's: %.3f to %.3f ns, less the latest register's: %.3f to %.3f ns." \
+      [expr {$ram_earliest - $earliest}] [expr {$ram_latest - $earliest}] [expr {$ram_earliest - $latest}] [expr {$ram_latest - $latest}]]
+  }
+
+  puts $report "\nCLOCK GATES"
+  if {$gate_count} {
+    puts $report [format "Not counted: the CLK pins of %d clock gates (%s), %.3f to %.3f ns." \
+      $gate_count [join [lsort -unique $gate_cells] {, }] $gate_earliest $gate_latest]
+  } else {
+    puts $report "No clock gate on clk."
+  }
+
+  puts $report "\nEARLIEST REGISTERS"
+  foreach entry [lrange $registers 0 9] {
+    puts $report [format "  %8.3f  %s" {*}$entry]
+  }
+  puts $report "LATEST REGISTERS"
+  foreach entry [lreverse [lrange $registers end-9 end]] {
+    puts $report [format "  %8.3f  %s" {*}$entry]
+  }
+  foreach {title pins} [list "REGISTERS WITHOUT A CLK ARRIVAL" $unclocked "REGISTERS WITH AN IDEAL CLK" $ideal \
+                          "RAM CLOCK PINS WITHOUT A CLK ARRIVAL" $ram_unclocked] {
+    if {[llength $pins]} {
+      puts $report $title
+      foreach pin $pins {
+        puts $report "  $pin"
+      }
     }
   }
   close $report
-  emit skew [format %.4f [expr {$last - $first}]] [llength $arrivals] [llength $unclocked] $first_pin $last_pin $ram_pins
+
+  emit skew [format %.4f $skew] $register_count [llength [dict get $register_pins flip-flop]] \
+    [llength [dict get $register_pins latch]] [lindex $registers 0 1] [lindex $registers end 1] \
+    [format %.4f $earliest] [format %.4f $latest] [format %.4f $mean]
+  if {$ram_count} {
+    emit ram_clock $ram_count [format %.4f [expr {$ram_earliest - $mean}]] [format %.4f [expr {$ram_latest - $mean}]] \
+      [format %.4f $ram_earliest] [format %.4f $ram_latest] [llength $ram_unclocked]
+  }
+  if {$gate_count} {
+    emit clock_gates $gate_count [format %.4f $gate_earliest] [format %.4f $gate_latest]
+  } else {
+    emit clock_gates 0
+  }
+
+  # FULL-CYCLE SETUP
+  # The worst setup or recovery check from one rising clk edge to the next,
+  # between edge-triggered registers and RAMs. Unlike the half-cycle paths
+  # through the lockup latches and the port budgets, it moves one for one with
+  # the period, so the fault runs compare this figure.
+  set launch [all_registers -rise_clock clk -edge_triggered -clock_pins]
+  set capture [all_registers -rise_clock clk -edge_triggered -data_pins]
+  set full_cycle ""
+  foreach end [find_timing_paths -path_delay max -from $launch -to $capture -group_path_count 1 -endpoint_path_count 1] {
+    if {$full_cycle eq "" || [$end slack] < [lindex $full_cycle 0]} {
+      set full_cycle [list [$end slack] [$end check_role] \
+        "[get_full_name [get_property $end startpoint]] -> [get_full_name [$end pin]]"]
+    }
+  }
+  if {$full_cycle eq ""} {
+    error "no setup check between rising-edge registers of clk"
+  }
+  emit setup_full_cycle [ns [lindex $full_cycle 0]] {*}[lrange $full_cycle 1 2]
 
   # VERDICT
   set faults [list]
@@ -291,13 +481,18 @@ if {[catch {
     }
   }
   if {[llength $unclocked]} {
-    lappend faults "[llength $unclocked] clock pins without a clk arrival"
+    lappend faults "[llength $unclocked] register clock pins without a clk arrival"
   }
-  if {$ram_pins == 0} {
-    lappend faults "no RAM clock pin among the clk sinks"
+  # A latency set on a pin makes clk ideal there, and the pin's arrival then
+  # no longer shows the latency that the checks use.
+  if {[llength $ideal]} {
+    lappend faults "[llength $ideal] register clock pins with an ideal clk"
   }
-  if {$last - $first > $skew_limit} {
-    lappend faults [format "skew %.3f ns" [expr {$last - $first}]]
+  if {$ram_count == 0} {
+    lappend faults "no RAM clock pin has a clk arrival"
+  }
+  if {$skew > $skew_limit} {
+    lappend faults [format "register skew %.3f ns" $skew]
   }
   emit verdict [expr {[llength $faults] ? "FAIL" : "PASS"}] {*}$faults
 

@@ -78,7 +78,8 @@ field() {
 failed=0
 count=0
 {
-  printf "%-8s %-5s %-30s %-30s %-10s %s\n" mode corner "setup WNS / TNS (ends), ns" "hold WNS / TNS (ends), ns" "skew, ns" verdict
+  printf "%-8s %-5s %-30s %-30s %-9s %-19s %s\n" mode corner "setup WNS / TNS (ends), ns" "hold WNS / TNS (ends), ns" \
+    "skew, ns" "RAM - mean, ns" verdict
   for mode in $modes; do
     for corner in $corners; do
       count=$((count + 1))
@@ -98,24 +99,37 @@ count=0
       fi
       setup="$(field setup $results 2) / $(field setup $results 3) ($(field setup $results 4))"
       hold="$(field hold $results 2) / $(field hold $results 3) ($(field hold $results 4))"
+      ram="$(field ram_clock $results 3) to $(field ram_clock $results 4)"
       verdict=$(grep -P "^verdict\t" $results | cut -f 2-)
-      printf "%-8s %-5s %-30s %-30s %-10s %s\n" $mode $corner "$setup" "$hold" "$(field skew $results 2)" "${verdict//$'\t'/, }"
+      printf "%-8s %-5s %-30s %-30s %-9s %-19s %s\n" $mode $corner "$setup" "$hold" "$(field skew $results 2)" "$ram" \
+        "${verdict//$'\t'/, }"
       [[ $verdict == PASS ]] || failed=$((failed + 1))
     done
   done
   echo
-  echo "worst paths"
+  echo "skew: spread of the clk arrival over the clock pins of every flip-flop and latch in the top and the"
+  echo "four lanes, each pin's active edge midway between its early and late arrival, limit 0.8 ns."
+  echo "Clock gates and RAMs are not counted."
+  echo "RAM - mean: arrival at the RAMs' A_CLK, B_CLK, A_BIST_CLK and B_BIST_CLK pins less the registers'"
+  echo "mean arrival. Not judged, because the RAMs are clocked early by design."
+
+  echo
+  echo "worst paths and clock arrivals"
   for mode in $modes; do
     for corner in $corners; do
       results=$out/${mode}_$corner/results.tsv
       [[ -r $results ]] || continue
       for check in setup hold; do
-        line=$(grep -P "^$check\t" $results)
-        [[ -n $line ]] && printf "  %-8s %-5s %-5s %9s  %s\n" $mode $corner $check "$(cut -f 2 <<< "$line")" "$(cut -f 5 <<< "$line")"
+        printf "  %-8s %-5s %-16s %9s  %s\n" $mode $corner $check "$(field $check $results 2)" "$(field $check $results 5)"
       done
-      skew=$(grep -P "^skew\t" $results)
-      [[ -n $skew ]] && printf "  %-8s %-5s %-5s %9s  %s to %s\n" $mode $corner skew "$(cut -f 2 <<< "$skew")" \
-        "$(cut -f 5 <<< "$skew")" "$(cut -f 6 <<< "$skew")"
+      printf "  %-8s %-5s %-16s %9s  %s (%s)\n" $mode $corner "full-cycle setup" "$(field setup_full_cycle $results 2)" \
+        "$(field setup_full_cycle $results 4)" "$(field setup_full_cycle $results 3)"
+      grep -qP "^skew\t" $results || continue
+      printf "  %-8s %-5s %-16s %9s  %s flip-flops and %s latches, %s ns at %s to %s ns at %s\n" \
+        $mode $corner skew "$(field skew $results 2)" "$(field skew $results 4)" "$(field skew $results 5)" \
+        "$(field skew $results 8)" "$(field skew $results 6)" "$(field skew $results 9)" "$(field skew $results 7)"
+      printf "  %-8s %-5s %-16s %9s  %s pins at %s to %s ns, registers' mean %s ns\n" $mode $corner "RAM clock" "" \
+        "$(field ram_clock $results 2)" "$(field ram_clock $results 5)" "$(field ram_clock $results 6)" "$(field skew $results 10)"
     done
   done
   echo
@@ -125,7 +139,7 @@ count=0
   if (( failed )); then
     echo "FLAT STA FAILED: $failed of $count mode and corner runs"
   else
-    echo "FLAT STA PASSED: $count mode and corner runs, skew limit 0.8 ns"
+    echo "FLAT STA PASSED: $count mode and corner runs, register skew within 0.8 ns"
   fi
 } > $out/summary.txt
 cat $out/summary.txt

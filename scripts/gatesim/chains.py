@@ -13,7 +13,7 @@ def problem(message):
 # CHAIN FILES
 # Element lines are "POSITION flop NAME MASTER", "POSITION lockup NAME MASTER"
 # or, in the top, "POSITION block INSTANCE LANE_CHAIN".
-def read_chains(path, count):
+def read_chains(path, count, level):
     chains = []
     chain = None
     with open(path) as handle:
@@ -46,31 +46,46 @@ def read_chains(path, count):
         problem(f"{path}: chain {chain['index']} has no end line")
     if len(chains) != count:
         problem(f"{path} lists {len(chains)} chains, not {count}")
+    for chain in chains:
+        check_order(path, chain, level)
     return chains
 
 
+# ORDER
+# A lane chain ends on the exit lockup latch that drives its scan_out pin. A
+# top chain enters its lane first and then runs through the top's own segment,
+# whose last flop drives the scan_out port through a buffer, so that segment
+# starts and ends on a flop.
+def check_order(path, chain, level):
+    kinds = [kind for kind, _, _ in chain["elements"]]
+    where = f"{path}: {level} chain {chain['index']}"
+    if level == "lane":
+        if "block" in kinds:
+            problem(f"{where} holds a lane segment")
+        if len(kinds) < 2 or kinds[0] != "flop" or kinds[-1] != "lockup":
+            problem(f"{where} does not run from a flop to its exit lockup latch")
+        return
+    if kinds[:1] != ["block"] or kinds.count("block") != 1:
+        problem(f"{where} does not start with its one lane segment")
+    if len(kinds) < 2 or kinds[1] != "flop" or kinds[-1] != "flop":
+        problem(f"{where}: the top segment does not start and end on a flop")
+
+
 # LANE SEGMENTS
-# Chain i of the top carries chain i mod 8 of lane i div 8, whose flops are
-# named in the list with the lane instance in front.
+# Chain i of the top carries chain i mod 8 of lane i div 8 ahead of its own
+# segment. Lane cells are named with the lane instance in front.
 def expand(top_chains, lane_chains):
     whole = []
     for chain in top_chains:
-        elements = []
-        blocks = 0
-        for kind, name, detail in chain["elements"]:
-            if kind != "block":
-                elements.append((kind, name, detail))
-                continue
-            blocks += 1
-            lane_chain = int(detail)
-            wanted = (f"u_lane{chain['index'] // LANE_CHAINS}", chain["index"] % LANE_CHAINS)
-            if (name, lane_chain) != wanted:
-                problem(f"top chain {chain['index']} takes {name} chain {lane_chain}, not {wanted[0]} chain {wanted[1]}")
-            for lane_kind, lane_name, master in lane_chains[lane_chain]["elements"]:
-                elements.append((lane_kind, f"{name}/{lane_name}", master))
-        if blocks != 1:
-            problem(f"top chain {chain['index']} passes {blocks} lanes")
-        whole.append({"index": chain["index"], "length": chain["length"], "elements": elements})
+        (_, name, detail), *own = chain["elements"]
+        lane_chain = int(detail)
+        wanted = (f"u_lane{chain['index'] // LANE_CHAINS}", chain["index"] % LANE_CHAINS)
+        if (name, lane_chain) != wanted:
+            problem(f"top chain {chain['index']} takes {name} chain {lane_chain}, not {wanted[0]} chain {wanted[1]}")
+        segment = lane_chains[lane_chain]
+        elements = [(kind, f"{name}/{lane_name}", master) for kind, lane_name, master in segment["elements"]]
+        whole.append({"index": chain["index"], "length": chain["length"], "elements": elements + own,
+                      "lane_length": len(elements), "lane_latency": latency(segment)})
     return whole
 
 
@@ -295,8 +310,9 @@ class Netlist:
             problem(f"{self.path}: {name}/{pin} is open")
         return connected[len(connected) - 1 - index]
 
-    # What drives a net, across buffers, delay cells and assignments.
-    def source(self, bit):
+    # What drives a net, across buffers, delay cells and assignments, which
+    # are added to crossed.
+    def source(self, bit, crossed=None):
         for _ in range(1000):
             if bit[0] == "constant":
                 return ("constant", bit[1])
@@ -307,6 +323,8 @@ class Netlist:
                 bit = driver[1]
                 continue
             if driver[0] == "pin" and self.instances[driver[1]][0] in self.passing:
+                if crossed is not None:
+                    crossed.append(driver[1])
                 master, pins = self.instances[driver[1]]
                 inputs = [pin for pin in pins if pin != driver[2]]
                 bit = pins[inputs[0]][0]
@@ -332,7 +350,8 @@ KINDS = {"flop": "sg13g2_sdf", "lockup": "sg13g2_dllrq"}
 
 # Every element's scan input must come from the element before it, the
 # first from scan_in and scan_out from the last, with only buffers between.
-def trace(netlist, chain):
+# The top's scan_out ports are driven through a buffer of the stitching's own.
+def trace(netlist, chain, buffered=False):
     faults = []
     index = chain["index"]
     previous = ("port", "scan_in", index)
@@ -342,12 +361,14 @@ def trace(netlist, chain):
             sink = netlist.pin_bit(name, "scan_in", lane_chain)
             after = ("pin", name, "scan_out", lane_chain)
         else:
-            # The flow may resize a cell after stitching, so only its kind must hold.
             master = netlist.instances.get(name, ("missing",))[0]
             if not master.startswith(KINDS[kind]):
                 faults.append(f"chain {index} element {position}: {name} is {master} in the netlist, "
                               f"not a {kind} ({detail})")
                 continue
+            if master != detail:
+                faults.append(f"chain {index} element {position}: {name} is {master} in the netlist, "
+                              f"listed as {detail}")
             sink = netlist.pin_bit(name, "SCD" if kind == "flop" else "D")
             after = ("pin", name, "Q", 0)
             if kind == "flop":
@@ -359,24 +380,26 @@ def trace(netlist, chain):
             faults.append(f"chain {index} element {position}: {name} is fed from {describe(found)}, "
                           f"not {describe(previous)}")
         previous = after
-    found = netlist.source(("scan_out", index))
+    crossed = []
+    found = netlist.source(("scan_out", index), crossed)
     if found != previous:
         faults.append(f"chain {index}: scan_out[{index}] comes from {describe(found)}, not {describe(previous)}")
+    elif buffered and f"scan_out_buffer_{index}" not in crossed:
+        faults.append(f"chain {index}: scan_out[{index}] is driven from {describe(found)} without "
+                      f"scan_out_buffer_{index}")
     return faults
 
 
 # LISTS
-# Cells are listed with their masters in the netlist, and lane cells with the
-# lane instance and a slash in front.
-def write_list(path, chains, clock, lane, top=None):
+# Cells are listed with their final masters, which the trace has compared
+# with the netlists, and lane cells with the lane instance and a slash in front.
+def write_list(path, chains, clock):
     with open(path, "w") as out:
         for chain in chains:
             index = chain["index"]
             out.write(f"chain {index} scan_in[{index}] scan_out[{index}] length {len(chain['elements'])} "
                       f"flops {latency(chain)} clock {clock}\n")
-            for position, (kind, name, _) in enumerate(chain["elements"]):
-                netlist = top if top and "/" not in name else lane
-                master = netlist.instances[name.split("/")[-1]][0]
+            for position, (kind, name, master) in enumerate(chain["elements"]):
                 out.write(f"{position} {kind} {name} {master}\n")
             out.write("end\n")
 
@@ -393,16 +416,20 @@ def main():
     mode = sys.argv[1]
     if mode == "table":
         output, lane_file = sys.argv[2:4]
-        lane_chains = read_chains(lane_file, LANE_CHAINS)
+        lane_chains = read_chains(lane_file, LANE_CHAINS, "lane")
         check_lengths(lane_chains, "lane")
         chains = lane_chains
         if len(sys.argv) > 4:
-            top_chains = read_chains(sys.argv[4], TOP_CHAINS)
+            top_chains = read_chains(sys.argv[4], TOP_CHAINS, "top")
             chains = expand(top_chains, lane_chains)
             check_lengths(chains, "top")
+        # Columns: chain, elements and latency of the whole chain, then of the
+        # part up to the lane's scan_out pin, which in the lane is all of it.
         with open(output, "w") as out:
             for chain in chains:
-                out.write(f"{chain['index']} {len(chain['elements'])} {latency(chain)}\n")
+                lane_part = (chain.get("lane_length", len(chain["elements"])),
+                             chain.get("lane_latency", latency(chain)))
+                out.write(f"{chain['index']} {len(chain['elements'])} {latency(chain)} {lane_part[0]} {lane_part[1]}\n")
         return
 
     if mode != "lists":
@@ -410,7 +437,7 @@ def main():
     folder, liberty, lane_file, lane_netlist = sys.argv[2:6]
     outputs, passing = read_liberty(liberty)
 
-    lane_chains = read_chains(lane_file, LANE_CHAINS)
+    lane_chains = read_chains(lane_file, LANE_CHAINS, "lane")
     check_lengths(lane_chains, "lane")
     lane = Netlist(lane_netlist, "destage_lane", outputs, passing, {})
     faults = [fault for chain in lane_chains for fault in trace(lane, chain)]
@@ -420,9 +447,9 @@ def main():
     if len(sys.argv) > 6:
         top_file, top_netlist = sys.argv[6:8]
         lane_outputs = {port for port, direction in lane.directions.items() if direction == "output"}
-        top_chains = read_chains(top_file, TOP_CHAINS)
+        top_chains = read_chains(top_file, TOP_CHAINS, "top")
         top = Netlist(top_netlist, "destage_top", outputs, passing, {"destage_lane": lane_outputs})
-        faults += [fault for chain in top_chains for fault in trace(top, chain)]
+        faults += [fault for chain in top_chains for fault in trace(top, chain, buffered=True)]
         chains = expand(top_chains, lane_chains)
         check_lengths(chains, "top")
         netlists.append(top_netlist)
@@ -430,14 +457,14 @@ def main():
     for fault in faults[:40]:
         print(fault)
     if faults:
-        problem(f"{len(faults)} connections differ from the chain lists")
+        problem(f"{len(faults)} connections or masters differ from the chain lists")
 
-    write_list(os.path.join(folder, "destage_lane_chains.txt"), lane_chains, "clk", lane)
+    write_list(os.path.join(folder, "destage_lane_chains.txt"), lane_chains, "clk")
     summary("destage_lane", lane_chains)
     if chains:
-        write_list(os.path.join(folder, "destage_top_chains.txt"), chains, "clk", lane, top)
+        write_list(os.path.join(folder, "destage_top_chains.txt"), chains, "clk")
         summary("destage_top", chains)
-    print(f"every stitch traced in {' and '.join(netlists)}")
+    print(f"every stitch and master traced in {' and '.join(netlists)}")
 
 
 if __name__ == "__main__":

@@ -8,6 +8,8 @@ GATESIM_LANE_V  ?= $(BUILD)/destage_lane/$(GATESIM_STAGE).v
 GATESIM_TOP_V   ?= $(BUILD)/destage_top/$(GATESIM_STAGE).v
 GATESIM_LANE_CHAINS ?= $(BUILD)/destage_lane/scan_chains.txt
 GATESIM_TOP_CHAINS  ?= $(BUILD)/destage_top/scan_chains.txt
+GATESIM_LANE_FINAL_CHAINS ?= $(BUILD)/destage_lane/final_chains.txt
+GATESIM_TOP_FINAL_CHAINS  ?= $(BUILD)/destage_top/final_chains.txt
 
 GATESIM_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATESIM_LIBERTY := $(GATESIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -19,6 +21,7 @@ GATESIM_CELLS   := $(GATESIM_MODELS)/sg13g2_stdcell.v tb/cells/sg13g2_slgcp_1.v
 GATESIM_FLAGS   := --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
                    --timescale 1ns/1ps -DFUNCTIONAL -I$(GATESIM_DIR)
 GATESIM_FAULT_EDIT ?= tests/cases/gatesim_scan_swap.sed
+GATESIM_MASTER_EDIT ?= tests/cases/chains_resized_master.sed
 
 # Fault runs of the BIST: one parity RAM of lane 2 and sort RAM B, each with
 # one output bit stuck.
@@ -49,6 +52,9 @@ $(GATESIM_SIM_TOP): $(GATESIM_TOP_V) $(GATESIM_DIR)/rename_cells.py
 	python3 $(GATESIM_DIR)/rename_cells.py $(GATESIM_TOP_V) $@
 
 # CHAIN TABLES AND LISTS
+# The shift tables need the stitching order only, which the stitching lists
+# give. The test house lists carry the final masters, from the final stage's
+# lists, and every master must match the netlist.
 $(GATESIM)/lane/chains.txt: $(GATESIM_LANE_CHAINS) $(GATESIM_DIR)/chains.py
 	@mkdir -p $(dir $@)
 	python3 $(GATESIM_DIR)/chains.py table $@ $(GATESIM_LANE_CHAINS)
@@ -57,20 +63,34 @@ $(GATESIM)/top/chains.txt: $(GATESIM_LANE_CHAINS) $(GATESIM_TOP_CHAINS) $(GATESI
 	@mkdir -p $(dir $@)
 	python3 $(GATESIM_DIR)/chains.py table $@ $(GATESIM_LANE_CHAINS) $(GATESIM_TOP_CHAINS)
 
-chain-lists: $(GATESIM_LANE_CHAINS) $(GATESIM_TOP_CHAINS) $(GATESIM_LANE_V) $(GATESIM_TOP_V)
+chain-lists: $(GATESIM_LANE_FINAL_CHAINS) $(GATESIM_TOP_FINAL_CHAINS) $(GATESIM_LANE_V) $(GATESIM_TOP_V)
 	@mkdir -p $(GATESIM)/chains
 	python3 $(GATESIM_DIR)/chains.py lists $(GATESIM)/chains $(GATESIM_LIBERTY) \
-	  $(GATESIM_LANE_CHAINS) $(GATESIM_LANE_V) $(GATESIM_TOP_CHAINS) $(GATESIM_TOP_V)
+	  $(GATESIM_LANE_FINAL_CHAINS) $(GATESIM_LANE_V) $(GATESIM_TOP_FINAL_CHAINS) $(GATESIM_TOP_V)
 
-# The lists must not pass a lane netlist whose stitching differs from them.
-chain-lists-fault: $(GATESIM)/fault/destage_lane.v $(GATESIM_LANE_CHAINS)
-	@mkdir -p $(GATESIM)/fault/chains
-	@if python3 $(GATESIM_DIR)/chains.py lists $(GATESIM)/fault/chains $(GATESIM_LIBERTY) \
-	  $(GATESIM_LANE_CHAINS) $(GATESIM)/fault/destage_lane.v > $(GATESIM)/fault/chains.log 2>&1; then \
-	  echo "chain-lists passed a netlist with a broken chain"; exit 1; fi
-	@grep -E '^chain|connections differ' $(GATESIM)/fault/chains.log || { \
-	  echo "chain-lists did not reach its verdict:"; tail -20 $(GATESIM)/fault/chains.log; exit 1; }
-	@echo "chain-lists failed on the broken chain, as it must"
+# The lists must not pass a lane netlist whose stitching differs from them,
+# nor a list with a master that the netlist does not have.
+$(GATESIM)/fault/lane_chains.txt: $(GATESIM_LANE_FINAL_CHAINS) $(GATESIM_MASTER_EDIT)
+	@mkdir -p $(dir $@)
+	sed -f $(GATESIM_MASTER_EDIT) $(GATESIM_LANE_FINAL_CHAINS) > $@
+	@if cmp -s $(GATESIM_LANE_FINAL_CHAINS) $@; then echo "$(GATESIM_MASTER_EDIT) left the list unchanged"; exit 1; fi
+
+# $(1) names the fault run, $(2) says what is wrong, $(3) and $(4) are the
+# lane list and netlist, and $(5) is the fault line that must show.
+define chain_lists_fault_run
+	@mkdir -p $(GATESIM)/fault/$(1)
+	@if python3 $(GATESIM_DIR)/chains.py lists $(GATESIM)/fault/$(1) $(GATESIM_LIBERTY) \
+	  $(3) $(4) > $(GATESIM)/fault/$(1).log 2>&1; then \
+	  echo "chain-lists passed $(2)"; exit 1; fi
+	@grep -E '^chain|differ from the chain lists' $(GATESIM)/fault/$(1).log || true
+	@grep -q '$(5)' $(GATESIM)/fault/$(1).log || { \
+	  echo "chain-lists did not reach its verdict on $(2):"; tail -20 $(GATESIM)/fault/$(1).log; exit 1; }
+	@echo "chain-lists failed on $(2), as it must"
+endef
+
+chain-lists-fault: $(GATESIM)/fault/destage_lane.v $(GATESIM)/fault/lane_chains.txt $(GATESIM_LANE_FINAL_CHAINS) $(GATESIM_LANE_V)
+	$(call chain_lists_fault_run,chains_broken,a netlist with a broken chain,$(GATESIM_LANE_FINAL_CHAINS),$(GATESIM)/fault/destage_lane.v,is fed from)
+	$(call chain_lists_fault_run,chains_resized,a list with a resized master,$(GATESIM)/fault/lane_chains.txt,$(GATESIM_LANE_V),listed as)
 
 # SCAN SHIFT
 # One bench for both levels. The lane alone takes test_mode as a port; the

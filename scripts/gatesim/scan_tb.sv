@@ -79,12 +79,22 @@ module scan_tb;
 
   `include "tap_tasks.svh"
 
+`ifndef LANE_ONLY
+  // LANE OUTPUTS
+  // A top chain passes its lane chain first, so each pattern is also checked
+  // where it leaves the lane, at the lane's scan_out pin.
+  logic [31:0] lane_scan_out;
+  assign lane_scan_out = {dut.u_lane3.scan_out, dut.u_lane2.scan_out, dut.u_lane1.scan_out, dut.u_lane0.scan_out};
+`endif
+
   // CHAIN TABLE
-  // One line per chain: index, length in elements and latency in cycles. The
-  // latency counts the flops only, because a lockup latch passes its bit in the
-  // low phase of the same cycle.
+  // One line per chain: index, then length in elements and latency in cycles
+  // of the whole chain and of its part up to the lane's scan_out pin. The
+  // latency counts the flops only, because a lockup latch passes its bit in
+  // the low phase of the same cycle.
   int length [CHAINS];
   int latency [CHAINS];
+  int lane_latency [CHAINS];
 
   task automatic read_chains();
     string path;
@@ -92,6 +102,8 @@ module scan_tb;
     int    index;
     int    elements;
     int    cycles;
+    int    lane_elements;
+    int    lane_cycles;
     int    count;
     if (!$value$plusargs("chains=%s", path)) begin
       fail("no +chains= table");
@@ -103,13 +115,19 @@ module scan_tb;
       return;
     end
     count = 0;
-    while ($fscanf(file, "%d %d %d\n", index, elements, cycles) == 3) begin
+    while ($fscanf(file, "%d %d %d %d %d\n", index, elements, cycles, lane_elements, lane_cycles) == 5) begin
       if (index != count || index >= CHAINS) begin
         fail($sformatf("%s: chain %0d out of order", path, index));
         break;
       end
+      if (lane_elements < 1 || lane_elements > elements || lane_cycles > cycles) begin
+        fail($sformatf("%s: chain %0d has a lane part of %0d elements and %0d cycles", path, index,
+                       lane_elements, lane_cycles));
+        break;
+      end
       length[index] = elements;
       latency[index] = cycles;
+      lane_latency[index] = lane_cycles;
       count++;
     end
     if (!$feof(file))
@@ -164,6 +182,8 @@ module scan_tb;
     int bits;
     int chain_errors [CHAINS];
     int first_error [CHAINS];
+    int lane_errors [CHAINS];
+    int first_lane_error [CHAINS];
 
     read_chains();
     if (errors != 0) begin
@@ -196,11 +216,13 @@ module scan_tb;
     repeat (2) @(posedge clk);
 
     // SHIFT
-    // scan_in changes 1 ns after the falling edge, scan_out is strobed 5 ns
-    // before the rising edge.
+    // scan_in changes 1 ns after the falling edge, scan_out and the lanes'
+    // scan_out pins are strobed 5 ns before the rising edge.
     foreach (chain_errors[c]) begin
       chain_errors[c] = 0;
       first_error[c] = -1;
+      lane_errors[c] = 0;
+      first_lane_error[c] = -1;
     end
     for (int s = 0; s < bits + longest; s++) begin
       @(negedge clk);
@@ -217,18 +239,36 @@ module scan_tb;
             first_error[c] = t;
           chain_errors[c]++;
         end
+`ifndef LANE_ONLY
+        t = s - lane_latency[c];
+        if (t >= 0 && t < bits && lane_scan_out[c] !== pattern[c][t]) begin
+          if (first_lane_error[c] < 0)
+            first_lane_error[c] = t;
+          lane_errors[c]++;
+        end
+`endif
       end
     end
 
     // RESULT
+    // A top chain is shown with its latency to the lane's scan_out pin too.
     for (int c = 0; c < CHAINS; c++) begin
-      if (chain_errors[c] == 0) begin
-        $display("chain %2d length %4d latency %4d PASS", c, length[c], latency[c]);
+      string lane_part;
+      lane_part = "";
+`ifndef LANE_ONLY
+      lane_part = $sformatf(" (lane %4d)", lane_latency[c]);
+`endif
+      if (chain_errors[c] == 0 && lane_errors[c] == 0) begin
+        $display("chain %2d length %4d latency %4d%s PASS", c, length[c], latency[c], lane_part);
+      end else if (lane_errors[c] != 0) begin
+        $display("chain %2d length %4d latency %4d%s FAIL  %0d of %0d bits wrong at the lane's scan_out pin from bit %0d, %0d at scan_out",
+                 c, length[c], latency[c], lane_part, lane_errors[c], bits, first_lane_error[c], chain_errors[c]);
+        errors++;
       end else begin
         int found;
         found = pattern_found(c);
-        $display("chain %2d length %4d latency %4d FAIL  %0d of %0d bits wrong from bit %0d, %s", c, length[c],
-                 latency[c], chain_errors[c], bits, first_error[c],
+        $display("chain %2d length %4d latency %4d%s FAIL  %0d of %0d bits wrong from bit %0d, %s", c, length[c],
+                 latency[c], lane_part, chain_errors[c], bits, first_error[c],
                  found < 0 ? "pattern not seen" : $sformatf("pattern seen at latency %0d", found));
         errors++;
       end

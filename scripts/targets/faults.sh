@@ -4,8 +4,8 @@ set -u
 out=${TARGETS_FAULT_OUT:-build/own_checks/targets_fault}
 export TARGETS_LANE_DB=${TARGETS_LANE_DB:-build/destage_lane/final.odb}
 export TARGETS_TOP_DB=${TARGETS_TOP_DB:-build/destage_top/final.odb}
-export TARGETS_LANE_CHAINS=${TARGETS_LANE_CHAINS:-build/destage_lane/scan_chains.txt}
-export TARGETS_TOP_CHAINS=${TARGETS_TOP_CHAINS:-build/destage_top/scan_chains.txt}
+export TARGETS_LANE_CHAINS=${TARGETS_LANE_CHAINS:-build/destage_lane/final_chains.txt}
+export TARGETS_TOP_CHAINS=${TARGETS_TOP_CHAINS:-build/destage_top/final_chains.txt}
 export TARGETS_LANE_SIGNOFF=${TARGETS_LANE_SIGNOFF:-build/signoff/destage_lane}
 export TARGETS_TOP_SIGNOFF=${TARGETS_TOP_SIGNOFF:-build/signoff/destage_top}
 openroad="openroad -no_init -threads 4 -exit"
@@ -26,12 +26,14 @@ fi
 
 # RUNS
 $openroad scripts/targets/targets.tcl > $out/unchanged.log 2>&1
-TARGETS_TOP_DB=$out/destage_top.odb TARGETS_TOP_CHAINS=$out/scan_chains.txt TARGETS_LANE_SIGNOFF=$out/signoff_lane \
-  $openroad scripts/targets/targets.tcl > $out/faulty.log 2>&1
+TARGETS_TOP_DB=$out/destage_top.odb TARGETS_TOP_CHAINS=$out/scan_chains.txt TARGETS_LANE_CHAINS=$out/lane_chains.txt \
+  TARGETS_LANE_SIGNOFF=$out/signoff_lane $openroad scripts/targets/targets.tcl > $out/faulty.log 2>&1
 status=$?
 
 # JUDGEMENT
-# Each planted fault must fail its check, with a figure other than on the unchanged inputs.
+# Each planted fault must fail its check, with a figure other than on the
+# unchanged inputs. The master, port, lockup and swap faults must also appear
+# among the fault lines of the log, which the unchanged inputs do not give.
 line() {
   grep -E "^(PASS|FAIL|N/A) +$2 " $out/$1.log | head -n 1
 }
@@ -40,7 +42,17 @@ if (( status == 0 )); then
   echo "the targets check passed the faulty inputs"
   missed=1
 fi
-for check in lanes pins-top hold-top scan-stitches scan-lockups scan-ends scan-balance ir-VDD; do
+for named in "top: .* listed as sg13g2_sdf" "top chain 6: scan_out\[6\] comes from" "top chain 1: u_lane0 .* to top " \
+             "top chain 0: .* um$"; do
+  found=$(grep -E "^ +$named" $out/faulty.log | grep -vxFf <(grep -E "^ +$named" $out/unchanged.log) | head -n 1)
+  if [[ -z $found ]]; then
+    echo "not named: $named"
+    missed=$((missed + 1))
+  else
+    echo "named: $(echo $found | cut -c1-150)"
+  fi
+done
+for check in lanes pins-top hold-top scan-list scan-ports scan-stitches scan-lockups scan-ends scan-balance ir-VDD; do
   faulty=$(line faulty $check)
   if [[ $faulty != FAIL* ]]; then
     echo "not caught: $check (${faulty:-no line})"
@@ -56,4 +68,4 @@ if (( missed )); then
   echo "TARGETS FAULT CASES FAILED: $missed not caught"
   exit 1
 fi
-echo "TARGETS FAULT CASES PASSED: all 8 faults were caught"
+echo "TARGETS FAULT CASES PASSED: all 10 faults were caught"

@@ -1,9 +1,10 @@
-set lane_chains_path [setting TARGETS_LANE_CHAINS build/destage_lane/scan_chains.txt]
-set top_chains_path [setting TARGETS_TOP_CHAINS build/destage_top/scan_chains.txt]
+set lane_chains_path [setting TARGETS_LANE_CHAINS build/destage_lane/final_chains.txt]
+set top_chains_path [setting TARGETS_TOP_CHAINS build/destage_top/final_chains.txt]
 set stitch_limit 150.0                          ;# um, unless one end is a lockup latch
 set balance_limit 2.0                           ;# percent of the shortest chain
 
 # A chain list as {index {in out length elements}}, each element {flop|lockup name master} or {block instance chain}.
+# A top chain starts in its lane, so its block line comes first, and only there.
 proc read_chains {path blocks} {
   set stream [open $path]
   set chains [dict create]
@@ -27,6 +28,9 @@ proc read_chains {path blocks} {
       continue
     }
     if {$line eq "end"} {
+      if {$blocks && [lsearch -all -index 0 $elements block] ne "0"} {
+        error "$path: chain $current does not start with its one lane segment"
+      }
       dict set chains $current [dict create in $in out $out length $length elements $elements]
       set current ""
       continue
@@ -68,6 +72,53 @@ proc center {block inst} {
 
 proc synchronizer_stage {name} {
   return [regexp {(^|[./])meta\M} [string map {\\ {}} $name]]
+}
+
+# What drives a net, across buffers and delay cells: {driver crossed}, the
+# driver as "port NAME" or "INSTANCE/PIN" and crossed the cells passed.
+proc scan_driver {net} {
+  set crossed [list]
+  for {set step 0} {$step < 100} {incr step} {
+    if {$net eq "NULL"} {
+      return [list open $crossed]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [list "port [$bterm getName]" $crossed]
+        }
+      }
+      return [list "nothing on [$net getName]" $crossed]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $crossed]
+    }
+    lappend crossed [$inst getName]
+    set net [[$inst findITerm A] getNet]
+  }
+  error "more than 100 buffers behind [$net getName]"
+}
+
+proc pin_net {block name pin} {
+  set inst [find_instance $block $name]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm $pin]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
 }
 
 # Every element of a level's list, checked against its database: {level kind name x y}
@@ -153,6 +204,13 @@ if {[catch {
   set scan_error $message
 }
 
+# Each fault goes to the log on its own indented line, ahead of its check's line.
+proc log_faults {faults} {
+  foreach fault $faults {
+    puts "     $fault"
+  }
+}
+
 # Runs a scan check once both lists have been read.
 proc scan_item {name body} {
   if {$::scan_error ne ""} {
@@ -200,22 +258,27 @@ scan_item scan-list {
   if {[dict size $used] != $segments} {
     lappend list_faults "[dict size $used] of $segments lane segments are on the top's chains"
   }
+
+  # The length counts every element, the lane's included.
   dict for {index elements} $expanded {
-    set flops [llength [lsearch -all -index 1 $elements flop]]
     set stated [dict get [dict get $top_chains $index] length]
-    if {$stated != $flops && $stated != [llength $elements]} {
-      lappend list_faults "top chain $index states length $stated, and holds $flops flops in [llength $elements] elements"
+    if {$stated != [llength $elements]} {
+      lappend list_faults "top chain $index states length $stated, and holds [llength $elements] elements"
+    }
+    set own [lrange [dict get [dict get $top_chains $index] elements] 1 end]
+    if {[lindex $own 0 0] ne "flop" || [lindex $own end 0] ne "flop"} {
+      lappend list_faults "top chain $index: its own segment does not start and end on a flop"
     }
   }
   dict for {index chain} $lane_chains {
     set elements [dict get $chain elements]
-    set flops [llength [lsearch -all -index 0 $elements flop]]
-    if {[dict get $chain length] != $flops && [dict get $chain length] != [llength $elements]} {
-      lappend list_faults "lane chain $index states length [dict get $chain length], and holds $flops flops in [llength $elements] elements"
+    if {[dict get $chain length] != [llength $elements]} {
+      lappend list_faults "lane chain $index states length [dict get $chain length], and holds [llength $elements] elements"
     }
   }
+  log_faults $list_faults
   list [expr {[llength $list_faults] == 0}] [expr {[llength $list_faults] ? "[llength $list_faults] faults: [join [lrange $list_faults 0 4] {, }]" \
-    : "[dict size $top_chains] top chains with [dict size $used] lane segments, every scan flop on one chain, lengths as stated"}]
+    : "[dict size $top_chains] top chains with [dict size $used] lane segments, every scan flop on one chain, lengths as stated, every master in [file tail [file dirname $::lane_chains_path]]/[file tail $::lane_chains_path] and [file tail [file dirname $::top_chains_path]]/[file tail $::top_chains_path] as in the databases"}]
 }
 
 scan_item scan-chains {
@@ -228,6 +291,49 @@ scan_item scan-chains {
   set count [dict size $top_chains]
   list [expr {$count == 32 && [dict size $inputs] == 32 && [dict size $outputs] == 32}] \
     "$count chains on [dict size $inputs] scan inputs and [dict size $outputs] scan outputs (32)"
+}
+
+# PORTS AND THE LANE CROSSING
+# Traced in the databases across buffers: a lane chain runs from its scan_in
+# port to the first flop and from its exit latch to scan_out. A top chain runs
+# from its scan_in port into its lane, from the lane's scan_out pin to its own
+# first flop, and from its last flop through scan_out_buffer_N to scan_out.
+proc expect_driver {level chain what found wanted} {
+  upvar wrong wrong links links
+  incr links
+  set found [string map {\\ {}} $found]
+  set wanted [string map {\\ {}} $wanted]
+  if {$found ne $wanted} {
+    lappend wrong "$level chain $chain: $what comes from $found, not $wanted"
+  }
+  return [expr {$found eq $wanted}]
+}
+
+scan_item scan-ports {
+  set wrong [list]
+  set links 0
+  dict for {index chain} $lane_chains {
+    set elements [dict get $chain elements]
+    lassign [scan_driver [pin_net $lane [lindex $elements 0 1] SCD]] found
+    expect_driver lane $index "the first flop" $found "port [dict get $chain in]"
+    lassign [scan_driver [port_net $lane [dict get $chain out]]] found
+    expect_driver lane $index [dict get $chain out] $found "[lindex $elements end 1]/Q"
+  }
+  dict for {index chain} $top_chains {
+    lassign [lindex [dict get $chain elements] 0] -> instance lane_chain
+    set own [lrange [dict get $chain elements] 1 end]
+    lassign [scan_driver [pin_net $top $instance "scan_in\[$lane_chain\]"]] found
+    expect_driver top $index "$instance/scan_in\[$lane_chain\]" $found "port [dict get $chain in]"
+    lassign [scan_driver [pin_net $top [lindex $own 0 1] SCD]] found
+    expect_driver top $index "the first flop" $found "$instance/scan_out\[$lane_chain\]"
+    lassign [scan_driver [port_net $top [dict get $chain out]]] found crossed
+    if {[expect_driver top $index [dict get $chain out] $found "[lindex $own end 1]/Q"] && "scan_out_buffer_$index" ni $crossed} {
+      lappend wrong "top chain $index: [dict get $chain out] is not driven through scan_out_buffer_$index"
+    }
+  }
+  log_faults $wrong
+  list [expr {[llength $wrong] == 0}] [expr {[llength $wrong] ? "[llength $wrong] of $links connections wrong: [join [lrange $wrong 0 2] {, }]" \
+    : "$links connections as listed, each top chain from its scan_in port into its lane, from the lane's scan_out pin to its own segment and through scan_out_buffer_N to its scan_out port"}]
 }
 
 scan_item scan-balance {
@@ -246,33 +352,53 @@ scan_item scan-balance {
     $shortest $longest $shortest_chain $longest_chain $spread $balance_limit]
 }
 
+# A stitch at a lockup latch may be long, and that includes the stitch from a
+# lane's exit latch to the first flop of its top segment. The wire from a
+# segment's last flop to its scan_out port is a port connection and no stitch.
 scan_item scan-stitches {
   set long [list]
   set worst 0.0
   set count 0
+  set at_latch 0
+  set from_lane 0
   dict for {index elements} $expanded {
     for {set position 1} {$position < [llength $elements]} {incr position} {
-      lassign [lindex $elements [expr {$position - 1}]] -> from_kind from_name from_x from_y
-      lassign [lindex $elements $position] -> to_kind to_name to_x to_y
+      lassign [lindex $elements [expr {$position - 1}]] from_level from_kind from_name from_x from_y
+      lassign [lindex $elements $position] to_level to_kind to_name to_x to_y
       incr count
       if {$from_kind eq "lockup" || $to_kind eq "lockup"} {
+        incr at_latch
+        if {$from_level ne "top" && $to_level eq "top"} {
+          incr from_lane
+        }
         continue
       }
       set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
       set worst [expr {max($worst, $length)}]
       if {$length > $stitch_limit} {
-        lappend long [format "chain %d: %s to %s, %.1f um" $index $from_name $to_name $length]
+        lappend long [format "top chain %d: %s to %s, %.1f um" $index $from_name $to_name $length]
       }
     }
   }
+  log_faults $long
+  set ports "the [dict size $expanded] wires from a last flop to scan_out are port connections and not counted"
   list [expr {[llength $long] == 0}] [expr {[llength $long] ? "[llength $long] of $count stitches over 150 um: [join [lrange $long 0 2] {, }]" \
-    : [format "%d stitches, the longest without a lockup latch %.1f um (at most 150)" $count $worst]}]
+    : [format "%d stitches, the longest without a lockup latch %.1f um (at most 150), %d at a lockup latch exempt (%d of them from a lane's exit latch into the top), %s" \
+         $count $worst $at_latch $from_lane $ports]}]
 }
 
+# Each top chain crosses once, from its lane's exit latch into the top. The
+# scan_in port's connection into the lane is the tester's input and no
+# crossing between clock branches.
 scan_item scan-lockups {
   set crossings 0
+  set at_exit 0
+  set entries 0
   set bare [list]
   dict for {index elements} $expanded {
+    if {[lindex $elements 0 0] ne "top"} {
+      incr entries
+    }
     for {set position 1} {$position < [llength $elements]} {incr position} {
       lassign [lindex $elements [expr {$position - 1}]] from_level from_kind from_name
       lassign [lindex $elements $position] to_level to_kind to_name
@@ -280,15 +406,20 @@ scan_item scan-lockups {
         continue
       }
       incr crossings
-      if {$from_kind ne "lockup" && $to_kind ne "lockup"} {
-        lappend bare "chain $index: $from_level $from_name to $to_level $to_name"
+      if {$from_level ne "top" && $from_kind eq "lockup"} {
+        incr at_exit
+      } elseif {$from_kind ne "lockup" && $to_kind ne "lockup"} {
+        lappend bare "top chain $index: $from_level $from_name to $to_level $to_name"
       }
     }
   }
+  log_faults $bare
   list [expr {[llength $bare] == 0 && $crossings > 0}] [expr {[llength $bare] ? "[llength $bare] of $crossings crossings without a lockup latch: [join [lrange $bare 0 2] {, }]" \
-    : "$crossings crossings between the top and the lanes, each with a lockup latch at one end"}]
+    : "$crossings crossings between the lanes and the top, each with a lockup latch at one end ($at_exit at the lane's exit latch), and $entries scan_in ports into the lanes, which are tester inputs and not counted"}]
 }
 
+# A top chain ends on the last flop of its own segment, a lane chain on the
+# flop before its exit latch.
 scan_item scan-ends {
   set wrong [list]
   set chains 0

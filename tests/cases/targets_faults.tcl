@@ -17,9 +17,14 @@ proc move_pin {bterm dx dy} {
   }
 }
 
-# U_LANE1 AND ITS FLASH PINS 14 UM EAST, A 41.84 UM CHANNEL
-set shift [expr {14 * $dbu}]
+# U_LANE1 AND ITS FLASH PINS EAST, A 42 UM CHANNEL
+# The shift is taken from the channel as placed, since the floorplan sets its width.
 set lane [$block findInst u_lane1]
+set gap [expr {[[$lane getBBox] xMin] - [[[$block findInst u_lane0] getBBox] xMax]}]
+set shift [expr {42 * $dbu - $gap}]
+if {$shift <= 0} {
+  error "the channel west of u_lane1 is already [expr {$gap / double($dbu)}] um"
+}
 lassign [$lane getLocation] x y
 $lane setPlacementStatus PLACED
 $lane setLocation [expr {$x + $shift}] $y
@@ -50,53 +55,97 @@ set count [expr {int(ceil(0.11 * $cells / (0.89 * $size)))}]
 for {set index 0} {$index < $count} {incr index} {
   odb::dbInst_create $block $master hold_fault_$index
 }
+
+# SCAN_OUT[6] ON THE NET OF SCAN_OUT[7]
+set port [$block findBTerm "scan_out\[6\]"]
+set net [[$block findBTerm "scan_out\[7\]"] getNet]
+if {$port eq "NULL" || $net eq "NULL"} {
+  error "the top has no scan_out\[6\] or no net on scan_out\[7\]"
+}
+$port disconnect
+$port connect $net
 odb::write_db $db $out/destage_top.odb
 
 # CHAIN FAULTS
-# Chain 0 swaps two flops far apart, chain 1 loses the lockup latch before its
-# first lane segment, chain 2 ends on a synchronizer's first stage, and chain 3
-# loses its last lane segment.
-set stream [open $::env(TARGETS_TOP_CHAINS)]
-set lines [split [string trimright [read $stream] \n] \n]
-close $stream
-set chains [dict create]
-set current ""
-foreach line $lines {
-  if {[regexp {^chain (\d+) } $line -> current]} {
-    dict set chains $current header $line
-    dict set chains $current elements [list]
-  } elseif {$line eq "end"} {
-    set current ""
-  } elseif {$current ne ""} {
-    dict with chains $current {
-      lappend elements [lrange [split $line] 1 end]
+# Chain 0 swaps the two flops inside its top segment that lie farthest apart
+# (its first and last flop stay), lane chain 1 loses
+# its exit lockup latch (so top chains 1, 9, 17 and 25 cross into the top
+# without one), chain 2 ends on a synchronizer's first stage, chain 3 hands
+# its last 20 elements to chain 4, and chain 5 lists its first top flop with
+# another drive strength.
+proc read_list {path} {
+  set stream [open $path]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+  set chains [dict create]
+  set current ""
+  foreach line $lines {
+    if {[regexp {^chain (\d+) } $line -> current]} {
+      dict set chains $current header $line
+      dict set chains $current elements [list]
+    } elseif {$line eq "end"} {
+      set current ""
+    } elseif {$current ne ""} {
+      dict with chains $current {
+        lappend elements [lrange [split $line] 1 end]
+      }
     }
   }
+  return $chains
 }
-foreach index {0 1 2 3} {
-  if {![dict exists $chains $index]} {
-    error "the chain list has no chain $index"
+
+proc write_list {path chains} {
+  set stream [open $path w]
+  foreach index [lsort -integer [dict keys $chains]] {
+    puts $stream [dict get $chains $index header]
+    set position 0
+    foreach element [dict get $chains $index elements] {
+      puts $stream "$position [join $element]"
+      incr position
+    }
+    puts $stream end
   }
+  close $stream
+}
+
+set chains [read_list $::env(TARGETS_TOP_CHAINS)]
+foreach index {0 2 3 4 5} {
+  if {![dict exists $chains $index]} {
+    error "the top's chain list has no chain $index"
+  }
+}
+if {[lindex [dict get $chains 0 elements] 0 0] ne "block"} {
+  error "the top's chain 0 does not start with its lane segment"
 }
 
 set elements [dict get $chains 0 elements]
-set flops [lsearch -all -index 0 $elements flop]
-if {[llength $flops] < 4} {
-  error "chain 0 holds fewer than four top flops"
+set places [list]
+foreach position [lrange [lsearch -all -index 0 $elements flop] 1 end-1] {
+  set inst [$block findInst [lindex $elements $position 1]]
+  if {$inst eq "NULL"} {
+    error "[lindex $elements $position 1] of chain 0 is not in the top"
+  }
+  set box [$inst getBBox]
+  lappend places [list $position [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
-set first [lindex $flops 0]
-set middle [lindex $flops [expr {[llength $flops] / 2}]]
+set farthest 0.0
+foreach one $places {
+  foreach other $places {
+    set distance [expr {abs([lindex $one 1] - [lindex $other 1]) + abs([lindex $one 2] - [lindex $other 2])}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set first [lindex $one 0]
+      set second [lindex $other 0]
+    }
+  }
+}
+if {$farthest < 200.0} {
+  error "the flops of chain 0 lie within [format %.0f $farthest] um of each other"
+}
 set swapped [lindex $elements $first]
-lset elements $first [lindex $elements $middle]
-lset elements $middle $swapped
+lset elements $first [lindex $elements $second]
+lset elements $second $swapped
 dict set chains 0 elements $elements
-
-set elements [dict get $chains 1 elements]
-set block_at [lsearch -index 0 $elements block]
-if {$block_at < 1 || [lindex $elements $block_at-1 0] ne "lockup"} {
-  error "chain 1 has no lockup latch right before a lane segment"
-}
-dict set chains 1 elements [lreplace $elements $block_at-1 $block_at-1]
 
 set synchronizer ""
 foreach inst [$block getInsts] {
@@ -113,23 +162,28 @@ dict with chains 2 {
 }
 
 set elements [dict get $chains 3 elements]
-set last [lindex [lsearch -all -index 0 $elements block] end]
-if {$last eq ""} {
-  error "chain 3 holds no lane segment"
+if {[llength $elements] < 40} {
+  error "chain 3 holds fewer than 40 elements"
 }
-dict set chains 3 elements [lreplace $elements $last $last]
+set moved [lrange $elements end-19 end]
+dict set chains 3 elements [lrange $elements 0 end-20]
+dict set chains 4 elements [concat [dict get $chains 4 elements] $moved]
 
-set stream [open $out/scan_chains.txt w]
-foreach index [lsort -integer [dict keys $chains]] {
-  puts $stream [dict get $chains $index header]
-  set position 0
-  foreach element [dict get $chains $index elements] {
-    puts $stream "$position [join $element]"
-    incr position
-  }
-  puts $stream end
+set elements [dict get $chains 5 elements]
+lassign [lindex $elements 1] kind name master
+if {$kind ne "flop" || ![regexp {^(sg13g2_sdf\w+_)(\d)$} $master -> stem drive]} {
+  error "chain 5 does not go on with a scan flop after its lane segment"
 }
-close $stream
+lset elements 1 [list flop $name $stem[expr {$drive == 1 ? 2 : 1}]]
+dict set chains 5 elements $elements
+write_list $out/scan_chains.txt $chains
+
+set lane_chains [read_list $::env(TARGETS_LANE_CHAINS)]
+if {![dict exists $lane_chains 1] || [lindex [dict get $lane_chains 1 elements] end 0] ne "lockup"} {
+  error "lane chain 1 does not end on its exit lockup latch"
+}
+dict set lane_chains 1 elements [lrange [dict get $lane_chains 1 elements] 0 end-1]
+write_list $out/lane_chains.txt $lane_chains
 
 # LANE VDD DROP RAISED
 # The lane's VDD figure and the voltages in its ir/ file are scaled alike, so
