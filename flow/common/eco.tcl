@@ -44,6 +44,46 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# PORT BUFFERS
+# Stitching puts the lane's scan ports straight on the chains' first flops and
+# exit latches. Sign-off wants a buffer at every port that switches, so each
+# port whose net meets a cell other than a buffer gets one beside its pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ni {INPUT OUTPUT}} {
+    continue
+  }
+  set others [list]
+  foreach iterm [$net getITerms] {
+    if {![regexp {^sg13g2_(buf|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others] == 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "port_buffer_$port_buffers"]
+  set inner [odb::dbNet_create $block "port_buffer_$port_buffers"]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
+  incr port_buffers
+}
+connect_supplies
+puts "ports without a buffer: $port_buffers buffered"
+
 # CLOCK PIN SLEW
 # A few registers that the tree builder hung on trunk nets, far from the
 # driver, see over 0.15 ns of slew at the typical corner, about 0.22 ns at the
@@ -78,22 +118,25 @@ puts "clock pins over 0.22 ns at the slow corner: $slow_clock_pins buffered"
 # Sign-off's typical corner holds the RAMs' pins to a slew and capacitance a
 # fifth below the slow corner's.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Buffer removal would take out port buffers, which sign-off wants.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
 puts "flash port buffers fenced: [fence_flash_buffers]"
+# Only cells that kept their master stay put; a resized cell locked in place
+# overlapped its neighbours.
+set locked [list]
 dict for {name state} $placed {
   set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
+  if {$inst ne "NULL" && [$inst getMaster] eq [lindex $state 0]} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-dict for {name state} $placed {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -115,7 +158,17 @@ puts "ECO: $touched nets rerouted"
 # ROUTE
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
-detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $build_dir/logs/eco_drc.rpt
+set route_args [list -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $build_dir/logs/eco_drc.rpt]
+detailed_route {*}$route_args
+
+# ANTENNAS
+for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  connect_supplies
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $build_dir/logs/eco_antennas.rpt
 report_stage_timing "ECO" global_routing
 
