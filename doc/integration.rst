@@ -149,18 +149,15 @@ TopMetal1 only the lane's own wires are obstructions, and its straps are pins.
 Open
 ----
 
-Both levels went to GDS and through a whole sign-off run in the first full runs
-(L10 for the lane, T12 for the top), with ``EGRESS_DEPTH`` 10, and neither is
-signed off. Since then the outline, the lane's margins and views, the scan order
-and the clock structure have changed as the `specification`_ describes, so every
-layout figure of the present design comes from the next full run. These items are
-open:
+Both levels are routed to GDS on the present outline (run L19 for the lane, T16
+for the top) and have been through a whole sign-off run, and neither is signed
+off. These items are open, each with its figure and cause in ``signoff/pending``:
 
-- The misses of the first full runs, each with its figure and cause in
-  ``signoff/pending``: setup and hold, slew and capacitance, clock pin slew, the
-  top's LVS and DRC faults in the lanes' margins, and flat timing.
-- IR drop on the present outline. Each lane strap is fed from one end, and the
-  first full runs analysed the previous outline only.
+- Setup misses of 0.1 to 0.2 ns at three endpoints, the lane's 10 antenna nets,
+  9 slew misses and 12 clock pins over 150 ps, and one buffer at the top over
+  the fanout limit.
+- Flat timing of the whole die, whose register skew is 1.62 ns at the slow
+  corner against 0.8.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field.
 

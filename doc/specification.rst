@@ -609,8 +609,9 @@ die and the rows around it:
 - top band, 88 rows: 332.64 um
 
 This is 2,479.68 um, so the core is 3,994.08 x 2,479.68 um (9.904 mm2), on which
-the 5.49 mm2 of the first full runs would be 55.4%. The measured figure on this
-core comes from the next full run. The die adds 10.08 um on the west and east
+the 5.49 mm2 of the first full runs would be 55.4%. Routed (runs L19 and T16),
+all cells of every level and the 19 RAMs take 5.61 mm2, 56.64% of it
+(``make targets``). The die adds 10.08 um on the west and east
 sides for pin access, and 22.68 um on the north and south sides for the supply
 bars, which gives 4,014.24 x 2,525.04 um (1.59:1, 10.14 mm2).
 
@@ -643,7 +644,7 @@ flash output stage, whose pins are on the lane's south edge.
 
 The placed lane fills 53.0% of its own core (1,057,307 um2 of cells and RAMs
 over 1,995,840 um2), and the floorplan's own report gives 49.6% before placement
-repair. The routed figure comes from the next full run.
+repair. Routed (run L19), it fills 62.0%.
 
 The lane keeps its own routing out of its north and south margins. Routing
 obstructions on Metal1 to Metal5 cover them, half a micron off the core, except

@@ -7,7 +7,8 @@ that decided something about the flow, the floorplan or the RTL. Every run used
 give it at the stage reached, with propagated clocks after the tree. All timing
 has scan flops, clock gates, the SDC's 5% derate and 0.25 ns setup
 uncertainty: setup at the slow corner (1.08 V, 125 C), hold at the fast one.
-Runs L10 and T12 are the first full runs, timed by sign-off itself.
+Runs L10 and T12 are the first full runs, timed by sign-off itself; L17, L19 and
+T16 are full runs on the 56% outline.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +221,132 @@ Runs L10 and T12 are the first full runs, timed by sign-off itself.
      - 0
      - 38 (spacing at the lanes' edges)
      - 468,981 um2 of cells; all levels 65.7% of the core
+   * - L11, lane_outline_run.rst
+     - lane
+     - placement (failed)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 960 x 2,079 um core; margin obstructions before the grid
+   * - L12, lane_outline_run.rst
+     - lane
+     - global route (failed)
+     - not read
+     - not read
+     - not read
+     - 163
+     - not run
+     - all four margins obstructed
+   * - L13, lane_outline_run.rst
+     - lane
+     - global route
+     - -0.860
+     - -1.770
+     - -0.401
+     - 0
+     - not run
+     - a buffer for each far clock sink
+   * - L14, lane_outline_run.rst
+     - lane
+     - clock tree (stopped)
+     - -1.565
+     - -9.764
+     - -1.662
+     - not run
+     - not run
+     - far clock sinks moved to other leaves
+   * - L15, lane_outline_run.rst
+     - lane
+     - detailed route (stopped)
+     - +0.044
+     - 0
+     - +0.034
+     - 0
+     - 29 shorts
+     - trunk buffers every 100 um, ungated lockup clocks
+   * - L16, lane_outline_run.rst
+     - lane
+     - global route (scratch)
+     - -0.394
+     - not read
+     - -0.373
+     - 0
+     - not run
+     - trunk registers moved to leaves
+   * - L17, lane_outline_run.rst
+     - lane
+     - full sign-off
+     - -0.077
+     - -0.125
+     - passes
+     - 0
+     - 0
+     - 62% of the lane's core (flow's report)
+   * - L18, lane_outline_run.rst
+     - lane
+     - ECO, final (scratch)
+     - +0.106
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - the flow's extraction
+   * - L19, lane_outline_run.rst
+     - lane
+     - full sign-off
+     - -0.115
+     - -0.115
+     - +0.024
+     - 0
+     - 0
+     - 635,744 um2 of cells, 62.0% of the lane's core
+   * - L20, lane_outline_run.rst
+     - lane
+     - ECO, final (scratch)
+     - +0.009
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - one antenna round; the flow's extraction
+   * - T13, top_outline_run.rst
+     - top
+     - global route (scratch)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - views of the placed lane
+   * - T14, top_outline_run.rst
+     - top
+     - global route (stopped)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - block diodes after repair, outside the strip's fence
+   * - T15, top_outline_run.rst
+     - top
+     - detailed route (stopped)
+     - +0.026
+     - 0
+     - +0.021
+     - 0
+     - 1
+     - one Metal4 spacing fault at clk
+   * - T16, top_outline_run.rst
+     - top
+     - full sign-off
+     - -0.165
+     - -0.199
+     - passes
+     - 0
+     - 0
+     - 465,234 um2 of cells; all levels 56.64% of the core
 
 Hold is reported before any hold repair up to L6 and T6.
 Area counts the standard cells of the level. The utilization counts, as the
@@ -271,6 +398,6 @@ The placed lane of run L3 and the placed top of run T5:
 
 RAMs are drawn in rose, flops in dark blue, other logic in light blue,
 buffers in green, clock gates in red, Metal5 and TopMetal1 supply straps as
-orange and green outlines. The routed lane of run L10 and the routed top of
-run T12, drawn from their GDS in the kit's layer colours, are
+orange and green outlines. The routed lane of run L19 and the routed top of
+run T16, drawn from their GDS in the kit's layer colours, are
 ``destage_lane_final.png`` and ``destage_top_final.png``.

@@ -20,16 +20,16 @@ destage_top,bench_read_to_flash_cycles,5
 destage_top,bench_stripe_cycles,2560
 destage_top,bench_sustained_end_ns,378109
 destage_top,bench_sustained_start_ns,52767
-destage_top,cell_area_um2,468981
-destage_top,core_area_um2,8.35802e+06
-destage_top,die_area_um2,8.57284e+06
-destage_top,excepted_endpoints,5796
+destage_top,cell_area_um2,465234
+destage_top,core_area_um2,9.90404e+06
+destage_top,die_area_um2,1.01361e+07
+destage_top,excepted_endpoints,5792
 destage_top,exceptions,20
-destage_top,hold_slack_ns,-0.001732
+destage_top,hold_slack_ns,0.02531
 destage_top,max_delays_ns,8
 destage_top,period_ns,8.333
-destage_top,power_mw,287.761
-destage_top,setup_slack_ns,-1.80841
+destage_top,power_mw,300.569
+destage_top,setup_slack_ns,-0.165257
 destage_top,synth_cells,15704
-destage_top,timed_endpoints,41612
-destage_top,wire_length_um,4.19721e+06
+destage_top,timed_endpoints,41482
+destage_top,wire_length_um,3.62962e+06

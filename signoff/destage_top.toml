@@ -137,11 +137,6 @@ stage = "layout"
 reason = "scan flops, lockup latches and chains are inserted after placement, and the RTL declares the scan ports with the outputs tied low"
 
 [[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "scan lockup latches of the top, open while clk is low, beside the far flop of any stitch over 150 um; each lane chain ends in its own, from which the top segment's first flop takes the bit half a cycle later"
-
-[[allow]]
 what = "unread_input"
 names = ["rd_rlast", "rd_rresp[0]"]
 reason = "the interface accepts rd_rlast without using it, since the top issues the burst length itself, and rd_rresp 0 and 1 are both good, so only bit 1 marks a read error"

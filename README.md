@@ -17,35 +17,39 @@ one hardened partition, the lane (`destage_lane`), placed four times.
 ![routed top level with its four lanes](runs/destage_top_final.png)
 
 The specification is `doc/specification.rst`, the ports, registers and records
-are in `doc/interface.rst`, and the review findings with their tests are in
-`doc/design_review.rst`. The RTL is frozen (see the specification): later RTL
-changes need a reason from a report, a review or a failing test.
+are in `doc/interface.rst`, the integration notes in `doc/integration.rst`, and
+the review findings with their tests are in `doc/design_review.rst`. The RTL is
+frozen (see the specification): later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
-Both levels are routed to GDS and have been through a whole sign-off run.
-Neither is signed off. Figures come from commit `712ba8e`; the runs
-are recorded in `runs/` (lane: run L10, `runs/lane_full_run.rst`; top: run
-T12, `runs/top_full_run.rst`).
+Both levels are routed to GDS on the outline for 56% utilization and have been
+through a whole sign-off run. Neither is signed off. Figures come from commit
+`COMMIT`; the runs are recorded in `runs/` (lane: run L19,
+`runs/lane_outline_run.rst`; top: run T16, `runs/top_outline_run.rst`).
 
-| target | specification | lane | top |
+| target | specification | lane (L19) | top (T16) |
 |---|---|---|---|
 | stripe interval | 2,560 cycles at most | 2,560 (bench run `workload`) | 2,560 |
 | read beat to flash word | 9 cycles at most | 5 | 5 |
-| setup, slow corner, all modes | 0 ns or better | -0.581 ns, 24 endpoints (func, mbist) | -1.445 ns, 57 endpoints; `scan_out` -1.81 ns (func, mbist) |
-| hold, fast corner | 0 ns or better | -0.004 ns, 1 endpoint | -0.002 ns, 1 endpoint |
-| DRC and LVS | clean | DRC 0, LVS pass | DRC 38 spacing faults, LVS 553 edge faults and 31 shorts at the lanes' margins |
-| routing and antennas | clean | 0 router violations, no antenna fault | 0 router violations, no antenna fault |
-| slew, capacitance, fanout | Liberty's limits | 17 slew and 13 capacitance misses | 431 slew, 127 capacitance misses; `tck` root fanout 16 |
-| clock pin slew, typical corner | 150 ps at most | 300 ps, 18 pins | passes |
-| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.12% (1.46 mV) | lane 0.12%, top 0.83%; both added at 1.25 times, 1.16% (`make targets`) |
-| utilization, all cells and RAMs over the top's core | 56% | 73.6% of the lane's own core | 65.7% (`make targets`) |
-| outline | near 1.6:1, channels 40 um at most | 908.16 x 1,871.10 um | 3,736.32 x 2,294.46 um, channels 27.84 um |
-| scan | 32 chains within 2%, no stitch over 150 um but at a lockup latch | 8 chains of 672 to 674 elements | 32 chains of 783 and 784 flops |
+| setup, slow corner, all modes | 0 ns or better | -0.115 ns, 1 endpoint (func, mbist) | -0.165 ns, 2 endpoints (func, mbist) |
+| hold, fast corner | 0 ns or better | +0.024 ns | passes |
+| DRC and LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass |
+| routing and antennas | clean | 0 router violations; 10 antenna nets | 0 router violations, no antenna fault |
+| slew, capacitance, fanout | Liberty's limits | 9 slew misses | fanout 23 at one buffer |
+| clock pin slew, typical corner | 150 ps at most | 258 ps, 12 of 5,380 pins | passes |
+| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.12% (1.47 mV) | 0.92% (11.1 mV) VDD, 0.75% VSS |
+| IR drop per rail at 1.25 times sustained power, five taps | 2% | | 1.31% VDD, 1.06% VSS, lane and top added (`make targets`) |
+| utilization, all cells and RAMs over the top's core | 56% | 62.0% of the lane's own core | 56.64% (`make targets`) |
+| outline | near 1.6:1, channels 40 um at most | 980.16 x 2,101.68 um | 4,014.24 x 2,525.04 um (1.59:1), channels 24.48 um |
+| scan | 32 chains within 2%, no stitch over 150 um but at a lockup latch | 8 chains of 672 and 673 elements | 32 chains of 780 to 782 flops, longest plain stitch 149.6 um |
 | memory BIST through the TAP, final netlist | 40,000 cycles at most, 19 fail bits | | 10,314 cycles, all bits clear; planted faults read back |
-| clock skew across lanes and top | 0.8 ns | | 3.13 ns slow, counting the RAMs' early clock pins (`make flat-sta`) |
+| clock skew across lanes and top | 0.8 ns | | registers 1.62 ns slow, 0.85 ns fast (`make flat-sta`) |
+| hold buffers | under 10% of cell area | 4.99% | 1.85% |
 | coverage | 90% of lines and branches | 99.3%, 99.4% | 99.0%, 98.2% |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 30 of 30, 20 of 20 |
+| mutants | 85% and 70% caught | 26 of 30, 19 of 20 | 30 of 30, 20 of 20 |
+| power in the sustained window | | 63.7 mW | 300.6 mW, each lane counted with its own 63.7 mW |
 
 ## What is closed and what is open
 
@@ -54,32 +58,29 @@ Closed:
 - The twelve-run bench, with coverage and mutants at both levels, the four-state
   Icarus check, and the gate-level scan shift and MBIST runs on the routed
   netlists.
-- Layout of both levels to GDS: scan stitching with lockup latches, clock trees
-  for `clk` and `tck` with the RAMs and lanes on an early branch, global route
-  with no overflow at either level, detailed route to no violations, antenna
-  repair, fill, the lane's abstract and timing views one corner a session.
-- The lane's DRC, LVS, routing, equivalence, crossings, gate-level runs, power
-  and IR pass at sign-off.
+- Layout of both levels to GDS on the 56% outline: scan chains that run through
+  each lane first and end on a top flop, clock trees for `clk` and `tck`, global
+  route without overflow, detailed route and the ECO stage to no router
+  violations, fill, and the hand-off views (`make handoff`).
+- At the top: DRC and LVS (the lanes keep their routing out of their margins),
+  equivalence (the lanes' scan inputs are no longer rewired), clocks, antennas,
+  power, IR and the electrical limits but for one buffer's fanout.
+- The lane's DRC, LVS, equivalence, crossings, gate-level runs, power and IR.
+- Utilization (56.64%), outline, channels, pin edges, hold buffers and the scan
+  targets that `make targets` measures.
 
-Open (each with its figure and cause in `signoff/pending` and `tb/pending`):
-- Setup and hold misses at both levels, which sign-off's corners (1.12 and 0.88
-  times the extracted capacitance) expose on weak drivers of long wires. The ECO
-  stage (`make lane-eco`) repairs them in its estimate, but its detailed route
-  has not converged, so it is not yet in the chain to the final database.
-- Slew, capacitance and clock-pin slew misses at both levels.
-- The top's own misses: unbuffered buses behind the block antenna diodes
-  (431 slew and 127 capacitance misses), LVS faults where the top's Metal3
-  meets the lanes' own wires in their margins (and 38 DRC spacing faults there), the `tck` root's fanout, and
-  equivalence at the 32 rewired lane scan inputs, which the command cannot
-  list (`tool:`; `make scan-shift` stands in).
-- Flat timing (`make flat-sta`) fails in every mode and corner.
-- `scan_out` in the functional modes: the exit lockup latch launches on the
-  falling edge, so the 40% output budget that the configurations give the scan
-  ports at 120 MHz leaves about 0.6 ns.
-- Utilization: repair, the clock trees and hold buffers took the lane from 64%
-  of its core at placement to 74%, so the die no longer gives 56%.
+Open (each with its figure and cause in `signoff/pending`):
+- Setup at both levels: -0.115 ns at one lane endpoint, after the ECO stage's
+  second antenna round, and -0.165 ns at two top endpoints in the log stager.
+- The lane's 10 antenna nets, 9 slew misses and 12 clock pins over 150 ps,
+  which keep the top's `levels` check open too.
+- One buffer at the top that drives 23 inputs against the kit's 8.
+- Flat timing of the whole die (`make flat-sta`): register skew 1.62 ns at
+  the slow corner against 0.8, the reset bypass in the scan modes (-2.47 ns
+  against its 8 ns bound, which each level meets alone), and port paths read
+  against the whole die's mean clock arrival.
 - Five lane mutants change nothing at the ports (`tb/pending`).
-- The stricter antenna deck of the kit (for nets that cross the lane's edge)
+- The stricter antenna deck of the kit, for nets that cross the lane's edge,
   was not run.
 
 ## Building and testing
@@ -97,8 +98,8 @@ end if any step failed, so it fails today.
 
 | target | what it does |
 |---|---|
-| `make lane-gds`, `make top-gds` | one level to GDS; `lane-abstract` writes the lane's LEF and Liberty views |
-| `make lane-eco` | the ECO stage on the routed lane (not in the chain yet) |
+| `make lane-gds`, `make top-gds` | one level to GDS, through the ECO stage; `lane-abstract` writes the lane's LEF and Liberty views |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode and chain lists of both levels, in `build/handoff/` |
 | `make own-checks` | the checks that sign-off does not make, each with its fault case |
 | `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset |
 | `make scan-shift`, `scan-shift-lane` | scan shift through every chain on the final netlists |
