@@ -742,10 +742,9 @@ stream. The ``workload`` run prints that window as ``sustained_start_ns`` and
 ``sustained_end_ns`` (52,767 to 378,110 ns), and the power settings of both levels
 use it, because the whole run averages about 7% lower (an estimate). The parity
 RAMs dominate the power, at about 9 mW each during read-modify-write (an estimate).
-On the previous outline the drop at sustained power was at most 0.12% in the lane
-(run L10) and 0.83% in the top (run T12), and at most 1.16% per rail at 1.25
-times. The figures for the present outline and tap positions come from the next
-full run.
+On the present outline and tap positions the drop at sustained power is 0.12% in
+the lane (run L19) and 0.92% in the top (run T16), and at most 1.31% per rail at
+1.25 times with both added (``make targets``).
 
 Timing budgets
 --------------
@@ -894,16 +893,16 @@ The results of the first full run of both levels are these:
    * - four-state simulation, ``make xcheck``
      - no control output is unknown after reset
    * - scan shift on the final netlists, ``make scan-shift``
-     - all 32 chains of the top (783 and 784 flops) and the lane's 8 shift
-       correctly
+     - all 32 chains of the top (782 and 783 elements, each through its lane
+       chain first) and the lane's 8 shift correctly (runs L19 and T16)
    * - MBIST through the TAP on the final netlists, ``make mbist-netlist``
      - 10,314 cycles, all 19 fail bits clear, and a planted fault reads back
        exactly its macro's bit
    * - Murphi models, ``make model``
      - both pass
    * - layout and timing
-     - see ``runs/lane_full_run.rst`` and ``runs/top_full_run.rst``: neither
-       level is signed off
+     - see ``runs/lane_outline_run.rst`` and ``runs/top_outline_run.rst``:
+       neither level is signed off
 
 Five lane mutants survive, and none of them changes anything at the ports: an
 inverted port-B BIST write enable (March C- still passes, since each read then

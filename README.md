@@ -25,16 +25,21 @@ review or a failing test.
 ## Targets and results
 
 Both levels are routed to GDS on the outline for 56% utilization and have been
-through a whole sign-off run. Neither is signed off. Figures come from commit
-`COMMIT`; the runs are recorded in `runs/` (lane: run L19,
+through a whole sign-off run. Neither is signed off. Figures come from runs of
+the flow at commit `10c99e1`; the runs are recorded in `runs/` (lane: run L19,
 `runs/lane_outline_run.rst`; top: run T16, `runs/top_outline_run.rst`).
+Both recorded runs ended SIGNOFF FAIL: the lane on its antenna nets, which now
+have a pending row, and the top on pending rows that nothing failed under any
+more and on a latch allowance that matched nothing, both since removed
+(`signoff run --only structure` then passes). The full runs were not repeated
+after these configuration changes.
 
 | target | specification | lane (L19) | top (T16) |
 |---|---|---|---|
 | stripe interval | 2,560 cycles at most | 2,560 (bench run `workload`) | 2,560 |
 | read beat to flash word | 9 cycles at most | 5 | 5 |
 | setup, slow corner, all modes | 0 ns or better | -0.115 ns, 1 endpoint (func, mbist) | -0.165 ns, 2 endpoints (func, mbist) |
-| hold, fast corner | 0 ns or better | +0.024 ns | passes |
+| hold, fast corner | 0 ns or better | +0.024 ns | +0.025 ns |
 | DRC and LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass |
 | routing and antennas | clean | 0 router violations; 10 antenna nets | 0 router violations, no antenna fault |
 | slew, capacitance, fanout | Liberty's limits | 9 slew misses | fanout 23 at one buffer |
