@@ -28,7 +28,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	signoff run signoff/destage_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
 	signoff run signoff/destage_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_lane
-	$(MAKE) depth-sweep depth-sweep-fault xcheck xcheck-fault bench-fault
+	$(MAKE) depth-sweep depth-sweep-fault xcheck xcheck-fault bench-fault strict-antenna-fault
 	$(MAKE) lane-place lane-abstract-placed lane-check lane-check-faults top-synth
 	signoff run signoff/destage_lane.toml --early $(BUILD)/destage_lane/placed.odb --out $(SIGNOFF_OUT)/early_lane
 	signoff run signoff/destage_top.toml --early $(BUILD)/destage_top/synth.v \
@@ -50,7 +50,7 @@ signoff: lane-gds lane-abstract top-gds
 # The project's own checks, each with the run on a bad input that must fail.
 OWN_CHECKS := xcheck xcheck-fault scan-shift-lane scan-shift-lane-fault scan-shift scan-shift-fault \
               chain-lists chain-lists-fault mbist-netlist mbist-netlist-fault \
-              flat-sta flat-sta-fault targets targets-fault
+              flat-sta flat-sta-fault targets targets-fault strict-antenna strict-antenna-fault
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -71,6 +71,7 @@ signoff-top:
 -include tb/xcheck/xcheck.mk
 -include scripts/gatesim/gatesim.mk
 -include scripts/own_checks.mk
+-include scripts/strict_antenna/strict_antenna.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -139,6 +139,21 @@ at the slow corner, so the port budgets hold numbers. The source constraints are
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.capture.sdc``,
        ``LEVEL.mbist.sdc``
      - constraints by mode, with the port budgets of the specification
+   * - clock latency (lane only)
+     - ``destage_lane_slow.latency``, ``destage_lane_typ.latency``,
+       ``destage_lane_fast.latency``
+     - mean, earliest and latest ``clk`` arrival at the lane's registers behind
+       its clock pin, from the same sessions as the Liberty views
+
+The top's tree clocks the lanes' pins early by the lane's own latency. It builds the
+top's registers behind a chain of buffers at the clock port until their mean arrival
+at the slow corner comes within 0.06 ns of the lanes' registers, which are the lanes'
+pins plus the mean of ``destage_lane_slow.latency``. A chip that places the lanes
+itself must do the same, since the skew across lanes and top is held to 0.8 ns.
+
+The reset wire has 8 ns from the top's ``rst_n`` port to every register. The top's
+constraints give 3.5 ns of it to the lanes' ``rst_n`` pins and the lane's give
+4.5 ns from its pin.
 
 The lane's LEF obstructs its core and all four margins on Metal1 to Metal5. In the
 north and south margins, which the lane's own routing keeps clear, it leaves a

@@ -35,31 +35,31 @@ $(LANE)/synth.v: $(BUILD)/stamps/lane_synth.sha
 	@cat $(LANE)/logs/1_synth.time
 
 # FLOORPLAN, MACROS AND PINS
-STAMP_lane_floorplan = $(LANE)/synth.v $(LANE_SDC) $(SDC_FILES) flow/destage_lane/floorplan.tcl $(FLOW_TCL)
+STAMP_lane_floorplan = $(LANE)/synth.v $(LANE_SDC) $(SDC_FILES_destage_lane) flow/destage_lane/floorplan.tcl $(FLOW_TCL)
 $(BUILD)/stamps/lane_floorplan.sha: $(LANE)/synth.v
 $(LANE)/2_1_floorplan.odb: $(BUILD)/stamps/lane_floorplan.sha
 	$(call run_stage,destage_lane,flow/destage_lane/floorplan.tcl,2_1_floorplan,$(LANE_ENV))
 
 # SCAN FLOPS
-STAMP_lane_scan = $(LANE)/2_1_floorplan.odb $(LANE_SDC) $(SDC_FILES) flow/common/scan.tcl $(FLOW_TCL)
+STAMP_lane_scan = $(LANE)/2_1_floorplan.odb $(LANE_SDC) $(SDC_FILES_destage_lane) flow/common/scan.tcl $(FLOW_TCL)
 $(BUILD)/stamps/lane_scan.sha: $(LANE)/2_1_floorplan.odb
 $(LANE)/2_2_scan.odb: $(BUILD)/stamps/lane_scan.sha
 	$(call run_stage,destage_lane,flow/common/scan.tcl,2_2_scan,$(LANE_ENV) STAGE_IN=2_1_floorplan STAGE_OUT=2_2_scan)
 
 # POWER GRID
-STAMP_lane_pdn = $(LANE)/2_2_scan.odb $(LANE_SDC) $(SDC_FILES) flow/destage_lane/pdn.tcl $(FLOW_TCL)
+STAMP_lane_pdn = $(LANE)/2_2_scan.odb $(LANE_SDC) $(SDC_FILES_destage_lane) flow/destage_lane/pdn.tcl $(FLOW_TCL)
 $(BUILD)/stamps/lane_pdn.sha: $(LANE)/2_2_scan.odb
 $(LANE)/2_floorplan.odb: $(BUILD)/stamps/lane_pdn.sha
 	$(call run_stage,destage_lane,flow/destage_lane/pdn.tcl,2_3_pdn,$(LANE_ENV))
 
 # GLOBAL PLACEMENT
-STAMP_lane_gpl = $(LANE)/2_floorplan.odb $(LANE_SDC) $(SDC_FILES) flow/common/global_place.tcl $(FLOW_TCL)
+STAMP_lane_gpl = $(LANE)/2_floorplan.odb $(LANE_SDC) $(SDC_FILES_destage_lane) flow/common/global_place.tcl $(FLOW_TCL)
 $(BUILD)/stamps/lane_gpl.sha: $(LANE)/2_floorplan.odb
 $(LANE)/3_1_gpl.odb: $(BUILD)/stamps/lane_gpl.sha
 	$(call run_stage,destage_lane,flow/common/global_place.tcl,3_1_gpl,$(LANE_ENV))
 
 # REPAIR AND DETAILED PLACEMENT
-STAMP_lane_place = $(LANE)/3_1_gpl.odb $(LANE_SDC) $(SDC_FILES) flow/common/place.tcl $(FLOW_TCL)
+STAMP_lane_place = $(LANE)/3_1_gpl.odb $(LANE_SDC) $(SDC_FILES_destage_lane) flow/common/place.tcl $(FLOW_TCL)
 $(BUILD)/stamps/lane_place.sha: $(LANE)/3_1_gpl.odb
 $(LANE)/placed.odb: $(BUILD)/stamps/lane_place.sha
 	$(call run_stage,destage_lane,flow/common/place.tcl,3_2_place,$(LANE_ENV))
@@ -67,16 +67,18 @@ $(LANE)/placed.odb: $(BUILD)/stamps/lane_place.sha
 # ABSTRACT AND TIMING VIEWS
 # From the routed lane with its extracted parasitics, one corner a session.
 # The slow session also writes the LEF.
-STAMP_lane_views = $(LANE)/final.odb $(LANE)/final.spef $(LANE_VIEW_SDC) $(SDC_FILES) \
+STAMP_lane_views = $(LANE)/final.odb $(LANE)/final.spef $(LANE_VIEW_SDC) $(SDC_FILES_destage_lane) \
                    flow/destage_lane/abstract.tcl $(FLOW_TCL)
 $(BUILD)/stamps/lane_views.sha: $(LANE)/final.odb
 $(LANE)/destage_lane_%.lib: $(BUILD)/stamps/lane_views.sha
 	$(call run_stage,destage_lane,flow/destage_lane/abstract.tcl,4_views_$*,VIEW_SDC_FILE=$(LANE_VIEW_SDC) CORNER=$* VIEW_STAGE=final VIEW_DIR=$(LANE))
 $(LANE)/destage_lane.lef: $(LANE)/destage_lane_slow.lib
+$(LANE)/destage_lane_%.latency: $(LANE)/destage_lane_%.lib
+	@test -s $@
 
 # Views of the placed lane, for the early runs of the top in CI.
 LANE_PLACED_VIEWS := $(LANE)/placed_views
-STAMP_lane_placed_views = $(LANE)/placed.odb $(LANE_VIEW_SDC) $(SDC_FILES) flow/destage_lane/abstract.tcl $(FLOW_TCL)
+STAMP_lane_placed_views = $(LANE)/placed.odb $(LANE_VIEW_SDC) $(SDC_FILES_destage_lane) flow/destage_lane/abstract.tcl $(FLOW_TCL)
 $(BUILD)/stamps/lane_placed_views.sha: $(LANE)/placed.odb
 $(LANE_PLACED_VIEWS)/destage_lane_%.lib: $(BUILD)/stamps/lane_placed_views.sha
 	@mkdir -p $(LANE_PLACED_VIEWS)

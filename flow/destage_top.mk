@@ -10,7 +10,8 @@ TOP_SDC ?= constraints/destage_top.flow.sdc
 TOP_ENV  = SDC_FILE=$(TOP_SDC)
 
 # The lane's views, from its routed database.
-LANE_VIEWS = $(LANE)/destage_lane.lef $(LANE)/destage_lane_slow.lib $(LANE)/destage_lane_fast.lib
+LANE_VIEWS = $(LANE)/destage_lane.lef $(LANE)/destage_lane_slow.lib $(LANE)/destage_lane_fast.lib \
+             $(LANE)/destage_lane_slow.latency
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-picture top-check
 
@@ -37,31 +38,31 @@ $(TOP)/synth.v: $(BUILD)/stamps/top_synth.sha
 	@cat $(TOP)/logs/1_synth.time
 
 # FLOORPLAN, MACROS AND PINS
-STAMP_top_floorplan = $(TOP)/synth.v $(TOP_SDC) $(SDC_FILES) $(LANE_VIEWS) flow/destage_top/floorplan.tcl $(FLOW_TCL)
+STAMP_top_floorplan = $(TOP)/synth.v $(TOP_SDC) $(SDC_FILES_destage_top) $(LANE_VIEWS) flow/destage_top/floorplan.tcl $(FLOW_TCL)
 $(BUILD)/stamps/top_floorplan.sha: $(TOP)/synth.v $(LANE_VIEWS)
 $(TOP)/2_1_floorplan.odb: $(BUILD)/stamps/top_floorplan.sha
 	$(call run_stage,destage_top,flow/destage_top/floorplan.tcl,2_1_floorplan,$(TOP_ENV))
 
 # SCAN FLOPS
-STAMP_top_scan = $(TOP)/2_1_floorplan.odb $(TOP_SDC) $(SDC_FILES) flow/common/scan.tcl $(FLOW_TCL)
+STAMP_top_scan = $(TOP)/2_1_floorplan.odb $(TOP_SDC) $(SDC_FILES_destage_top) flow/common/scan.tcl $(FLOW_TCL)
 $(BUILD)/stamps/top_scan.sha: $(TOP)/2_1_floorplan.odb
 $(TOP)/2_2_scan.odb: $(BUILD)/stamps/top_scan.sha
 	$(call run_stage,destage_top,flow/common/scan.tcl,2_2_scan,$(TOP_ENV) STAGE_IN=2_1_floorplan STAGE_OUT=2_2_scan)
 
 # POWER GRID
-STAMP_top_pdn = $(TOP)/2_2_scan.odb $(TOP_SDC) $(SDC_FILES) flow/destage_top/pdn.tcl $(FLOW_TCL)
+STAMP_top_pdn = $(TOP)/2_2_scan.odb $(TOP_SDC) $(SDC_FILES_destage_top) flow/destage_top/pdn.tcl $(FLOW_TCL)
 $(BUILD)/stamps/top_pdn.sha: $(TOP)/2_2_scan.odb
 $(TOP)/2_floorplan.odb: $(BUILD)/stamps/top_pdn.sha
 	$(call run_stage,destage_top,flow/destage_top/pdn.tcl,2_3_pdn,$(TOP_ENV))
 
 # GLOBAL PLACEMENT
-STAMP_top_gpl = $(TOP)/2_floorplan.odb $(TOP_SDC) $(SDC_FILES) flow/common/global_place.tcl $(FLOW_TCL)
+STAMP_top_gpl = $(TOP)/2_floorplan.odb $(TOP_SDC) $(SDC_FILES_destage_top) flow/common/global_place.tcl $(FLOW_TCL)
 $(BUILD)/stamps/top_gpl.sha: $(TOP)/2_floorplan.odb
 $(TOP)/3_1_gpl.odb: $(BUILD)/stamps/top_gpl.sha
 	$(call run_stage,destage_top,flow/common/global_place.tcl,3_1_gpl,$(TOP_ENV))
 
 # REPAIR AND DETAILED PLACEMENT
-STAMP_top_place = $(TOP)/3_1_gpl.odb $(TOP_SDC) $(SDC_FILES) flow/common/place.tcl $(FLOW_TCL)
+STAMP_top_place = $(TOP)/3_1_gpl.odb $(TOP_SDC) $(SDC_FILES_destage_top) flow/common/place.tcl $(FLOW_TCL)
 $(BUILD)/stamps/top_place.sha: $(TOP)/3_1_gpl.odb
 $(TOP)/placed.odb: $(BUILD)/stamps/top_place.sha
 	$(call run_stage,destage_top,flow/common/place.tcl,3_2_place,$(TOP_ENV))
@@ -95,7 +96,7 @@ top-check: $(TOP)/placed.odb $(LANE)/placed.odb
 # One corner a session; the slow session also writes the LEF.
 TOP_VIEW_SDC ?= constraints/destage_top.view.sdc
 STAMP_top_views = $(TOP)/final.odb $(TOP)/final.spef $(LANE_VIEWS) $(LANE)/destage_lane_typ.lib $(TOP_VIEW_SDC) \
-                  $(SDC_FILES) flow/destage_top/views.tcl $(FLOW_TCL)
+                  $(SDC_FILES_destage_top) flow/destage_top/views.tcl $(FLOW_TCL)
 $(BUILD)/stamps/top_views.sha: $(TOP)/final.odb $(LANE_VIEWS) $(LANE)/destage_lane_typ.lib
 $(TOP)/destage_top_%.lib: $(BUILD)/stamps/top_views.sha
 	$(call run_stage,destage_top,flow/destage_top/views.tcl,7_views_$*,VIEW_SDC_FILE=$(TOP_VIEW_SDC) CORNER=$* VIEW_DIR=$(TOP))

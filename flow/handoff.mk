@@ -19,13 +19,15 @@ handoff: $(foreach level,destage_lane destage_top,$(foreach mode,$(MODES),$(HAND
 	  cp $(BUILD)/$$level/final_fast.spef $(HANDOFF)/$$level/$${level}_fast.spef; \
 	  cp $(BUILD)/$$level/final_chains.txt $(HANDOFF)/$$level/$${level}_chains.txt; \
 	done
+	cp $(BUILD)/destage_lane/destage_lane_slow.latency $(BUILD)/destage_lane/destage_lane_typ.latency \
+	   $(BUILD)/destage_lane/destage_lane_fast.latency $(HANDOFF)/destage_lane/
 	@ls -l $(HANDOFF)/destage_lane $(HANDOFF)/destage_top
 
-$(HANDOFF)/destage_lane/destage_lane.%.sdc: $(BUILD)/destage_lane/final.odb constraints/destage_lane.%.sdc $(SDC_FILES)
+$(HANDOFF)/destage_lane/destage_lane.%.sdc: $(BUILD)/destage_lane/final.odb constraints/destage_lane.%.sdc $(SDC_FILES_destage_lane)
 	@mkdir -p $(dir $@)
 	$(call run_stage,destage_lane,flow/common/handoff_sdc.tcl,8_sdc_$*,MODE_SDC_FILE=constraints/destage_lane.$*.sdc SDC_OUT=$(abspath $@))
 
-$(HANDOFF)/destage_top/destage_top.%.sdc: $(BUILD)/destage_top/final.odb constraints/destage_top.%.sdc $(SDC_FILES) \
+$(HANDOFF)/destage_top/destage_top.%.sdc: $(BUILD)/destage_top/final.odb constraints/destage_top.%.sdc $(SDC_FILES_destage_top) \
                                           $(BUILD)/destage_lane/destage_lane_slow.lib
 	@mkdir -p $(dir $@)
 	$(call run_stage,destage_top,flow/common/handoff_sdc.tcl,8_sdc_$*,MODE_SDC_FILE=constraints/destage_top.$*.sdc SDC_OUT=$(abspath $@))

@@ -6,9 +6,10 @@ BENCH_DIR   := $(BUILD)/bench
 BENCH_FILES := model/destage_ref_pkg.sv tb/tb_env_pkg.sv tb/tb_axi_memory.sv tb/tb_flash_sink.sv \
                tb/tb_ready_driver.sv tb/tb_log_sink.sv tb/tb_tap_monitor.sv tb/destage_tb.sv
 BENCH_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_CELLS := $(wildcard tb/cells/*.v)
-BENCH_SRAMS := $(foreach macro,1P_256x48 1P_256x32 2P_512x32,$(SRAM_VERILOG)/RM_IHPSG13_$(macro)_c2_bm_bist.v) \
-               $(wildcard $(SRAM_VERILOG)/RM_IHPSG13_*core_behavioral_bm_bist*.v)
+# The parity RAMs use the bench's own model, which can take a planted fault.
+BENCH_CELLS := $(wildcard tb/cells/*.v) tb/ram_2p_model.sv
+BENCH_SRAMS := $(foreach macro,1P_256x48 1P_256x32,$(SRAM_VERILOG)/RM_IHPSG13_$(macro)_c2_bm_bist.v) \
+               $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH_FLAGS := --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
                --timescale 1ns/1ps -DFUNCTIONAL --top-module destage_tb
 BENCH_PERIOD := +period_ns=8.333
@@ -62,13 +63,17 @@ bench: $(BENCH_DIR)/obj/destage_tb
 # BENCH FAULTS
 # Each case edits a copy of the RTL with a sed script and must make one run
 # fail with its own message: an early reset release, a flash stream that waits
-# for tready, and an idle cycle per segment. Logs go to build/bench_fault/CASE.
+# for tready, an idle cycle per segment, an inverted port-B BIST write enable,
+# and a read request one cycle later than the room rule allows. Logs go to
+# build/bench_fault/CASE.
 # A case is NAME:RUN:MESSAGE, with commas between the run's plusargs and dots
 # for the spaces of the message, which is a regular expression.
 BENCH_FAULT_DIR   := $(BUILD)/bench_fault
 BENCH_FAULT_CASES := bench_reset_release_early:+test=resets,+seed=5:after.reset:.rd_rready.1 \
                      bench_flash_valid_waits:+test=backpressure,+seed=1:destages.still.expected \
-                     bench_flash_idle:+test=workload:idled.for
+                     bench_flash_idle:+test=workload:idled.for \
+                     bench_port_b_write_inverted:+test=mbist:port-B.faults.in.lane.0 \
+                     bench_request_room_late:+test=stall:idled.for
 
 .PHONY: bench-fault
 bench-fault:

@@ -1523,6 +1523,21 @@ module destage_tb;
       @(posedge clk);
     mbist_read(status);
     check_status(status, 1'b1, 1'b0, 1'b0, "10300 cycles after the start");
+
+    // Port A's pass cannot see a port-B address fault, so each parity RAM of
+    // lane 0 with one must fail in port B's pass, and only those four.
+    if (fault_rams != 16)
+      fail($sformatf("%0d parity RAM models take a planted fault, expected 16", fault_rams));
+    port_b_fault = 16'h000F;
+    mbist_start();
+    started = cycle;
+    while (cycle < started + 10300)
+      @(posedge clk);
+    mbist_status(status);
+    if (status != ((22'hF << 6) | 22'd1))
+      fail($sformatf("port-B faults in lane 0: MBIST_STATUS fail %05x aborted %0d running %0d done %0d, expected fail %05x and done",
+                     status[21:3], status[2], status[1], status[0], 19'hF << 3));
+    port_b_fault = '0;
   endtask
 
   task automatic test_lanes();
@@ -1584,8 +1599,11 @@ module destage_tb;
       batches = 2;
     // A longer memory latency stretches the read request loop toward its
     // 29-cycle bound, where the lane's request rule decides the throughput.
+    // The stall run takes 21 cycles. In the first window where all four lanes
+    // read, the loop then has no cycle to spare, so a lane that requests a
+    // cycle after its FIFO has room idles its flash stream.
     if (!$value$plusargs("latency=%d", memory_latency))
-      memory_latency = 16;
+      memory_latency = test == "stall" ? 21 : 16;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     shadow = '0;

@@ -35,6 +35,13 @@ package tb_env_pkg;
   bit stray_after_reset = 1'b0;         // a beat with ID 7 in the first cycle after reset
   int memory_outstanding = 0;           // bursts accepted and not yet returned
 
+  // PLANTED RAM FAULTS
+  // Bit 4 * lane + r gives parity RAM r of that lane a port-B address line
+  // stuck at 0 (tb/ram_2p_model.sv). Each RAM model that can take the fault
+  // counts itself in fault_rams.
+  logic [15:0] port_b_fault = '0;
+  int          fault_rams = 0;
+
   // EXPECTED DESTAGES
 
   typedef struct packed {

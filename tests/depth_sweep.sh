@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
-# Workload at lane egress depths 8, 16 and 24 with four batches, and at 16
-# after a 640-cycle tready stall. Each must keep stripe_cycles at 2560.
+# Workload at lane egress depths 8, 10, 16 and 24 with four batches, and at 16
+# after a 640-cycle tready stall. Each must keep stripe_cycles at 2560 and pass
+# the bench's checks. A run listed in tests/depth_sweep.misses is a known miss:
+# its failure is reported and not counted, and it must fail, or the sweep does.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/depth_sweep
 # SWEEP_DEPTHS narrows the sweep; SWEEP_EDIT names a sed script applied to the
 # RAM copy of the RTL, to show that the sweep fails on a known fault.
-depths=${SWEEP_DEPTHS:-8 16 24}
+depths=${SWEEP_DEPTHS:-8 10 16 24}
 edit=${SWEEP_EDIT:-}
 # Each depth runs at the workload's memory latency of 16 cycles and at 22, which
 # makes the read request loop six cycles longer, at the plan's bound of 29.
@@ -23,22 +25,37 @@ models="$(ls tb/cells/*.v) $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPS
 
 failed=0
 report=""
+misses=$root/tests/depth_sweep.misses
+if [ ! -r "$misses" ]; then
+  echo "$misses is missing"
+  exit 1
+fi
 
 # Runs one bench run and checks the interval printed on the given label.
 check_run() {
   local depth=$1 label=$2 log=$3
   shift 3
+  local name="depth $depth $*"
   "$out/depth$depth/obj/destage_tb" "$@" +period_ns=8.333 > "$log" 2>&1
-  local cycles
+  local cycles problem=""
   cycles=$(grep -E "^$label [0-9]+$" "$log" | awk '{print $NF}' | tail -1)
   if [ "$(grep -v '^- ' "$log" | tail -1)" != "BENCH PASS" ]; then
-    report+="depth $depth $*: bench failed, see $log"$'\n'
-    failed=1
+    problem="bench failed ($(grep -m 1 '^ERROR' "$log")), see $log"
   elif [ "${cycles:-none}" != "2560" ]; then
-    report+="depth $depth $*: stripe_cycles ${cycles:-missing}"$'\n'
+    problem="stripe_cycles ${cycles:-missing}"
+  fi
+  if grep -qxF "$name" <(sed -n 's/^\(depth [^:]*\):.*/\1/p' "$misses"); then
+    if [ -n "$problem" ]; then
+      report+="$name: listed miss, $problem"$'\n'
+    else
+      report+="$name: listed as a miss but passes (stripe_cycles $cycles); remove it from $misses"$'\n'
+      failed=1
+    fi
+  elif [ -n "$problem" ]; then
+    report+="$name: $problem"$'\n'
     failed=1
   else
-    report+="depth $depth $*: stripe_cycles $cycles"$'\n'
+    report+="$name: stripe_cycles $cycles"$'\n'
   fi
 }
 

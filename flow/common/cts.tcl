@@ -38,6 +38,46 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -repair_clock_nets -dont_use_dummy_load
+
+# CLOCK GATES BESIDE THEIR BRANCH
+# The kit has one clock gate, sg13g2_slgcp_1, and the tree builder roots a
+# gated branch at the centre of its registers, wherever placement left the
+# gate. In run L19 the serializer's parity gate drove 0.78 ns into a wire to
+# its branch at the slow corner, and its 128 registers came 0.34 ns after the
+# lane's mean. A gate more than 20 um from the centre of its output's loads
+# moves there; the strong tree net above it then carries the wire.
+set dbu [$block getDbUnitsPerMicron]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs [list]
+  set ys [list]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [$inst getLocation] gate_x gate_y
+  if {abs($gate_x - $x) + abs($gate_y - $y) > 20 * $dbu} {
+    $inst setLocation $x $y
+    incr gates_moved
+  }
+}
+puts "clock gates moved beside their branch: $gates_moved"
 # The macros hang on a branch of their own, one buffer after the root, so
 # that their wire does not slow the registers' tree.
 set macro_nets [dict create]
@@ -45,7 +85,7 @@ foreach pair $macro_clock_pins {
   lassign $pair iterm net
   if {![dict exists $macro_nets [$net getName]]} {
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "macro_clock_[dict size $macro_nets]"]
-    set branch [odb::dbNet_create $block "macro_clock_[dict size $macro_nets]"]
+    set branch [odb::dbNet_create $block "macro_clock_[dict size $macro_nets]_net"]
     $branch setSigType CLOCK
     [$driver findITerm A] connect $net
     [$driver findITerm X] connect $branch
@@ -76,7 +116,7 @@ foreach pair $macro_clock_pins {
 proc new_clock_buffer {name x y input} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
@@ -119,6 +159,53 @@ if {[llength $lane_clock_pins] > 0} {
 connect_supplies
 detailed_placement
 repair_clock_nets
+
+# CLOCK BUFFERS AMONG THEIR LOADS
+# The tree builder's buffers stood up to 460 um from the centre of their
+# loads in the lane once legalized around the RAMs: 375 clock nets with over
+# 100 um between driver and loads, and parity entries' registers 0.4 ns after
+# their neighbours. A leaf buffer (one that drives registers only) over 50 um
+# from the centre of its registers moves there, and legalization follows;
+# moving the trunk's buffers as well made the spread worse.
+proc recenter_clock_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set leaf 1
+    set xs [list]
+    set ys [list]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      } else {
+        set leaf 0
+      }
+    }
+    if {!$leaf || $driver eq "" || [llength $xs] == 0 || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > 50 * $dbu} {
+      $driver setLocation $x $y
+      incr moved
+    }
+  }
+  return $moved
+}
+puts "clock buffers moved among their loads: [recenter_clock_buffers]"
+connect_supplies
+detailed_placement
 
 # LONG LEAVES
 # Some leaf nets of the tree reached sinks up to 900 um apart, whose clock
@@ -184,7 +271,7 @@ foreach net [$block getNets] {
       incr y $pin_y
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "leaf_split_$split"]
-    set leaf [odb::dbNet_create $block "leaf_split_$split"]
+    set leaf [odb::dbNet_create $block "leaf_split_${split}_net"]
     $leaf setSigType CLOCK
     $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
     $buffer setPlacementStatus PLACED
@@ -200,6 +287,94 @@ foreach net [$block getNets] {
 }
 puts "long clock leaves: $split buffers added"
 
+# FAR REGISTERS ON TRUNKS
+# The tree builder hangs some registers on trunk nets, which also drive the
+# next level's buffers. In run L19 a parity entry's register 0.2 mm from such
+# a driver saw 0.31 ns of slew and came 0.4 ns after its neighbours. A
+# register over 80 um from the driver of a trunk net gets a buffer beside it,
+# fed from the driver's input, where the parent net has room under the
+# fanout limit.
+set far_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set trunk 0
+  set registers [list]
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {^sg13g2_(buf|inv|slgcp)} $master]} {
+      set trunk 1
+    } elseif {[string match sg13g2_sdf* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$trunk || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 80 * $dbu || [llength [$parent getITerms]] > 8} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "far_register_$far_registers"]
+    set leaf [odb::dbNet_create $block "far_register_${far_registers}_net"]
+    $leaf setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $leaf
+    $iterm disconnect
+    $iterm connect $leaf
+    incr far_registers
+  }
+}
+puts "far registers on trunk nets: $far_registers buffered from the parent net"
+
+# CLOCK GATE OUTPUTS
+# sg13g2_slgcp_1 is weak: in run L19 the serializer's parity gate took
+# 0.66 ns into the two first buffers of its branch, which stand apart. A gate
+# whose output net reaches over 150 um drives it through a buffer beside it.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+  set reach 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+  if {$reach <= 150 * $dbu} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "gate_buffer_$gate_buffers"]
+  set branch [odb::dbNet_create $block "gate_buffer_${gate_buffers}_net"]
+  $branch setSigType CLOCK
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  incr gate_buffers
+}
+puts "clock gates driving through a buffer: $gate_buffers"
+
 # New clock buffer with its output net, at the centre of the given sinks,
 # which move onto it.
 proc clock_buffer {name parent members} {
@@ -212,7 +387,7 @@ proc clock_buffer {name parent members} {
     incr y $pin_y
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
   $buffer setPlacementStatus PLACED
@@ -384,6 +559,105 @@ foreach inst [$block getInsts] {
 }
 puts "gated branches moved up: $moved_gates"
 estimate_parasitics -placement
+
+# REGISTER ARRIVALS
+# The spread of the clock over the registers at the slow corner, which flat
+# timing of the whole die judges against 0.8 ns.
+proc report_register_arrivals {title} {
+  set arrivals [list]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {![regexp {^sg13g2_(sdf|dl)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  if {$count == 0} {
+    utl::error FLW 42 "no register has a clock arrival"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+  puts [format "register clock arrivals, %s: %d registers, min %.3f, 1%% %.3f, mean %.3f, 99%% %.3f, max %.3f ns" \
+    $title $count [lindex $arrivals 0] [lindex $arrivals [expr {$count / 100}]] $mean \
+    [lindex $arrivals [expr {$count - 1 - $count / 100}]] [lindex $arrivals end]]
+  return $mean
+}
+report_register_arrivals "after the tree"
+
+# TOP AND LANES IN STEP
+# Each lane's registers are clocked behind its clock pin by its own tree,
+# whose mean at the slow corner the lane's views give. Flat timing of run T16
+# read the top's registers at 2.52 to 3.18 ns and the lanes' at 3.3 to
+# 4.2 ns, 1.62 ns of skew against 0.8. The top's register tree therefore
+# starts behind a chain of buffers at the clock port, one buffer at a time,
+# until its mean comes within half a buffer of the lanes' mean. The lanes'
+# own tree and the RAMs' branch stay on the port.
+if {[llength $lane_clock_pins] > 0} {
+  set latency_file [dict get $blocks destage_lane]/destage_lane_slow.latency
+  if {![file readable $latency_file]} {
+    utl::error FLW 43 "$latency_file is missing"
+  }
+  set handle [open $latency_file]
+  set lane_latency ""
+  foreach line [split [read $handle] "\n"] {
+    regexp {^mean\s+(\S+)} $line -> lane_latency
+  }
+  close $handle
+  if {![string is double -strict $lane_latency]} {
+    utl::error FLW 44 "$latency_file gives no mean"
+  }
+  set lane_pins [lmap pair $lane_clock_pins {lindex $pair 0}]
+  set root_net [lindex $lane_clock_pins 0 1]
+  set keep [list]
+  foreach iterm [$root_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {$name eq "lane_clock_root" || [string match macro_clock_* $name]} {
+      lappend keep $iterm
+    }
+  }
+  set chain 0
+  set chain_net ""
+  while {1} {
+    set lane_mean [expr {[mean_arrival $lane_pins] + $lane_latency}]
+    set top_mean [report_register_arrivals "top, $chain buffers at the port"]
+    set late [expr {$lane_mean - $top_mean}]
+    puts [format "lanes' registers %.3f ns, top's %.3f ns: %.3f ns to make up" $lane_mean $top_mean $late]
+    if {$late < 0.06 || $chain >= 24} {
+      break
+    }
+    # The new buffer goes between the port and the chain's head.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "clock_delay_$chain"]
+    set net [odb::dbNet_create $block "clock_delay_${chain}_net"]
+    $net setSigType CLOCK
+    set driver_x 0
+    set driver_y 0
+    foreach bterm [$root_net getBTerms] {
+      set box [$bterm getBBox]
+      set driver_x [$box xMin]
+      set driver_y [expr {[$box yMin] - (10 + 5 * $chain) * $dbu}]
+    }
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$root_net getITerms] {
+      if {[lsearch -exact $keep $iterm] < 0} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm X] connect $net
+    incr chain
+    connect_supplies
+    estimate_parasitics -placement
+  }
+  puts "clock delay buffers at the port: $chain"
+  connect_supplies
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_skew -digits 3
 report_stage_timing "clock tree before repair"
 
@@ -398,6 +672,7 @@ check_placement -verbose
 connect_supplies
 check_supplies
 report_clock_skew -digits 3
+report_register_arrivals "clock tree"
 report_stage_timing "clock tree"
 report_cell_usage
 

@@ -1,14 +1,63 @@
 source flow/common/procs.tcl
-open_stage 5_2_route 1
+# Two rounds: the first on the detailed route (ECO_IN 5_2_route), the second
+# on the first's result, whose new buffers the first could only estimate. In
+# runs L19 and T16 a single round ended at -0.115 and -0.165 ns, where its own
+# estimate read +0.091 and +0.045 ns.
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+# New cells and nets are named after the round, with a leading letter, since
+# a Verilog name cannot begin with a digit.
+set eco_tag "eco_$eco_out"
+open_stage $eco_in 1
 
 # PARASITICS
 # The routed wires at sign-off's corners drive the repair.
 set_propagated_clock [all_clocks]
-read_spef -corner slow $build_dir/5_2_route_slow.spef
-read_spef -corner fast $build_dir/5_2_route_fast.spef
+read_spef -corner slow $build_dir/${eco_in}_slow.spef
+read_spef -corner fast $build_dir/${eco_in}_fast.spef
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# A second round with nothing to mend saves its input as it is.
+if {$eco_in ne "5_2_route" && $setup_before >= 0 && $hold_before >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+    && [sta::max_fanout_violation_count] == 0 && [check_antennas] == 0} {
+  puts "ECO round on $eco_in: nothing to mend"
+  save_stage $eco_out
+  exit
+}
+
+# FANOUT
+# The kit's limit of 8 counts every input, the diodes beside the lanes' pins
+# too. Design repair met such a net in run T16 with one buffer that drove 23
+# inputs and 24 diodes. Before repair, the loads of a net over the limit go to
+# buffers by position, each diode with the input nearest to it and at most
+# eight pins a buffer. Nets that a lane drives are left alone, since its
+# views carry no limit.
+proc fanout_violators {} {
+  set found [list]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads 0
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven [expr {![[[$iterm getInst] getMaster] isBlock]}]
+      } else {
+        incr loads
+      }
+    }
+    if {$driven && $loads > 8} {
+      lappend found $net
+    }
+  }
+  return $found
+}
 
 # NET NAMES
 # The clock tree stage named its own branch and leaf nets after their
@@ -64,8 +113,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [$bterm getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "port_buffer_$port_buffers"]
-  set inner [odb::dbNet_create $block "port_buffer_$port_buffers"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${eco_tag}_port_buffer_$port_buffers"]
+  set inner [odb::dbNet_create $block "${eco_tag}_port_buffer_${port_buffers}_net"]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
   foreach iterm $others {
@@ -101,8 +150,8 @@ foreach inst [$block getInsts] {
   }
   set net [$iterm getNet]
   lassign [$inst getLocation] x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "clock_pin_buffer_$slow_clock_pins"]
-  set leaf [odb::dbNet_create $block "clock_pin_buffer_$slow_clock_pins"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${eco_tag}_clock_pin_buffer_$slow_clock_pins"]
+  set leaf [odb::dbNet_create $block "${eco_tag}_clock_pin_buffer_${slow_clock_pins}_net"]
   $leaf setSigType CLOCK
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -117,7 +166,86 @@ puts "clock pins over 0.22 ns at the slow corner: $slow_clock_pins buffered"
 
 # Sign-off's typical corner holds the RAMs' pins to a slew and capacitance a
 # fifth below the slow corner's.
+proc split_wide_nets {prefix} {
+  set block [ord::get_db_block]
+  set fanout_split 0
+  foreach net [fanout_violators] {
+    set inputs [list]
+    set diodes [list]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend diodes [list $x $y $iterm]
+      } else {
+        lappend inputs [list $x $y $iterm]
+      }
+    }
+    set clusters [dict create]
+    foreach input $inputs {
+      dict set clusters [lindex $input 2] [list [lindex $input 2]]
+    }
+    foreach diode $diodes {
+      lassign $diode x y iterm
+      set nearest [lindex $inputs 0 2]
+      set nearest_distance ""
+      foreach input $inputs {
+        set distance [expr {abs([lindex $input 0] - $x) + abs([lindex $input 1] - $y)}]
+        if {$nearest_distance eq "" || $distance < $nearest_distance} {
+          set nearest [lindex $input 2]
+          set nearest_distance $distance
+        }
+      }
+      dict lappend clusters $nearest $iterm
+    }
+    set groups [list]
+    set group [list]
+    foreach input [lsort -integer -index 0 $inputs] {
+      set members [dict get $clusters [lindex $input 2]]
+      if {[llength $group] + [llength $members] > 8} {
+        lappend groups $group
+        set group [list]
+      }
+      lappend group {*}$members
+    }
+    lappend groups $group
+    set index 0
+    foreach group $groups {
+      set xs [list]
+      set ys [list]
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set name "${prefix}_${fanout_split}_$index"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $buffer setPlacementStatus PLACED
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      incr index
+    }
+    puts "fanout split: [$net getName], [llength $inputs] inputs and [llength $diodes] diodes on [llength $groups] buffers"
+    incr fanout_split
+  }
+  connect_supplies
+  puts "nets over the fanout limit split: $fanout_split"
+}
+
+# Design repair can buffer such a net again as a whole, so the split runs
+# before it and after it.
+split_wide_nets ${eco_tag}_fanout
 repair_design -slew_margin 20 -cap_margin 20
+split_wide_nets ${eco_tag}_repair_fanout
 # Buffer removal would take out port buffers, which sign-off wants.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
@@ -158,18 +286,32 @@ puts "ECO: $touched nets rerouted"
 # ROUTE
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
-set route_args [list -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $build_dir/logs/eco_drc.rpt]
+set route_args [list -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $build_dir/logs/${eco_out}_drc.rpt]
 detailed_route {*}$route_args
 
 # ANTENNAS
+# On routed wires the router asks for one iteration (GRT-0121). Every cell
+# but the new diodes stays put: in run L19 a second round legalized all
+# 23,542 cells again and its detailed route took 30 passes.
 for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+  set locked [list]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   connect_supplies
   detailed_route {*}$route_args
 }
-check_antennas -report_file $build_dir/logs/eco_antennas.rpt
+check_antennas -report_file $build_dir/logs/${eco_out}_antennas.rpt
 report_stage_timing "ECO" global_routing
 
-save_stage 5_3_eco
+save_stage $eco_out

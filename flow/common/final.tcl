@@ -1,5 +1,5 @@
 source flow/common/procs.tcl
-open_stage 5_3_eco 1
+open_stage 5_4_eco 1
 
 # NET NAMES
 # The clock tree stage named its own branch and leaf nets after their

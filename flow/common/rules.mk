@@ -4,8 +4,13 @@ FLOW_COMMON_RULES := 1
 ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 OPENROAD  = openroad -no_init -threads 4 -exit
 FLOW_TCL := flow/common/procs.tcl flow/common/tracks.tcl
-# A level's SDC sources the shared files beside it.
-SDC_FILES := $(wildcard constraints/*.sdc)
+# A level's SDC sources the shared files beside it. Each level's stages hash
+# only its own files and those they source, so that a constraint of the top
+# does not send the lane through its flow again.
+level_sdc_files = $(sort $(wildcard constraints/$(1).*.sdc) $(addprefix constraints/,$(shell \
+  sed -n 's/^source \$$constraints\/\([A-Za-z0-9_]*\.sdc\).*/\1/p' $(wildcard constraints/$(1).*.sdc))))
+SDC_FILES_destage_lane := $(call level_sdc_files,destage_lane)
+SDC_FILES_destage_top  := $(call level_sdc_files,destage_top)
 ORFS_SYNTH_DIR = orfs/results/ihp-sg13g2/$(1)/base
 
 # Yosys's abc hangs with an unset or dumb TERM and a long TMPDIR.
