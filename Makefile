@@ -28,7 +28,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	signoff run signoff/destage_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
 	signoff run signoff/destage_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_lane
-	$(MAKE) depth-sweep depth-sweep-fault xcheck xcheck-fault bench-fault strict-antenna-fault
+	$(MAKE) depth-sweep depth-sweep-fault xcheck xcheck-fault bench-fault strict-antenna-fault \
+	  mutant-proofs mutant-proofs-fault
 	$(MAKE) lane-place lane-abstract-placed lane-check lane-check-faults top-synth
 	signoff run signoff/destage_lane.toml --early $(BUILD)/destage_lane/placed.odb --out $(SIGNOFF_OUT)/early_lane
 	signoff run signoff/destage_top.toml --early $(BUILD)/destage_top/synth.v \
@@ -72,6 +73,7 @@ signoff-top:
 -include scripts/gatesim/gatesim.mk
 -include scripts/own_checks.mk
 -include scripts/strict_antenna/strict_antenna.mk
+-include tests/formal/mutants/mutants.mk
 
 clean:
 	rm -rf $(BUILD)/*
