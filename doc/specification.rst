@@ -308,21 +308,26 @@ keeps at most D beats in flight, so it sustains D / 29 beat per cycle.
 - At depth 8 with two-beat bursts the loop is about 33 cycles (an estimate), and
   8 / 33 = 0.242 beat per cycle falls short. The lane would idle for a few cycles in
   every all-lane window. Lanes therefore request single beats at depth 8.
-- At depth 10, the depth built, two-beat bursts give 10 / 33 = 0.30 beat per cycle.
+- At depth 10, the depth built, two-beat bursts give 10 / 33 = 0.30 beat per cycle
+  by this estimate. At a 22-cycle memory, however, lane 2's flash stream idles for
+  2 cycles once in the four-batch workload, so the margin at depth 10 is thinner than
+  the estimate gives (see the measured table).
 - At depths 16 and 24 two-beat bursts leave ample margin (16 / 33 = 0.48).
 
 Within 8 to 24 the depth then has no effect on throughput, as long as descriptor
 reads stay out of the all-lane windows. A ``tready`` stall of 640 cycles can pull two
 lanes into phase and widen the all-lane window to 768 cycles, which the ``stall``
-run covers at depth 10 and the depth sweep at 16.
+run covers at depth 10 with a 21-cycle memory and the depth sweep at 16.
 
 The ``workload`` run uses a 16-cycle memory, ``tready`` high and two batches (64
 stripes). ``stripe_cycles`` is the longest interval between consecutive stripe
 completions (Q ``tlast`` accepted) on any lane, counted from that lane's first
-completion, and must be 2,560. ``tests/depth_sweep.sh`` builds the workload at
-depths 8, 16 and 24 with four batches, and at depth 16 after a 640-cycle ``tready``
-stall, each with a memory latency of 16 cycles and of 22, which stretches the
-request loop by six cycles to the 29-cycle bound. ``make depth-sweep-fault`` runs
+completion, and must be 2,560, and the bench fails a run in which a flash stream
+idles with ``tready`` high. ``tests/depth_sweep.sh`` builds the workload at depths 8,
+10, 16 and 24 with four batches, and at depth 16 after a 640-cycle ``tready`` stall,
+each with a memory latency of 16 cycles and of 22, which stretches the request loop
+by six cycles to the 29-cycle bound. A run listed in ``tests/depth_sweep.misses``
+is a known miss: it is reported, and the sweep fails if it passes. ``make depth-sweep-fault`` runs
 depth 8 with two-beat bursts at the longer latency and must fail: it gives a
 ``stripe_cycles`` of 2,630, which confirms the single-beat rule at depth 8.
 
@@ -338,6 +343,12 @@ depth 8 with two-beat bursts at the longer latency and must fail: it gives a
    * - ``tests/depth_sweep.sh``, workload with four batches, latency 16 and 22
      - 8, 16, 24
      - 2,560 at each depth and latency
+   * - ``tests/depth_sweep.sh``, workload with four batches, latency 16
+     - 10
+     - 2,560
+   * - ``tests/depth_sweep.sh``, workload with four batches, latency 22 (listed miss)
+     - 10
+     - 2,560, but lane 2 idles for 2 cycles with ``tready`` high
    * - ``tests/depth_sweep.sh``, stall with four batches, latency 16 and 22
      - 16
      - 2,560
@@ -862,7 +873,7 @@ runs:
    * - ``lanes``
      - lane enable masks and the lane order
 
-``tests/depth_sweep.sh`` runs the workload at the three depths described under
+``tests/depth_sweep.sh`` runs the workload at the four depths described under
 Throughput.
 
 Two small Murphi models come before the RTL of the units they cover. One checks
@@ -885,9 +896,10 @@ The results of the first full run of both levels are these:
    * - gate-level bench runs of the sign-off command
      - pass on the lane's synthesized and final netlists
    * - ``tests/depth_sweep.sh``
-     - passes at every depth (see Throughput)
+     - passes at every depth and latency but depth 10 at 22 cycles, a listed
+       miss (see Throughput)
    * - mutants, under the sign-off command
-     - top 30 of 30 and 20 of 20; lane 26 of 30 and 19 of 20
+     - top 30 of 30 and 20 of 20; lane 27 of 30 and 20 of 20 (run L21)
    * - coverage, under the sign-off command
      - top 99.0% of lines and 98.2% of branches; lane 99.3% and 99.4%
    * - four-state simulation, ``make xcheck``
@@ -904,14 +916,24 @@ The results of the first full run of both levels are these:
      - see ``runs/lane_outline_run.rst`` and ``runs/top_outline_run.rst``:
        neither level is signed off
 
-Five lane mutants survive, and none of them changes anything at the ports: an
-inverted port-B BIST write enable (March C- still passes, since each read then
-writes the expected value through), a flipped bit in the times-four stage of Q
-for members 2, 3, 6 and 7 (the four flips cancel in Q), a parity read slot that
-never clears (the extra D0 reads read nothing), an inverted clock at one job
-entry's gate (stored half a cycle early, which a zero-delay simulation cannot
-tell apart), and a request that waits one cycle longer than the room rule needs
-(equal throughput at memory latencies of 16 to 22 cycles).
+Three lane mutants survive, and none of them changes anything at the ports:
+
+- A flipped bit in the times-four stage of Q for members 2, 3, 6 and 7 (mutant 16).
+  The flips are constant and every member is scaled, so the four cancel in Q. This is
+  not proven: a miter of the original against the mutant did not converge.
+- A parity read slot that never clears (mutant 28). The extra reads fall in D0, which
+  reads nothing, and the walk catches up within a few cycles.
+- An inverted clock at one job entry's gate (mutant 32). The entry is stored half a
+  cycle early, and nothing reads it in the cycle it is written.
+
+Mutants 28 and 32 are proven equivalent at every register that reads the changed part
+by k-induction (``make mutant-proofs``, ``tests/formal/mutants``), with a control for
+each that must fail. Two earlier survivors now have tests: the ``mbist`` run plants a
+port-B address fault in lane 0's parity RAMs, which only port B's pass can find, and
+the ``stall`` run uses a 21-cycle memory, at which a read request one cycle late
+idles a flash stream. The parity RAMs are therefore simulated with the bench's own
+model (``tb/ram_2p_model.sv``) in place of the kit's. All twelve runs passed with
+both models.
 
 RTL freeze
 ----------
