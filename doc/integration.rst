@@ -164,15 +164,14 @@ TopMetal1 only the lane's own wires are obstructions, and its straps are pins.
 Open
 ----
 
-Both levels are routed to GDS on the present outline (run L19 for the lane, T16
+Both levels are routed to GDS on the present outline (run L21 for the lane, T17
 for the top) and have been through a whole sign-off run, and neither is signed
 off. These items are open, each with its figure and cause in ``signoff/pending``:
 
-- Setup misses of 0.1 to 0.2 ns at three endpoints, the lane's 10 antenna nets,
-  9 slew misses and 12 clock pins over 150 ps, and one buffer at the top over
-  the fanout limit.
-- Flat timing of the whole die, whose register skew is 1.62 ns at the slow
-  corner against 0.8.
+- Setup misses at one endpoint in each level: -0.417 ns in the lane's MBIST
+  compare and -0.176 ns at a RAM address in the top.
+- Flat timing of the whole die fails on those misses alone. Its register skew is
+  0.674 ns at the slow corner, against 0.8.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field.
 

@@ -7,8 +7,8 @@ that decided something about the flow, the floorplan or the RTL. Every run used
 give it at the stage reached, with propagated clocks after the tree. All timing
 has scan flops, clock gates, the SDC's 5% derate and 0.25 ns setup
 uncertainty: setup at the slow corner (1.08 V, 125 C), hold at the fast one.
-Runs L10 and T12 are the first full runs, timed by sign-off itself; L17, L19 and
-T16 are full runs on the 56% outline.
+Runs L10 and T12 are the first full runs, timed by sign-off itself; L17, L19,
+L21, T16 and T17 are full runs on the 56% outline.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +311,24 @@ T16 are full runs on the 56% outline.
      - 0
      - 0
      - one antenna round; the flow's extraction
+   * - L21, lane_top_step_run.rst
+     - lane
+     - full sign-off
+     - -0.417
+     - -0.417
+     - +0.042
+     - 0
+     - 0
+     - 635,417 um2 of cells, 62.0% of the lane's core; registers 0.59 ns apart
+   * - S2, lane_top_step_run.rst
+     - lane
+     - third ECO round, final (scratch)
+     - -0.021
+     - not read
+     - +0.027
+     - 0
+     - 0
+     - 0.3 ns margin, resizing and pin swaps only; the flow's extraction
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)
@@ -347,6 +365,24 @@ T16 are full runs on the 56% outline.
      - 0
      - 0
      - 465,234 um2 of cells; all levels 56.64% of the core
+   * - S1, lane_top_step_run.rst
+     - top
+     - final (scratch, views of L19)
+     - +0.014
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 8 clock buffers at the port; the flow's extraction
+   * - T17, lane_top_step_run.rst
+     - top
+     - full sign-off
+     - -0.176
+     - -0.176
+     - +0.072
+     - 0
+     - 0
+     - 465,472 um2 of cells; 5 clock buffers at the port
 
 Hold is reported before any hold repair up to L6 and T6.
 Area counts the standard cells of the level. The utilization counts, as the
@@ -398,6 +434,6 @@ The placed lane of run L3 and the placed top of run T5:
 
 RAMs are drawn in rose, flops in dark blue, other logic in light blue,
 buffers in green, clock gates in red, Metal5 and TopMetal1 supply straps as
-orange and green outlines. The routed lane of run L19 and the routed top of
-run T16, drawn from their GDS in the kit's layer colours, are
+orange and green outlines. The routed lane of run L21 and the routed top of
+run T17, drawn from their GDS in the kit's layer colours, are
 ``destage_lane_final.png`` and ``destage_top_final.png``.

@@ -134,6 +134,93 @@ The stage's own antenna rounds in detailed routing took 78 minutes, since
 each one legalized every cell; the ECO stage's rounds, with the other cells
 locked, took one extra pass.
 
+Flow of T17
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - WNS (ns)
+     - hold (ns)
+     - notes
+   * - clock tree and repair
+     - 60.3
+     - 
+     - 
+     - 5 buffers at the port; the top's registers at 3.292 to 3.998 ns (mean
+       3.478) against the lanes' 3.461 on placement wires
+   * - global route and repair
+     - 90.9
+     - +0.038
+     - +0.080
+     - no overflow
+   * - detailed route
+     - 1,184.1
+     - 
+     - 
+     - 0 violations, one antenna round (2 nets)
+   * - ECO, first round
+     - 866.4
+     - -0.610 before
+     - +0.022
+     - 18 port buffers, 4 nets split, 125 repair buffers, 379 nets rerouted,
+       48 and then 1 diode with the other cells locked
+   * - ECO, second round
+     - 385.4
+     - -0.084 before
+     - +0.027
+     - 3 nets split, 5 buffers, 1 cell resized, 10 nets rerouted
+   * - final, GDS, views
+     - 22.4
+     - -0.176
+     - +0.027
+     - the flow's extraction at sign-off's corners
+
+The worst path runs from ``u_sorter.u_merge.u_front.take_left`` to the address
+of ``u_sorter.u_ram_b``. The RAMs stay on the clock port's own branch, clocked
+at 0.84 ns, while the registers that drive them now launch at 3.43 ns behind
+the port's buffers, so the RAMs' inputs lost the time that the chain gave the
+registers. A ``nand3_1`` on that path takes 1.45 ns on its routed wire.
+
+Flat timing of L21 and T17
+--------------------------
+
+``make flat-sta`` on the sign-off netlists and parasitics of both runs:
+
+::
+
+  func     slow  setup -0.4166 (8)   hold 0.1765   skew 0.6738   FAIL, setup -0.4166 ns
+  func     fast  setup  2.2907 (0)   hold 0.0336   skew 0.3608   PASS
+  shift    slow  setup  0.0928 (0)   hold 0.1765   skew 0.6738   PASS
+  func     slow  skew   25008 flip-flops and 36 latches, 2.8906 ns at
+                 u_lane0/u_stripe_queue.job_addr_q[8] to 3.5643 ns at u_sorter.u_merge.a_write_data[15]
+  shift    slow  setup  rst_n -> u_lane2/u_flash_out.flash_tdata[25]/RESET_B, +0.0928
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L19 and T16
+     - L21 and T17
+   * - register skew, slow and fast corners
+     - 1.621 and 0.848 ns
+     - 0.674 and 0.361 ns
+   * - reset wire in the scan modes
+     - -2.472 ns
+     - +0.093 ns
+   * - setup at the slow corner
+     - -0.528 ns at a port (rd_rvalid)
+     - -0.417 ns, each lane's own miss
+   * - hold at the fast corner
+     - -0.212 ns at a port (scan_out[1])
+     - +0.034 ns
+
+The lane's mean clock arrival by its sign-off constraints (2.300 ns at the
+slow corner) is 0.2 ns later than by its views (2.098 ns), which have no
+driving cell on ``clk``, so the lanes' registers sit a little after the top's.
+
 Sign-off of L21
 ---------------
 
@@ -183,3 +270,75 @@ A scratch third ECO round on L21's database (S2), with a setup margin of
 0.3 ns and only resizing and pin swaps (buffering stopped on RSZ-0074, a
 global route it could not rebuild), resized 4 cells and took the lane to
 -0.021 ns by the flow's extraction. It is not in the committed flow.
+
+Sign-off of T17
+---------------
+
+``signoff run signoff/destage_top.toml --record`` on the final database and
+GDS of T17 with the views of L21, after a trial run without DRC, bench and
+the function checks, whose pending row for the electrical limits had nothing
+left under it and was removed:
+
+::
+
+  PASS  drc          3 of 3 items passed, 1711 s
+  PASS  lvs, equiv, rtl, structure, crossings, routing, antenna, placement, grid, macros
+  PASS  electrical   37 of 37 items passed
+  PASS  clocks       32 of 32 items passed (clock skew 0.548 ns, clock slew 55.7 ps)
+  PASS  power        299.4 mW, each lane counted with its own 63.33 mW
+  PASS  ir           drop/VDD 0.90842 % (at most 1.1), 10.9 mV; drop/VSS 0.72717 %, 8.73 mV
+  PASS  bench, coverage (99.3% lines, 98.3% branches), mutants (30 of 30, 20 of 20), gatesim, goals
+  OPEN  slack        setup/func/slow_1p08V_125C: -0.17572 ns, u_sorter.u_merge.u_front.take_left$_DFF_P_/Q
+                     to u_sorter.u_ram_b.u_macro/A_ADDR[1]; 1 of 8775 endpoints miss
+  OPEN  levels       destage_lane: build/signoff/destage_lane/report.json says OPEN
+  SIGNOFF OPEN destage_top (not signed off): 28 passed; open: slack, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T16
+     - T17
+   * - setup, slow corner
+     - -0.165 ns, 2 endpoints
+     - -0.176 ns, 1 endpoint
+   * - hold, fast corner
+     - +0.025 ns
+     - +0.072 ns
+   * - fanout misses
+     - 1 (23)
+     - 0
+   * - clock buffers at the port
+     - 0
+     - 5
+   * - DRC, LVS
+     - clean
+     - clean
+
+Own checks
+----------
+
+Run target by target on L21 and T17: the four-state check, scan shift
+through all 40 chains (the top's 782 and 783 elements, each through its lane
+first), the chain lists, MBIST through the TAP on the final netlists (10,314
+cycles, all fail bits clear, planted faults read back) and ``make targets``
+(16 pass: utilization 56.63%, IR at 1.25 times sustained power 1.30% VDD and
+1.06% VSS with the lane added, hold buffers 4.70% and 1.85%, scan balance
+0.26%) pass, and every fault case failed as it must. Flat timing fails in the
+func and mbist runs at the slow corner, on the lanes' own -0.417 ns alone,
+and passes the other six. The strict antenna deck passes the lane and finds 2
+gates over its allowance in the top (ratio 241.7 against 200, 220 allowed) at
+(948.37, 2424.56), inside ``u_sorter.u_ram_b`` 41 um above its pin edge and
+near none of its pins. They are not yet traced; in T16 the top had no item of
+its own.
+
+Not done
+--------
+
+- The third ECO round of S2 is not in the flow, and the top's RAMs still hang
+  on the port's own branch.
+- The lane's ``.latency`` comes from its view constraints, which leave out the
+  clock's driving cell, so it is 0.2 ns short of the arrival that sign-off and
+  flat timing read.
+- The stage's own antenna rounds in detailed routing still legalize every
+  cell.

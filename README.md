@@ -25,36 +25,32 @@ review or a failing test.
 ## Targets and results
 
 Both levels are routed to GDS on the outline for 56% utilization and have been
-through a whole sign-off run. Neither is signed off. Figures come from runs of
-the flow at commit `10c99e1`; the runs are recorded in `runs/` (lane: run L19,
-`runs/lane_outline_run.rst`; top: run T16, `runs/top_outline_run.rst`).
-Both recorded runs ended SIGNOFF FAIL: the lane on its antenna nets, which now
-have a pending row, and the top on pending rows that nothing failed under any
-more and on a latch allowance that matched nothing, both since removed
-(`signoff run --only structure` then passes). The full runs were not repeated
-after these configuration changes.
+through a whole, recorded sign-off run. Neither is signed off: each is open on
+setup slack alone, at one endpoint. Figures come from runs of the flow at commit
+`25d5cc7` (lane: run L21, top: run T17 on L21's views), recorded in
+`runs/lane_top_step_run.rst`; the pending rows were last changed after those runs.
 
-| target | specification | lane (L19) | top (T16) |
+| target | specification | lane (L21) | top (T17) |
 |---|---|---|---|
 | stripe interval | 2,560 cycles at most | 2,560 (bench run `workload`) | 2,560 |
 | read beat to flash word | 9 cycles at most | 5 | 5 |
-| setup, slow corner, all modes | 0 ns or better | -0.115 ns, 1 endpoint (func, mbist) | -0.165 ns, 2 endpoints (func, mbist) |
-| hold, fast corner | 0 ns or better | +0.024 ns | +0.025 ns |
+| setup, slow corner, all modes | 0 ns or better | -0.417 ns, 1 endpoint (func, mbist) | -0.176 ns, 1 endpoint (func, mbist) |
+| hold, fast corner | 0 ns or better | +0.042 ns | +0.072 ns |
 | DRC and LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass |
-| routing and antennas | clean | 0 router violations; 10 antenna nets | 0 router violations, no antenna fault |
-| slew, capacitance, fanout | Liberty's limits | 9 slew misses | fanout 23 at one buffer |
-| clock pin slew, typical corner | 150 ps at most | 258 ps, 12 of 5,380 pins | passes |
-| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.12% (1.47 mV) | 0.92% (11.1 mV) VDD, 0.75% VSS |
-| IR drop per rail at 1.25 times sustained power, five taps | 2% | | 1.31% VDD, 1.06% VSS, lane and top added (`make targets`) |
-| utilization, all cells and RAMs over the top's core | 56% | 62.0% of the lane's own core | 56.64% (`make targets`) |
+| routing and antennas | clean | 0 router violations, no antenna fault; strict deck: nothing | 0 router violations, no antenna fault; strict deck: 2 gates inside a RAM over its allowance |
+| slew, capacitance, fanout | Liberty's limits | pass | pass |
+| clock pin slew, typical corner | 150 ps at most | pass (62.5 ps worst) | pass (55.7 ps) |
+| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.13% (1.57 mV) | 0.91% (10.9 mV) VDD, 0.73% VSS |
+| IR drop per rail at 1.25 times sustained power, five taps | 2% | | 1.30% VDD, 1.06% VSS, lane and top added (`make targets`) |
+| utilization, all cells and RAMs over the top's core | 56% | 62.0% of the lane's own core | 56.63% (`make targets`) |
 | outline | near 1.6:1, channels 40 um at most | 980.16 x 2,101.68 um | 4,014.24 x 2,525.04 um (1.59:1), channels 24.48 um |
-| scan | 32 chains within 2%, no stitch over 150 um but at a lockup latch | 8 chains of 672 and 673 elements | 32 chains of 780 to 782 flops, longest plain stitch 149.6 um |
+| scan | 32 chains within 2%, no stitch over 150 um but at a lockup latch | 8 chains of 672 and 673 elements | 32 chains of 782 and 783 elements, through the lanes first |
 | memory BIST through the TAP, final netlist | 40,000 cycles at most, 19 fail bits | | 10,314 cycles, all bits clear; planted faults read back |
-| clock skew across lanes and top | 0.8 ns | | registers 1.62 ns slow, 0.85 ns fast (`make flat-sta`) |
-| hold buffers | under 10% of cell area | 4.99% | 1.85% |
-| coverage | 90% of lines and branches | 99.3%, 99.4% | 99.0%, 98.2% |
-| mutants | 85% and 70% caught | 26 of 30, 19 of 20 | 30 of 30, 20 of 20 |
-| power in the sustained window | | 63.7 mW | 300.6 mW, each lane counted with its own 63.7 mW |
+| clock skew across lanes and top | 0.8 ns | | registers 0.674 ns slow, 0.361 ns fast (`make flat-sta`) |
+| hold buffers | under 10% of cell area | 4.70% | 1.85% |
+| coverage | 90% of lines and branches | 100%, 100% | 99.3%, 98.3% |
+| mutants | 85% and 70% caught | 27 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| power in the sustained window | | 63.3 mW | 299.4 mW, each lane counted with its own 63.3 mW |
 
 ## What is closed and what is open
 
@@ -62,37 +58,52 @@ Closed:
 - RTL of both levels, frozen; `EGRESS_DEPTH` 10.
 - The twelve-run bench, with coverage and mutants at both levels, the four-state
   Icarus check, and the gate-level scan shift and MBIST runs on the routed
-  netlists.
+  netlists. Two lane mutants that used to survive now have tests, and two
+  others are proven equivalent (`make mutant-proofs`).
 - Layout of both levels to GDS on the 56% outline: scan chains that run through
   each lane first and end on a top flop, clock trees for `clk` and `tck`, global
-  route without overflow, detailed route and the ECO stage to no router
+  route without overflow, detailed route and a two-round ECO stage to no router
   violations, fill, and the hand-off views (`make handoff`).
-- At the top: DRC and LVS (the lanes keep their routing out of their margins),
-  equivalence (the lanes' scan inputs are no longer rewired), clocks, antennas,
-  power, IR and the electrical limits but for one buffer's fanout.
-- The lane's DRC, LVS, equivalence, crossings, gate-level runs, power and IR.
-- Utilization (56.64%), outline, channels, pin edges, hold buffers and the scan
-  targets that `make targets` measures.
+- The lane passes every sign-off check but setup: DRC, LVS, antennas,
+  electrical limits, clocks, equivalence, gate-level runs, power and IR.
+- The top passes every sign-off check but setup and the lane's level.
+- Flat timing of the whole die: the register skew (0.674 ns), the reset wire
+  split between the levels (3.5 ns in the top, 4.5 ns in the lane) and the
+  ports pass. The top's register tree starts behind a chain of buffers at the
+  clock port that puts its registers in step with the lanes', by the lane's
+  `.latency` views.
+- The strict antenna deck of the kit finds nothing in the lane's GDS.
+- Utilization, outline, channels, pin edges, hold buffers and the scan targets
+  that `make targets` measures.
 
 Open (each with its figure and cause in `signoff/pending`):
-- Setup at both levels: -0.115 ns at one lane endpoint, after the ECO stage's
-  second antenna round, and -0.165 ns at two top endpoints in the log stager.
-- The lane's 10 antenna nets, 9 slew misses and 12 clock pins over 150 ps,
-  which keep the top's `levels` check open too.
-- One buffer at the top that drives 23 inputs against the kit's 8.
-- Flat timing of the whole die (`make flat-sta`): register skew 1.62 ns at
-  the slow corner against 0.8, the reset bypass in the scan modes (-2.47 ns
-  against its 8 ns bound, which each level meets alone), and port paths read
-  against the whole die's mean clock arrival.
-- Five lane mutants change nothing at the ports (`tb/pending`).
-- The stricter antenna deck of the kit, for nets that cross the lane's edge,
-  was not run.
+- Setup in each level at one endpoint: -0.417 ns in the lane's MBIST compare
+  and -0.176 ns at a RAM address in the top's sorter. The ECO stage's repair
+  estimates the wires of the nets it touches again, so it reports paths mended
+  that the extraction then reads short; a scratch third round with a 0.3 ns
+  margin took the lane to -0.021 ns. The top's RAMs stay on the clock port's
+  branch and are now clocked 2.6 ns ahead of the registers that drive them.
+- Flat timing fails on those setup misses alone (func and mbist at the slow
+  corner; the other six runs pass).
+- The strict antenna deck finds 2 gates over its allowance in the top's GDS,
+  ratio 241.7 against 200 (220 allowed), inside a sorter RAM and near none of
+  its pins; they are not yet traced. The flow's check and sign-off's pass.
+- The top's `levels` check, until the lane passes.
+- One lane mutant (a constant flip in Q that cancels over the members) survives
+  without a proof; the other two survivors are proven equivalent.
+- At the built egress depth of 10 and a 22-cycle memory, one lane's flash
+  stream idles for 2 cycles in the four-batch workload, a listed miss of the
+  depth sweep (`tests/depth_sweep.misses`). The specification's 16-cycle memory
+  holds 2,560.
+- The bench simulates the parity RAMs with its own model, which can take a
+  planted port-B fault, in place of the kit's.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the bench, coverage and
-mutants through the sign-off command, the depth sweep of finding R1 and the
-bench's, four-state check's and depth sweep's fault cases, the lane through
+mutants through the sign-off command, the depth sweep of finding R1, the
+mutant proofs and the fault cases of the bench, the four-state check, the depth
+sweep, the strict antenna check and the proofs, the lane through
 placement with the floorplan check (also on a faulty case) and early sign-off of
 both levels.
 
@@ -111,6 +122,8 @@ end if any step failed, so it fails today.
 | `make chain-lists` | chain lists for the test house, in `build/gatesim/chains/` |
 | `make mbist-netlist` | MBIST through the TAP on the final netlists, with planted RAM faults |
 | `make flat-sta` | flat timing of the top with the four lanes, every mode, slow and fast |
+| `make strict-antenna` | the kit's antenna deck with diodes counted only from the layer that joins them, on both GDS |
+| `make mutant-proofs` | k-induction proofs that two surviving lane mutants change nothing that is read |
 | `make targets` | utilization, outline, channels, pin edges, hold buffer area, chains, IR at 1.25 times sustained power |
 | `make model`, `make bench` | the Murphi models (Debian's `rumur`) and the bench under Verilator |
 
@@ -120,6 +133,6 @@ Stages rerun when the content of their inputs changes: a stamp under
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off; only SIGNOFF PASS signs a level off),
 OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis), OpenROAD and OpenSTA,
-Yosys with `read_slang`, Verilator, Icarus Verilog 13, KLayout's Python
-module (`$PYTHON_EXE`, GDS and pictures), the IHP SG13G2 kit in
+Yosys with `read_slang`, SBY with Yices, Verilator, Icarus Verilog 13, KLayout and
+its Python module (`$PYTHON_EXE`, GDS, pictures and the strict antenna deck), the IHP SG13G2 kit in
 `$PDK_ROOT/ihp-sg13g2`, and `rumur` for `make model`.
