@@ -328,9 +328,13 @@ cycles, all fail bits clear, planted faults read back) and ``make targets``
 func and mbist runs at the slow corner, on the lanes' own -0.417 ns alone,
 and passes the other six. The strict antenna deck passes the lane and finds 2
 gates over its allowance in the top (ratio 241.7 against 200, 220 allowed) at
-(948.37, 2424.56), inside ``u_sorter.u_ram_b`` 41 um above its pin edge and
-near none of its pins. They are not yet traced; in T16 the top had no item of
-its own.
+(948.37, 2424.56), inside ``u_sorter.u_ram_b`` 41 um above its address pins
+``A_ADDR[2]``, ``A_ADDR[3]`` and ``A_BIST_ADDR[3]``, which lie within 0.6 um of
+it in x. These are most likely the input gates of ``A_ADDR[2]`` and
+``A_ADDR[3]``, whose nets carry no diode and are driven by the wire repeaters
+``wire3648`` and ``wire3649`` (``sg13g2_buf_8``) that design repair put on the
+address lines; ``A_BIST_ADDR[3]`` has two diodes. Which net the deck measured
+is not yet traced. In T16 the top had no item of its own.
 
 Not done
 --------

@@ -86,8 +86,9 @@ Open (each with its figure and cause in `signoff/pending`):
 - Flat timing fails on those setup misses alone (func and mbist at the slow
   corner; the other six runs pass).
 - The strict antenna deck finds 2 gates over its allowance in the top's GDS,
-  ratio 241.7 against 200 (220 allowed), inside a sorter RAM and near none of
-  its pins; they are not yet traced. The flow's check and sign-off's pass.
+  ratio 241.7 against 200 (220 allowed), inside a sorter RAM above its address
+  pins, most likely their input gates; the net is not yet traced. The flow's
+  check and sign-off's pass.
 - The top's `levels` check, until the lane passes.
 - One lane mutant (a constant flip in Q that cancels over the members) survives
   without a proof; the other two survivors are proven equivalent.
