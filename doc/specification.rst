@@ -450,15 +450,26 @@ early on purpose, so that the read path gains the tree's insertion delay. In the
 top, the four lanes' clock pins hang on a small balanced tree of their own: one
 buffer between each pair of neighbouring lanes (``lane_clock_pair_0`` and
 ``lane_clock_pair_1``) and one between the pairs (``lane_clock_root``), so that
-every lane sees the same wire. Each lane's own tree then stands in for the depth
-of the top's tree.
+every lane sees the same wire. The top's own registers start behind a chain of
+buffers at the clock port (five in run T17), added one at a time until their mean
+arrival at the slow corner comes within 0.06 ns of the lanes' pins plus the lane's
+mean latency, which the lane's views give in ``destage_lane_slow.latency``. With
+that chain, flat timing of the whole die reads 0.674 ns of register skew at the
+slow corner and 0.361 ns at the fast one (runs L21 and T17), against 1.62 and
+0.85 ns without it.
+
+Inside each level the tree stage also moves each leaf buffer to the centre of its
+registers, feeds a register that sits over 80 um from the driver of a trunk net
+from the net above, and buffers a clock gate whose output reaches over 150 um.
+In run L21 the lane's registers then lie within 0.59 ns of each other at the slow
+corner (1.79 to 2.38 ns behind its pin, by its views), against 0.89 ns in L19.
 
 The routed lane's Liberty views are written with its clock tree propagated (the
 view SDC is read with the tree built), one corner per session, each with
 sign-off's parasitics of that corner: the extraction with 1.12 times the
 capacitance at the slow corner, 0.88 times at the fast one and the nominal
 extraction at the typical one. Every arc then holds the lane's insertion delay,
-about 1.8 ns at the slow corner. The earlier views had ideal clocks and lacked
+about 2.1 ns at the slow corner in run L21. The earlier views had ideal clocks and lacked
 it, so the top's timing at the lanes' pins was wrong by that much (the setup
 time at ``flash_tready`` read 2.75 ns, against 0.96 ns with the tree).
 
@@ -491,6 +502,12 @@ clock edges while the reset is held:
 
 The engine itself needs two edges. The remaining cycles are for the interconnect
 and memory, and the chip must confirm that 8 cycles are enough for them.
+
+In the scan modes ``test_mode`` bypasses the synchronizers, and ``rst_n`` then
+reaches every register through the reset tree alone. That wire is bounded at
+8 ns, about one core period, from the top's port to a lane's register: 3.5 ns in
+the top to the lanes' pins and 4.5 ns in the lane. Flat timing of runs L21 and T17
+reads +0.093 ns on it; with 8 ns at each level it took 10.2 ns in L19 and T16.
 
 ``trst_n`` must be low for at least one ``tck`` period, or the TAP is reset by five
 ``tck`` cycles with ``tms`` high. Every TAP flop clears asynchronously, because
@@ -620,8 +637,8 @@ die and the rows around it:
 - top band, 88 rows: 332.64 um
 
 This is 2,479.68 um, so the core is 3,994.08 x 2,479.68 um (9.904 mm2), on which
-the 5.49 mm2 of the first full runs would be 55.4%. Routed (runs L19 and T16),
-all cells of every level and the 19 RAMs take 5.61 mm2, 56.64% of it
+the 5.49 mm2 of the first full runs would be 55.4%. Routed (runs L21 and T17),
+all cells of every level and the 19 RAMs take 5.61 mm2, 56.63% of it
 (``make targets``). The die adds 10.08 um on the west and east
 sides for pin access, and 22.68 um on the north and south sides for the supply
 bars, which gives 4,014.24 x 2,525.04 um (1.59:1, 10.14 mm2).
@@ -655,7 +672,7 @@ flash output stage, whose pins are on the lane's south edge.
 
 The placed lane fills 53.0% of its own core (1,057,307 um2 of cells and RAMs
 over 1,995,840 um2), and the floorplan's own report gives 49.6% before placement
-repair. Routed (run L19), it fills 62.0%.
+repair. Routed (run L21), it fills 62.0%.
 
 The lane keeps its own routing out of its north and south margins. Routing
 obstructions on Metal1 to Metal5 cover them, half a micron off the core, except
@@ -753,8 +770,8 @@ stream. The ``workload`` run prints that window as ``sustained_start_ns`` and
 ``sustained_end_ns`` (52,767 to 378,110 ns), and the power settings of both levels
 use it, because the whole run averages about 7% lower (an estimate). The parity
 RAMs dominate the power, at about 9 mW each during read-modify-write (an estimate).
-On the present outline and tap positions the drop at sustained power is 0.12% in
-the lane (run L19) and 0.92% in the top (run T16), and at most 1.31% per rail at
+On the present outline and tap positions the drop at sustained power is 0.13% in
+the lane (run L21) and 0.91% in the top (run T17), and at most 1.30% per rail at
 1.25 times with both added (``make targets``).
 
 Timing budgets
@@ -906,7 +923,7 @@ The results of the first full run of both levels are these:
      - no control output is unknown after reset
    * - scan shift on the final netlists, ``make scan-shift``
      - all 32 chains of the top (782 and 783 elements, each through its lane
-       chain first) and the lane's 8 shift correctly (runs L19 and T16)
+       chain first) and the lane's 8 shift correctly (runs L21 and T17)
    * - MBIST through the TAP on the final netlists, ``make mbist-netlist``
      - 10,314 cycles, all 19 fail bits clear, and a planted fault reads back
        exactly its macro's bit
