@@ -18,6 +18,15 @@ set_port_budget {scan_in* scan_out*} [expr {0.4 * $core_period}] $core_reference
 set_max_delay -ignore_clock_latency -from [get_ports scan_en] 20.0
 set_false_path -hold -from [get_ports scan_en]
 
+# SLEW
+# The kit's Liberty allows 2.5 ns of transition, so design repair left minimum-size gates on long
+# wires: a nand3b_1 and a nor3_2 took 1.14 and 1.07 ns into 90 and 139 fF on the top's worst path
+# of run T19 (1.24 and 1.36 ns of slew at sign-off), as a nand3_1 did into 424 um in the lane's
+# BIST compare. After routing, 892 nets of the top and 376 of the lane had over 0.75 ns. The flow
+# bounds every net at 1.0 ns, which the repairs after global routing hold with their 25% margin,
+# so that such nets are buffered or sized where they arise. Sign-off keeps the Liberty's limit.
+set_max_transition 1.0 [current_design]
+
 # ASYNCHRONOUS INPUTS
 source $constraints/lane_async.sdc
 

@@ -139,6 +139,12 @@ to_ns = "sustained_end_ns"
 mode = "func"
 # The lane's straps are fed from one end each, VDD's from the top's north bar
 # and VSS's from its south bar, so the sources sit at those ends of the straps
-# and the drop along them counts here.
-sources.VDD = [["TopMetal1", 22.08, 2100.0], ["TopMetal1", 99.36, 2100.0], ["TopMetal1", 176.64, 2100.0], ["TopMetal1", 253.92, 2100.0], ["TopMetal1", 331.20, 2100.0], ["TopMetal1", 408.48, 2100.0], ["TopMetal1", 485.76, 2100.0], ["TopMetal1", 563.04, 2100.0], ["TopMetal1", 640.32, 2100.0], ["TopMetal1", 717.60, 2100.0], ["TopMetal1", 794.88, 2100.0], ["TopMetal1", 872.16, 2100.0], ["TopMetal1", 949.44, 2100.0]]
-sources.VSS = [["TopMetal1", 60.72, 1.5], ["TopMetal1", 138.00, 1.5], ["TopMetal1", 215.28, 1.5], ["TopMetal1", 292.56, 1.5], ["TopMetal1", 369.84, 1.5], ["TopMetal1", 447.12, 1.5], ["TopMetal1", 524.40, 1.5], ["TopMetal1", 601.68, 1.5], ["TopMetal1", 678.96, 1.5], ["TopMetal1", 756.24, 1.5], ["TopMetal1", 833.52, 1.5], ["TopMetal1", 910.80, 1.5]]
+# and the drop along them counts here. Each feed point lies 36 um inside the
+# strap's end, so that its 24 um square lies wholly on the strap: with the
+# square on the strap's end (0 to 24 um), the solver left the first segment of
+# the three east VSS straps unjoined in run L22 (no resistor between y = 25
+# and 35 um, one from 18.9 to 2,095 um instead) and read 0.67%; with the
+# square 24 um inside, or on the pin's own 1.64 um end, it read 0.40% and
+# 0.41% (runs/closure_run.rst). The 36 um of strap left out drop 0.01%.
+sources.VDD = [["TopMetal1", 22.08, 2065.68], ["TopMetal1", 99.36, 2065.68], ["TopMetal1", 176.64, 2065.68], ["TopMetal1", 253.92, 2065.68], ["TopMetal1", 331.20, 2065.68], ["TopMetal1", 408.48, 2065.68], ["TopMetal1", 485.76, 2065.68], ["TopMetal1", 563.04, 2065.68], ["TopMetal1", 640.32, 2065.68], ["TopMetal1", 717.60, 2065.68], ["TopMetal1", 794.88, 2065.68], ["TopMetal1", 872.16, 2065.68], ["TopMetal1", 949.44, 2065.68]]
+sources.VSS = [["TopMetal1", 60.72, 36.0], ["TopMetal1", 138.00, 36.0], ["TopMetal1", 215.28, 36.0], ["TopMetal1", 292.56, 36.0], ["TopMetal1", 369.84, 36.0], ["TopMetal1", 447.12, 36.0], ["TopMetal1", 524.40, 36.0], ["TopMetal1", 601.68, 36.0], ["TopMetal1", 678.96, 36.0], ["TopMetal1", 756.24, 36.0], ["TopMetal1", 833.52, 36.0], ["TopMetal1", 910.80, 36.0]]

@@ -34,10 +34,16 @@ foreach inst [$block getInsts] {
 # sinks at most. With buffers every 200 um on the trunk, registers that the
 # builder hung on trunk nets 600 um from their driver saw 0.3 ns of slew at
 # the typical corner against sign-off's 0.15.
+# In the lane the tree is built of buf_8 below the root: with buf_16
+# throughout, 2,788 tree buffers took 127,800 um2 of the lane's cells in run
+# L22, and the lane's registers spread no more with buf_8 (0.427 ns against
+# 0.424 ns at this stage, scratch runs of L23) for 71,700 um2.
+set tree_buffer [expr {$level eq "destage_lane" ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 -repair_clock_nets -dont_use_dummy_load
+  -root_buf sg13g2_buf_16 -tree_buf $tree_buffer -sink_clustering_buffer $tree_buffer \
+  -repair_clock_nets -dont_use_dummy_load
 
 # CLOCK GATES BESIDE THEIR BRANCH
 # The kit has one clock gate, sg13g2_slgcp_1, and the tree builder roots a
@@ -296,9 +302,12 @@ puts "long clock leaves: $split buffers added"
 # The tree builder hangs some registers on trunk nets, which also drive the
 # next level's buffers. In run L19 a parity entry's register 0.2 mm from such
 # a driver saw 0.31 ns of slew and came 0.4 ns after its neighbours. A
-# register over 80 um from the driver of a trunk net gets a buffer beside it,
-# fed from the driver's input, where the parent net has room under the
-# fanout limit.
+# register on a trunk net gets a buffer beside it, fed from the trunk net
+# itself, so that it sits one level below the trunk like the leaves around
+# it. Fed from the trunk driver's input, the 101 such registers over 80 um
+# from their driver in the routed lane of run L22 came first of all (2.107 to
+# 2.339 ns at the slow corner, against a mean of 2.416 ns), and a register
+# left on its trunk net came next (2.158 ns).
 set far_registers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -320,26 +329,21 @@ foreach net [$block getNets] {
   if {!$trunk || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
     continue
   }
-  set parent [[$driver findITerm A] getNet]
-  lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
   foreach iterm $registers {
     lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= 80 * $dbu || [llength [$parent getITerms]] > 8} {
-      continue
-    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "far_register_$far_registers"]
     set leaf [odb::dbNet_create $block "far_register_${far_registers}_net"]
     $leaf setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $leaf
     $iterm disconnect
     $iterm connect $leaf
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
     incr far_registers
   }
 }
-puts "far registers on trunk nets: $far_registers buffered from the parent net"
+puts "far registers on trunk nets: $far_registers buffered from the trunk net"
 
 # CLOCK GATE OUTPUTS
 # sg13g2_slgcp_1 is weak: in run L19 the serializer's parity gate took
@@ -591,6 +595,256 @@ proc report_register_arrivals {title} {
   return $mean
 }
 report_register_arrivals "after the tree"
+
+# BRANCH BALANCE
+# Flat timing judges the spread of the clock over every register of the die
+# against 0.8 ns. The routed lane of run L22 alone spread 0.79 ns at the slow
+# corner: last came the serializer's parity word (up to 2.900 ns) and the
+# leaves in the RAM channels (2.811 ns), against a mean of 2.416 ns. A leaf net
+# (one that drives registers only) whose registers' mean comes over 0.15 ns
+# after the block's moves its driver's input up the tree, to the net above
+# whose arrival comes nearest to making up that time, among those with room
+# under the fanout limit, as a gated branch does above; one that comes over
+# 0.15 ns before it gets a buffer in front of its driver. Each round works on
+# fresh estimates, and gated branches stay below their gate. Late leaves move
+# up only in a tree of buf_16: in the lane's tree of buf_8 the nets above had
+# no drive to spare, and moving 51 leaves up made the last register 0.6 ns
+# later (a scratch run of L23).
+proc leaf_nets {} {
+  set found [list]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks [list]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {![regexp {^sg13g2_(sdf|dl)} [[[$iterm getInst] getMaster] getName]]} {
+        set sinks [list]
+        break
+      }
+      lappend sinks $iterm
+    }
+    if {[llength $sinks] > 0} {
+      lappend found [list $net $driver $sinks]
+    }
+  }
+  return $found
+}
+
+proc move_input_up {input late} {
+  set net [$input getNet]
+  set input_arrival [pin_arrival $input]
+  if {$input_arrival eq ""} {
+    return ""
+  }
+  set best ""
+  set best_error $late
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upper [clock_driver $net]
+    if {$upper eq ""} {
+      break
+    }
+    set upper_arrival [pin_arrival $upper]
+    if {$upper_arrival eq ""} {
+      break
+    }
+    set error [expr {abs($input_arrival - $upper_arrival - $late)}]
+    if {[llength [$net getITerms]] - 1 < 8 && $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne ""} {
+    $input disconnect
+    $input connect $best
+  }
+  return $best
+}
+
+set balance_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+  set block_mean [mean_arrival $registers]
+  set raised 0
+  set delayed 0
+  foreach leaf [leaf_nets] {
+    lassign $leaf net driver sinks
+    set leaf_mean [mean_arrival $sinks]
+    if {$leaf_mean eq ""} {
+      continue
+    }
+    set offset [expr {$leaf_mean - $block_mean}]
+    if {$offset > 0.15 && $tree_buffer eq "sg13g2_buf_16"} {
+      if {[move_input_up [[$driver getInst] findITerm A] $offset] ne ""} {
+        incr raised
+      }
+    } elseif {$offset < -0.15} {
+      set inst [$driver getInst]
+      set input [$inst findITerm A]
+      set parent [$input getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "balance_delay_$balance_buffers"]
+      set middle [odb::dbNet_create $block "balance_delay_${balance_buffers}_net"]
+      $middle setSigType CLOCK
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $input disconnect
+      $input connect $middle
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $middle
+      incr balance_buffers
+      incr delayed
+    }
+  }
+  connect_supplies
+  detailed_placement
+  estimate_parasitics -placement
+  puts "branch balance, round $round: $raised late leaves moved up, $delayed early leaves delayed"
+  report_register_arrivals "branch balance, round $round"
+}
+
+# LATE REGISTERS
+# The long leaves' buffers feed single registers up to 540 um from the net
+# that feeds them, and came last after the balance (up to 3.00 ns against a
+# mean of 2.66 ns in the estimate of run L22's tree). A register over 0.25 ns
+# after the block's mean moves to a net of its own branch (the same clock
+# gate, or none) that has room under the fanout limit and stands within
+# 150 um, where its driver's arrival and 0.5 ps a micron of wire come to at
+# least 0.1 ns less and nearest to the mean, but not over 0.1 ns before it;
+# a buffer left driving nothing goes.
+proc branch_nets {net} {
+  # The nets from the branch's root (a gate's output or the clock's root)
+  # down through buffers.
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set found [list]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+set block_mean [mean_arrival $registers]
+set late_moved 0
+set buffers_removed 0
+foreach iterm $registers {
+  set arrival [pin_arrival $iterm]
+  if {$arrival eq "" || $arrival - $block_mean <= 0.25} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set old_net [$iterm getNet]
+  set best ""
+  set best_error 1e9
+  foreach net [branch_nets $old_net] {
+    if {$net eq $old_net || [llength [$net getITerms]] - 1 >= 8} {
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_arrival [pin_arrival $driver]
+    if {$driver_arrival eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    set estimate [expr {$driver_arrival + 0.0005 * $distance}]
+    set error [expr {abs($estimate - $block_mean)}]
+    if {$distance <= 150 && $estimate < $arrival - 0.1 && $estimate > $block_mean - 0.1 && $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  incr late_moved
+  if {[llength [$old_net getITerms]] == 1} {
+    set driver [clock_driver $old_net]
+    set buffer [$driver getInst]
+    foreach pin [$buffer getITerms] {
+      $pin disconnect
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old_net
+    incr buffers_removed
+  }
+}
+connect_supplies
+detailed_placement
+estimate_parasitics -placement
+puts "late registers moved: $late_moved, clock buffers left without loads removed: $buffers_removed"
+report_register_arrivals "late registers moved"
+
+# EXIT LATCHES
+# The lane's scan exit latches drive scan_out alone, which sign-off times in
+# the functional modes with the scan ports' 40% of the period: from the
+# latch's opening at the falling edge, half a period less that budget and the
+# uncertainty leaves 0.58 ns, and the latch and port buffer take 0.57. So the
+# latches must be clocked no later than the port budget's reference, the
+# registers' mean. In run L22 they came 0.04 ns before it at this stage and
+# passed by 0.037 ns at sign-off; after the balance above they came 0.07 ns
+# after it in the first try of L23, and the route read -0.080 ns. Their leaf
+# moves up the tree to the net that brings them nearest 0.15 ns before the
+# mean.
+set block_mean [mean_arrival $registers]
+set exit_leaves 0
+foreach leaf [leaf_nets] {
+  lassign $leaf net driver sinks
+  set exits [list]
+  foreach iterm $sinks {
+    if {[string match scan_lockup_exit_* [[$iterm getInst] getName]]} {
+      lappend exits $iterm
+    }
+  }
+  if {[llength $exits] == 0} {
+    continue
+  }
+  set late [expr {[mean_arrival $exits] - ($block_mean - 0.15)}]
+  if {$late > 0.03 && [move_input_up [[$driver getInst] findITerm A] $late] ne ""} {
+    incr exit_leaves
+  }
+}
+connect_supplies
+detailed_placement
+estimate_parasitics -placement
+set exit_arrivals [list]
+foreach inst [$block getInsts] {
+  set gate [$inst findITerm GATE_N]
+  if {[string match scan_lockup_exit_* [$inst getName]] && $gate ne "NULL"} {
+    lappend exit_arrivals [pin_arrival $gate]
+  }
+}
+if {[llength $exit_arrivals] > 0} {
+  puts [format "exit latches: %d leaves moved up; latches at %.3f to %.3f ns, registers' mean %.3f ns" \
+    $exit_leaves [tcl::mathfunc::min {*}$exit_arrivals] [tcl::mathfunc::max {*}$exit_arrivals] [mean_arrival $registers]]
+}
 
 # TOP AND LANES IN STEP
 # Each lane's registers are clocked behind its clock pin by its own tree,

@@ -161,6 +161,55 @@ foreach bterm [$block getBTerms] {
 connect_supplies
 puts "ports without a buffer: $port_buffers buffered"
 
+# RAM OUTPUTS
+# A RAM output may drive 64 fF at the slow corner. Repair left u_ram1's
+# A_DOUT[23] on a 214 um wire to a repeater in run L24, 64.54 fF at sign-off;
+# each of the three rounds found it over the limit and did not mend it. Each
+# RAM output whose net reaches a load over 150 um from the pin gets a buffer
+# beside the pin, which legalization moves out of the RAM's halo (30 of the
+# lane's 256 outputs in L24).
+set ram_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $sram_macros [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set loads [list]
+    set far 0
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} {
+        continue
+      }
+      lappend loads $other
+      lassign [$other getAvgXY] found x y
+      set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$far <= 150 * $dbu || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${eco_tag}_ram_out_$ram_buffers"]
+    set branch [odb::dbNet_create $block "${eco_tag}_ram_out_${ram_buffers}_net"]
+    $branch setSigType SIGNAL
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    foreach load $loads {
+      $load disconnect
+      $load connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    incr ram_buffers
+  }
+}
+connect_supplies
+puts "RAM outputs over 150 um: $ram_buffers buffered"
+
 # CLOCK PIN SLEW
 # A few registers that the tree builder hung on trunk nets, far from the
 # driver, see over 0.15 ns of slew at the typical corner, about 0.22 ns at the

@@ -17,6 +17,11 @@ switch $level {
     set metal3_adjustment 0.5
     set halos {RM_IHPSG13_2P_512x32_c2_bm_bist {20 40}}
     set wire_capacitance {Metal1 0 Metal2 0.169 Metal3 0.183 Metal4 0.166 Metal5 0.147 TopMetal1 0.129 signal 0.173}
+    # Signals stop at Metal5. With TopMetal1 open between the straps, global
+    # routing of run L23 put 36% more on it than L22's and the detailed route
+    # still had 51 shorts and spacing faults on Metal5 and TopMetal1 after 60
+    # iterations; without it the same database routed clean in five.
+    set signal_layers Metal2-Metal5
   }
   destage_top {
     set sram_macros {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
@@ -32,6 +37,7 @@ switch $level {
     set halos {RM_IHPSG13_1P_256x48_c2_bm_bist {20 40} RM_IHPSG13_1P_256x32_c2_bm_bist {20 40}
                destage_lane {16 7.56}}
     set wire_capacitance {Metal1 0 Metal2 0.169 Metal3 0.202 Metal4 0.166 Metal5 0.220 TopMetal1 0.129 signal 0.193}
+    set signal_layers Metal2-TopMetal1
   }
 }
 
@@ -241,7 +247,7 @@ proc open_stage {name {tree_built 0}} {
   read_checked_sdc $::env(SDC_FILE)
   set_flow_rc
   set_dont_use_cells
-  set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+  set_routing_layers -signal $::signal_layers -clock Metal2-Metal5
 }
 
 # PARASITIC ESTIMATES

@@ -72,6 +72,53 @@ connect_supplies
 detailed_placement
 puts "RAM input antennas: $ram_diodes diodes"
 
+# INPUT ANTENNAS
+# The lane's inputs are driven from the top, whose wires reach its pins on
+# Metal4 and above. The strict antenna deck found a gate inside lane 2 of run
+# T19 at a ratio of 222.2 from Metal4 up (220 allowed), at an input of the
+# read data bus, although the top had put a diode within 20 um of that pin:
+# the top's router had joined its diode through a higher metal. So each signal
+# input of the lane but its clock gets a diode of its own, beside the input
+# gate nearest to the pin, for the lane's own wires to join.
+if {[llength $blocks] == 0 && $::env(LEVEL) eq "destage_lane"} {
+  set input_diodes 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" \
+          || [$bterm getName] eq "clk" || [llength [$bterm getBPins]] == 0} {
+      continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $iterm
+        set nearest_distance $distance
+        set diode_x $x
+        set diode_y $y
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master "input_antenna_$input_diodes"]
+    $diode setLocation $diode_x $diode_y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr input_diodes
+  }
+  connect_supplies
+  detailed_placement
+  puts "input antennas: $input_diodes diodes"
+}
+
 # BLOCK ANTENNAS
 # The lane's abstract carries no antenna values, so a net that crosses its
 # edge can break the rule in the GDS while check_antennas passes. Each lane
