@@ -299,11 +299,14 @@ column of the others gives what has been done since.
        taps in the integration notes.
      - the lane's ``ir`` check, which now feeds each strap at the end where the
        top feeds it (``signoff/destage_lane.toml``), and ``make targets``
-     - measured and partly fixed. Sign-off fed at the strap ends read 2.02% VDD
-       and 1.68% VSS on L21's lane. With 24 um straps (run L22) it reads 0.37%
-       VDD and 0.67% VSS against the lane's 0.5%, and the top reads 0.57% (T19).
-       Both levels added stay within 2% at 1.25 times (``make targets``).
-       VSS stays open (``signoff/pending``); both ends need the chip's TopMetal2.
+     - measured and fixed. Sign-off fed at the strap ends read 2.02% VDD and
+       1.68% VSS on L21's lane. With 24 um straps (run L22) it read 0.37% VDD and
+       0.67% VSS, of which about 0.27 points came from the solver's mesh: with
+       each feed square on the strap's very end, the first segment of the three
+       east VSS straps was left unjoined. With the feed points 36 um inside the
+       ends, L22 reads 0.395% VSS, and run L24 0.348% VDD and 0.358% VSS, against
+       the lane's 0.5% (``runs/closure_run_2.rst``). Both levels added stay within
+       2% at 1.25 times (``make targets``).
    * - C6
      - The lane's core of 960 x 2,079 um (1,995,840 um2) holds the four parity
        RAMs (602,600 um2) and, routed in run L21, 635,417 um2 of cells, 62.0%. The
@@ -335,8 +338,10 @@ column of the others gives what has been done since.
        eight, the top's registers sit 0.22 ns after the lanes', and the skew is
        1.040 ns at the slow corner. Counted from the inputs on the lane's clock
        net (T19), the chain has five buffers, the top lies inside the lanes'
-       span, and the skew is the lanes' own 0.875 ns, open
-       (``signoff/pending``). The typical corner is not timed.
+       span, and the skew is the lanes' own 0.875 ns. With the tree stage's
+       balance (L24 and T20) the lane spreads 0.427 ns on placement wires but
+       0.92 ns routed, and flat timing reads 0.988 ns slow and 0.502 ns fast,
+       open (``signoff/pending``). The typical corner is not timed.
    * - C8
      - The sorter's and the log RAMs stay on the port's branch while the top's
        registers start behind the chain, so at the slow corner the RAMs are

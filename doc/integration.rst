@@ -201,28 +201,31 @@ itself must do the same, since the skew across lanes and top is held to 0.8 ns.
 
 The reset wire has 8 ns from the top's ``rst_n`` port to every register. The top's
 constraints give 3.5 ns of it to the lanes' ``rst_n`` pins and the lane's give
-4.5 ns from its pin.
+4.5 ns from its pin. The lane's views are written in the functional mode, where
+``rst_n`` ends at the lane's synchronizer, so their check at that pin credits the
+lane's clock insertion (a setup time of about -1.35 ns at the slow corner). A chip
+that times the 3.5 ns against the views must take that credit off, as the top's
+flow constraints do, or the scan modes' reset wire runs over its 8 ns.
 
 The lane's LEF obstructs its core and all four margins on Metal1 to Metal5. In the
 north and south margins, which the lane's own routing keeps clear, it leaves a
 corridor 1.2 um wide on Metal4 from each pin to the core and a 1 um strip along the
-edge on the other layers. The west and east margins carry the lane's own wires. On
-TopMetal1 only the lane's own wires are obstructions, and its straps are pins.
+edge on the other layers. The west and east margins carry the lane's own wires.
+The lane routes no signals on TopMetal1, where only its straps stand, as pins.
 
 Open
 ----
 
-Both levels are routed to GDS on the present outline (run L22 for the lane, T18
-for the top) and have been through a whole sign-off run, and neither is signed
-off. These items are open, each with its figure and cause in ``signoff/pending``:
+Both levels are routed to GDS on the present outline (run L24 for the lane, T20
+for the top) and have been through a whole sign-off run. The lane is signed off;
+the top is not. These items are open, each with its figure and cause in
+``signoff/pending``:
 
-- The lane's VSS drop is 0.67% at sustained power against its 0.5% share, with
-  every strap fed from one end. Both levels together stay under the 2% limit at
-  1.25 times that power. Feeding the lane's straps at both ends would need the
-  chip's TopMetal2 to bring VSS to the straps' north ends and VDD to their south
-  ends.
-- Flat timing of the whole die has 1.040 ns of register skew at the slow corner,
-  against 0.8, and the reset wire in the scan modes misses by 0.079 ns.
+- One clock leaf of the top drives 9 pins against the kit's fanout limit of 8
+  (T20); the tree stage's choice of a RAM's clock tap now counts the limit.
+- Flat timing of the whole die has 0.988 ns of register skew at the slow corner,
+  against 0.8, set by the lanes' RAM channel leaves. Setup, hold and the reset wire
+  in the scan modes pass.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field.
 

@@ -523,10 +523,29 @@ Hold at the RAMs' inputs is then mended by the tree stage's and the later
 stages' hold repair.
 
 Inside each level the tree stage also moves each leaf buffer to the centre of its
-registers, feeds a register that sits over 80 um from the driver of a trunk net
-from the net above, and buffers a clock gate whose output reaches over 150 um.
-In run L21 the lane's registers then lie within 0.59 ns of each other at the slow
-corner (1.79 to 2.38 ns behind its pin, by its views), against 0.89 ns in L19.
+registers, gives every register that hangs on a trunk net a buffer beside it fed
+from that net, and buffers a clock gate whose output reaches over 150 um. Fed from
+the trunk driver's input instead, as up to run L22, those registers came a level
+early: in the routed lane of L22 they were its first (2.107 to 2.339 ns at the
+slow corner, against a mean of 2.416 ns), and the lane's registers spread over
+0.79 ns, which flat timing of the die read as 0.875 ns of skew against 0.8. The
+stage then balances the leaves on placement wires at the slow corner, in two
+rounds: a leaf net whose registers' mean comes over 0.15 ns after the level's
+moves its driver's input up the tree to the net whose arrival comes nearest to
+making up that time, among those with room under the fanout limit, and one that
+comes over 0.15 ns before it gets a buffer ahead of its driver. Gated branches
+stay below their gate. A register still over 0.25 ns late moves to a net of its
+own branch within 150 um that brings it nearest the mean. The lane's scan exit
+latches, whose output path to ``scan_out`` has a margin of about 15 ps when they
+are clocked at the registers' mean, move up the tree to come before it where a
+net above brings them nearer 0.15 ns before the mean. In the lane the tree is
+built of ``buf_8`` below its root (``buf_16`` in the top): with ``buf_16``
+throughout, 2,788 tree buffers took 127,800 um2 of the lane in run L22, and with
+``buf_8`` 71,700 um2, for the same spread. Late leaves move up only in the top's
+tree: in the lane's, the nets above had no drive to spare, and moving 51 leaves up
+made the last register 0.6 ns later (a scratch run). At this stage the lane's
+registers spread over 0.725 ns in L22 and 0.427 ns in L24 (2.594 to 3.021 ns), with
+the exit latches 0.052 ns before the mean.
 
 The routed lane's Liberty views are written with its clock tree propagated (the
 view SDC is read with the tree built), one corner per session, each with
@@ -572,7 +591,12 @@ reaches every register through the reset tree alone. That wire is bounded at
 8 ns, about one core period, from the top's port to a lane's register: 3.5 ns in
 the top to the lanes' pins and 4.5 ns in the lane. Flat timing of runs L21 and T17
 read +0.093 ns on it, and of L22 and T18 -0.079 ns; with 8 ns at each level it took
-10.2 ns in L19 and T16.
+10.2 ns in L19 and T16. In L22 and T19 it read -0.223 ns: the top's wire to lane 2
+took 4.07 ns, since the lane's view, written in the functional mode where ``rst_n``
+ends at the lane's synchronizer, credits the lane's clock insertion at that pin
+(a setup time of -1.35 ns at the slow corner) and so lifted the top's 3.5 ns to
+4.85 ns. The top's flow constraints therefore bound that wire by 3.5 ns less the
+view's credit at the slow corner; sign-off's constraints keep the 3.5 ns.
 
 ``trst_n`` must be low for at least one ``tck`` period, or the TAP is reset by five
 ``tck`` cycles with ``tms`` high. Every TAP flop clears asynchronously, because
@@ -802,9 +826,13 @@ north edge.
 Power grid
 ----------
 
-The grid uses Metal1 followpins and TopMetal1 vertical straps. Signals route on
-Metal2 to TopMetal1 (on TopMetal1 between the straps), clocks on Metal2 to Metal5,
-and TopMetal2 belongs to the chip. The TopMetal1 straps are 24 um
+The grid uses Metal1 followpins and TopMetal1 vertical straps. In the lane, signals
+and clocks route on Metal2 to Metal5. In the top, signals also route on TopMetal1
+between the straps, and clocks on Metal2 to Metal5. TopMetal2 belongs to the chip.
+The lane gave up TopMetal1 for signals in run L23: global routing put 36% more
+on it than in L22, and the detailed route still had 51 shorts and spacing faults
+on Metal5 and TopMetal1 after 60 iterations, where the same database without it
+routed clean in five. The TopMetal1 straps are 24 um
 wide at a pitch of 77.28 um, with VDD and VSS 38.64 um apart, which leaves 14.64 um
 between them for the lane's TopMetal1 signals. The via stacks from the Metal1 rails
 up to a strap are 4 um wide, so that Metal2 to Metal5 stay open under the straps. Over the RAMs, Metal5
@@ -825,7 +853,14 @@ chip's five taps per rail land on the bars, which are the block's supply pins. T
 sign-off configuration places them at a tenth, three tenths, half, seven tenths
 and nine tenths of the die's width (see Power in the `integration`_ notes). The
 drop along a strap therefore counts in the lane's share: the lane's sign-off feeds
-its VDD straps at their north ends and its VSS straps at their south ends. With the
+its VDD straps at their north ends and its VSS straps at their south ends, each at
+a point 36 um inside the end, so that the solver's 24 um square of feed lies wholly
+on the strap. With the square on the strap's very end, the solver left the first
+segment of the three east VSS straps unjoined (its segment list held no resistor
+between y = 25 and 35 um, and one from 18.9 to 2,095 um instead), and run L22's
+lane read 0.67% on VSS; with the square 24 um inside it read 0.40%, and 0.41% with
+the pin's own 1.64 um end as the source in a run of the same solver by hand. The
+36 um of strap left out drop about 0.01%. With the
 first straps, 4 um wide, the routed lane of run L21 read 2.02% on VDD and 1.68% on
 VSS that way, against its 0.5%, nearly all of it along the straps, since the parity
 RAMs draw most of the current at the lane's south end. A strap's resistance falls
@@ -843,11 +878,10 @@ stream. The ``workload`` run prints that window as ``sustained_start_ns`` and
 ``sustained_end_ns`` (52,767 to 378,110 ns), and the power settings of both levels
 use it, because the whole run averages about 7% lower (an estimate). The parity
 RAMs dominate the power, at about 9 mW each during read-modify-write (an estimate).
-On the present outline and tap positions the drop at sustained power is 0.37% on
-VDD and 0.67% on VSS in the lane (run L22, fed at the strap ends) and 0.57% and
-0.43% in the top (run T19). With both added, that is 1.18% and 1.37% per rail at
-1.25 times the power (``make targets``), within the 2%, although the lane's VSS
-exceeds its share.
+On the present outline and tap positions the drop at sustained power is 0.348% on
+VDD and 0.358% on VSS in the lane (run L24, fed at the strap ends) and 0.530% and
+0.354% in the top (run T20). With both added, that is 1.097% and 0.890% per rail at
+1.25 times the power (``make targets``), within the 2%.
 
 Timing budgets
 --------------
@@ -904,7 +938,10 @@ Run L4 also showed 682 overflowed tiles in the lane's global route, all vertical
 ones of zero capacity over the RAM stack, and run L5, a wider and shorter lane,
 was worse (2,908). With signals allowed on TopMetal1 between the lane's straps,
 the same placed lane routed without overflow (run L7), and so did the first full
-run (L10). The lane must route without overflow (R9).
+run (L10). Since the straps became 24 um wide with 4 um rail stacks (run L22), the
+lane routes without overflow on Metal2 to Metal5 alone, and it no longer routes
+signals on TopMetal1 (run L23, see Power grid). The lane must route without
+overflow (R9).
 
 The flow estimates parasitics with sign-off's corner scales and via resistances:
 
@@ -916,10 +953,29 @@ slow corner then failed, by 0.6 ns in the lane (run L10). The final stage extrac
 with the same cut resistances and writes ``final.spef`` (nominal),
 ``final_slow.spef`` and ``final_fast.spef``.
 
+The Liberty allows 2.5 ns of transition, and repair left minimum-size gates on long
+wires: on the top's worst path of run T19 a ``nand3b_1`` and a ``nor3_2`` took 1.14
+and 1.07 ns into 90 and 139 fF, and 892 nets of the top and 376 of the lane had over
+0.75 ns of slew once routed. The flow's constraints bound every net at 1.0 ns in the
+lane and 1.5 ns in the top, which the repairs after global routing hold with their
+25% margin. At 1.0 ns the top's repair added 72,000 um2, mostly ``buf_16``
+repeaters on the broadcast buses, and at 1.5 ns 36,000 um2 for a better global
+route on the same lane views (scratch runs). Sign-off keeps the Liberty's limit.
+
+A RAM output may drive 64 fF at the slow corner. In run L24 repair left
+``u_ram1``'s ``A_DOUT[23]`` on a 214 um wire to a repeater, 64.54 fF at sign-off,
+and each ECO round found the pin over its limit without mending it. The ECO stage
+therefore puts a buffer beside each RAM output whose net reaches a load over 150 um
+from the pin (30 of the lane's 256 outputs).
+
 In the top, the block antenna diodes at the lanes' pins are placed after
 global-route repair. Placed before it, they kept the resizer from buffering those
 nets, and the job, completion and read-data buses reached 928 fF against the
-limit of 600 fF (run T12).
+limit of 600 fF (run T12). The top's router can join such a diode through a
+higher metal than the wire that the kit's deck counts, and the strict deck found a
+gate inside lane 2 of run T19 at a ratio of 222.2 (220 allowed). So the lane also
+puts a diode of its own beside the input gate nearest to each of its signal input
+pins (307), for its own wires to join.
 
 Verification
 ------------

@@ -77,7 +77,9 @@ TOP_GDS  = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
            $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
            $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(LANE)/final.gds
 # The RAMs' clock taps are chosen in the top's tree stage alone.
-CTS_TCL_destage_top := flow/destage_top/ram_clocks.tcl
+# The tree stage also reads the lane's slow latency, by which it sizes the
+# chain at the clock port.
+CTS_TCL_destage_top := flow/destage_top/ram_clocks.tcl $(LANE)/destage_lane_slow.latency
 $(eval $(call layout_stages,destage_top,top,$(TOP),$(TOP_ENV),$(TOP_SDC),$(LANE)/scan_chains.txt,$(TOP_LEFS),$(TOP_GDS)))
 
 # LAYOUT PICTURE

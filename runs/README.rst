@@ -375,6 +375,42 @@ every run used 8 threads.
      - 0
      - 0
      - straps centred on the lanes'; five port buffers; flat skew 0.875 ns
+   * - S5 to S11, closure_run_2.rst
+     - lane, top
+     - IR, tree stage, global and detailed route (scratch)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - the IR solver's mesh, the tree's balance and buf_8, TopMetal1 signals in the lane, the slew bound
+   * - L23, closure_run_2.rst
+     - lane
+     - stopped three times (detailed route, ECO)
+     - -0.016
+     - not read
+     - +0.021
+     - 0
+     - 51 router markers after 60 passes (first try)
+     - TopMetal1 signals did not converge; exit latches late; replaced by L24
+   * - L24, closure_run_2.rst
+     - lane
+     - full sign-off, SIGNOFF PASS
+     - +0.074
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 609,725 um2 of cells, 60.7% of the lane's core; IR 0.358%; routed clock spread 0.92 ns
+   * - T20, closure_run_2.rst
+     - top
+     - full sign-off
+     - +0.200
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - fanout 9 at one clock leaf; utilization 56.12%; flat skew 0.988 ns
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)

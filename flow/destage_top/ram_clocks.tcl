@@ -107,16 +107,22 @@ foreach driver $drivers {
   # CANDIDATE TAPS
   # Behind a chain tap the branch keeps its place and its delay; beside the
   # RAM, a tree net adds about a buf_16 on a short wire.
+  # A tap must have room under the kit's fanout limit of 8: run T20 hung
+  # u_ram_a's branch on a leaf of eight registers, and sign-off failed its
+  # fanout in every mode.
   set candidates [list]
   foreach tap [lrange $chain_taps 1 end] {
-    lappend candidates [list [expr {abs([net_arrival $tap] + $branch_delay - $target)}] $tap chain]
+    if {[llength [$tap getITerms]] - 1 < 8} {
+      lappend candidates [list [expr {abs([net_arrival $tap] + $branch_delay - $target)}] $tap chain]
+    }
   }
   lassign [[lindex $clock_pins 0] getAvgXY] found ram_x ram_y
   foreach inst $tree_buffers {
     lassign [$inst getLocation] x y
     set tap [[$inst findITerm X] getNet]
     set tap_arrival [net_arrival $tap]
-    if {abs($x - $ram_x) + abs($y - $ram_y) < 200 * $dbu && $tap_arrival ne ""} {
+    if {abs($x - $ram_x) + abs($y - $ram_y) < 200 * $dbu && $tap_arrival ne "" \
+          && [llength [$tap getITerms]] - 1 < 8} {
       lappend candidates [list [expr {abs($tap_arrival + 0.15 - $target)}] $tap tree]
     }
   }

@@ -25,34 +25,34 @@ review or a failing test.
 ## Targets and results
 
 Both levels are routed to GDS on the outline for 56% utilization and have been
-through a whole, recorded sign-off run. Neither is signed off. The lane is open
-on its own IR share alone. The top is open on one setup endpoint at its read
-port, on the lane's level and on a locked area goal that is 16.57 um2 below the
-outline it names. Figures come from runs of the flow at commit `f416af3` (lane:
-run L22 at `c6d950f`, whose lane stages are unchanged since; top: run T19 on
-L22's views), recorded in `runs/closure_run.rst`.
+through a whole, recorded sign-off run. The lane is signed off: run L24 is
+SIGNOFF PASS. The top is not: run T20 is open on one clock leaf that drives nine
+pins against the kit's fanout limit of eight, and on a locked area goal that is
+16.57 um2 below the outline it names. Flat timing of the two is open on clock skew
+and reset wire. Figures come from the flow at commit `f228f09` (lane: run L24;
+top: run T20 on L24's views), recorded in `runs/closure_run_2.rst`.
 
-| target | specification | lane (L22) | top (T19) |
+| target | specification | lane (L24) | top (T20) |
 |---|---|---|---|
 | stripe interval | 2,560 cycles at most | 2,560 (bench run `workload`) | 2,560 |
 | read beat to flash word | 9 cycles at most | 5 | 5 |
-| setup, slow corner, all modes | 0 ns or better | +0.037 ns | -0.084 ns, 1 endpoint (func, mbist) |
-| hold, fast corner | 0 ns or better | +0.039 ns | +0.048 ns |
+| setup, slow corner, all modes | 0 ns or better | +0.074 ns | +0.200 ns |
+| hold, fast corner | 0 ns or better | +0.023 ns | +0.033 ns |
 | DRC and LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass |
-| routing and antennas | clean | 0 router violations, no antenna fault; strict deck: nothing over | 0 router violations, no antenna fault; strict deck: 1 gate at 222.2 against 220 allowed, inside a lane |
-| slew, capacitance, fanout | Liberty's limits | pass | pass |
-| clock pin slew, typical corner | 150 ps at most | pass (67.9 ps) | pass (59.8 ps) |
-| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.67% VSS, 0.37% VDD, each strap fed where the top feeds it | 0.57% VDD, 0.43% VSS |
-| IR drop per rail at 1.25 times sustained power, five taps | 2% | | 1.18% VDD, 1.37% VSS, lane and top added (`make targets`) |
-| utilization, all cells and RAMs over the top's core | 56% | 62.3% of the lane's own core | 56.97% (`make targets`) |
+| routing and antennas | clean | 0 router violations, no antenna fault; strict deck: nothing over | 0 router violations, no antenna fault; strict deck: nothing over |
+| slew, capacitance, fanout | Liberty's limits | pass | fails: one clock leaf drives 9 pins against 8 (`clkbuf_leaf_3_clk_regs`) |
+| clock pin slew, typical corner | 150 ps at most | pass (80.3 ps) | pass (53.4 ps) |
+| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.358% VSS, 0.348% VDD, each strap fed where the top feeds it | 0.530% VDD, 0.354% VSS |
+| IR drop per rail at 1.25 times sustained power, five taps | 2% | | 1.097% VDD, 0.890% VSS, lane and top added (`make targets`) |
+| utilization, all cells and RAMs over the top's core | 56% | 60.7% of the lane's own core | 56.12% (`make targets`) |
 | outline | near 1.6:1, channels 40 um at most | 980.16 x 2,101.68 um | 4,014.24 x 2,525.04 um (1.59:1), channels 24.48 um |
 | die area (locked goal) | 10,136,100 um2 at most | | 10,136,116.57 um2, the outline of RTL freeze |
 | scan | 32 chains within 2%, no stitch over 150 um but at a lockup latch | 8 chains | 32 chains, through the lanes first (`make scan-shift`) |
 | memory BIST through the TAP, final netlist | 40,000 cycles at most, 19 fail bits | | all bits clear, planted faults read back (`make mbist-netlist`) |
-| clock skew across lanes and top | 0.8 ns | | 0.875 ns slow, 0.527 ns fast (`make flat-sta`) |
+| clock skew across lanes and top | 0.8 ns | | 0.988 ns slow, 0.502 ns fast (`make flat-sta`) |
 | coverage | 90% of lines and branches | 99.3%, 99.4% | 99.0%, 98.2% |
 | mutants | 85% and 70% caught | 26 of 30, 20 of 20 | 100% and 100% caught |
-| power in the sustained window | | 64.1 mW | 303.2 mW, each lane counted with its own 64.1 mW |
+| power in the sustained window | | 60.7 mW | 291.6 mW, each lane counted with its own 60.7 mW |
 
 ## What is closed and what is open
 
@@ -64,52 +64,61 @@ Closed:
   equivalent (`make mutant-proofs`). Mutant 6 (an inverted port-B BIST write
   enable) survives sign-off's draw, and the planted port-B fault of
   `make mbist-port-b`, on the bench's own RAM model, catches it.
-- Setup and hold of the lane in every mode at the slow and fast corners, and of
-  the top but for one read port endpoint. The wire capacitance that the flow
-  estimates is fitted to the extraction, the top's RAMs are clocked where setup
-  at their inputs and at their outputs' loads balance (the sorter RAM's miss of
-  T17 is gone), and the ECO stage repairs in three rounds on extracted
-  parasitics. Hold passes in flat timing at both corners.
+- The lane: SIGNOFF PASS in run L24, with every check of the command passing.
+  Its VSS drop, open in L22 at 0.67%, was for the most part the solver's: with
+  each feed square on a strap's very end, its mesh left the first segment of
+  three straps unjoined. The feed points now lie 36 um inside the ends (0.358%
+  VSS, 0.348% VDD).
+- Setup and hold of both levels in every mode at the slow and fast corners. The
+  top's read port miss of T19 is gone (+0.200 ns): the flow bounds transition at
+  1.0 ns in the lane and 1.5 ns in the top, so that repair no longer leaves a
+  minimum-size gate on a long wire. Hold passes in flat timing at both corners.
+- The reset wire in the scan modes in flat timing (+1.104 ns, against -0.223 ns
+  in L22 and T19): the top's flow bounds its wire to the lanes' pins without the
+  lane view's credit of its clock insertion.
+- The strict antenna deck finds nothing over its allowance in either GDS (L24 and
+  T20): each lane input has a diode of its own.
 - Layout of both levels to GDS: scan chains through each lane first, clock trees
   for `clk` and `tck`, global route without overflow, detailed route and ECO to
-  no router violations, fill, and the hand-off views (`make handoff`).
-- The top's IR drop, the lane's VDD (0.37%), and the 2% limit per rail at 1.25
-  times sustained power with both levels added (`make targets`).
-- The strict antenna deck finds nothing over its allowance in the lane's GDS,
-  and nothing at the top's RAM inputs.
-- The top's DRC slit rule, which run T18 broke where the band's straps stood half
-  a width off the lanes' own.
+  no router violations, fill, and the hand-off views (`make handoff`, not rerun
+  on L24 and T20).
+- IR: the lane's share, the top's, and the 2% limit per rail at 1.25 times
+  sustained power with both levels added (`make targets`).
+- Utilization 56.12% of the top's core (`make targets`): the lane's tree is
+  built of `buf_8` below its root, which took its tree buffers from 127,800 um2
+  to 71,700 um2 and paid for the repairs above.
 - Read latency at depth 10: 2,560 cycles hold up to a 21-cycle memory
   (`make depth-sweep`). Stripes per batch: 11 in a destage's first batch, 6 in
   one small batch among full ones, 8 in later batches in a row
   (`make sparse-batches`).
 
 Open (each with its figure and cause in `signoff/pending`):
-- Setup at one top endpoint, -0.084 ns, from the read port's `rd_rid[3]` and
-  `rd_rvalid` to `u_read_return.rdat_valid[0]`. Two weak gates drive long wires
-  on the path, which the ECO could not mend; run T18, with a longer port chain,
-  passed it.
-- The lane's VSS drop, 0.67% against its 0.5% share, with each strap fed at the
-  end where the top feeds it. The straps carry nearly all of it and already
-  cover 62% of TopMetal1 against its 70% density limit. Feeding each strap at
-  both ends needs the chip's TopMetal2 across the block. The sum of both levels
-  meets the 2% requirement (see the table).
-- The top's `levels` check, until the lane passes.
+- The top's fanout at one clock leaf, 9 against 8: the tree stage hung
+  `u_ram_a`'s clock branch on a leaf of eight registers, since its choice of a
+  RAM's tap did not count the fanout limit. The tap choice now counts it
+  (`flow/destage_top/ram_clocks.tcl`); run T21 is the top's flow with that fix.
 - The locked die area goal is 16.57 um2 below the 4,014.24 x 2,525.04 um
   outline that it names. The die has not grown.
-- Flat timing: the register skew is 0.875 ns at the slow corner, set by the
-  lanes alone (0.76 ns inside each); the top's registers lie inside their span.
-  The top's read port miss shows there too (-0.031 ns), and the reset wire in
-  the scan modes misses by 0.223 ns.
-- The strict antenna deck finds one gate in the top at a ratio of 222.2 against
-  220 allowed, inside lane 2 at a read data bus input; its net is not traced.
+- Flat timing: the register skew is 0.988 ns at the slow corner against 0.8
+  (0.502 ns fast). The lane's routed registers spread over 0.92 ns by
+  themselves: the clock leaves in the RAM channel between RAMs 2 and 3 come
+  0.74 ns after the lane's mean once routed, which the tree stage's balance, on
+  placement wires, does not see.
 - At the built egress depth of 10, a 22-cycle memory makes one lane's flash
   stream idle for 2 cycles, a listed miss of the depth sweep.
 
 Weaknesses written down:
-- The lane's MBIST compare still has a `nand3_1` driving 424 um. Repair met
-  the path with stronger buffers ahead of it (+0.197 ns in flat timing); the flow
-  has no wire length bound, and the top's open endpoint has the same pattern.
+- The scan exit latch to `scan_out` path of the lane has little margin: +0.074 ns
+  at sign-off, where the flow's constraints read -0.028 ns against their own
+  reference for the port budget. No exit latch could move up the tree in L24.
+- OpenROAD's IR solver, as sign-off runs it, builds a wrong mesh when a feed
+  square sits on a strap's end; the lane's feed points avoid that, and the top's
+  feed points, on its bars, were not examined for it.
+- Up to run T21 the top's tree stage read the lane's `.latency` view without its
+  stamp listing it: a changed latency reran the top's floorplan, whose output was
+  then the same, so the tree stage did not run again (L24's latency moved by
+  0.0002 ns between its two tries, and T20's tree was built on the first). The
+  stamp now lists it (`flow/destage_top.mk`).
 - The RAM input diodes are placed in the top only: in the lane's RAM stack they
   left shorts that the router could not clear.
 - Sign-off's DRC does not check density.
@@ -127,7 +136,8 @@ faulty case) and early sign-off of both levels.
 `signoff run` on `destage_lane` beside the top's flow and then on `destage_top`
 (every check, mode and corner), and then the project's own checks
 (`make own-checks`). It fails at the end if any step failed, so it fails today.
-At 8 threads the lane's flow takes about 47 minutes and the top's about 20.
+At 8 threads the lane's flow takes about 55 minutes from the floorplan and the top's
+about 30 (runs L24 and T20).
 
 | target | what it does |
 |---|---|
