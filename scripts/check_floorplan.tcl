@@ -298,16 +298,33 @@ if {$level eq "destage_lane"} {
 }
 
 # ROUTING LAYERS
-# The flow routes signals on Metal2 to TopMetal1 and clocks on Metal2 to
-# Metal5. Signal pins are on Metal2 to Metal5, supply straps on Metal1,
-# Metal4 (the RAMs' pins), Metal5 and TopMetal1, supply pins on TopMetal1,
-# and nothing is on TopMetal2, which belongs to the chip.
+# The flow routes the lane's signals on Metal2 to Metal5 and the top's on
+# Metal2 to TopMetal1, and clocks on Metal2 to Metal5 at both levels, as the
+# level's entry in flow/common/procs.tcl sets them and the track and stage
+# scripts apply them. Signal pins are on Metal2 to Metal5, supply straps on
+# Metal1, Metal4 (the RAMs' pins), Metal5 and TopMetal1, supply pins on
+# TopMetal1, and nothing is on TopMetal2, which belongs to the chip.
 set layer_faults [list]
-set tracks [open flow/common/tracks.tcl]
-if {![regexp -line {^set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5$} [read $tracks]]} {
-  lappend layer_faults "the flow does not route signals on Metal2 to TopMetal1"
+set expected_signal_layers [dict get {destage_lane Metal2-Metal5 destage_top Metal2-TopMetal1} $level]
+set handle [open flow/common/procs.tcl]
+set procs_text [read $handle]
+close $handle
+set level_entry ""
+set entry_start [string first "\n  $level \{" $procs_text]
+if {$entry_start >= 0} {
+  set level_entry [string range $procs_text $entry_start [string first "\n  \}" $procs_text $entry_start]]
 }
-close $tracks
+if {![regexp -line {^\s*set signal_layers (\S+)$} $level_entry -> signal_layers] || $signal_layers ne $expected_signal_layers} {
+  lappend layer_faults "the flow does not route $level's signals on $expected_signal_layers"
+}
+set handle [open flow/common/tracks.tcl]
+set tracks_text [read $handle]
+close $handle
+foreach {name text} [list flow/common/tracks.tcl $tracks_text flow/common/procs.tcl $procs_text] {
+  if {![regexp -line {^\s*set_routing_layers -signal \$::signal_layers -clock Metal2-Metal5$} $text]} {
+    lappend layer_faults "$name does not apply the level's signal layers with clocks on Metal2 to Metal5"
+  }
+}
 set signal_layers {Metal2 Metal3 Metal4 Metal5}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -335,7 +352,7 @@ foreach net [$block getNets] {
   }
 }
 result routing-layers [expr {[llength $layer_faults] == 0}] \
-  [expr {[llength $layer_faults] ? [join [lsort -unique [lrange $layer_faults 0 5]] {, }] : "signals Metal2 to TopMetal1, signal pins Metal2 to Metal5, supply pins on TopMetal1"}]
+  [expr {[llength $layer_faults] ? [join [lsort -unique [lrange $layer_faults 0 5]] {, }] : "signals $expected_signal_layers, signal pins Metal2 to Metal5, supply pins on TopMetal1"}]
 
 # SCAN FLOPS
 # Every flop is a scan flop but the first stage of each synchronizer (meta)
