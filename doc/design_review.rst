@@ -340,7 +340,8 @@ column of the others gives what has been done since.
        net (T19), the chain has five buffers, the top lies inside the lanes'
        span, and the skew is the lanes' own 0.875 ns. With the tree stage's
        balance (L24 and T20) the lane spreads 0.427 ns on placement wires but
-       0.92 ns routed, and flat timing reads 0.988 ns slow and 0.502 ns fast,
+       0.92 ns routed, and flat timing reads 0.953 ns slow and 0.476 ns fast
+       (L24 and T21),
        open (``signoff/pending``). The typical corner is not timed.
    * - C8
      - The sorter's and the log RAMs stay on the port's branch while the top's

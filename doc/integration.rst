@@ -216,14 +216,12 @@ The lane routes no signals on TopMetal1, where only its straps stand, as pins.
 Open
 ----
 
-Both levels are routed to GDS on the present outline (run L24 for the lane, T20
+Both levels are routed to GDS on the present outline (run L24 for the lane, T21
 for the top) and have been through a whole sign-off run. The lane is signed off;
-the top is not. These items are open, each with its figure and cause in
-``signoff/pending``:
+the top is open on the locked die area goal alone. These items are open, each with
+its figure and cause in ``signoff/pending``:
 
-- One clock leaf of the top drives 9 pins against the kit's fanout limit of 8
-  (T20); the tree stage's choice of a RAM's clock tap now counts the limit.
-- Flat timing of the whole die has 0.988 ns of register skew at the slow corner,
+- Flat timing of the whole die has 0.953 ns of register skew at the slow corner,
   against 0.8, set by the lanes' RAM channel leaves. Setup, hold and the reset wire
   in the scan modes pass.
 - The chip has to confirm the reset length of its read interconnect and memory, and

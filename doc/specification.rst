@@ -879,8 +879,8 @@ stream. The ``workload`` run prints that window as ``sustained_start_ns`` and
 use it, because the whole run averages about 7% lower (an estimate). The parity
 RAMs dominate the power, at about 9 mW each during read-modify-write (an estimate).
 On the present outline and tap positions the drop at sustained power is 0.348% on
-VDD and 0.358% on VSS in the lane (run L24, fed at the strap ends) and 0.530% and
-0.354% in the top (run T20). With both added, that is 1.097% and 0.890% per rail at
+VDD and 0.358% on VSS in the lane (run L24, fed at the strap ends) and 0.532% and
+0.342% in the top (run T21). With both added, that is 1.099% and 0.875% per rail at
 1.25 times the power (``make targets``), within the 2%.
 
 Timing budgets

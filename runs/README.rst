@@ -411,6 +411,15 @@ every run used 8 threads.
      - 0
      - 0
      - fanout 9 at one clock leaf; utilization 56.12%; flat skew 0.988 ns
+   * - T21, closure_run_2.rst
+     - top
+     - full sign-off, SIGNOFF OPEN (goals)
+     - +0.308
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 516,837 um2 of cells; utilization 56.11%; flat skew 0.953 ns
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)

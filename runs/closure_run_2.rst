@@ -192,8 +192,9 @@ leaves, the same leaves came 0.40 ns after the mean.
      - full sign-off, recorded
      - see below
    * - T21
-     - T20 with the RAMs' clock taps held to the fanout limit
-     - see below
+     - T20 with the RAMs' clock taps held to the fanout limit (``u_ram_a`` on
+       the chain's last tap, as in T19)
+     - full sign-off, recorded
      - see below
 
 Flow of T20
@@ -249,52 +250,62 @@ OPEN. ``levels`` passes on L24's report. Setup +0.200 ns (``cmd_tdata[5]`` to
 291.6 mW, 517,875 um2 of the top's own cells, DRC 0, LVS pass, mutants 30 of 30
 and 20 of 20.
 
-The worst setup and hold paths of each mode of L24 and T20 are in
+T21, recorded: **SIGNOFF OPEN destage_top: 29 passed; open: goals.** Only the
+locked die area goal is open (its pending row). Setup +0.308 ns (``rd_arready`` to
+``u_read_arbiter.queue_count[7]``), hold +0.066 ns, IR 0.532% VDD and 0.342% VSS,
+291.8 mW, 516,837 um2 of the top's own cells, clock pin slew 54.4 ps, DRC 0, LVS
+pass, electrical pass, ``levels`` pass on L24's report. Its flow, from the tree
+stage: global route +0.106 ns and +0.073 ns hold, detailed route extracted
++0.342 ns and +0.068 ns, final +0.338 ns and +0.066 ns; the detailed route took
+12 minutes and the three ECO rounds 13.
+
+The worst setup and hold paths of each mode of L24 and T21 (T20's replaced) are in
 ``runs/paths``.
 
-Own checks on L24 and T20
--------------------------
+Own checks on L24 with T20 and T21
+----------------------------------
 
-Run on these two runs' netlists, layouts and sign-off outputs: ``make
-scan-shift-lane``, ``scan-shift``, ``chain-lists``, ``mbist-netlist``,
-``strict-antenna``, ``flat-sta`` and ``targets``. Each passed but ``flat-sta``.
+Run on these runs' netlists, layouts and sign-off outputs, first with T20 and
+again with T21: ``make scan-shift-lane`` (with T20 only), ``scan-shift``,
+``chain-lists``, ``mbist-netlist``, ``strict-antenna``, ``flat-sta`` and
+``targets``. Each passed both times but ``flat-sta``. The floorplan check's new
+routing-layer rule (``scripts/check_floorplan.tcl``) passes on L24's placed lane
+and failed, as it must, on a copy of the flow whose lane entry was set to
+TopMetal1.
 Not run again on them: the fault cases of those checks, ``xcheck``,
 ``mbist-port-b`` and ``sparse-batches``, whose inputs (RTL, bench and test cases)
 have not changed since they last passed.
 
-- Strict antenna deck: nothing over the allowance, 18 items within it in the top
-  and 8 in the lane (T19: one gate at 222.2 inside lane 2).
-- ``make targets``: utilization 56.12% (T19: 56.97%), hold buffers 5.63% of the
-  lane's cells and 2.20% of the top's, IR 1.097% VDD and 0.890% VSS at 1.25 times
-  sustained power with both levels added.
-- Flat timing (``make flat-sta``):
+- Strict antenna deck: nothing over the allowance; in the top 18 items within it
+  (T20) and 28 (T21), in the lane 8 (T19: one gate at 222.2 inside lane 2).
+- ``make targets``: utilization 56.12% (T20) and 56.11% (T21), against 56.97% in
+  T19; hold buffers 5.63% of the lane's cells and 2.20% of T20's; IR at 1.25
+  times sustained power with both levels added 1.097% VDD and 0.890% VSS (T20),
+  1.099% and 0.875% (T21).
+- Flat timing (``make flat-sta``), L24 with T20 and with T21:
 
 .. list-table::
    :header-rows: 1
 
    * - mode, corner
-     - setup (ns)
-     - hold (ns)
-     - register skew (ns)
-   * - func, slow
-     - +0.292
-     - +0.139
-     - 0.988
+     - setup (ns), T20 / T21
+     - hold (ns), T20 / T21
+     - register skew (ns), T20 / T21
+   * - func and mbist, slow
+     - +0.292 / +0.343
+     - +0.139 / +0.112
+     - 0.988 / 0.953
    * - shift and capture, slow
-     - +1.104 (reset wire)
-     - +0.139
-     - 0.988
-   * - mbist, slow
-     - +0.292
-     - +0.139
-     - 0.988
+     - +1.104 / +1.114 (reset wire)
+     - +0.139 / +0.112
+     - 0.988 / 0.953
    * - every mode, fast
-     - +2.429
-     - +0.008
-     - 0.502
+     - +2.429 / +2.441
+     - +0.008 / +0.010
+     - 0.502 / 0.476
 
-The skew runs from 3.092 ns at ``u_lane3/u_parity.g_entry[1].stored[57]`` to
-4.080 ns at ``u_lane0/u_ram2.rd_data[3]``, a register of the RAM channel leaves
+With T21 the skew runs from 3.140 ns at ``u_lane3/u_parity.g_entry[1].stored[57]``
+to 4.094 ns at ``u_lane0/u_ram2.rd_data[3]``, a register of the RAM channel leaves
 that come last inside every lane.
 
 Before and after
@@ -305,16 +316,16 @@ Before and after
 
    * - class
      - L22 and T19
-     - L24 and T20
+     - L24 and T21
    * - setup, level sign-off
      - lane +0.037 ns; top -0.084 ns at 1 endpoint
-     - lane +0.074 ns; top +0.200 ns
+     - lane +0.074 ns; top +0.308 ns
    * - hold, level sign-off
      - lane +0.039 ns; top +0.048 ns
-     - lane +0.023 ns; top +0.033 ns
+     - lane +0.023 ns; top +0.066 ns
    * - electrical
      - pass
-     - lane pass; top: one clock leaf at fanout 9 against 8
+     - pass (T20: one clock leaf at fanout 9)
    * - DRC, LVS, router markers, antennas (sign-off)
      - 0, pass, 0, 0
      - 0, pass, 0, 0
@@ -323,21 +334,24 @@ Before and after
      - both clean
    * - IR, level shares
      - lane 0.67% VSS (open); top 0.57% VDD
-     - lane 0.358% VSS, 0.348% VDD; top 0.530% VDD, 0.354% VSS
+     - lane 0.358% VSS, 0.348% VDD; top 0.532% VDD, 0.342% VSS
    * - flat timing, slow
      - skew 0.875 ns; setup -0.031 ns; reset wire -0.223 ns
-     - skew 0.988 ns; setup +0.292 ns; reset wire +1.104 ns
+     - skew 0.953 ns; setup +0.343 ns; reset wire +1.114 ns
    * - utilization
      - 56.97%
-     - 56.12%
+     - 56.11%
+   * - verdicts
+     - lane OPEN (IR); top OPEN (slack, levels, goals)
+     - lane PASS; top OPEN (goals)
 
 Not checked or not closed
 -------------------------
 
-- The top's fanout at one clock leaf (T20); run T21 carries the fix.
-- Flat skew: 0.988 ns against 0.8 at the slow corner. The tree stage balances on
+- Flat skew: 0.953 ns against 0.8 at the slow corner. The tree stage balances on
   placement wires, and the routed leaves in the lanes' RAM channels come 0.74 ns
   late; a balance on routed or globally routed clock wires is the next step.
 - The lane's exit-latch path has +0.074 ns at sign-off and reads -0.028 ns by the
   flow's constraints.
 - The locked die area goal stays 16.57 um2 below the outline (pending row).
+- ``make handoff`` was not run again on L24 and T21.

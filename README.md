@@ -26,33 +26,33 @@ review or a failing test.
 
 Both levels are routed to GDS on the outline for 56% utilization and have been
 through a whole, recorded sign-off run. The lane is signed off: run L24 is
-SIGNOFF PASS. The top is not: run T20 is open on one clock leaf that drives nine
-pins against the kit's fanout limit of eight, and on a locked area goal that is
-16.57 um2 below the outline it names. Flat timing of the two is open on clock skew
-and reset wire. Figures come from the flow at commit `f228f09` (lane: run L24;
-top: run T20 on L24's views), recorded in `runs/closure_run_2.rst`.
+SIGNOFF PASS. The top, run T21, is SIGNOFF OPEN on a locked area goal alone,
+which is 16.57 um2 below the outline it names; every other check passes, the
+lane's level included. Flat timing of the two is open on clock skew alone.
+Figures come from the flow at commit `f228f09` (lane: run L24) and `e805c56`
+(top: run T21 on L24's views), recorded in `runs/closure_run_2.rst`.
 
-| target | specification | lane (L24) | top (T20) |
+| target | specification | lane (L24) | top (T21) |
 |---|---|---|---|
 | stripe interval | 2,560 cycles at most | 2,560 (bench run `workload`) | 2,560 |
 | read beat to flash word | 9 cycles at most | 5 | 5 |
-| setup, slow corner, all modes | 0 ns or better | +0.074 ns | +0.200 ns |
-| hold, fast corner | 0 ns or better | +0.023 ns | +0.033 ns |
+| setup, slow corner, all modes | 0 ns or better | +0.074 ns | +0.308 ns |
+| hold, fast corner | 0 ns or better | +0.023 ns | +0.066 ns |
 | DRC and LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass |
 | routing and antennas | clean | 0 router violations, no antenna fault; strict deck: nothing over | 0 router violations, no antenna fault; strict deck: nothing over |
-| slew, capacitance, fanout | Liberty's limits | pass | fails: one clock leaf drives 9 pins against 8 (`clkbuf_leaf_3_clk_regs`) |
-| clock pin slew, typical corner | 150 ps at most | pass (80.3 ps) | pass (53.4 ps) |
-| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.358% VSS, 0.348% VDD, each strap fed where the top feeds it | 0.530% VDD, 0.354% VSS |
-| IR drop per rail at 1.25 times sustained power, five taps | 2% | | 1.097% VDD, 0.890% VSS, lane and top added (`make targets`) |
-| utilization, all cells and RAMs over the top's core | 56% | 60.7% of the lane's own core | 56.12% (`make targets`) |
+| slew, capacitance, fanout | Liberty's limits | pass | pass |
+| clock pin slew, typical corner | 150 ps at most | pass (80.3 ps) | pass (54.4 ps) |
+| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.358% VSS, 0.348% VDD, each strap fed where the top feeds it | 0.532% VDD, 0.342% VSS |
+| IR drop per rail at 1.25 times sustained power, five taps | 2% | | 1.099% VDD, 0.875% VSS, lane and top added (`make targets`) |
+| utilization, all cells and RAMs over the top's core | 56% | 60.7% of the lane's own core | 56.11% (`make targets`) |
 | outline | near 1.6:1, channels 40 um at most | 980.16 x 2,101.68 um | 4,014.24 x 2,525.04 um (1.59:1), channels 24.48 um |
 | die area (locked goal) | 10,136,100 um2 at most | | 10,136,116.57 um2, the outline of RTL freeze |
 | scan | 32 chains within 2%, no stitch over 150 um but at a lockup latch | 8 chains | 32 chains, through the lanes first (`make scan-shift`) |
 | memory BIST through the TAP, final netlist | 40,000 cycles at most, 19 fail bits | | all bits clear, planted faults read back (`make mbist-netlist`) |
-| clock skew across lanes and top | 0.8 ns | | 0.988 ns slow, 0.502 ns fast (`make flat-sta`) |
+| clock skew across lanes and top | 0.8 ns | | 0.953 ns slow, 0.476 ns fast (`make flat-sta`) |
 | coverage | 90% of lines and branches | 99.3%, 99.4% | 99.0%, 98.2% |
 | mutants | 85% and 70% caught | 26 of 30, 20 of 20 | 100% and 100% caught |
-| power in the sustained window | | 60.7 mW | 291.6 mW, each lane counted with its own 60.7 mW |
+| power in the sustained window | | 60.7 mW | 291.8 mW, each lane counted with its own 60.7 mW |
 
 ## What is closed and what is open
 
@@ -70,21 +70,21 @@ Closed:
   three straps unjoined. The feed points now lie 36 um inside the ends (0.358%
   VSS, 0.348% VDD).
 - Setup and hold of both levels in every mode at the slow and fast corners. The
-  top's read port miss of T19 is gone (+0.200 ns): the flow bounds transition at
+  top's read port miss of T19 is gone (+0.308 ns): the flow bounds transition at
   1.0 ns in the lane and 1.5 ns in the top, so that repair no longer leaves a
   minimum-size gate on a long wire. Hold passes in flat timing at both corners.
-- The reset wire in the scan modes in flat timing (+1.104 ns, against -0.223 ns
+- The reset wire in the scan modes in flat timing (+1.114 ns, against -0.223 ns
   in L22 and T19): the top's flow bounds its wire to the lanes' pins without the
   lane view's credit of its clock insertion.
 - The strict antenna deck finds nothing over its allowance in either GDS (L24 and
-  T20): each lane input has a diode of its own.
+  T21): each lane input has a diode of its own.
 - Layout of both levels to GDS: scan chains through each lane first, clock trees
   for `clk` and `tck`, global route without overflow, detailed route and ECO to
   no router violations, fill, and the hand-off views (`make handoff`, not rerun
-  on L24 and T20).
+  on L24 and T21).
 - IR: the lane's share, the top's, and the 2% limit per rail at 1.25 times
   sustained power with both levels added (`make targets`).
-- Utilization 56.12% of the top's core (`make targets`): the lane's tree is
+- Utilization 56.11% of the top's core (`make targets`): the lane's tree is
   built of `buf_8` below its root, which took its tree buffers from 127,800 um2
   to 71,700 um2 and paid for the repairs above.
 - Read latency at depth 10: 2,560 cycles hold up to a 21-cycle memory
@@ -93,14 +93,11 @@ Closed:
   (`make sparse-batches`).
 
 Open (each with its figure and cause in `signoff/pending`):
-- The top's fanout at one clock leaf, 9 against 8: the tree stage hung
-  `u_ram_a`'s clock branch on a leaf of eight registers, since its choice of a
-  RAM's tap did not count the fanout limit. The tap choice now counts it
-  (`flow/destage_top/ram_clocks.tcl`); run T21 is the top's flow with that fix.
 - The locked die area goal is 16.57 um2 below the 4,014.24 x 2,525.04 um
-  outline that it names. The die has not grown.
-- Flat timing: the register skew is 0.988 ns at the slow corner against 0.8
-  (0.502 ns fast). The lane's routed registers spread over 0.92 ns by
+  outline that it names. The die has not grown. It is the top's only open
+  sign-off item.
+- Flat timing: the register skew is 0.953 ns at the slow corner against 0.8
+  (0.476 ns fast). The lane's routed registers spread over 0.92 ns by
   themselves: the clock leaves in the RAM channel between RAMs 2 and 3 come
   0.74 ns after the lane's mean once routed, which the tree stage's balance, on
   placement wires, does not see.
@@ -114,11 +111,14 @@ Weaknesses written down:
 - OpenROAD's IR solver, as sign-off runs it, builds a wrong mesh when a feed
   square sits on a strap's end; the lane's feed points avoid that, and the top's
   feed points, on its bars, were not examined for it.
-- Up to run T21 the top's tree stage read the lane's `.latency` view without its
+- Before run T21 the top's tree stage read the lane's `.latency` view without its
   stamp listing it: a changed latency reran the top's floorplan, whose output was
   then the same, so the tree stage did not run again (L24's latency moved by
   0.0002 ns between its two tries, and T20's tree was built on the first). The
-  stamp now lists it (`flow/destage_top.mk`).
+  stamp now lists it (`flow/destage_top.mk`), so the next make of the top runs
+  its tree stage again.
+- Run T20 failed sign-off on one clock leaf of fanout 9: the tree stage's choice
+  of a RAM's clock tap did not count the limit, which it now does (T21).
 - The RAM input diodes are placed in the top only: in the lane's RAM stack they
   left shorts that the router could not clear.
 - Sign-off's DRC does not check density.
@@ -137,7 +137,7 @@ faulty case) and early sign-off of both levels.
 (every check, mode and corner), and then the project's own checks
 (`make own-checks`). It fails at the end if any step failed, so it fails today.
 At 8 threads the lane's flow takes about 55 minutes from the floorplan and the top's
-about 30 (runs L24 and T20).
+about 30 (runs L24 and T21).
 
 | target | what it does |
 |---|---|
