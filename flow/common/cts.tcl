@@ -511,6 +511,41 @@ proc mean_arrival {iterms} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
+proc move_input_up {input late} {
+  set net [$input getNet]
+  set input_arrival [pin_arrival $input]
+  if {$input_arrival eq ""} {
+    return ""
+  }
+  set best ""
+  set best_error $late
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upper [clock_driver $net]
+    if {$upper eq ""} {
+      break
+    }
+    set upper_arrival [pin_arrival $upper]
+    if {$upper_arrival eq ""} {
+      break
+    }
+    set error [expr {abs($input_arrival - $upper_arrival - $late)}]
+    if {[llength [$net getITerms]] - 1 < 8 && $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne ""} {
+    $input disconnect
+    $input connect $best
+  }
+  return $best
+}
+
 set registers [list]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -533,34 +568,8 @@ foreach inst [$block getInsts] {
   if {$late < 0.2} {
     continue
   }
-  set gate_arrival [pin_arrival $clock_pin]
-  # Up the tree through buffers; each step is a candidate net.
-  set net [$clock_pin getNet]
-  set best ""
-  set best_error $late
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [clock_driver $net]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    set upper [clock_driver $net]
-    if {$upper eq ""} {
-      break
-    }
-    set upper_arrival [pin_arrival $upper]
-    if {$upper_arrival eq ""} {
-      break
-    }
-    set error [expr {abs($gate_arrival - $upper_arrival - $late)}]
-    if {[llength [$net getITerms]] - 1 < 8 && $error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
+  set best [move_input_up $clock_pin $late]
   if {$best ne ""} {
-    $clock_pin disconnect
-    $clock_pin connect $best
     incr moved_gates
     puts [format "gated branch %s: %d registers %.3f ns late, clock pin moved to %s" \
       [$inst getName] [llength $gated] $late [$best getName]]
@@ -569,31 +578,6 @@ foreach inst [$block getInsts] {
 puts "gated branches moved up: $moved_gates"
 estimate_parasitics -placement
 
-# REGISTER ARRIVALS
-# The spread of the clock over the registers at the slow corner, which flat
-# timing of the whole die judges against 0.8 ns.
-proc report_register_arrivals {title} {
-  set arrivals [list]
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {![regexp {^sg13g2_(sdf|dl)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-      lappend arrivals $arrival
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  set count [llength $arrivals]
-  if {$count == 0} {
-    utl::error FLW 42 "no register has a clock arrival"
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
-  puts [format "register clock arrivals, %s: %d registers, min %.3f, 1%% %.3f, mean %.3f, 99%% %.3f, max %.3f ns" \
-    $title $count [lindex $arrivals 0] [lindex $arrivals [expr {$count / 100}]] $mean \
-    [lindex $arrivals [expr {$count - 1 - $count / 100}]] [lindex $arrivals end]]
-  return $mean
-}
 report_register_arrivals "after the tree"
 
 # BRANCH BALANCE
@@ -636,41 +620,6 @@ proc leaf_nets {} {
     }
   }
   return $found
-}
-
-proc move_input_up {input late} {
-  set net [$input getNet]
-  set input_arrival [pin_arrival $input]
-  if {$input_arrival eq ""} {
-    return ""
-  }
-  set best ""
-  set best_error $late
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [clock_driver $net]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    set upper [clock_driver $net]
-    if {$upper eq ""} {
-      break
-    }
-    set upper_arrival [pin_arrival $upper]
-    if {$upper_arrival eq ""} {
-      break
-    }
-    set error [expr {abs($input_arrival - $upper_arrival - $late)}]
-    if {[llength [$net getITerms]] - 1 < 8 && $error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  if {$best ne ""} {
-    $input disconnect
-    $input connect $best
-  }
-  return $best
 }
 
 set balance_buffers 0

@@ -11,6 +11,7 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_report_file $build_dir/logs/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing "global route before repair" global_routing
+report_register_arrivals "global route"
 
 # REPAIR
 # Sign-off reads the typical corner too, whose slew and capacitance limits at
