@@ -405,5 +405,39 @@ not read ``lane_parity``, ``lane_crc``, ``lane_flash_out``, ``lane_stripe_queue`
 ``top_log_stager``, the TAP, the BIST engines, the reference model, the constraints
 beyond the port budgets, or the scan and ECO scripts.
 
+Test access
+-----------
+
+Writing the test document (``doc/test.rst``) took the TAP, the BIST controller and
+its engines through the status that a tester polls. A scratch bench of
+``top_mbist_ctrl`` with four lane engines ran the case below against the RTL of
+commit 06c4c17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 24 15 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - T1
+     - A BIST run is aborted by a software start 4,000 cycles after it began. The
+       top's engine finished its three RAMs at about 2,565 cycles, and the lanes'
+       engines stop at the abort. Only the top engine's own flag fed the status,
+       and the lanes leave theirs open, so MBIST_STATUS read done 0, running 0 and
+       aborted 0, where the interface document gives aborted 1. At 1,000 cycles
+       the same case read aborted 1.
+     - medium
+     - ``top_mbist_ctrl`` reports a run as aborted when it has ended, after an
+       accepted start, with not every engine done, whichever engine was still
+       running and whatever stopped it (a destage start or test mode).
+     - ``mbist`` (a software start 4,000 cycles into a run),
+       ``make bench-fault`` (case ``bench_mbist_late_abort``, the status without
+       that term)
+     - fixed in the RTL after commit 06c4c17, for run T22
+
 .. _specification: specification.rst
 .. _interface: interface.rst

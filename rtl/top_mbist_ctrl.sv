@@ -46,10 +46,10 @@ module top_mbist_ctrl (
   logic [3:0]  settle_count;
   logic        abort_sent;
   logic        rejected;
+  logic        run_started;
 
   logic        engine_running;
   logic        engine_done;
-  logic        engine_aborted;
   logic [2:0]  engine_fail;
   logic        engine_port_b;
 
@@ -89,6 +89,7 @@ module top_mbist_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rejected         <= 1'b0;
+      run_started      <= 1'b0;
       settle_count     <= '0;
       abort_sent       <= 1'b0;
       lane_mbist_start <= 1'b0;
@@ -101,6 +102,7 @@ module top_mbist_ctrl (
       end
 
       if (start_accept) begin
+        run_started  <= 1'b1;
         settle_count <= SETTLE_CYCLES;
       end else if (settle_count != 4'd0) begin
         settle_count <= settle_count - 4'd1;
@@ -135,7 +137,7 @@ module top_mbist_ctrl (
     .abort       (lane_mbist_abort),
     .running     (engine_running),
     .done        (engine_done),
-    .aborted     (engine_aborted),
+    .aborted     (),
     .fail        (engine_fail),
     .bist_en     (bist_en),
     .bist_port_b (engine_port_b),
@@ -150,7 +152,9 @@ module top_mbist_ctrl (
   // STATUS
   assign status_running = engine_running || (lane_mbist_running != 4'd0);
   assign status_done    = engine_done && (lane_mbist_done == 4'hF) && !rejected;
-  assign status_aborted = engine_aborted || rejected;
+  // A run that ends before every engine is done was aborted, by a destage
+  // start or by test mode, whichever engine was still running.
+  assign status_aborted = rejected || (run_started && !bist_busy && !status_done);
   assign status_fail    = rejected ? 19'd0 : {lane_mbist_fail, engine_fail};
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1521,7 +1521,7 @@ module destage_tb;
     logic [21:0] status;
     longint started;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 70000;
     new_memory();
     start = full_stripes(1);
     cfg = table_config(start, 8, 4'hF);
@@ -1545,6 +1545,22 @@ module destage_tb;
     mbist_read(status);
     check_status(status, 1'b0, 1'b0, 1'b1, "after a software start");
 
+    // An abort 4,000 cycles into a run finds the top engine done (after
+    // about 2,560 cycles) and the lane engines still running (for 10,240).
+    // It must still read as aborted.
+    mbist_start();
+    started = cycle;
+    mbist_status(status);
+    check_status(status, 1'b0, 1'b1, 1'b0, "after the start");
+    while (cycle < started + 4000)
+      @(posedge clk);
+    mbist_read(status);
+    check_status(status, 1'b0, 1'b1, 1'b0, "4000 cycles after the start");
+    software_start();
+    wait_destages(10000);
+    mbist_read(status);
+    check_status(status, 1'b0, 1'b0, 1'b1, "after a software start past the top engine");
+
     // so does a power fault
     write_ctrl(1'b1, 1'b0);
     mbist_start();
@@ -1557,6 +1573,22 @@ module destage_tb;
     fault_level(1'b0);
     mbist_read(status);
     check_status(status, 1'b0, 1'b0, 1'b1, "after a power fault");
+
+    // and late in a run
+    mbist_start();
+    started = cycle;
+    mbist_status(status);
+    check_status(status, 1'b0, 1'b1, 1'b0, "after the start");
+    while (cycle < started + 4000)
+      @(posedge clk);
+    mbist_read(status);
+    check_status(status, 1'b0, 1'b1, 1'b0, "4000 cycles after the start");
+    push_destage(shadow, 2'b01);
+    fault_level(1'b1);
+    wait_destages(10000);
+    fault_level(1'b0);
+    mbist_read(status);
+    check_status(status, 1'b0, 1'b0, 1'b1, "after a power fault past the top engine");
     write_ctrl(1'b0, 1'b0);
 
     // a full run
