@@ -437,7 +437,7 @@ commit 06c4c17.
      - ``mbist`` (a software start 4,000 cycles into a run),
        ``make bench-fault`` (case ``bench_mbist_late_abort``, the status without
        that term)
-     - fixed in the RTL after commit 06c4c17, for run T22
+     - fixed in the RTL at commit 3a4978d, for run T22
 
 .. _specification: specification.rst
 .. _interface: interface.rst

@@ -8,3 +8,5 @@ Destage engine
 - `Design review <design_review.rst>`_: review findings, fixes and the runs that
   cover them
 - `Integration notes <integration.rst>`_: what the chip must provide and receives
+- `Production test <test.rst>`_: TAP instructions, scan chains and memory BIST for
+  the test house

@@ -23,10 +23,61 @@ west to east), so the chip places ``destage_top`` only.
 
 These are the sizes of the flow's floorplan. The core is sized for 56%
 utilization once routed, from the area that the first full runs measured (see the
-floorplan in the `specification`_). The outline is fixed at RTL freeze. The read
-port, ``cmd_``, ``log_`` and ``clk`` are on the north edge, each flash stream on
-the south edge under its lane, and the TAP, ``bsr_``, scan, ``power_fault`` and
-``rst_n`` on the west edge beside the top band.
+floorplan in the `specification`_). The outline is fixed at RTL freeze.
+
+Pins
+----
+
+Every signal pin is a 0.2 um wide shape on the block's edge. The tables give the
+pins as the LEF abstracts place them, which ``make handoff-check`` reads back.
+Each flash stream of the top lies under its own lane, ``flash0_`` under
+``u_lane0`` in the west quarter and so on to ``flash3_`` in the east quarter.
+
+.. list-table:: ``destage_top`` pins
+   :header-rows: 1
+
+   * - port group
+     - side
+     - layer
+     - pins
+   * - ``clk``, ``rd_``, ``cmd_``, ``log_``
+     - north
+     - Metal4
+     - 395
+   * - ``flash0_`` to ``flash3_``
+     - south
+     - Metal4
+     - 284
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``, ``bsr_``,
+       ``scan_``, ``rst_n``, ``power_fault``
+     - west
+     - Metal3
+     - 79
+   * - ``VDD``, ``VSS``
+     - north and south margins
+     - TopMetal1
+     - one bar each
+
+.. list-table:: ``destage_lane`` pins
+   :header-rows: 1
+
+   * - port group
+     - side
+     - layer
+     - pins
+   * - ``flash_``
+     - south
+     - Metal4
+     - 71
+   * - every other signal (``clk``, ``rst_n``, ``rdat_``, ``rdreq_``, ``job_``,
+       ``cpl_``, ``lane_ready``, ``mbist_``, ``scan_``, ``test_mode``)
+     - north
+     - Metal4
+     - 397
+   * - ``VDD``, ``VSS``
+     - straps over the full height
+     - TopMetal1
+     - 39 and 36 shapes
 
 Power
 -----
@@ -39,13 +90,20 @@ Power
   from the core. One TopMetal1 layer cannot carry both rails across each other's
   straps, so the VDD straps reach only the north bar and the VSS straps only the
   south bar, and each lane strap is fed from one end.
+- In the top's LEF the VDD bar runs from y = 2,507.36 to 2,519.36 um and the VSS
+  bar from 5.68 to 17.68 um, both from x = 32.16 to 3,979.44 um.
 - TopMetal2 belongs to the chip. The chip lands five taps per rail on these bars,
   so the five VDD taps are on the north bar and the five VSS taps on the south
   bar. Sign-off assumes them at the positions below, at a tenth, three tenths,
-  half, seven tenths and nine tenths of the die's width.
+  half, seven tenths and nine tenths of the die's width, and the static drop
+  figures hold only for taps there.
+- The block draws nothing on TopMetal2. The GDS of run T21 has no shape on GDS
+  layer 134 (TopMetal2) against 50,106 on layer 126 (TopMetal1), and the lane's
+  GDS of run L24 none against 5,192. Neither LEF has a TopMetal2 pin or
+  obstruction. ``make handoff-check`` counts the shapes again on every run.
 - The chip's TopMetal2 must keep 5 um between lines where one is wider than 5 um and
   they run side by side for over 50 um (the kit's TM2.bR), straps and rings
-  included.
+  included. Since the block has no TopMetal2, that spacing is the chip's alone.
 - The block's static drop limit of 2% per rail at 1.25 times sustained power is
   counted from the taps and is used up inside the block (1.1% in the top and 0.5% in
   the lane at sustained power). The drop in the chip's grid up to the taps is the
@@ -69,7 +127,9 @@ Test access
 
 - The boundary register belongs to the chip. The TAP selects it for EXTEST and
   SAMPLE/PRELOAD and drives it through the ``bsr_`` controls, which change on the
-  falling edge of ``tck``. Its serial output returns on ``bsr_tdo``.
+  falling edge of ``tck``. Its serial output returns on ``bsr_tdo``. The ``bsr_``
+  pins are timed against ``tck`` with 16 ns outside (Port budgets), so the
+  boundary register samples the controls on the next rising edge of ``tck``.
 - ``tdi`` goes to the boundary register directly at chip level, as well as to the
   block.
 - The ``IDCODE`` parameter (default 0x10001001) carries a manufacturer field in bits
@@ -81,6 +141,98 @@ Test access
   ``scan_out[i]``. The TAP instruction codes are in the `interface`_ document.
   Chain lists and the scan and BIST simulation results go to the test house with
   the views below.
+
+Port budgets
+------------
+
+Each budget is the input or output delay outside the block, counted from the
+block's own register nearest the mean ``clk`` arrival (``tck`` for the JTAG group),
+with a minimum of 0 ns for hold. Uncertainty is 0.25 ns for setup and 0.05 ns for
+hold, with 5% OCV. The inputs are driven by ``sg13g2_buf_4`` and the outputs load
+10 fF. ``scan_en`` is a constant in every mode.
+
+.. list-table:: ``destage_top`` budgets by mode (ns)
+   :header-rows: 1
+
+   * - port group
+     - ``func``, ``mbist`` (``clk`` 8.333)
+     - ``shift``, ``capture`` (``clk`` 40)
+   * - ``rd_``
+     - 3.75
+     - 16
+   * - ``cmd_``, ``log_``
+     - 3.3
+     - 16
+   * - ``flash0_`` to ``flash3_``
+     - 4.2
+     - 16
+   * - ``scan_in``, ``scan_out``
+     - 3.33
+     - 16
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``bsr_`` (``tck`` 40)
+     - 16
+     - 16
+   * - ``rst_n``, ``power_fault``, ``trst_n``
+     - 8 to every register, no hold check
+     - 8 to every register, no hold check
+
+.. list-table:: ``destage_lane`` budgets by mode (ns)
+   :header-rows: 1
+
+   * - port group
+     - ``func``, ``mbist``
+     - ``shift``, ``capture``
+   * - ``rdat_``, ``rdreq_``, ``job_``, ``cpl_``, ``lane_ready``, ``mbist_``
+     - 4.17
+     - 20
+   * - ``flash_``
+     - 4.5
+     - 4.5
+   * - ``scan_in``, ``scan_out``
+     - 3.33
+     - 16
+   * - ``rst_n``
+     - 4.5 to every register, no hold check
+     - 4.5 to every register, no hold check
+
+Clock insertion
+---------------
+
+The table gives the earliest and the latest ``clk`` and ``tck`` arrival at the
+block's sinks (registers, latches and RAM clock pins) behind its clock pin, from the
+routed netlists and SPEF of runs L24 and T21 without derate. The inputs are driven by
+``sg13g2_buf_4``, whose own delay is included (about 0.2 ns at slow). The earliest
+``clk`` sinks are the RAM clock pins, which hang one buffer after the root. In the
+top the latest ``clk`` sinks are the lanes' registers.
+
+.. list-table:: Insertion delay by corner (ns)
+   :header-rows: 1
+
+   * - level and clock
+     - slow, earliest
+     - slow, latest
+     - fast, earliest
+     - fast, latest
+   * - ``destage_lane`` ``clk`` (L24)
+     - 1.182
+     - 3.143
+     - 0.588
+     - 1.368
+   * - ``destage_top`` ``clk`` (T21)
+     - 1.003
+     - 4.094
+     - 0.447
+     - 1.885
+   * - ``destage_top`` ``tck`` (T21)
+     - 1.384
+     - 1.482
+     - 0.625
+     - 0.660
+
+The port budgets count from the block's mean register arrival, so the chip's
+registers on these ports must be clocked that much later than the block's clock pin.
+The lane's ``.latency`` files give that mean for the lane. For the top, flat timing
+reads it from the routed die.
 
 Read port latency
 -----------------
@@ -148,7 +300,7 @@ The rules are those of the `interface`_ document. For the chip they mean:
   must send ``ARM`` again before a power fault can start a destage.
 - ``trst_n`` must be low for at least one ``tck`` period, with ``tms`` high while it
   is released. It resets the TAP only.
-- ``power_fault`` is asynchronous and needs no timing. It is synchronized and
+- ``power_fault`` is asynchronous and needs no timing at the chip. It is synchronized and
   filtered inside, so a level that lasts less than 16 ``clk`` cycles is ignored.
 
 Hand-off views
@@ -213,6 +365,80 @@ corridor 1.2 um wide on Metal4 from each pin to the core and a 1 um strip along 
 edge on the other layers. The west and east margins carry the lane's own wires.
 The lane routes no signals on TopMetal1, where only its straps stand, as pins.
 
+View check
+----------
+
+``make handoff-check`` uses the views as the chip would, for each level:
+
+- An OpenROAD session reads the kit's tech and cell LEF, the RAM LEFs and the
+  level's LEF, places the block FIRM in an empty die 100 um larger on every side,
+  and checks every pin's side and layer against the tables above, the supply
+  pins, and obstructions on Metal1 to Metal5 with nothing on TopMetal2. It then
+  times through the block with its Liberty, one session per corner. The GDS is
+  searched for TopMetal2 shapes with KLayout.
+- An ``sta`` session times the netlist with the SPEF of the corner (the top with
+  its four lanes' netlists and SPEF) under each mode's constraints and writes
+  them resolved. A second session reads only the kit's cells and the block's
+  Liberty, links a wrapper whose ports are the block's, and applies the resolved
+  constraints less the commands that name objects inside the block (14 in the
+  top, none in the lane).
+- The worst setup and hold slack of every port group and the earliest and latest
+  insertion at ``clk`` and ``tck`` are compared between the two, in every mode at
+  slow and fast.
+
+The port budgets count from the clock edge at the block's pin in both sessions,
+because the view has no registers to find a mean arrival on. Input hold slacks
+therefore read about one insertion delay negative, and only the difference between
+view and netlist is judged. The judged figures are taken without derate, because
+``write_timing_model`` writes the views without the derates.
+
+The tolerance is 0.30 ns on slack and 0.15 ns on insertion. A lane view differs
+from its netlist by at most 0.108 ns at slow and 0.021 ns at fast. The view is
+written with an ideal edge at the clock pin, while the constraints drive ``clk``
+through ``sg13g2_buf_4``, and the slower edge delays the first clock buffer by about
+0.1 ns at slow. Top views written afresh from T21's database (by
+``flow/destage_top/views.tcl`` into a scratch folder) differ by at most 0.254 ns at
+slow, on the flash groups, where the lane view's error adds to the top's. The
+tolerance leaves 0.05 ns above that and still catches a single arc 1 ns out, as
+``make handoff-check-fault`` shows on a lane view with ``lane_ready`` 1 ns late
+(view less netlist -0.892 ns).
+
+.. list-table:: Run of ``make handoff-check`` on L24 and T21 (98 s)
+   :header-rows: 1
+
+   * - level
+     - largest view less netlist, slow / fast (ns)
+     - result
+   * - ``destage_lane`` (L24)
+     - 0.108 / 0.021 on slack, -0.094 / -0.015 on insertion
+     - 72 group rows and 8 insertions pass
+   * - ``destage_top`` (views in ``build/destage_top``)
+     - up to 0.915 / 0.335 on slack, -0.509 / -1.369 on latest ``clk``
+     - fails: the views predate T21's database
+   * - ``destage_top`` (views written afresh from T21)
+     - 0.254 / 0.093 on slack, -3.074 / -1.353 on latest ``clk``
+     - fails on the latest ``clk`` insertion alone
+
+Three limits of the views follow from these runs:
+
+- The top's ``max_clock_tree_path`` ends at the lanes' clock pins (1.02 ns at slow)
+  and leaves out the lanes' own trees, so the view understates the latest ``clk``
+  insertion by 3.07 ns at slow. A chip that balances its tree on that attribute
+  must use the table under Clock insertion instead.
+- The views carry no OCV. With the 5% derate on both sides the view reads up to
+  0.39 ns optimistic on hold at the top's flash inputs at slow (0.24 ns in the
+  lane), because the insertion inside its checks is not derated.
+- The views are written in the functional mode. ``rst_n``, ``trst_n`` and
+  ``power_fault`` are bounded with ``-ignore_clock_latency``, which a check inside
+  the view cannot follow, so their view figures read the insertion higher and are
+  shown but not judged. In the scan modes the lane's reset bypass has no arc in
+  the view.
+
+The resolved hand-off SDC files name a register inside the block as the reference
+of every port budget, so they apply to the netlist only. With the Liberty view the
+chip must count the budgets from its own registers, clocked as under Clock
+insertion.
+
 Open
 ----
 
@@ -226,6 +452,10 @@ its figure and cause in ``signoff/pending``:
   in the scan modes pass.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field.
+- The top's LEF and Liberty in ``build/destage_top`` were written before T21's
+  database and must be written again (``make top-views``) before hand-off.
+- The top's view understates the latest ``clk`` insertion, as described under View
+  check.
 
 .. _specification: specification.rst
 .. _interface: interface.rst

@@ -40,3 +40,17 @@ targets:
 # by tests/cases/targets_faults.tcl.
 targets-fault:
 	cd $(ROOT) && $(TARGETS_ENV) TARGETS_FAULT_OUT=$(OWN_CHECKS_DIR)/targets_fault scripts/targets/faults.sh
+
+# HAND-OFF VIEWS
+# Each level's LEF placed in a chip of its own and its Liberty timed in a
+# wrapper, against its netlist and SPEF under the same constraints.
+HANDOFF_CHECK_ENV = HANDOFF_LANE_DIR=$(BUILD)/destage_lane HANDOFF_TOP_DIR=$(BUILD)/destage_top
+
+.PHONY: handoff-check handoff-check-fault
+handoff-check: lane-abstract top-views
+	cd $(ROOT) && $(HANDOFF_CHECK_ENV) HANDOFF_OUT=$(OWN_CHECKS_DIR)/handoff_check scripts/handoff/check.sh
+
+# The check must fail on a lane view whose lane_ready arc is 1 ns late at the
+# slow corner (tests/cases/handoff_wrong_view.awk).
+handoff-check-fault:
+	cd $(ROOT) && $(HANDOFF_CHECK_ENV) HANDOFF_FAULT_OUT=$(OWN_CHECKS_DIR)/handoff_check_fault scripts/handoff/fault.sh
