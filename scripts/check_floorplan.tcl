@@ -298,18 +298,14 @@ if {$level eq "destage_lane"} {
 }
 
 # ROUTING LAYERS
-# The flow routes the lane's signals on Metal2 to Metal5 and its clocks on
-# Metal2 to TopMetal1, and the top's signals on Metal2 to TopMetal1 and its
-# clocks on Metal2 to Metal5, as the level's entry in flow/common/procs.tcl
-# sets them and the track and stage scripts apply them. Signal pins are on
-# Metal2 to Metal5, supply straps on Metal1, Metal4 (the RAMs' pins), Metal5
-# and TopMetal1, supply pins on TopMetal1, and nothing is on TopMetal2, which
-# belongs to the chip.
+# The flow routes the lane's signals on Metal2 to Metal5 and the top's on
+# Metal2 to TopMetal1, and clocks on Metal2 to Metal5 at both levels, as the
+# level's entry in flow/common/procs.tcl sets them and the track and stage
+# scripts apply them. Signal pins are on Metal2 to Metal5, supply straps on
+# Metal1, Metal4 (the RAMs' pins), Metal5 and TopMetal1, supply pins on
+# TopMetal1, and nothing is on TopMetal2, which belongs to the chip.
 set layer_faults [list]
-set expected_layers [dict get {
-  destage_lane {signal Metal2-Metal5 clock Metal2-TopMetal1}
-  destage_top  {signal Metal2-TopMetal1 clock Metal2-Metal5}
-} $level]
+set expected_signal_layers [dict get {destage_lane Metal2-Metal5 destage_top Metal2-TopMetal1} $level]
 set handle [open flow/common/procs.tcl]
 set procs_text [read $handle]
 close $handle
@@ -318,18 +314,15 @@ set entry_start [string first "\n  $level \{" $procs_text]
 if {$entry_start >= 0} {
   set level_entry [string range $procs_text $entry_start [string first "\n  \}" $procs_text $entry_start]]
 }
-foreach kind {signal clock} {
-  set expected [dict get $expected_layers $kind]
-  if {![regexp -line "^\\s*set ${kind}_layers (\\S+)\$" $level_entry -> layers] || $layers ne $expected} {
-    lappend layer_faults "the flow does not route $level's ${kind}s on $expected"
-  }
+if {![regexp -line {^\s*set signal_layers (\S+)$} $level_entry -> signal_layers] || $signal_layers ne $expected_signal_layers} {
+  lappend layer_faults "the flow does not route $level's signals on $expected_signal_layers"
 }
 set handle [open flow/common/tracks.tcl]
 set tracks_text [read $handle]
 close $handle
 foreach {name text} [list flow/common/tracks.tcl $tracks_text flow/common/procs.tcl $procs_text] {
-  if {![regexp -line {^\s*set_routing_layers -signal \$::signal_layers -clock \$::clock_layers$} $text]} {
-    lappend layer_faults "$name does not apply the level's signal and clock layers"
+  if {![regexp -line {^\s*set_routing_layers -signal \$::signal_layers -clock Metal2-Metal5$} $text]} {
+    lappend layer_faults "$name does not apply the level's signal layers with clocks on Metal2 to Metal5"
   }
 }
 set signal_layers {Metal2 Metal3 Metal4 Metal5}

@@ -29,6 +29,93 @@ foreach inst [$block getInsts] {
   }
 }
 
+# RAM CHANNELS
+# The stacked RAMs leave no upright layer free over them, so a clock net that
+# joins two channels of the stack runs around its end. In run L24 the router
+# took 37 clock nets that way, at up to three times their half-perimeter, and
+# the leaves in the channel between RAMs 2 and 3 came 0.74 ns after the lane's
+# mean, where the tree stage's estimate had them on time. The registers and
+# clock gates of each channel therefore hang, for each clock net, on a buffer
+# at the channel's open end, and the tree builder gives each such net a tree
+# of its own inside the channel.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ram_boxes [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![dict exists $blocks [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend ram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set channels [list]
+foreach lower $ram_boxes {
+  lassign $lower lower_x1 lower_y1 lower_x2 lower_y2
+  set upper ""
+  foreach box $ram_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$y1 >= $lower_y2 && $x1 < $lower_x2 && $x2 > $lower_x1 && ($upper eq "" || $y1 < [lindex $upper 1])} {
+      set upper $box
+    }
+  }
+  if {$upper eq ""} {
+    continue
+  }
+  lassign $upper upper_x1 upper_y1 upper_x2 upper_y2
+  set x1 [expr {max($lower_x1, $upper_x1)}]
+  set x2 [expr {min($lower_x2, $upper_x2)}]
+  set east [expr {[$core xMax] - $x2 >= $x1 - [$core xMin]}]
+  set mouth_x [expr {$east ? max($lower_x2, $upper_x2) + 25 * $dbu : min($lower_x1, $upper_x1) - 25 * $dbu}]
+  lappend channels [list $x1 $lower_y2 $x2 $upper_y1 $mouth_x [expr {($lower_y2 + $upper_y1) / 2}]]
+}
+proc inst_channel {inst} {
+  lassign [$inst getLocation] x y
+  foreach channel $::channels {
+    lassign $channel x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return $channel
+    }
+  }
+  return ""
+}
+set channel_sinks [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(sdf|slgcp)} $master]} {
+    set pin [$inst findITerm CLK]
+  } elseif {[regexp {^sg13g2_dl} $master]} {
+    set pin [$inst findITerm GATE_N]
+  } else {
+    continue
+  }
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set channel [inst_channel $inst]
+  if {$channel ne ""} {
+    dict lappend channel_sinks [list [[$pin getNet] getName] $channel] $pin
+  }
+}
+set channel_buffers 0
+dict for {key pins} $channel_sinks {
+  lassign $key net_name channel
+  lassign $channel x1 y1 x2 y2 mouth_x mouth_y
+  set parent [$block findNet $net_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "channel_clock_$channel_buffers"]
+  set net [odb::dbNet_create $block "channel_clock_${channel_buffers}_net"]
+  $net setSigType CLOCK
+  $buffer setLocation $mouth_x $mouth_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  incr channel_buffers
+}
+puts "RAM channels: [llength $channels], channel clock buffers: $channel_buffers, sinks moved: [llength [concat {*}[dict values $channel_sinks]]]"
+connect_supplies
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold eight
 # sinks at most. With buffers every 200 um on the trunk, registers that the
@@ -447,6 +534,49 @@ puts "wide clock nets: $split_nets split"
 connect_supplies
 detailed_placement
 puts "macro clock pins on their branch: [llength $macro_clock_pins], lane clock pins on theirs: [llength $lane_clock_pins]"
+
+# CHANNEL CROSSINGS
+# The tree builder places its buffers at the centres of their loads, and
+# legalization can leave one, or a clock gate, in a channel while it drives
+# pins outside, which the route then reaches around the stack's end. Such a
+# cell moves to its channel's open end, until none is left.
+for {set round 1} {$round <= 4} {incr round} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set outside 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set channel [inst_channel $driver]
+    if {$channel eq ""} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [inst_channel [$iterm getInst]] ne $channel} {
+        set outside 1
+        break
+      }
+    }
+    if {$outside} {
+      $driver setLocation [lindex $channel 4] [lindex $channel 5]
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+  detailed_placement
+  puts "channel crossings, round $round: $moved clock cells moved to their channel's end"
+}
 
 # The port budgets follow the tree, so the constraints are read again.
 set ::clock_tree_built 1

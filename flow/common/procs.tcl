@@ -22,14 +22,6 @@ switch $level {
     # still had 51 shorts and spacing faults on Metal5 and TopMetal1 after 60
     # iterations; without it the same database routed clean in five.
     set signal_layers Metal2-Metal5
-    # Clocks may climb to TopMetal1, between the straps, to cross the RAM
-    # stack, which has no upright layer free below it. On Metal2 to Metal5
-    # the router took 37 clock nets of run L24 around the stack's east end,
-    # at up to three times their half-perimeter, and the leaves in the
-    # channel between RAMs 2 and 3 came 0.74 ns after the lane's mean. On
-    # L24's tree, global routing then read the registers' spread at 0.413 ns
-    # against 1.212 ns.
-    set clock_layers Metal2-TopMetal1
   }
   destage_top {
     set sram_macros {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
@@ -46,7 +38,6 @@ switch $level {
                destage_lane {16 7.56}}
     set wire_capacitance {Metal1 0 Metal2 0.169 Metal3 0.202 Metal4 0.166 Metal5 0.220 TopMetal1 0.129 signal 0.193}
     set signal_layers Metal2-TopMetal1
-    set clock_layers Metal2-Metal5
   }
 }
 
@@ -256,7 +247,7 @@ proc open_stage {name {tree_built 0}} {
   read_checked_sdc $::env(SDC_FILE)
   set_flow_rc
   set_dont_use_cells
-  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_routing_layers -signal $::signal_layers -clock Metal2-Metal5
 }
 
 # PARASITIC ESTIMATES
@@ -586,6 +577,7 @@ proc report_register_arrivals {title} {
     [lindex $arrivals [expr {$count - 1 - $count / 100}]] [lindex $arrivals end]]
   return $mean
 }
+
 # FLASH PORT FENCE
 # In the top, buffers and delay cells that repair adds between a flash port
 # and its lane join the south strip's group, so that legalization keeps them
