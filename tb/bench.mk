@@ -64,8 +64,9 @@ bench: $(BENCH_DIR)/obj/destage_tb
 # Each case edits a copy of the RTL with a sed script and must make one run
 # fail with its own message: an early reset release, a flash stream that waits
 # for tready, an idle cycle per segment, a read request one cycle later than
-# the room rule allows, and a BIST status that misses an abort after the top's
-# engine has finished. Logs go to build/bench_fault/CASE.
+# the room rule allows, a BIST status that misses an abort after the top's
+# engine has finished, and a march without its reads in every engine. Logs go
+# to build/bench_fault/CASE.
 # A case is NAME:RUN:MESSAGE, with commas between the run's plusargs and dots
 # for the spaces of the message, which is a regular expression.
 BENCH_FAULT_DIR   := $(BUILD)/bench_fault
@@ -73,7 +74,8 @@ BENCH_FAULT_CASES := bench_reset_release_early:+test=resets,+seed=5:after.reset:
                      bench_flash_valid_waits:+test=backpressure,+seed=1:destages.still.expected \
                      bench_flash_idle:+test=workload:idled.for \
                      bench_request_room_late:+test=stall:idled.for \
-                     bench_mbist_late_abort:+test=mbist:past.the.top.engine:.MBIST_STATUS.fail.00000.aborted.0
+                     bench_mbist_late_abort:+test=mbist:past.the.top.engine:.MBIST_STATUS.fail.00000.aborted.0 \
+                     bench_mbist_reads_skipped:+test=mbist:10220.cycles.after.the.start:.MBIST_STATUS.fail.00000.aborted.0.running.0.done.1
 
 .PHONY: bench-fault
 bench-fault:

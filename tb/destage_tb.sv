@@ -1600,6 +1600,15 @@ module destage_tb;
       @(posedge clk);
     mbist_read(status);
     check_status(status, 1'b0, 1'b1, 1'b0, "half way");
+
+    // Both ports of a parity RAM take 10,240 cycles, counted from a few cycles
+    // after the start's Update-DR, and a status read reports the core as it was
+    // at most 3 cycles after the call. Running is the OR of all engines, so a
+    // short run shows here only when every lane makes one.
+    while (cycle < started + 10220)
+      @(posedge clk);
+    mbist_read(status);
+    check_status(status, 1'b0, 1'b1, 1'b0, "10220 cycles after the start");
     while (cycle < started + 10300)
       @(posedge clk);
     mbist_read(status);

@@ -43,7 +43,7 @@ if {[catch {
   # CONSTRAINTS
   # The port budgets count from the clock's edge at the block's clock pin in
   # this check, not from the register nearest the mean arrival, because the
-  # view has no registers. The sign-off helper is wrapped for that as soon as
+  # view has no registers. Sign-off's at_mean_arrival is replaced for that as soon as
   # the constraints source it.
   proc clock_edge_reference {args} {
     lassign $args command
