@@ -547,6 +547,24 @@ made the last register 0.6 ns later (a scratch run). At this stage the lane's
 registers spread over 0.725 ns in L22 and 0.427 ns in L24 (2.594 to 3.021 ns), with
 the exit latches 0.052 ns before the mean.
 
+The lane's RAMs stand in one stack with no upright routing layer free over them,
+so a clock net that joins two of its channels runs around the stack's east end.
+In run L24 the router took 37 clock nets that way, at up to three times their
+half-perimeter, and the leaves in the channel between RAMs 2 and 3 came 0.74 ns
+after the lane's mean, where the tree stage's estimate had them on time. Before the
+tree is built, the registers and clock gates in each channel therefore move, for
+each clock net, to a buffer of their own at the channel's east end
+(``channel_clock_*``, 17 in the lane), and the tree builder gives each such net a
+tree inside its channel. After it, a tree buffer or clock gate left in a channel
+while it drives pins outside moves to the channel's end too. With that, global
+routing reads the lane's registers over 0.471 ns in run L25 (L24's tree: 1.212 ns),
+and the routed lane before its ECO rounds over 0.528 ns (2.898 to 3.426 ns). The
+channel buffers add about 0.5 ns to the lane's insertion delay. Clocks on
+TopMetal1, which crosses the stack, were tried first: the global router then took
+the clock range as every net's ceiling and gave 196 signal nets TopMetal1 guides
+over the RAMs, and the detailed route kept over 20,000 faults, most of them Metal4
+shorts against the RAMs.
+
 The routed lane's Liberty views are written with its clock tree propagated (the
 view SDC is read with the tree built), one corner per session, each with
 sign-off's parasitics of that corner: the extraction with 1.12 times the

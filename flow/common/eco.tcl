@@ -64,11 +64,12 @@ if {$eco_in ne "5_2_route" && $setup_before >= 0 && $hold_before >= 0 && $marker
 # inputs and 24 diodes. Before repair, the loads of a net over the limit go to
 # buffers by position, each diode with the input nearest to it and at most
 # eight pins a buffer. Nets that a lane drives are left alone, since its
-# views carry no limit.
+# views carry no limit. Clock nets count too: in the first try of run L25
+# antenna repair put four diodes on a clock net that drove five buffers.
 proc fanout_violators {} {
   set found [list]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set loads 0
@@ -241,6 +242,193 @@ foreach inst [$block getInsts] {
 connect_supplies
 puts "clock pins over 0.22 ns at the slow corner: $slow_clock_pins buffered"
 
+# EXIT LATCHES
+# The lane's scan exit latches drive scan_out alone, whose budget in the
+# functional modes leaves about 15 ps with the latch clocked at the
+# registers' mean. In the first try of run L25 the tree stage's estimate had
+# them 0.048 ns before the mean, and sign-off read them 0.088 ns after it
+# (-0.064 ns at scan_out[5]). On the routed wires, a latch less than 0.15 ns
+# before the mean moves its gate pin to another net of its own branch with
+# room under the fanout limit, where the arrival at that net's nearest pin
+# and 0.5 ps a micron of wire from it come nearest to 0.15 ns before the
+# mean, and not over 0.1 ns before that: straight on a net with a pin within
+# 300 um, or through a buffer of its own beside the latch (0.12 ns) from one
+# with a pin within 400 um. Both nets are routed again. Measured from the
+# buffer of the net alone and unbounded, the second try of L25 put seven
+# latches on the clock port's delay chain, 2.7 ns ahead of the registers.
+proc branch_nets {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set found [list]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_arrival {inst pin} {
+  set found [get_pins -quiet "[$inst getName]/$pin"]
+  if {$found eq ""} {
+    return ""
+  }
+  set arrival [get_property $found arrival_max_rise]
+  return [expr {[string is double -strict $arrival] ? $arrival : ""}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set exit_moves 0
+set unserved [list]
+set register_mean [report_register_arrivals "exit latches' reference"]
+set target [expr {$register_mean - 0.15}]
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_exit_* [$inst getName]]} {
+    continue
+  }
+  set gate [$inst findITerm GATE_N]
+  set arrival [pin_arrival $inst GATE_N]
+  if {$arrival eq "" || $arrival <= $target} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set old_net [$gate getNet]
+  set best ""
+  set best_error 1e9
+  set best_buffered 0
+  foreach net [branch_nets $old_net] {
+    if {$net eq $old_net || [llength [$net getITerms]] - 1 >= 8} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin_time [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+      if {$pin_time eq ""} {
+        continue
+      }
+      foreach {buffered reach delay} {0 300 0.0 1 400 0.12} {
+        set estimate [expr {$pin_time + 0.0005 * $distance + $delay}]
+        set error [expr {abs($estimate - $target)}]
+        if {$distance <= $reach && $error < $best_error && $estimate < $arrival - 0.05 && $estimate > $target - 0.1} {
+          set best $net
+          set best_error $error
+          set best_buffered $buffered
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    lappend unserved $inst
+    continue
+  }
+  $gate disconnect
+  if {$best_buffered} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${eco_tag}_exit_clock_$exit_moves"]
+    set leaf [odb::dbNet_create $block "${eco_tag}_exit_clock_${exit_moves}_net"]
+    $leaf setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $leaf
+    $gate connect $leaf
+  } else {
+    $gate connect $best
+  }
+  foreach net [list $old_net $best] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts [format "exit latch %s: %.3f ns against the registers' mean %.3f ns, gate moved to %s%s" \
+    [$inst getName] $arrival $register_mean [$best getName] [expr {$best_buffered ? " through a buffer" : ""}]]
+  incr exit_moves
+}
+connect_supplies
+puts "exit latches moved up: $exit_moves"
+
+# The latches that no net near them can serve share a buffer at their centre,
+# fed from the net of their branch that brings them nearest 0.15 ns before
+# the mean. On L25's routed trunk a buffer's wire took about 0.15 ps a micron
+# (0.08 ns over 560 um), and the buffer with eight latches about 0.15 ns.
+if {[llength $unserved] > 0} {
+  set xs [list]
+  set ys [list]
+  set earliest ""
+  foreach inst $unserved {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    set arrival [pin_arrival $inst GATE_N]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set old_nets [lsort -unique [lmap inst $unserved {[$inst findITerm GATE_N] getNet}]]
+  set best ""
+  set best_error 1e9
+  foreach net [branch_nets [lindex $old_nets 0]] {
+    if {[lsearch -exact $old_nets $net] >= 0 || [llength [$net getITerms]] - 1 >= 8} {
+      continue
+    }
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      set pin_time [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+      if {$pin_time ne "" && $distance <= 1000} {
+        set estimate [expr {$pin_time + 0.00015 * $distance + 0.15}]
+        if {$nearest eq "" || $estimate < $nearest} {
+          set nearest $estimate
+        }
+      }
+    }
+    if {$nearest ne "" && abs($nearest - $target) < $best_error && $nearest < $earliest - 0.05 && $nearest > $target - 0.1} {
+      set best $net
+      set best_error [expr {abs($nearest - $target)}]
+    }
+  }
+  if {$best ne ""} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${eco_tag}_exit_clock"]
+    set leaf [odb::dbNet_create $block "${eco_tag}_exit_clock_net"]
+    $leaf setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $leaf
+    foreach inst $unserved {
+      set gate [$inst findITerm GATE_N]
+      $gate disconnect
+      $gate connect $leaf
+    }
+    foreach net [concat $old_nets [list $best]] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    connect_supplies
+    puts "exit latches on a buffer of their own from [$best getName]: [llength $unserved]"
+  } else {
+    puts "exit latches that no net serves: [llength $unserved]"
+  }
+}
+
 # Sign-off's typical corner holds the RAMs' pins to a slew and capacitance a
 # fifth below the slow corner's.
 proc split_wide_nets {prefix} {
@@ -300,6 +488,7 @@ proc split_wide_nets {prefix} {
       set name "${prefix}_${fanout_split}_$index"
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
       set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType [$net getSigType]
       $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
       $buffer setPlacementStatus PLACED
