@@ -97,9 +97,9 @@ Power
   bar. Sign-off assumes them at the positions below, at a tenth, three tenths,
   half, seven tenths and nine tenths of the die's width, and the static drop
   figures hold only for taps there.
-- The block draws nothing on TopMetal2. The GDS of run T21 has no shape on GDS
-  layer 134 (TopMetal2) against 50,106 on layer 126 (TopMetal1), and the lane's
-  GDS of run L24 none against 5,192. Neither LEF has a TopMetal2 pin or
+- The block draws nothing on TopMetal2. The GDS of run T22 has no shape on GDS
+  layer 134 (TopMetal2) against 50,102 on layer 126 (TopMetal1), and the lane's
+  GDS of run L25 none against 5,192. Neither LEF has a TopMetal2 pin or
   obstruction. ``make handoff-check`` counts the shapes again on every run.
 - The chip's TopMetal2 must keep 5 um between lines where one is wider than 5 um and
   they run side by side for over 50 um (the kit's TM2.bR), straps and rings
@@ -200,7 +200,7 @@ Clock insertion
 
 The table gives the earliest and the latest ``clk`` and ``tck`` arrival at the
 block's sinks (registers, latches and RAM clock pins) behind its clock pin, from the
-routed netlists and SPEF of runs L24 and T21 without derate. The inputs are driven by
+routed netlists and SPEF of runs L25 and T22 without derate. The inputs are driven by
 ``sg13g2_buf_4``, whose own delay is included (about 0.2 ns at slow). The earliest
 ``clk`` sinks are the RAM clock pins, which hang one buffer after the root. In the
 top the latest ``clk`` sinks are the lanes' registers.
@@ -213,21 +213,21 @@ top the latest ``clk`` sinks are the lanes' registers.
      - slow, latest
      - fast, earliest
      - fast, latest
-   * - ``destage_lane`` ``clk`` (L24)
-     - 1.182
-     - 3.143
-     - 0.588
-     - 1.368
-   * - ``destage_top`` ``clk`` (T21)
-     - 1.003
-     - 4.094
-     - 0.447
-     - 1.885
-   * - ``destage_top`` ``tck`` (T21)
-     - 1.384
-     - 1.482
-     - 0.625
-     - 0.660
+   * - ``destage_lane`` ``clk`` (L25)
+     - 1.144
+     - 3.308
+     - 0.565
+     - 1.421
+   * - ``destage_top`` ``clk`` (T22)
+     - 1.401
+     - 4.531
+     - 0.622
+     - 2.010
+   * - ``destage_top`` ``tck`` (T22)
+     - 1.306
+     - 1.397
+     - 0.593
+     - 0.629
 
 The port budgets count from the block's mean register arrival, so the chip's
 registers on these ports must be clocked that much later than the block's clock pin.
@@ -392,39 +392,36 @@ therefore read about one insertion delay negative, and only the difference betwe
 view and netlist is judged. The judged figures are taken without derate, because
 ``write_timing_model`` writes the views without the derates.
 
-The tolerance is 0.30 ns on slack and 0.15 ns on insertion. A lane view differs
-from its netlist by at most 0.108 ns at slow and 0.021 ns at fast. The view is
-written with an ideal edge at the clock pin, while the constraints drive ``clk``
-through ``sg13g2_buf_4``, and the slower edge delays the first clock buffer by about
-0.1 ns at slow. Top views written afresh from T21's database (by
-``flow/destage_top/views.tcl`` into a scratch folder) differ by at most 0.254 ns at
-slow, on the flash groups, where the lane view's error adds to the top's. The
-tolerance leaves 0.05 ns above that and still catches a single arc 1 ns out, as
-``make handoff-check-fault`` shows on a lane view with ``lane_ready`` 1 ns late
-(view less netlist -0.892 ns).
+The tolerance is 0.30 ns on slack and 0.15 ns on insertion. The view is written
+with an ideal edge at the clock pin, while the constraints drive ``clk`` through
+``sg13g2_buf_4``, and the slower edge delays the first clock buffer by about 0.1 ns
+at slow. In the top the lane view's error adds to the top's on the flash groups.
+The first run of the check, on L24 and views of the top written afresh from T21's
+database, differed by at most 0.254 ns at slow. The tolerance leaves 0.05 ns above
+that and still catches a single arc 1 ns out, as ``make handoff-check-fault`` shows
+on a lane view with ``lane_ready`` 1 ns late (view less netlist -0.892 ns).
 
-.. list-table:: Run of ``make handoff-check`` on L24 and T21 (98 s)
+.. list-table:: Run of ``make handoff-check`` on L25 and T22 (101 s)
    :header-rows: 1
 
    * - level
-     - largest view less netlist, slow / fast (ns)
+     - largest view less netlist on slack, slow / fast (ns)
      - result
-   * - ``destage_lane`` (L24)
-     - 0.108 / 0.021 on slack, -0.094 / -0.015 on insertion
+   * - ``destage_lane`` (L25)
+     - 0.110 / 0.024
      - 72 group rows and 8 insertions pass
-   * - ``destage_top`` (views in ``build/destage_top``)
-     - up to 0.915 / 0.335 on slack, -0.509 / -1.369 on latest ``clk``
-     - fails: the views predate T21's database
-   * - ``destage_top`` (views written afresh from T21)
-     - 0.254 / 0.093 on slack, -3.074 / -1.353 on latest ``clk``
-     - fails on the latest ``clk`` insertion alone
+   * - ``destage_top`` (T22)
+     - 0.255 / 0.094
+     - 128 group rows and 16 insertions pass; latest ``clk`` 4.475 ns in the
+       view against 4.531 ns in the netlist at slow
 
 Three limits of the views follow from these runs:
 
-- The top's ``max_clock_tree_path`` ends at the lanes' clock pins (1.02 ns at slow)
-  and leaves out the lanes' own trees, so the view understates the latest ``clk``
-  insertion by 3.07 ns at slow. A chip that balances its tree on that attribute
-  must use the table under Clock insertion instead.
+- In the first run the top's views, written afresh from T21 by hand, ended their
+  ``max_clock_tree_path`` at the lanes' clock pins and understated the latest
+  ``clk`` insertion by 3.07 ns at slow. The views of T22 that ``make top-views``
+  writes give it within 0.06 ns. A chip that balances its tree should still take
+  the table under Clock insertion.
 - The views carry no OCV. With the 5% derate on both sides the view reads up to
   0.39 ns optimistic on hold at the top's flash inputs at slow (0.24 ns in the
   lane), because the insertion inside its checks is not derated.
@@ -442,20 +439,19 @@ insertion.
 Open
 ----
 
-Both levels are routed to GDS on the present outline (run L24 for the lane, T21
-for the top) and have been through a whole sign-off run. The lane is signed off;
-the top is open on the locked die area goal alone. These items are open, each with
-its figure and cause in ``signoff/pending``:
+Both levels are routed to GDS on the present outline (run L25 for the lane, T22
+for the top) and have been through a whole sign-off run. The lane is signed off.
+The top fails on the port skew of one register and on the gate-level runs from one
+random start state, and is open on the locked die area goal. Flat timing of the
+whole die passes, with 0.772 ns of register skew at the slow corner against 0.8.
+These items are open, each with its figure and cause in ``signoff/pending``:
 
-- Flat timing of the whole die has 0.953 ns of register skew at the slow corner,
-  against 0.8, set by the lanes' RAM channel leaves. Setup, hold and the reset wire
-  in the scan modes pass.
+- The top's port skew: 0.540 ns against 0.5 at
+  ``u_sorter.u_merge.a_write_data[20]``.
+- The top's gate-level runs from random start state seed 1 stop at the first clock
+  edge on a lane assertion; the cause is not found yet.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field.
-- The top's LEF and Liberty in ``build/destage_top`` were written before T21's
-  database and must be written again (``make top-views``) before hand-off.
-- The top's view understates the latest ``clk`` insertion, as described under View
-  check.
 
 .. _specification: specification.rst
 .. _interface: interface.rst

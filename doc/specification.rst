@@ -545,7 +545,14 @@ throughout, 2,788 tree buffers took 127,800 um2 of the lane in run L22, and with
 tree: in the lane's, the nets above had no drive to spare, and moving 51 leaves up
 made the last register 0.6 ns later (a scratch run). At this stage the lane's
 registers spread over 0.725 ns in L22 and 0.427 ns in L24 (2.594 to 3.021 ns), with
-the exit latches 0.052 ns before the mean.
+the exit latches 0.052 ns before the mean. The routed wires can still put the exit
+latches after the mean (0.088 ns in the first try of L25, -0.064 ns at
+``scan_out[5]``), so the first ECO round reads them on the extracted parasitics and
+moves each latch less than 0.15 ns before the mean to an earlier net of its branch
+near it, or, where none is near, all such latches to one buffer of their own fed
+from the net that brings them nearest 0.15 ns before the mean. In L25 two latches
+moved to their leaf's parent net and six to a buffer fed from
+``clknet_3_6_1_clk_regs``.
 
 The lane's RAMs stand in one stack with no upright routing layer free over them,
 so a clock net that joins two of its channels runs around the stack's east end.

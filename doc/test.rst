@@ -11,8 +11,8 @@ The boundary register belongs to the chip. The TAP selects it for EXTEST and
 SAMPLE/PRELOAD, drives its controls (``bsr_select``, ``bsr_mode``, ``bsr_capture``,
 ``bsr_shift``, ``bsr_update``) and returns its serial output from ``bsr_tdo``.
 
-The figures in this note come from the routed netlists and chain lists of runs L24
-(``destage_lane``) and T21 (``destage_top``). The chain files themselves
+The figures in this note come from the routed netlists and chain lists of runs L25
+(``destage_lane``) and T22 (``destage_top``). The chain files themselves
 (``build/destage_lane/final_chains.txt`` and ``build/destage_top/final_chains.txt``)
 do not name their run. They belong to the current runs of the README, on whose
 netlists the gate-level results below were also taken.
@@ -315,8 +315,8 @@ and scan ports. Inputs (``scan_in`` and the functional inputs) must therefore se
 within 16 ns of the rising edge of ``clk`` and hold until the next one.
 Outputs are valid from 24 ns after the rising edge until the next rising edge, and
 are strobed in that window. Both figures count from the mean arrival of ``clk`` at
-the registers. In flat timing of L24 with T21 at the slow corner, the registers'
-arrivals run from 3.14 to 4.09 ns after the port.
+the registers. In flat timing of L25 with T22 at the slow corner, the registers'
+arrivals run from 3.64 to 4.41 ns after the port.
 
 ``scan_en`` is a constant in the timing of each mode, so its change between shift and
 capture is not timed. It should be applied like the other inputs, within 16 ns of a
@@ -329,15 +329,15 @@ not been checked.
    * - level
      - setup, slow corner
      - hold, fast corner
-   * - ``destage_lane``, L24
-     - +0.677 (``rst_n`` to a register)
-     - +0.023
-   * - ``destage_top``, T21
-     - +1.507 (``bsr_tdo`` to ``tdo``)
-     - +0.066
-   * - flat, L24 with T21
-     - +1.114 (``rst_n`` wire)
-     - +0.010
+   * - ``destage_lane``, L25
+     - +0.879 (``rst_n`` to a register)
+     - +0.020
+   * - ``destage_top``, T22
+     - +1.552 (``u_tap.bsr_shift`` to ``bsr_shift``)
+     - +0.045
+   * - flat, L25 with T22
+     - +1.536 (``rst_n`` wire)
+     - +0.006
 
 The RAM macros have no bypass. They are clocked in both modes, and in capture the
 flops at their outputs take data that the patterns do not control, so the pattern
@@ -582,7 +582,7 @@ same netlists.
 
    * - target
      - what it checks
-     - result on L24 and T21
+     - result on L25 and T22
    * - ``make chain-lists``
      - traces each stitch of the routed chain lists through the final netlists,
        compares each listed cell with the netlist and writes the lists for the
@@ -610,7 +610,7 @@ Each target has a fault case that must fail (``scan-shift-fault``,
 ``scan-shift-lane-fault``, ``chain-lists-fault``, ``mbist-netlist-fault``), on a lane
 netlist in which two flops have their scan inputs swapped, a list with a resized
 cell, or a RAM fault that the run does not expect. These fault cases were last run
-on earlier netlists, not on L24 and T21.
+on earlier netlists, not on L25 and T22.
 
 Not covered by these runs:
 
