@@ -420,6 +420,42 @@ every run used 8 threads.
      - 0
      - 0
      - 516,837 um2 of cells; utilization 56.11%; flat skew 0.953 ns
+   * - S12 to S14, closure_run_3.rst
+     - lane
+     - analysis, global route (scratch)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - routed clock nets around the RAM stack; clocks on TopMetal1 (0.413 ns of spread) and channel buffers (0.672 ns) at global route
+   * - L25, first to seventh try, closure_run_3.rst
+     - lane
+     - detailed route, sign-off, ECO (stopped)
+     - -0.064
+     - not read
+     - +0.020
+     - 0
+     - 20,527 faults after three passes (clocks on TopMetal1)
+     - clocks on TopMetal1 did not route; channel buffers routed clean with 0.528 ns of spread; exit latches late, then moved
+   * - L25, closure_run_3.rst
+     - lane
+     - full sign-off, SIGNOFF PASS
+     - +0.008
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 607,089 um2 of cells, 61% of the lane's core; IR 0.363%; routed clock spread 0.572 ns
+   * - T22, closure_run_3.rst
+     - top
+     - full sign-off, SIGNOFF FAIL (clocks, gatesim)
+     - +0.435
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - port skew 0.540 ns; gate-level runs fail from one start state; utilization 56.04%; flat skew 0.772 ns
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)

@@ -25,103 +25,123 @@ review or a failing test.
 ## Targets and results
 
 Both levels are routed to GDS on the outline for 56% utilization and have been
-through a whole, recorded sign-off run. The lane is signed off: run L24 is
-SIGNOFF PASS. The top, run T21, is SIGNOFF OPEN on a locked area goal alone,
-which is 16.57 um2 below the outline it names; every other check passes, the
-lane's level included. Flat timing of the two is open on clock skew alone.
-Figures come from the flow at commit `f228f09` (lane: run L24) and `e805c56`
-(top: run T21 on L24's views), recorded in `runs/closure_run_2.rst`.
+through a whole, recorded sign-off run. The lane is signed off: run L25 is
+SIGNOFF PASS. The top, run T22 on L25's views, is SIGNOFF FAIL on two items,
+each now a row in `signoff/pending`: the port skew of one register (0.540 ns
+against 0.5) and the gate-level runs from one of the four random start states;
+it is also open on the locked area goal. Flat timing of the two passes: 0.772 ns
+of register skew at the slow corner against 0.8 (0.953 ns with L24 and T21). The
+figures come from the flow at commit `fc76fc1` (lane: run L25; top: run T22),
+recorded in `runs/closure_run_3.rst`; the sign-off figures are in
+`runs/signoff.csv`.
 
-| target | specification | lane (L24) | top (T21) |
+| target | specification | lane (L25) | top (T22) |
 |---|---|---|---|
 | stripe interval | 2,560 cycles at most | 2,560 (bench run `workload`) | 2,560 |
 | read beat to flash word | 9 cycles at most | 5 | 5 |
-| setup, slow corner, all modes | 0 ns or better | +0.074 ns | +0.308 ns |
-| hold, fast corner | 0 ns or better | +0.023 ns | +0.066 ns |
+| setup, slow corner, all modes | 0 ns or better | +0.008 ns | +0.435 ns |
+| hold, fast corner | 0 ns or better | +0.020 ns | +0.045 ns |
 | DRC and LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass |
-| routing and antennas | clean | 0 router violations, no antenna fault; strict deck: nothing over | 0 router violations, no antenna fault; strict deck: nothing over |
+| routing and antennas | clean | 0 router violations, no antenna fault | 0 router violations, no antenna fault |
+| strict antenna deck | ratio 220 at most | nothing over (20 items within it) | nothing over (28 items within it) |
 | slew, capacitance, fanout | Liberty's limits | pass | pass |
-| clock pin slew, typical corner | 150 ps at most | pass (80.3 ps) | pass (54.4 ps) |
-| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.358% VSS, 0.348% VDD, each strap fed where the top feeds it | 0.532% VDD, 0.342% VSS |
-| IR drop per rail at 1.25 times sustained power, five taps | 2% | | 1.099% VDD, 0.875% VSS, lane and top added (`make targets`) |
-| utilization, all cells and RAMs over the top's core | 56% | 60.7% of the lane's own core | 56.11% (`make targets`) |
+| clock pin slew, typical corner | 150 ps at most | 128.3 ps (an exit latch on a trunk net) | 56.3 ps |
+| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.342% VDD, 0.363% VSS, each strap fed where the top feeds it | 0.491% VDD, 0.327% VSS |
+| IR drop per rail at 1.25 times sustained power, five taps | 2% | | 1.041% VDD, 0.863% VSS, lane and top added (`make targets`) |
+| utilization, all cells and RAMs over the top's core | 56% | 61% of the lane's own core | 56.04% (`make targets`) |
 | outline | near 1.6:1, channels 40 um at most | 980.16 x 2,101.68 um | 4,014.24 x 2,525.04 um (1.59:1), channels 24.48 um |
 | die area (locked goal) | 10,136,100 um2 at most | | 10,136,116.57 um2, the outline of RTL freeze |
-| scan | 32 chains within 2%, no stitch over 150 um but at a lockup latch | 8 chains | 32 chains, through the lanes first (`make scan-shift`) |
-| memory BIST through the TAP, final netlist | 40,000 cycles at most, 19 fail bits | | all bits clear, planted faults read back (`make mbist-netlist`) |
-| clock skew across lanes and top | 0.8 ns | | 0.953 ns slow, 0.476 ns fast (`make flat-sta`) |
+| scan | 32 chains within 2%, no stitch over 150 um but at a lockup latch | 8 chains of 672 and 673 (`make scan-shift-lane`) | 32 chains of 780 to 782 flops (0.26% apart), through the lanes first (`make scan-shift`) |
+| memory BIST through the TAP, final netlist | 40,000 cycles at most, 19 fail bits | | all bits clear, planted faults read back, 10,314 cycles (`make mbist-netlist`) |
+| clock skew across lanes and top | 0.8 ns | | 0.772 ns slow, 0.342 ns fast (`make flat-sta`) |
 | coverage | 90% of lines and branches | 99.3%, 99.4% | 99.0%, 98.2% |
-| mutants | 85% and 70% caught | 26 of 30, 20 of 20 | 100% and 100% caught |
-| power in the sustained window | | 60.7 mW | 291.8 mW, each lane counted with its own 60.7 mW |
+| mutants | 85% and 70% caught | 26 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| power in the sustained window | | 61.7 mW | 296.6 mW, each lane counted with its own |
 
 ## What is closed and what is open
 
 Closed:
-- RTL of both levels, frozen; `EGRESS_DEPTH` 10.
+- RTL of both levels, frozen; `EGRESS_DEPTH` 10. One change since the freeze, for
+  finding T1 of the design review: the BIST status now reads aborted for a run
+  stopped after the top's engine has finished (`rtl/top_mbist_ctrl.sv`).
 - The twelve-run bench on the kit's RAM models, with coverage and mutants at
   both levels, the four-state Icarus check, and the gate-level scan shift and
   MBIST runs on the routed netlists. Lane mutants 16, 28 and 32 are proven
-  equivalent (`make mutant-proofs`). Mutant 6 (an inverted port-B BIST write
-  enable) survives sign-off's draw, and the planted port-B fault of
-  `make mbist-port-b`, on the bench's own RAM model, catches it.
-- The lane: SIGNOFF PASS in run L24, with every check of the command passing.
-  Its VSS drop, open in L22 at 0.67%, was for the most part the solver's: with
-  each feed square on a strap's very end, its mesh left the first segment of
-  three straps unjoined. The feed points now lie 36 um inside the ends (0.358%
-  VSS, 0.348% VDD).
-- Setup and hold of both levels in every mode at the slow and fast corners. The
-  top's read port miss of T19 is gone (+0.308 ns): the flow bounds transition at
-  1.0 ns in the lane and 1.5 ns in the top, so that repair no longer leaves a
-  minimum-size gate on a long wire. Hold passes in flat timing at both corners.
-- The reset wire in the scan modes in flat timing (+1.114 ns, against -0.223 ns
-  in L22 and T19): the top's flow bounds its wire to the lanes' pins without the
-  lane view's credit of its clock insertion.
-- The strict antenna deck finds nothing over its allowance in either GDS (L24 and
-  T21): each lane input has a diode of its own.
-- Layout of both levels to GDS: scan chains through each lane first, clock trees
-  for `clk` and `tck`, global route without overflow, detailed route and ECO to
-  no router violations, fill, and the hand-off views (`make handoff`, not rerun
-  on L24 and T21).
+  equivalent (`make mutant-proofs`).
+- The lane: SIGNOFF PASS in run L25, with every check of the command passing.
+- The lane's clock around its RAM stack. The stacked RAMs leave no upright layer
+  free over them, and in L24 the router took 37 clock nets around the stack's end,
+  at up to three times their half-perimeter, which the tree stage's estimate did
+  not see. The registers and gates of each channel now hang on a buffer at the
+  channel's open end, and the routed lane's registers spread over 0.572 ns
+  (L24: 0.92 ns).
+- The lane's scan exit latches: the first ECO round holds them 0.15 ns ahead of the
+  registers' mean on the routed wires, where the tree stage's estimate left them
+  0.088 ns after it in a first try of L25.
+- Flat timing of the four lanes and the top: register skew 0.772 ns at the slow
+  corner against 0.8 (0.953 ns with L24 and T21) and 0.342 ns at the fast one;
+  setup +0.301 ns, hold +0.006 ns, the reset wire in the scan modes +1.536 ns
+  (`make flat-sta`).
+- Setup and hold of both levels in every mode at the slow and fast corners, at
+  each level's sign-off and in flat timing.
+- The strict antenna deck finds nothing over its allowance in either GDS (L25 and
+  T22).
 - IR: the lane's share, the top's, and the 2% limit per rail at 1.25 times
   sustained power with both levels added (`make targets`).
-- Utilization 56.11% of the top's core (`make targets`): the lane's tree is
-  built of `buf_8` below its root, which took its tree buffers from 127,800 um2
-  to 71,700 um2 and paid for the repairs above.
+- Utilization 56.04% of the top's core (`make targets`).
+- Layout of both levels to GDS: scan chains through each lane first, clock trees
+  for `clk` and `tck`, global route without overflow, detailed route and ECO to
+  no router violations, fill, and the hand-off views (`make handoff`, with the
+  view check `make handoff-check`).
 - Read latency at depth 10: 2,560 cycles hold up to a 21-cycle memory
   (`make depth-sweep`). Stripes per batch: 11 in a destage's first batch, 6 in
   one small batch among full ones, 8 in later batches in a row
   (`make sparse-batches`).
+- The test document for the test house (`doc/test.rst`).
 
 Open (each with its figure and cause in `signoff/pending`):
 - The locked die area goal is 16.57 um2 below the 4,014.24 x 2,525.04 um
   outline that it names. The die has not grown. It is the top's only open
   sign-off item.
-- Flat timing: the register skew is 0.953 ns at the slow corner against 0.8
-  (0.476 ns fast). The lane's routed registers spread over 0.92 ns by
-  themselves: the clock leaves in the RAM channel between RAMs 2 and 3 come
-  0.74 ns after the lane's mean once routed, which the tree stage's balance, on
-  placement wires, does not see.
+- The top's port skew (T22): 0.540 ns against 0.5 at
+  `u_sorter.u_merge.a_write_data[20]`, 4.408 ns against a mean of 3.868 ns. The
+  top's tree from the new synthesis spreads its registers over 0.725 ns in flat
+  timing (T21: 0.487 ns), and the balance's late-leaf moves made its last register
+  later on placement wires (3.686 to 3.800 ns).
+- The top's gate-level runs (T22) from random start state seed 1 stop at the first
+  clock edge on `lane_request`'s assertion in lane 2 ("credit returned with none
+  spent"), before the power-on reset has reached the lanes' logic. The runs from
+  seeds 2 and 3 and from all ones pass, as all did on T21. The cause is not found.
+- Both rows were added after run T22 had started, so that run reads FAIL, not
+  OPEN.
 - At the built egress depth of 10, a 22-cycle memory makes one lane's flash
   stream idle for 2 cycles, a listed miss of the depth sweep.
 
 Weaknesses written down:
-- The scan exit latch to `scan_out` path of the lane has little margin: +0.074 ns
-  at sign-off, where the flow's constraints read -0.028 ns against their own
-  reference for the port budget. No exit latch could move up the tree in L24.
+- The lane's setup margin is +0.008 ns, on the exit latch of chain 2 to
+  `scan_out[2]`; the flow's constraints read +0.030 ns. Six of the eight exit
+  latches share one clock buffer that the first ECO round adds.
+- The tree stage's moves of clock cells out of the RAM channels stop after four
+  rounds, and the fourth still moved six cells; none of the routed lane's clock
+  nets was traced for a crossing after it.
+- The channel buffers put about 0.5 ns more into the lane's insertion delay: the
+  tree builder balanced the channels' trees against the rest with chains of
+  `buf_16` delay cells.
+- Mutant 17 of the top's draw (lane 0's march without reads) survives sign-off's
+  bench, whose kit RAM model cannot fail a read. The same change in every engine
+  is caught by the bench's run-length check (fault case
+  `bench_mbist_reads_skipped`), and lane 0 alone by the planted port-B fault on
+  the bench's own RAM model (a scratch sign-off run with that model caught 30 of
+  30). Lane mutant 6 (an inverted port-B BIST write enable) is caught the same
+  way, by `make mbist-port-b`.
 - OpenROAD's IR solver, as sign-off runs it, builds a wrong mesh when a feed
   square sits on a strap's end; the lane's feed points avoid that, and the top's
   feed points, on its bars, were not examined for it.
-- Before run T21 the top's tree stage read the lane's `.latency` view without its
-  stamp listing it: a changed latency reran the top's floorplan, whose output was
-  then the same, so the tree stage did not run again (L24's latency moved by
-  0.0002 ns between its two tries, and T20's tree was built on the first). The
-  stamp now lists it (`flow/destage_top.mk`), so the next make of the top runs
-  its tree stage again.
-- Run T20 failed sign-off on one clock leaf of fanout 9: the tree stage's choice
-  of a RAM's clock tap did not count the limit, which it now does (T21).
 - The RAM input diodes are placed in the top only: in the lane's RAM stack they
   left shorts that the router could not clear.
 - Sign-off's DRC does not check density.
+- Sign-off's electrical check does not count antenna diodes against the fanout
+  limit; the flow's ECO rounds split such nets anyway.
 
 ## Building and testing
 
@@ -136,13 +156,14 @@ faulty case) and early sign-off of both levels.
 `signoff run` on `destage_lane` beside the top's flow and then on `destage_top`
 (every check, mode and corner), and then the project's own checks
 (`make own-checks`). It fails at the end if any step failed, so it fails today.
-At 8 threads the lane's flow takes about 55 minutes from the floorplan and the top's
-about 30 (runs L24 and T21).
+At 8 threads the lane's flow takes about 35 minutes from the floorplan and the top's
+about 36 from synthesis (runs L25 and T22).
 
 | target | what it does |
 |---|---|
 | `make lane-gds`, `make top-gds` | one level to GDS, through the ECO stage; `lane-abstract` writes the lane's LEF and Liberty views |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode and chain lists of both levels, in `build/handoff/` |
+| `make handoff-check` | each level's LEF placed in a chip-sized die and its Liberty timed against its netlist and SPEF, by port group and corner |
 | `make own-checks` | the checks that sign-off does not make, each with its fault case |
 | `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset |
 | `make scan-shift`, `scan-shift-lane` | scan shift through every chain on the final netlists |
