@@ -449,7 +449,9 @@ These items are open, each with its figure and cause in ``signoff/pending``:
 - The top's port skew: 0.540 ns against 0.5 at
   ``u_sorter.u_merge.a_write_data[20]``.
 - The top's gate-level runs from random start state seed 1 stop at the first clock
-  edge on a lane assertion; the cause is not found yet.
+  edge on a lane assertion. The lanes run as RTL there, and their synchronizers,
+  which reset on a falling edge, see none when the top's synchronizer starts at 0.
+  This concerns the simulation, not the layout, and is not yet shown by a run.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field.
 

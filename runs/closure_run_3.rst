@@ -234,8 +234,17 @@ coverage 99.0% and 98.2%, mutants 29 of 30 and 20 of 20. The two failures:
   "credit returned with none spent". The assertion is enabled outside the lane's
   reset only, so the lane's logic was not yet in reset at that edge, although
   the bench pulls ``rst_n`` low at 1 ns. The runs from seeds 2 and 3 and from all
-  ones pass, as every run did on T21's netlist. In the flattened netlist all four
-  lanes' ``rst_n`` pins are one net. The cause is not found.
+  ones pass, as every run did on T21's netlist. In these runs the lanes are RTL
+  beside the top's flattened netlist, which drives all four lanes' ``rst_n`` pins
+  from one net, ``test_mode ? rst_n : held`` of the top's synchronizer. The
+  netlist's register models take a power-on event, but the lanes' RTL
+  synchronizers reset only on a falling edge of ``rst_n``, which a ``held`` that
+  starts at 0 never gives, so the lanes' logic keeps its random state. This is read
+  from the flattened netlist and not yet shown by a run. A bench that held
+  ``rst_n`` high for two edges before the power-on reset, with the design's
+  assertions off until then, made the bench's own port monitors fail on the random
+  state in every gate-level run (partial sign-off runs of both levels), and was not
+  kept.
 
 Both are rows of ``signoff/pending`` now; they were added after the run had
 started, so it reads FAIL.

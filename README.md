@@ -110,8 +110,13 @@ Open (each with its figure and cause in `signoff/pending`):
   later on placement wires (3.686 to 3.800 ns).
 - The top's gate-level runs (T22) from random start state seed 1 stop at the first
   clock edge on `lane_request`'s assertion in lane 2 ("credit returned with none
-  spent"), before the power-on reset has reached the lanes' logic. The runs from
-  seeds 2 and 3 and from all ones pass, as all did on T21. The cause is not found.
+  spent"). The runs from seeds 2 and 3 and from all ones pass, as all did on T21.
+  In these runs the lanes are RTL beside the top's netlist. The netlist's register
+  models take a power-on event, but the lanes' RTL synchronizers reset only on a
+  falling edge of their `rst_n`, which the top's synchronizer does not give when it
+  starts at 0, so the lanes' logic is never reset (read from the flattened netlist,
+  not yet shown by a run). A bench that held `rst_n` high for two edges first made
+  its own port monitors fail on the random state, and was not kept.
 - Both rows were added after run T22 had started, so that run reads FAIL, not
   OPEN.
 - At the built egress depth of 10, a 22-cycle memory makes one lane's flash
