@@ -147,6 +147,10 @@ Weaknesses written down:
 - Sign-off's DRC does not check density.
 - Sign-off's electrical check does not count antenna diodes against the fanout
   limit; the flow's ECO rounds split such nets anyway.
+- `duplicates --change --base 69bc940` lists 12 pairs in the changes of runs L25
+  and T22: among them `branch_nets` in both `cts.tcl` and `eco.tcl` (moving it to
+  `procs.tcl` reruns both levels from their floorplan), the bench's two late-abort
+  cases, and the loading code of the hand-off check's scripts. None was merged.
 
 ## Building and testing
 
