@@ -441,17 +441,15 @@ Open
 
 Both levels are routed to GDS on the present outline (run L25 for the lane, T22
 for the top) and have been through a whole sign-off run. The lane is signed off.
-The top fails on the port skew of one register and on the gate-level runs from one
-random start state, and is open on the locked die area goal. Flat timing of the
+The top fails on the port skew of one register, and is open on the locked die area
+goal. Its gate-level runs from one random start state also failed in T22, on a
+lane assertion sampled before the power-on reset; the bench's fix passed them in a
+partial sign-off run. Flat timing of the
 whole die passes, with 0.772 ns of register skew at the slow corner against 0.8.
 These items are open, each with its figure and cause in ``signoff/pending``:
 
 - The top's port skew: 0.540 ns against 0.5 at
   ``u_sorter.u_merge.a_write_data[20]``.
-- The top's gate-level runs from random start state seed 1 stop at the first clock
-  edge on a lane assertion. The lanes run as RTL there, and their synchronizers,
-  which reset on a falling edge, see none when the top's synchronizer starts at 0.
-  This concerns the simulation, not the layout, and is not yet shown by a run.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field.
 

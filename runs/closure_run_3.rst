@@ -236,18 +236,19 @@ coverage 99.0% and 98.2%, mutants 29 of 30 and 20 of 20. The two failures:
   the bench pulls ``rst_n`` low at 1 ns. The runs from seeds 2 and 3 and from all
   ones pass, as every run did on T21's netlist. In these runs the lanes are RTL
   beside the top's flattened netlist, which drives all four lanes' ``rst_n`` pins
-  from one net, ``test_mode ? rst_n : held`` of the top's synchronizer. The
-  netlist's register models take a power-on event, but the lanes' RTL
-  synchronizers reset only on a falling edge of ``rst_n``, which a ``held`` that
-  starts at 0 never gives, so the lanes' logic keeps its random state. This is read
-  from the flattened netlist and not yet shown by a run. A bench that held
-  ``rst_n`` high for two edges before the power-on reset, with the design's
-  assertions off until then, made the bench's own port monitors fail on the random
-  state in every gate-level run (partial sign-off runs of both levels), and was not
-  kept.
+  from one net, ``test_mode ? rst_n : held`` of the top's synchronizer. Where
+  ``held`` starts at 0 the lanes' reset is low from the start, and their RTL
+  registers take it only at the first clock edge, where the assertion sampled the
+  random state from before it. A bench that held ``rst_n`` high for two edges
+  before the power-on reset made its own port monitors fail on the random state in
+  every gate-level run (partial sign-off runs of both levels) and was not kept. The
+  bench now holds the design's assertions off for the first two edges of the
+  power-on reset; with that, partial sign-off runs (``--only bench,gatesim``) on
+  L25's and T22's netlists passed every item (24 of 24 at each level), and the
+  pending row for it was removed.
 
-Both are rows of ``signoff/pending`` now; they were added after the run had
-started, so it reads FAIL.
+The port skew is a row of ``signoff/pending`` now; it was added after the run had
+started, so the run reads FAIL.
 
 The worst setup and hold paths of each mode of L25 and T22 are in ``runs/paths``.
 
@@ -316,7 +317,8 @@ Before and after
      - lane pass; top port skew 0.540 ns against 0.5
    * - gate-level runs
      - pass
-     - lane pass; top fails from one start state of four
+     - lane pass; top fails from one start state of four (passes in a partial
+       run with the bench's power-on fix)
    * - electrical
      - pass
      - pass
@@ -342,8 +344,8 @@ Before and after
 Not checked or not closed
 -------------------------
 
-- The top's port skew and its gate-level runs from one start state (above,
-  ``signoff/pending``).
+- The top's port skew (above, ``signoff/pending``). The gate-level fix was shown
+  by partial runs only; no full recorded run of the top has been made with it.
 - The lane's setup margin is +0.008 ns on an exit latch to ``scan_out[2]``.
 - The tree stage's channel moves stop after four rounds with six cells still moved
   in the last; the routed lane's clock nets were not traced for a crossing after

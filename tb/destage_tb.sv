@@ -1710,10 +1710,18 @@ module destage_tb;
       fail("reference model self check");
 
     // power-on: both resets, TAP released with tms high
+    // The design's own assertions wait for two edges of the reset. Registers
+    // start in any state, and where the top's synchronizer starts at 0 the
+    // lanes' reset is low from the start, so their registers take it at the
+    // first edge, where a gate-level run of T22 sampled a lane assertion on the
+    // state from before it.
+    $assertoff;
     #1;
     rst_n = 1'b0;
     trst_n = 1'b0;
-    tick(3);
+    tick(2);
+    $asserton;
+    tick(1);
     port_checks = 1'b1;
     tick(9);
     rst_n = 1'b1;

@@ -26,14 +26,14 @@ review or a failing test.
 
 Both levels are routed to GDS on the outline for 56% utilization and have been
 through a whole, recorded sign-off run. The lane is signed off: run L25 is
-SIGNOFF PASS. The top, run T22 on L25's views, is SIGNOFF FAIL on two items,
-each now a row in `signoff/pending`: the port skew of one register (0.540 ns
-against 0.5) and the gate-level runs from one of the four random start states;
-it is also open on the locked area goal. Flat timing of the two passes: 0.772 ns
-of register skew at the slow corner against 0.8 (0.953 ns with L24 and T21). The
-figures come from the flow at commit `fc76fc1` (lane: run L25; top: run T22),
-recorded in `runs/closure_run_3.rst`; the sign-off figures are in
-`runs/signoff.csv`.
+SIGNOFF PASS. The top, run T22 on L25's views, is SIGNOFF FAIL on two items: the
+port skew of one register (0.540 ns against 0.5), now a row in
+`signoff/pending`, and the gate-level runs from one of the four random start
+states, which a bench fix has since passed in a partial run; it is also open on
+the locked area goal. Flat timing of the two passes: 0.772 ns of register skew
+at the slow corner against 0.8 (0.953 ns with L24 and T21). The figures come
+from the flow at commit `fc76fc1` (lane: run L25; top: run T22), recorded in
+`runs/closure_run_3.rst`; the sign-off figures are in `runs/signoff.csv`.
 
 | target | specification | lane (L25) | top (T22) |
 |---|---|---|---|
@@ -108,17 +108,16 @@ Open (each with its figure and cause in `signoff/pending`):
   top's tree from the new synthesis spreads its registers over 0.725 ns in flat
   timing (T21: 0.487 ns), and the balance's late-leaf moves made its last register
   later on placement wires (3.686 to 3.800 ns).
-- The top's gate-level runs (T22) from random start state seed 1 stop at the first
-  clock edge on `lane_request`'s assertion in lane 2 ("credit returned with none
-  spent"). The runs from seeds 2 and 3 and from all ones pass, as all did on T21.
-  In these runs the lanes are RTL beside the top's netlist. The netlist's register
-  models take a power-on event, but the lanes' RTL synchronizers reset only on a
-  falling edge of their `rst_n`, which the top's synchronizer does not give when it
-  starts at 0, so the lanes' logic is never reset (read from the flattened netlist,
-  not yet shown by a run). A bench that held `rst_n` high for two edges first made
-  its own port monitors fail on the random state, and was not kept.
-- Both rows were added after run T22 had started, so that run reads FAIL, not
-  OPEN.
+- The top's gate-level runs (T22) from random start state seed 1 stopped at the
+  first clock edge on `lane_request`'s assertion in lane 2 ("credit returned with
+  none spent"). Where the top's synchronizer starts at 0 the lanes' reset is low
+  from the start, and their registers, RTL in that run, take it only at the first
+  edge, where the assertion sampled the state from before it. The bench now holds
+  the design's assertions off for the first two edges of the power-on reset, and
+  a partial sign-off run (`--only bench,gatesim`) on T22's netlist then passed all
+  24 gate-level items; a full recorded run has not been made since.
+- The port skew row was added after run T22 had started, so that run reads FAIL,
+  not OPEN.
 - At the built egress depth of 10, a 22-cycle memory makes one lane's flash
   stream idle for 2 cycles, a listed miss of the depth sweep.
 
