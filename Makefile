@@ -56,7 +56,7 @@ signoff: lane-gds lane-abstract
 OWN_CHECKS := xcheck xcheck-fault scan-shift-lane scan-shift-lane-fault scan-shift scan-shift-fault \
               chain-lists chain-lists-fault mbist-netlist mbist-netlist-fault mbist-port-b mbist-port-b-fault \
               flat-sta flat-sta-fault targets targets-fault strict-antenna strict-antenna-fault \
-              sparse-batches sparse-batches-fault
+              sparse-batches sparse-batches-fault handoff handoff-check handoff-check-fault
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -64,6 +64,14 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASSED"
+
+# RELEASE
+# From a clean checkout at the release commit: 'make signoff' and then the
+# release runs of both levels (scripts/release/run.sh; steps and times in
+# build/release/steps.txt).
+.PHONY: release
+release:
+	scripts/release/run.sh
 
 .PHONY: signoff-lane signoff-top
 signoff-lane:

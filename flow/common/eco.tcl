@@ -30,6 +30,65 @@ proc worst_path_slack {kind} {
   }
   return $worst
 }
+# PORT REGISTERS
+# Sign-off holds each register on a port path within 0.5 ns of those
+# registers' mean clock arrival, at every corner. Here they are the clk
+# registers that start a path to an output or end one from an input other
+# than scan_en and test_mode, which sign-off's modes hold by case analysis.
+# On T22's routed top this gives 1,538 registers at a mean of 4.039 ns
+# where sign-off counted 784 at 3.868 ns in its functional mode; the one
+# register that sign-off found over (0.540 ns) read 0.589 ns over here.
+# Returns {mean {arrival instance} ...} of those over LIMIT after the mean.
+proc late_port_registers {limit} {
+  set clocked [dict create]
+  foreach cell [all_registers -clock [get_clocks clk] -cells] {
+    dict set clocked [get_full_name $cell] 1
+  }
+  set inputs [list]
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  set cells [list]
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    if {![catch {get_cells -of_objects [get_property $path startpoint]} cell]} {
+      lappend cells $cell
+    }
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {![catch {get_cells -of_objects [get_property $path endpoint]} cell]} {
+      lappend cells $cell
+    }
+  }
+  set arrivals [dict create]
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {![dict exists $clocked $name] || ![string match sg13g2_sdf* [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      dict set arrivals [sta::sta_to_db_inst $cell] $arrival
+    }
+  }
+  if {[dict size $arrivals] == 0} {
+    utl::error FLW 48 "no port register has a clock arrival"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set late [list]
+  dict for {inst arrival} $arrivals {
+    if {$arrival > $mean + $limit} {
+      lappend late [list $arrival $inst]
+    }
+  }
+  puts [format "port registers: %d at a mean of %.3f ns, %d over %.2f ns after it" \
+    [dict size $arrivals] $mean [llength $late] $limit]
+  return [concat [list $mean] [lsort -real -decreasing -index 0 $late]]
+}
+
 set setup_before [worst_path_slack max]
 set hold_before [worst_path_slack min]
 puts [format "ECO round %d, extracted %s: setup %.3f ns, hold %.3f ns" $eco_round $eco_in $setup_before $hold_before]
@@ -51,7 +110,8 @@ puts "ECO round $eco_round: $markers router markers in $eco_in"
 # A later round with nothing to mend saves its input as it is.
 if {$eco_in ne "5_2_route" && $setup_before >= 0 && $hold_before >= 0 && $markers == 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
-    && [sta::max_fanout_violation_count] == 0 && [check_antennas] == 0} {
+    && [sta::max_fanout_violation_count] == 0 && [check_antennas] == 0
+    && [llength [late_port_registers 0.4]] == 1} {
   puts "ECO round on $eco_in: nothing to mend"
   file copy -force $drc_report $build_dir/logs/${eco_out}_drc.rpt
   save_stage $eco_out
@@ -292,21 +352,18 @@ proc pin_arrival {inst pin} {
   return [expr {[string is double -strict $arrival] ? $arrival : ""}]
 }
 set dbu [$block getDbUnitsPerMicron]
-set exit_moves 0
-set unserved [list]
-set register_mean [report_register_arrivals "exit latches' reference"]
-set target [expr {$register_mean - 0.15}]
-foreach inst [$block getInsts] {
-  if {![string match scan_lockup_exit_* [$inst getName]]} {
-    continue
-  }
-  set gate [$inst findITerm GATE_N]
-  set arrival [pin_arrival $inst GATE_N]
-  if {$arrival eq "" || $arrival <= $target} {
-    continue
-  }
+
+# Moves the clock pin PIN of INST, now at ARRIVAL, to the net of its own
+# branch that brings it nearest TARGET and not over 0.1 ns before it, and at
+# least 0.05 ns earlier than now: straight on a net with a pin within 300 um,
+# or through a buffer named NAME beside the cell (0.12 ns) from one with a pin
+# within 400 um, at 0.5 ps a micron of wire. Returns the message for the log,
+# or "" where no net serves.
+proc move_clock_pin {inst pin arrival target name} {
+  global block dbu
+  set clock_pin [$inst findITerm $pin]
   lassign [$inst getLocation] x y
-  set old_net [$gate getNet]
+  set old_net [$clock_pin getNet]
   set best ""
   set best_error 1e9
   set best_buffered 0
@@ -333,29 +390,48 @@ foreach inst [$block getInsts] {
     }
   }
   if {$best eq ""} {
-    lappend unserved $inst
-    continue
+    return ""
   }
-  $gate disconnect
+  $clock_pin disconnect
   if {$best_buffered} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${eco_tag}_exit_clock_$exit_moves"]
-    set leaf [odb::dbNet_create $block "${eco_tag}_exit_clock_${exit_moves}_net"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set leaf [odb::dbNet_create $block "${name}_net"]
     $leaf setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $best
     [$buffer findITerm X] connect $leaf
-    $gate connect $leaf
+    $clock_pin connect $leaf
   } else {
-    $gate connect $best
+    $clock_pin connect $best
   }
   foreach net [list $old_net $best] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts [format "exit latch %s: %.3f ns against the registers' mean %.3f ns, gate moved to %s%s" \
-    [$inst getName] $arrival $register_mean [$best getName] [expr {$best_buffered ? " through a buffer" : ""}]]
+  return "[$best getName][expr {$best_buffered ? " through a buffer" : ""}]"
+}
+
+set exit_moves 0
+set unserved [list]
+set register_mean [report_register_arrivals "exit latches' reference"]
+set target [expr {$register_mean - 0.15}]
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_exit_* [$inst getName]]} {
+    continue
+  }
+  set arrival [pin_arrival $inst GATE_N]
+  if {$arrival eq "" || $arrival <= $target} {
+    continue
+  }
+  set moved [move_clock_pin $inst GATE_N $arrival $target "${eco_tag}_exit_clock_$exit_moves"]
+  if {$moved eq ""} {
+    lappend unserved $inst
+    continue
+  }
+  puts [format "exit latch %s: %.3f ns against the registers' mean %.3f ns, gate moved to %s" \
+    [$inst getName] $arrival $register_mean $moved]
   incr exit_moves
 }
 connect_supplies
@@ -428,6 +504,33 @@ if {[llength $unserved] > 0} {
     puts "exit latches that no net serves: [llength $unserved]"
   }
 }
+
+# LATE PORT REGISTERS
+# In run T22 the last register of one scan chain,
+# u_sorter.u_merge.a_write_data[20], hung on a delay buffer that the tree
+# stage's balance had put in front of an early leaf, 514 um from the net that
+# fed it. On the routed wires the buffer took 0.48 ns with its input wire, and
+# sign-off read the register 0.540 ns after the port registers' mean (4.408
+# against 3.868 ns at the slow corner). A port register over 0.4 ns after the
+# mean here moves its clock pin as an exit latch does, to the net of its
+# branch that brings it nearest 0.1 ns after the mean.
+set late_moves 0
+set late_registers [late_port_registers 0.4]
+set port_mean [lindex $late_registers 0]
+foreach entry [lrange $late_registers 1 end] {
+  lassign $entry arrival inst
+  set name [$inst getName]
+  set moved [move_clock_pin $inst CLK $arrival [expr {$port_mean + 0.1}] "${eco_tag}_port_clock_$late_moves"]
+  if {$moved eq ""} {
+    puts [format "late port register %s: %.3f ns, no net serves" $name $arrival]
+    continue
+  }
+  puts [format "late port register %s: %.3f ns against the port registers' mean %.3f ns, clock moved to %s" \
+    $name $arrival $port_mean $moved]
+  incr late_moves
+}
+connect_supplies
+puts "late port registers moved: $late_moves"
 
 # Sign-off's typical corner holds the RAMs' pins to a slew and capacitance a
 # fifth below the slow corner's.
