@@ -28,7 +28,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	signoff run signoff/destage_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
 	signoff run signoff/destage_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_lane
-	$(MAKE) depth-sweep depth-sweep-fault xcheck xcheck-fault bench-fault mbist-port-b mbist-port-b-fault \
+	$(MAKE) depth-sweep depth-sweep-fault xcheck xcheck-fault bench-fault mbist-port-b mbist-port-b-fault mbist-march mbist-march-fault \
 	  strict-antenna-fault mutant-proofs mutant-proofs-fault sparse-batches sparse-batches-fault
 	$(MAKE) lane-place lane-abstract-placed lane-check lane-check-faults top-synth
 	signoff run signoff/destage_lane.toml --early $(BUILD)/destage_lane/placed.odb --out $(SIGNOFF_OUT)/early_lane
@@ -54,7 +54,7 @@ signoff: lane-gds lane-abstract
 
 # The project's own checks, each with the run on a bad input that must fail.
 OWN_CHECKS := xcheck xcheck-fault scan-shift-lane scan-shift-lane-fault scan-shift scan-shift-fault \
-              chain-lists chain-lists-fault mbist-netlist mbist-netlist-fault mbist-port-b mbist-port-b-fault \
+              chain-lists chain-lists-fault mbist-netlist mbist-netlist-fault mbist-port-b mbist-port-b-fault mbist-march mbist-march-fault \
               flat-sta flat-sta-fault targets targets-fault strict-antenna strict-antenna-fault \
               sparse-batches sparse-batches-fault handoff handoff-check handoff-check-fault
 own-checks:

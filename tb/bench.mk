@@ -168,6 +168,64 @@ mbist-port-b-fault:
 	done; \
 	exit $$failed
 
+# MARCH AT THE RAM PINS
+# The mbist, crossing and tap runs with a monitor bound to each BIST port of
+# the 19 RAM macros (tb/tb_march_monitor.sv), on the kit's models. A monitor
+# checks every operation of a run against March C-, and the mbist run checks
+# that its whole run made 10 operations per word on every port (5,120 on a
+# parity RAM port, 2,560 on a RAM of the top). Sign-off's bench may not bind
+# into the design, so only this build has the monitors.
+# The fault case gives lane 3's engine a march without its reads. The mbist
+# run of make bench passes it, and this target must fail on it with its
+# message. Logs go to build/mbist_march and build/mbist_march_fault.
+MBIST_MARCH_DIR  ?= $(BUILD)/mbist_march
+MBIST_MARCH_RTL  ?= $(BENCH_RTL)
+MBIST_MARCH_RUNS := +test=mbist +test=crossing,+seed=6 +test=tap
+MBIST_MARCH_CASE := mbist_march_lane_reads_skipped
+
+.PHONY: mbist-march mbist-march-fault
+$(MBIST_MARCH_DIR)/obj/destage_tb: $(BENCH_FILES) tb/tb_march_monitor.sv $(MBIST_MARCH_RTL) $(BENCH_CELLS)
+	@mkdir -p $(MBIST_MARCH_DIR)
+	verilator $(BENCH_FLAGS) --Mdir $(abspath $(MBIST_MARCH_DIR))/obj -o destage_tb \
+	  $(abspath $(BENCH_FILES) tb/tb_march_monitor.sv $(MBIST_MARCH_RTL) $(BENCH_CELLS)) $(BENCH_SRAMS) \
+	  > $(MBIST_MARCH_DIR)/build.log 2>&1 || { tail -40 $(MBIST_MARCH_DIR)/build.log; exit 1; }
+
+mbist-march: $(MBIST_MARCH_DIR)/obj/destage_tb
+	@failed=0; \
+	for run in $(MBIST_MARCH_RUNS); do \
+	  args="$$(echo $$run | tr ',' ' ')"; \
+	  log=$(MBIST_MARCH_DIR)/$$(echo $$run | tr -d '+' | tr ',' '_' | tr '=' '-').log; \
+	  $(MBIST_MARCH_DIR)/obj/destage_tb $$args +march $(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  last="$$(grep -v '^- ' $$log | tail -1)"; \
+	  grep -E '^ERROR: ' $$log | head -4; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+	     && ! grep -qE 'BENCH FAIL|^%Error|Assertion failed' $$log; then \
+	    echo "mbist-march: $$args PASS"; \
+	  else \
+	    echo "mbist-march: $$args FAIL, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+mbist-march-fault:
+	@dir=$(BUILD)/mbist_march_fault/$(MBIST_MARCH_CASE); \
+	rm -rf $$dir; mkdir -p $$dir/rtl; \
+	cp $(BENCH_RTL) $$dir/rtl/; \
+	before=$$(cat $$dir/rtl/*.sv | sha256sum); \
+	sed -i -f tests/cases/$(MBIST_MARCH_CASE).sed $$dir/rtl/*.sv; \
+	if [ "$$(cat $$dir/rtl/*.sv | sha256sum)" = "$$before" ]; then \
+	  echo "$(MBIST_MARCH_CASE): the sed script changed nothing"; exit 1; \
+	fi; \
+	rtl="$$(for file in $(BENCH_RTL); do printf '%s ' $$dir/rtl/$$(basename $$file); done)"; \
+	if $(MAKE) --no-print-directory mbist-march MBIST_MARCH_DIR=$$dir MBIST_MARCH_RTL="$$rtl"; then \
+	  echo "$(MBIST_MARCH_CASE): mbist-march passed, which it must not"; exit 1; \
+	elif grep -q '^ERROR: .*march at lane 3 parity RAM 0 port A: operation 512 is a write of 1s at word 0' $$dir/test-mbist.log; then \
+	  echo "$(MBIST_MARCH_CASE): mbist-march failed, as it must"; \
+	else \
+	  echo "$(MBIST_MARCH_CASE): mbist-march failed without its message, see $$dir"; exit 1; \
+	fi
+
 # DEPTH SWEEP
 # Finding R1: stripe_cycles stays 2560 at depths 8, 16 and 24. The second target
 # must fail: two-beat bursts at depth 8 starve the flash stream.

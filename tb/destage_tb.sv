@@ -758,6 +758,38 @@ module destage_tb;
                      when, status[21:3], status[2], status[1], status[0], aborted, running, done));
   endfunction
 
+  // MARCH AT THE RAM PINS
+
+  function automatic void report_march();
+    for (int m = 0; m < MACROS; m++) begin
+      if (march_departure[m] != "")
+        fail($sformatf("march at %s %s", macro_name(m), march_departure[m]));
+      march_departure[m] = "";
+    end
+  endfunction
+
+  // After a whole run every port has made exactly one pass of 10 operations
+  // per word. A macro that left the march is reported once, by its departure.
+  // The monitors are bound to the RAM macros by make mbist-march alone, which
+  // gives +march, since sign-off's bench may not reach inside the design.
+  function automatic void check_march_run();
+    int words;
+    if (!$test$plusargs("march"))
+      return;
+    if (march_ports != MARCH_PORTS)
+      fail($sformatf("%0d BIST ports have a march monitor, expected %0d", march_ports, MARCH_PORTS));
+    for (int m = 0; m < MACROS; m++) begin
+      words = m < 3 ? 256 : 512;
+      if (march_departure[m] != "")
+        continue;
+      for (int p = 0; p < (m < 3 ? 1 : 2); p++)
+        if (march_operations[m][p] != 10 * words)
+          fail($sformatf("march at %s port %s: %0d operations in the run, expected %0d",
+                         macro_name(m), p == 0 ? "A" : "B", march_operations[m][p], 10 * words));
+    end
+    report_march();
+  endfunction
+
   // TESTS
 
   task automatic print_workload_figures(longint from_cycle);
@@ -1613,6 +1645,7 @@ module destage_tb;
       @(posedge clk);
     mbist_read(status);
     check_status(status, 1'b1, 1'b0, 1'b0, "10300 cycles after the start");
+    check_march_run();
 
     // Port A's pass cannot see a port-B address fault, so each parity RAM of
     // lane 0 with one must fail in port B's pass, and only those four. Only
@@ -1723,6 +1756,7 @@ module destage_tb;
     $asserton;
     tick(1);
     port_checks = 1'b1;
+    march_checks = 1'b1;
     tick(9);
     rst_n = 1'b1;
     #(TCK_NS);
@@ -1748,6 +1782,7 @@ module destage_tb;
     endcase
 
     expect_quiet(100);
+    report_march();
     if (expected.size() != 0)
       fail($sformatf("%0d destages expected at the end", expected.size()));
     $display("test %s seed %0d: %0d cycles, %0d destages, %0d flash words, %0d records, %0d errors",

@@ -40,18 +40,6 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   logic [31:0] memory [512];
   int          number = -1;     // 4 * lane + RAM, from the instance path
 
-  // The lane and RAM digits follow u_lane and u_ram in the path, in the RTL
-  // and in the flattened netlists alike.
-  function automatic int digit_after(string path, string key);
-    byte value;
-    for (int i = 0; i + key.len() < path.len(); i++) begin
-      value = path[i + key.len()];
-      if (path.substr(i, i + key.len() - 1) == key && value >= "0" && value <= "9")
-        return int'(value - "0");
-    end
-    return -1;
-  endfunction
-
   initial begin
     int lane;
     int ram;

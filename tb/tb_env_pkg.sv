@@ -42,6 +42,88 @@ package tb_env_pkg;
   logic [15:0] port_b_fault = '0;
   int          fault_rams = 0;
 
+  // MARCH C- AT THE RAM PINS
+  // A monitor on each BIST port of every RAM macro follows the run in progress
+  // (tb_march_monitor). Macros are numbered as the fail bits of MBIST_STATUS:
+  // sort RAMs A and B, the log RAM, then 3 + 4 * lane + r for parity RAM r.
+  localparam int MACROS = 19;
+  localparam int MARCH_PORTS = 35;       // 16 two-port and 3 one-port macros
+
+  bit    march_checks = 1'b0;            // set once the power-on reset has acted
+  int    march_ports = 0;                // BIST ports with a monitor
+  int    march_operations[MACROS][2];    // accesses of the run in progress, by port
+  string march_departure[MACROS];        // first departure since the last report
+
+  // The lane and RAM digits follow u_lane and u_ram in an instance path, in
+  // the RTL and in the flattened netlists alike.
+  function automatic int digit_after(string path, string key);
+    byte value;
+    for (int i = 0; i + key.len() < path.len(); i++) begin
+      value = path[i + key.len()];
+      if (path.substr(i, i + key.len() - 1) == key && value >= "0" && value <= "9")
+        return int'(value - "0");
+    end
+    return -1;
+  endfunction
+
+  function automatic bit path_holds(string path, string key);
+    for (int i = 0; i + key.len() <= path.len(); i++)
+      if (path.substr(i, i + key.len() - 1) == key)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int macro_number(string path);
+    int lane;
+    int ram;
+    lane = digit_after(path, "u_lane");
+    ram = digit_after(path, "u_ram");
+    if (lane >= 0 && lane < 4 && ram >= 0 && ram < 4)
+      return 3 + 4 * lane + ram;
+    if (path_holds(path, "u_ram_a"))
+      return 0;
+    if (path_holds(path, "u_ram_b"))
+      return 1;
+    if (path_holds(path, "u_log_ram"))
+      return 2;
+    return -1;
+  endfunction
+
+  function automatic string macro_name(int number);
+    case (number)
+      0:       return "sort RAM A";
+      1:       return "sort RAM B";
+      2:       return "log RAM";
+      default: return $sformatf("lane %0d parity RAM %0d", (number - 3) / 4, (number - 3) % 4);
+    endcase
+  endfunction
+
+  // Operation k of one pass over a port of the given number of words:
+  // up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).
+  function automatic void march_step(int k, int words, output bit read, output int address, output bit value);
+    int element;
+    int word;
+    if (k < words) begin
+      element = 0;
+      word = k;
+      read = 1'b0;
+    end else if (k < 9 * words) begin
+      element = 1 + (k - words) / (2 * words);
+      word = ((k - words) % (2 * words)) / 2;
+      read = (k - words) % 2 == 0;
+    end else begin
+      element = 5;
+      word = k - 9 * words;
+      read = 1'b1;
+    end
+    address = (element == 3 || element == 4) ? words - 1 - word : word;
+    case (element)
+      1, 3:    value = !read;
+      2, 4:    value = read;
+      default: value = 1'b0;
+    endcase
+  endfunction
+
   // EXPECTED DESTAGES
 
   typedef struct packed {
