@@ -554,6 +554,18 @@ from the net that brings them nearest 0.15 ns before the mean. In L25 two latche
 moved to their leaf's parent net and six to a buffer fed from
 ``clknet_3_6_1_clk_regs``.
 
+Registers on port paths must stay within 0.5 ns of those registers' mean
+arrival. In run T22 the last register of one top chain
+(``u_sorter.u_merge.a_write_data[20]``) hung on a delay buffer that the balance
+had put ahead of an early leaf 514 um from the net feeding it, and the routed
+wires made it 0.540 ns late at the slow corner. Each ECO round therefore also
+reads the registers that start a path to an output or end one from an input
+(other than ``scan_en`` and ``test_mode``), and moves any that is over 0.4 ns
+after their mean to a net of its branch that brings it near 0.1 ns after it, in
+the same way as an exit latch. In run T23 that register moved to a buffer of its
+own fed from ``net7217``, and sign-off read every port register within 0.161 ns of
+their mean.
+
 The lane's RAMs stand in one stack with no upright routing layer free over them,
 so a clock net that joins two of its channels runs around the stack's east end.
 In run L24 the router took 37 clock nets that way, at up to three times their

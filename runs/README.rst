@@ -456,6 +456,24 @@ every run used 8 threads.
      - 0
      - 0
      - port skew 0.540 ns; gate-level runs fail from one start state; utilization 56.04%; flat skew 0.772 ns
+   * - L26, release_1_0.rst
+     - lane
+     - full sign-off and release run, SIGNOFF PASS
+     - +0.008
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - release 1.0 from a clean checkout; repeats L25 exactly
+   * - T23, release_1_0.rst
+     - top
+     - full sign-off, SIGNOFF OPEN (die area goal); release run FAIL on that goal
+     - +0.450
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - release 1.0; port skew 0.161 ns after the ECO's late port register move; utilization 56.03%; flat skew 0.739 ns
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)
@@ -561,6 +579,6 @@ The placed lane of run L3 and the placed top of run T5:
 
 RAMs are drawn in rose, flops in dark blue, other logic in light blue,
 buffers in green, clock gates in red, Metal5 and TopMetal1 supply straps as
-orange and green outlines. The routed lane of run L22 and the routed top of
-run T18, drawn from their GDS in the kit's layer colours, are
+orange and green outlines. The routed lane of run L26 and the routed top of
+run T23 (release 1.0), drawn from their GDS in the kit's layer colours, are
 ``destage_lane_final.png`` and ``destage_top_final.png``.

@@ -20,16 +20,16 @@ destage_top,bench_read_to_flash_cycles,5
 destage_top,bench_stripe_cycles,2560
 destage_top,bench_sustained_end_ns,378109
 destage_top,bench_sustained_start_ns,52767
-destage_top,cell_area_um2,520130
+destage_top,cell_area_um2,519753
 destage_top,core_area_um2,9.90404e+06
 destage_top,die_area_um2,1.01361e+07
 destage_top,excepted_endpoints,5800
 destage_top,exceptions,21
-destage_top,hold_slack_ns,0.045362
+destage_top,hold_slack_ns,0.032444
 destage_top,max_delays_ns,11.5
 destage_top,period_ns,8.333
-destage_top,power_mw,296.636
-destage_top,setup_slack_ns,0.435228
+destage_top,power_mw,296.602
+destage_top,setup_slack_ns,0.449645
 destage_top,synth_cells,15723
 destage_top,timed_endpoints,41482
-destage_top,wire_length_um,3.69042e+06
+destage_top,wire_length_um,3.68601e+06
