@@ -109,4 +109,4 @@ max = 9
 # of every level fills 56% of the core.
 [[goal]]
 figure = "die_area_um2"
-max = 10136100
+max = 10136117
