@@ -14,6 +14,22 @@ BENCH_FLAGS := --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-s
                --timescale 1ns/1ps -DFUNCTIONAL --top-module destage_tb
 BENCH_PERIOD := +period_ns=8.333
 
+# A run passes when it exits with status 0, its last line is BENCH PASS and
+# it printed no error. The caller sets status; $(1) is the log.
+bench_passed = [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(1) | tail -1)" = "BENCH PASS" ] \
+               && ! grep -qE 'BENCH FAIL|^%Error|Assertion failed' $(1)
+
+# Copies the files $(2) into the folder $(1) and edits the copies with the
+# sed script of the case in name. A script that changes nothing fails the
+# case, which is then skipped.
+edited_copy = mkdir -p $(1); \
+              cp $(2) $(1)/; \
+              before=$$(cat $(1)/*.sv | sha256sum); \
+              sed -i -f tests/cases/$$name.sed $(1)/*.sv; \
+              if [ "$$(cat $(1)/*.sv | sha256sum)" = "$$before" ]; then \
+                echo "$$name: the sed script changed nothing"; failed=1; continue; \
+              fi
+
 # One word per run; commas separate its plusargs.
 BENCH_RUNS := +test=workload \
               +test=backpressure,+seed=1 \
@@ -38,7 +54,6 @@ $(BENCH_DIR)/obj/destage_tb: $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS)
 	  $(addprefix $(ROOT)/,$(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS)) $(BENCH_SRAMS) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
-# A run passes when its last line is BENCH PASS and it printed no error.
 bench: $(BENCH_DIR)/obj/destage_tb
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
@@ -48,9 +63,7 @@ bench: $(BENCH_DIR)/obj/destage_tb
 	  $(BENCH_DIR)/obj/destage_tb $$args $(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last="$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1)"; \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
-	     && ! grep -qE 'BENCH FAIL|^%Error|Assertion failed' $(BENCH_DIR)/$$name.log; then \
+	  if $(call bench_passed,$(BENCH_DIR)/$$name.log); then \
 	    verdict=PASS; \
 	  else \
 	    verdict=FAIL; failed=1; \
@@ -83,13 +96,8 @@ bench-fault:
 	for entry in $(BENCH_FAULT_CASES); do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; pattern=$${rest#*:}; \
 	  dir=$(BENCH_FAULT_DIR)/$$name; \
-	  rm -rf $$dir; mkdir -p $$dir/rtl; \
-	  cp $(BENCH_RTL) $$dir/rtl/; \
-	  before=$$(cat $$dir/rtl/*.sv | sha256sum); \
-	  sed -i -f tests/cases/$$name.sed $$dir/rtl/*.sv; \
-	  if [ "$$(cat $$dir/rtl/*.sv | sha256sum)" = "$$before" ]; then \
-	    echo "$$name: the sed script changed nothing"; failed=1; continue; \
-	  fi; \
+	  rm -rf $$dir; \
+	  $(call edited_copy,$$dir/rtl,$(BENCH_RTL)); \
 	  if ! verilator $(BENCH_FLAGS) --Mdir $(ROOT)/$$dir/obj -o destage_tb \
 	       $(addprefix $(ROOT)/,$(BENCH_FILES)) $$(for file in $(BENCH_RTL); do echo $(ROOT)/$$dir/rtl/$$(basename $$file); done) \
 	       $(addprefix $(ROOT)/,$(BENCH_CELLS)) $(BENCH_SRAMS) > $$dir/build.log 2>&1; then \
@@ -135,10 +143,8 @@ mbist-port-b: $(MBIST_PORT_B_DIR)/obj/destage_tb
 	@log=$(MBIST_PORT_B_DIR)/run.log; \
 	$(MBIST_PORT_B_DIR)/obj/destage_tb $(MBIST_PORT_B_RUN) $(BENCH_PERIOD) > $$log 2>&1; \
 	status=$$?; \
-	last="$$(grep -v '^- ' $$log | tail -1)"; \
 	grep -E '^mbist: |^ERROR: |^test ' $$log; \
-	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
-	   && ! grep -qE 'BENCH FAIL|^%Error|Assertion failed' $$log \
+	if $(call bench_passed,$$log) \
 	   && grep -q '^mbist: port-B faults planted in lane 0, MBIST_STATUS fail 00078 done 1$$' $$log; then \
 	  echo "mbist-port-b: PASS"; \
 	else \
@@ -149,13 +155,8 @@ mbist-port-b-fault:
 	@failed=0; \
 	for name in $(MBIST_PORT_B_CASES); do \
 	  dir=$(BUILD)/mbist_port_b_fault/$$name; \
-	  rm -rf $$dir; mkdir -p $$dir/src; \
-	  cp $(MBIST_PORT_B_RTL) $(MBIST_PORT_B_MODEL) $$dir/src/; \
-	  before=$$(cat $$dir/src/*.sv | sha256sum); \
-	  sed -i -f tests/cases/$$name.sed $$dir/src/*.sv; \
-	  if [ "$$(cat $$dir/src/*.sv | sha256sum)" = "$$before" ]; then \
-	    echo "$$name: the sed script changed nothing"; failed=1; continue; \
-	  fi; \
+	  rm -rf $$dir; \
+	  $(call edited_copy,$$dir/src,$(MBIST_PORT_B_RTL) $(MBIST_PORT_B_MODEL)); \
 	  rtl="$$(for file in $(MBIST_PORT_B_RTL); do printf '%s ' $$dir/src/$$(basename $$file); done)"; \
 	  if $(MAKE) --no-print-directory mbist-port-b MBIST_PORT_B_DIR=$$dir \
 	       MBIST_PORT_B_MODEL=$$dir/src/$(notdir $(MBIST_PORT_B_MODEL)) MBIST_PORT_B_RTL="$$rtl"; then \
@@ -175,13 +176,16 @@ mbist-port-b-fault:
 # that its whole run made 10 operations per word on every port (5,120 on a
 # parity RAM port, 2,560 on a RAM of the top). Sign-off's bench may not bind
 # into the design, so only this build has the monitors.
-# The fault case gives lane 3's engine a march without its reads. The mbist
-# run of make bench passes it, and this target must fail on it with its
-# message. Logs go to build/mbist_march and build/mbist_march_fault.
+# The fault cases give one lane's engine a march without its reads: lane 3,
+# and lane 0, which is mutant 17 of sign-off's draw at the top (element_end
+# inverted in the logic of u_lane0.u_mbist.second). The mbist run of make
+# bench passes both, and this target must fail on each with its message in
+# the mbist run, the only one that it makes.
+# Logs go to build/mbist_march and build/mbist_march_fault.
 MBIST_MARCH_DIR  ?= $(BUILD)/mbist_march
 MBIST_MARCH_RTL  ?= $(BENCH_RTL)
-MBIST_MARCH_RUNS := +test=mbist +test=crossing,+seed=6 +test=tap
-MBIST_MARCH_CASE := mbist_march_lane_reads_skipped
+MBIST_MARCH_RUNS ?= +test=mbist +test=crossing,+seed=6 +test=tap
+MBIST_MARCH_CASES := mbist_march_lane_reads_skipped:3 mbist_march_lane0_mutant17:0
 
 .PHONY: mbist-march mbist-march-fault
 $(MBIST_MARCH_DIR)/obj/destage_tb: $(BENCH_FILES) tb/tb_march_monitor.sv $(MBIST_MARCH_RTL) $(BENCH_CELLS)
@@ -197,10 +201,8 @@ mbist-march: $(MBIST_MARCH_DIR)/obj/destage_tb
 	  log=$(MBIST_MARCH_DIR)/$$(echo $$run | tr -d '+' | tr ',' '_' | tr '=' '-').log; \
 	  $(MBIST_MARCH_DIR)/obj/destage_tb $$args +march $(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
-	  last="$$(grep -v '^- ' $$log | tail -1)"; \
 	  grep -E '^ERROR: ' $$log | head -4; \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
-	     && ! grep -qE 'BENCH FAIL|^%Error|Assertion failed' $$log; then \
+	  if $(call bench_passed,$$log); then \
 	    echo "mbist-march: $$args PASS"; \
 	  else \
 	    echo "mbist-march: $$args FAIL, see $$log"; failed=1; \
@@ -209,22 +211,23 @@ mbist-march: $(MBIST_MARCH_DIR)/obj/destage_tb
 	exit $$failed
 
 mbist-march-fault:
-	@dir=$(BUILD)/mbist_march_fault/$(MBIST_MARCH_CASE); \
-	rm -rf $$dir; mkdir -p $$dir/rtl; \
-	cp $(BENCH_RTL) $$dir/rtl/; \
-	before=$$(cat $$dir/rtl/*.sv | sha256sum); \
-	sed -i -f tests/cases/$(MBIST_MARCH_CASE).sed $$dir/rtl/*.sv; \
-	if [ "$$(cat $$dir/rtl/*.sv | sha256sum)" = "$$before" ]; then \
-	  echo "$(MBIST_MARCH_CASE): the sed script changed nothing"; exit 1; \
-	fi; \
-	rtl="$$(for file in $(BENCH_RTL); do printf '%s ' $$dir/rtl/$$(basename $$file); done)"; \
-	if $(MAKE) --no-print-directory mbist-march MBIST_MARCH_DIR=$$dir MBIST_MARCH_RTL="$$rtl"; then \
-	  echo "$(MBIST_MARCH_CASE): mbist-march passed, which it must not"; exit 1; \
-	elif grep -q '^ERROR: .*march at lane 3 parity RAM 0 port A: operation 512 is a write of 1s at word 0' $$dir/test-mbist.log; then \
-	  echo "$(MBIST_MARCH_CASE): mbist-march failed, as it must"; \
-	else \
-	  echo "$(MBIST_MARCH_CASE): mbist-march failed without its message, see $$dir"; exit 1; \
-	fi
+	@failed=0; \
+	for entry in $(MBIST_MARCH_CASES); do \
+	  name=$${entry%:*}; lane=$${entry#*:}; \
+	  dir=$(BUILD)/mbist_march_fault/$$name; \
+	  rm -rf $$dir; \
+	  $(call edited_copy,$$dir/rtl,$(BENCH_RTL)); \
+	  rtl="$$(for file in $(BENCH_RTL); do printf '%s ' $$dir/rtl/$$(basename $$file); done)"; \
+	  if $(MAKE) --no-print-directory mbist-march MBIST_MARCH_DIR=$$dir MBIST_MARCH_RTL="$$rtl" \
+	       MBIST_MARCH_RUNS=+test=mbist; then \
+	    echo "$$name: mbist-march passed, which it must not"; failed=1; \
+	  elif grep -q "^ERROR: .*march at lane $$lane parity RAM 0 port A: operation 512 is a write of 1s at word 0" $$dir/test-mbist.log; then \
+	    echo "$$name: mbist-march failed, as it must"; \
+	  else \
+	    echo "$$name: mbist-march failed without its message, see $$dir"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # DEPTH SWEEP
 # Finding R1: stripe_cycles stays 2560 at depths 8, 16 and 24. The second target

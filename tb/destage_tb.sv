@@ -758,6 +758,31 @@ module destage_tb;
                      when, status[21:3], status[2], status[1], status[0], aborted, running, done));
   endfunction
 
+  // Starts a run and reads it as running just after the start and again the
+  // given number of cycles later.
+  task automatic mbist_run_for(int cycles, output longint started);
+    logic [21:0] status;
+    mbist_start();
+    started = cycle;
+    mbist_status(status);
+    check_status(status, 1'b0, 1'b1, 1'b0, "after the start");
+    while (cycle < started + cycles)
+      @(posedge clk);
+    mbist_read(status);
+    check_status(status, 1'b0, 1'b1, 1'b0, $sformatf("%0d cycles after the start", cycles));
+  endtask
+
+  // A power fault with a destage queued must read the run as aborted.
+  task automatic mbist_power_fault(string when);
+    logic [21:0] status;
+    push_destage(shadow, 2'b01);
+    fault_level(1'b1);
+    wait_destages(10000);
+    fault_level(1'b0);
+    mbist_read(status);
+    check_status(status, 1'b0, 1'b0, 1'b1, when);
+  endtask
+
   // MARCH AT THE RAM PINS
 
   function automatic void report_march();
@@ -1580,14 +1605,7 @@ module destage_tb;
     // An abort 4,000 cycles into a run finds the top engine done (after
     // about 2,560 cycles) and the lane engines still running (for 10,240).
     // It must still read as aborted.
-    mbist_start();
-    started = cycle;
-    mbist_status(status);
-    check_status(status, 1'b0, 1'b1, 1'b0, "after the start");
-    while (cycle < started + 4000)
-      @(posedge clk);
-    mbist_read(status);
-    check_status(status, 1'b0, 1'b1, 1'b0, "4000 cycles after the start");
+    mbist_run_for(4000, started);
     software_start();
     wait_destages(10000);
     mbist_read(status);
@@ -1599,39 +1617,15 @@ module destage_tb;
     mbist_status(status);
     check_status(status, 1'b0, 1'b1, 1'b0, "after the start");
     tick(800);
-    push_destage(shadow, 2'b01);
-    fault_level(1'b1);
-    wait_destages(10000);
-    fault_level(1'b0);
-    mbist_read(status);
-    check_status(status, 1'b0, 1'b0, 1'b1, "after a power fault");
+    mbist_power_fault("after a power fault");
 
     // and late in a run
-    mbist_start();
-    started = cycle;
-    mbist_status(status);
-    check_status(status, 1'b0, 1'b1, 1'b0, "after the start");
-    while (cycle < started + 4000)
-      @(posedge clk);
-    mbist_read(status);
-    check_status(status, 1'b0, 1'b1, 1'b0, "4000 cycles after the start");
-    push_destage(shadow, 2'b01);
-    fault_level(1'b1);
-    wait_destages(10000);
-    fault_level(1'b0);
-    mbist_read(status);
-    check_status(status, 1'b0, 1'b0, 1'b1, "after a power fault past the top engine");
+    mbist_run_for(4000, started);
+    mbist_power_fault("after a power fault past the top engine");
     write_ctrl(1'b0, 1'b0);
 
     // a full run
-    mbist_start();
-    started = cycle;
-    mbist_status(status);
-    check_status(status, 1'b0, 1'b1, 1'b0, "at the start");
-    while (cycle < started + 5000)
-      @(posedge clk);
-    mbist_read(status);
-    check_status(status, 1'b0, 1'b1, 1'b0, "half way");
+    mbist_run_for(5000, started);
 
     // Both ports of a parity RAM take 10,240 cycles, counted from a few cycles
     // after the start's Update-DR, and a status read reports the core as it was
