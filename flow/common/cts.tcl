@@ -1,4 +1,5 @@
 source flow/common/procs.tcl
+source flow/common/channels.tcl
 open_stage 3_3_stitch
 
 # MACRO CLOCKS
@@ -39,34 +40,7 @@ foreach inst [$block getInsts] {
 # at the channel's open end, and the tree builder gives each such net a tree
 # of its own inside the channel.
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set ram_boxes [list]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && ![dict exists $blocks [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend ram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set channels [list]
-foreach lower $ram_boxes {
-  lassign $lower lower_x1 lower_y1 lower_x2 lower_y2
-  set upper ""
-  foreach box $ram_boxes {
-    lassign $box x1 y1 x2 y2
-    if {$y1 >= $lower_y2 && $x1 < $lower_x2 && $x2 > $lower_x1 && ($upper eq "" || $y1 < [lindex $upper 1])} {
-      set upper $box
-    }
-  }
-  if {$upper eq ""} {
-    continue
-  }
-  lassign $upper upper_x1 upper_y1 upper_x2 upper_y2
-  set x1 [expr {max($lower_x1, $upper_x1)}]
-  set x2 [expr {min($lower_x2, $upper_x2)}]
-  set east [expr {[$core xMax] - $x2 >= $x1 - [$core xMin]}]
-  set mouth_x [expr {$east ? max($lower_x2, $upper_x2) + 25 * $dbu : min($lower_x1, $upper_x1) - 25 * $dbu}]
-  lappend channels [list $x1 $lower_y2 $x2 $upper_y1 $mouth_x [expr {($lower_y2 + $upper_y1) / 2}]]
-}
+set channels [ram_channels $blocks]
 proc inst_channel {inst} {
   lassign [$inst getLocation] x y
   foreach channel $::channels {
@@ -99,18 +73,7 @@ set channel_buffers 0
 dict for {key pins} $channel_sinks {
   lassign $key net_name channel
   lassign $channel x1 y1 x2 y2 mouth_x mouth_y
-  set parent [$block findNet $net_name]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "channel_clock_$channel_buffers"]
-  set net [odb::dbNet_create $block "channel_clock_${channel_buffers}_net"]
-  $net setSigType CLOCK
-  $buffer setLocation $mouth_x $mouth_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm X] connect $net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
+  new_clock_buffer sg13g2_buf_8 "channel_clock_$channel_buffers" $mouth_x $mouth_y [$block findNet $net_name] $pins
   incr channel_buffers
 }
 puts "RAM channels: [llength $channels], channel clock buffers: $channel_buffers, sinks moved: [llength [concat {*}[dict values $channel_sinks]]]"
@@ -211,18 +174,6 @@ foreach pair $macro_clock_pins {
 # between each pair of neighbouring lanes and one between the pairs, so that
 # every lane sees the same wire. On the RAMs' branch the lanes were clocked
 # up to 0.73 ns apart, as the flat timing of the whole die showed.
-proc new_clock_buffer {name x y input} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $net
-  return $net
-}
-
 if {[llength $lane_clock_pins] > 0} {
   set lane_pins [list]
   foreach pair $lane_clock_pins {
@@ -244,11 +195,11 @@ if {[llength $lane_clock_pins] > 0} {
   }
   set root_x [expr {[tcl::mathop::+ {*}[lmap point $pair_points {lindex $point 0}]] / double([llength $pair_points])}]
   set root_y [lindex $pair_points 0 1]
-  set lane_root [new_clock_buffer lane_clock_root $root_x $root_y $root_net]
+  set lane_root [new_clock_buffer sg13g2_buf_16 lane_clock_root $root_x $root_y $root_net]
   set index 0
   foreach point $pair_points {
     lassign $point x y first second
-    set pair_net [new_clock_buffer "lane_clock_pair_$index" $x $y $lane_root]
+    set pair_net [new_clock_buffer sg13g2_buf_16 "lane_clock_pair_$index" $x $y $lane_root]
     [lindex $first 0] connect $pair_net
     [lindex $second 0] connect $pair_net
     incr index
@@ -368,17 +319,8 @@ foreach net [$block getNets] {
       incr x $pin_x
       incr y $pin_y
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "leaf_split_$split"]
-    set leaf [odb::dbNet_create $block "leaf_split_${split}_net"]
-    $leaf setSigType CLOCK
-    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $leaf
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $leaf
-    }
+    new_clock_buffer sg13g2_buf_16 "leaf_split_$split" [expr {$x / [llength $members]}] \
+      [expr {$y / [llength $members]}] $parent $members
     incr parent_loads
     incr split
   }
@@ -474,7 +416,6 @@ puts "clock gates driving through a buffer: $gate_buffers"
 # New clock buffer with its output net, at the centre of the given sinks,
 # which move onto it.
 proc clock_buffer {name parent members} {
-  set block [ord::get_db_block]
   set x 0
   set y 0
   foreach iterm $members {
@@ -482,17 +423,8 @@ proc clock_buffer {name parent members} {
     incr x $pin_x
     incr y $pin_y
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm X] connect $net
-  foreach iterm $members {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  new_clock_buffer sg13g2_buf_8 $name [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] \
+    $parent $members
 }
 
 # FANOUT
@@ -590,15 +522,6 @@ estimate_parasitics -placement
 # of a gate whose registers are over 0.2 ns late moves up the tree, to the net
 # above it whose arrival comes nearest to making up that time, among those
 # with room under the fanout limit.
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc pin_arrival {iterm} {
   set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   if {$pin eq ""} {
@@ -802,29 +725,6 @@ for {set round 1} {$round <= 2} {incr round} {
 # 150 um, where its driver's arrival and 0.5 ps a micron of wire come to at
 # least 0.1 ns less and nearest to the mean, but not over 0.1 ns before it;
 # a buffer left driving nothing goes.
-proc branch_nets {net} {
-  # The nets from the branch's root (a gate's output or the clock's root)
-  # down through buffers.
-  while {1} {
-    set driver [clock_driver $net]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  set found [list]
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        lappend queue [[[$iterm getInst] findITerm X] getNet]
-      }
-    }
-  }
-  return $found
-}
 set block_mean [mean_arrival $registers]
 set late_moved 0
 set buffers_removed 0

@@ -288,15 +288,7 @@ foreach inst [$block getInsts] {
   }
   set net [$iterm getNet]
   lassign [$inst getLocation] x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${eco_tag}_clock_pin_buffer_$slow_clock_pins"]
-  set leaf [odb::dbNet_create $block "${eco_tag}_clock_pin_buffer_${slow_clock_pins}_net"]
-  $leaf setSigType CLOCK
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $leaf
-  $iterm disconnect
-  $iterm connect $leaf
+  new_clock_buffer sg13g2_buf_8 "${eco_tag}_clock_pin_buffer_$slow_clock_pins" $x $y $net [list $iterm]
   incr slow_clock_pins
 }
 connect_supplies
@@ -316,33 +308,6 @@ puts "clock pins over 0.22 ns at the slow corner: $slow_clock_pins buffered"
 # with a pin within 400 um. Both nets are routed again. Measured from the
 # buffer of the net alone and unbounded, the second try of L25 put seven
 # latches on the clock port's delay chain, 2.7 ns ahead of the registers.
-proc branch_nets {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  set found [list]
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        lappend queue [[[$iterm getInst] findITerm X] getNet]
-      }
-    }
-  }
-  return $found
-}
-
 proc pin_arrival {inst pin} {
   set found [get_pins -quiet "[$inst getName]/$pin"]
   if {$found eq ""} {
@@ -481,18 +446,7 @@ if {[llength $unserved] > 0} {
     }
   }
   if {$best ne ""} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${eco_tag}_exit_clock"]
-    set leaf [odb::dbNet_create $block "${eco_tag}_exit_clock_net"]
-    $leaf setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm X] connect $leaf
-    foreach inst $unserved {
-      set gate [$inst findITerm GATE_N]
-      $gate disconnect
-      $gate connect $leaf
-    }
+    new_clock_buffer sg13g2_buf_8 "${eco_tag}_exit_clock" $x $y $best [lmap inst $unserved {$inst findITerm GATE_N}]
     foreach net [concat $old_nets [list $best]] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -27,7 +27,7 @@ $(3)/3_3_stitch.odb: $$(BUILD)/stamps/$(2)_stitch.sha
 $(3)/scan_chains.txt: $(3)/3_3_stitch.odb
 
 # CLOCK TREE AND REPAIR
-STAMP_$(2)_cts = $(3)/3_3_stitch.odb $(5) $$(SDC_FILES_$(1)) flow/common/cts.tcl $$(CTS_TCL_$(1)) $$(FLOW_TCL)
+STAMP_$(2)_cts = $(3)/3_3_stitch.odb $(5) $$(SDC_FILES_$(1)) flow/common/cts.tcl flow/common/channels.tcl $$(CTS_TCL_$(1)) $$(FLOW_TCL)
 $$(BUILD)/stamps/$(2)_cts.sha: $(3)/3_3_stitch.odb
 $(3)/4_cts.odb: $$(BUILD)/stamps/$(2)_cts.sha
 	$$(call run_stage,$(1),flow/common/cts.tcl,4_cts,$(4))

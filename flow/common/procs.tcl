@@ -555,7 +555,7 @@ proc report_stage_timing {title {parasitics placement}} {
 # REGISTER ARRIVALS
 # The spread of the clock over the registers at the slow corner, which flat
 # timing of the whole die judges against 0.8 ns.
-proc report_register_arrivals {title} {
+proc register_arrivals {} {
   set arrivals [list]
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     if {![regexp {^sg13g2_(sdf|dl)} [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -566,7 +566,11 @@ proc report_register_arrivals {title} {
       lappend arrivals $arrival
     }
   }
-  set arrivals [lsort -real $arrivals]
+  return $arrivals
+}
+
+proc report_register_arrivals {title} {
+  set arrivals [lsort -real [register_arrivals]]
   set count [llength $arrivals]
   if {$count == 0} {
     utl::error FLW 42 "no register has a clock arrival"
@@ -576,6 +580,57 @@ proc report_register_arrivals {title} {
     $title $count [lindex $arrivals 0] [lindex $arrivals [expr {$count / 100}]] $mean \
     [lindex $arrivals [expr {$count - 1 - $count / 100}]] [lindex $arrivals end]]
   return $mean
+}
+
+# CLOCK BUFFERS
+# A new clock buffer on the given net, whose loads move onto its output.
+proc new_clock_buffer {master name x y input {loads {}}} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The nets from the branch's root (a gate's output or the clock's root)
+# down through buffers.
+proc branch_nets {net} {
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set found [list]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return $found
 }
 
 # FLASH PORT FENCE

@@ -41,16 +41,7 @@ if {[llength $port_arrivals] == 0} {
   utl::error FLW 48 "no input on the clock port's net has an arrival"
 }
 set port_arrival [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
-set arrivals [list]
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  if {![regexp {^sg13g2_(sdf|dl)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-    lappend arrivals [expr {$arrival - $port_arrival}]
-  }
-}
+set arrivals [lmap arrival [register_arrivals] {expr {$arrival - $port_arrival}}]
 if {[llength $arrivals] == 0} {
   utl::error FLW 45 "no register of the lane has a clock arrival"
 }
