@@ -56,7 +56,8 @@ signoff: lane-gds lane-abstract
 OWN_CHECKS := xcheck xcheck-fault scan-shift-lane scan-shift-lane-fault scan-shift scan-shift-fault \
               chain-lists chain-lists-fault mbist-netlist mbist-netlist-fault mbist-port-b mbist-port-b-fault mbist-march mbist-march-fault \
               flat-sta flat-sta-fault targets targets-fault strict-antenna strict-antenna-fault \
-              sparse-batches sparse-batches-fault handoff handoff-check handoff-check-fault
+              sparse-batches sparse-batches-fault handoff handoff-check handoff-check-fault \
+              clock-channels clock-channels-fault
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \

@@ -584,6 +584,21 @@ the clock range as every net's ceiling and gave 196 signal nets TopMetal1 guides
 over the RAMs, and the detailed route kept over 20,000 faults, most of them Metal4
 shorts against the RAMs.
 
+We traced the 3,818 clock nets of the routed lane of run L26 and their 26,923
+wire segments against the tree stage's three channels (``make clock-channels``).
+No wire crosses a channel or runs around the stack's end between two channels.
+547 nets lie wholly inside one channel (254 between RAMs 3 and 2, 293 between RAMs
+1 and 0), and 27 more reach only beyond their channel's east end. Four nets cross,
+and their fix is not yet made: the inputs of ``channel_clock_4`` and
+``channel_clock_12``, which stand inside the channel between RAMs 1 and 0 and are
+fed from beside RAM 1, the net ``clknet_4_0_0_clk_regs`` to the reset
+synchronizer's first register, a ``dfrbpq`` that the channel move does not select,
+in the channel between RAMs 3 and 2, and the RAMs' branch ``net9178``, which runs
+into the channel between RAMs 1 and 0 to ``wire9177``, a buffer that drives
+nothing. The four stand in ``tests/clock_channels.misses``. The trace reports a
+listed crossing and fails on any other, and on a listed net that no longer
+crosses.
+
 The routed lane's Liberty views are written with its clock tree propagated (the
 view SDC is read with the tree built), one corner per session, each with
 sign-off's parasitics of that corner: the extraction with 1.12 times the

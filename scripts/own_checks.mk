@@ -54,3 +54,40 @@ handoff-check: lane-abstract top-views
 # slow corner (tests/cases/handoff_wrong_view.awk).
 handoff-check-fault:
 	cd $(ROOT) && $(HANDOFF_CHECK_ENV) HANDOFF_FAULT_OUT=$(OWN_CHECKS_DIR)/handoff_check_fault scripts/handoff/fault.sh
+
+# CLOCK NETS AND RAM CHANNELS
+# Every clock net of the routed lane, traced for a cell in a RAM channel with
+# a pin elsewhere, and for a wire over a channel or around the stack's end.
+CLOCK_CHANNELS_DIR ?= $(BUILD)/clock_channels
+CLOCK_CHANNELS_DB  ?= $(BUILD)/destage_lane/final.odb
+CLOCK_CHANNELS_RUN = CLOCK_CHANNELS_DB=$(CLOCK_CHANNELS_DB) openroad -no_init -threads 4 -exit scripts/clock_channels/trace.tcl
+
+.PHONY: clock-channels clock-channels-fault
+clock-channels:
+	@mkdir -p $(CLOCK_CHANNELS_DIR)
+	cd $(ROOT) && CLOCK_CHANNELS_OUT=$(CLOCK_CHANNELS_DIR)/trace.txt $(CLOCK_CHANNELS_RUN) \
+	  > $(CLOCK_CHANNELS_DIR)/trace.log 2>&1; status=$$?; \
+	  grep -E "^(CROSSING|LISTED|THROUGH|AROUND|UNROUTED|CLOCK CHANNELS|Error)" $(CLOCK_CHANNELS_DIR)/trace.log; \
+	  exit $$status
+
+# The trace must fail on a leaf buffer of the register tree moved into a
+# channel, a clock wire over the stack and one around its end, all planted in
+# memory by tests/cases/clock_channels_faults.tcl.
+clock-channels-fault:
+	@mkdir -p $(CLOCK_CHANNELS_DIR)
+	cd $(ROOT) && log=$(CLOCK_CHANNELS_DIR)/fault.log; \
+	  CLOCK_CHANNELS_FAULT=tests/cases/clock_channels_faults.tcl CLOCK_CHANNELS_OUT=$(CLOCK_CHANNELS_DIR)/fault.txt \
+	  $(CLOCK_CHANNELS_RUN) > $$log 2>&1; status=$$?; \
+	  buffer=$$(sed -n 's/^fault: clock buffer \([^ ]*\) moved .*/\1/p' $$log); \
+	  missed=0; \
+	  if (( status != 1 )); then echo "the trace gave status $$status on the faults, not 1"; missed=1; fi; \
+	  for named in CROSSING THROUGH AROUND; do \
+	    case $$named in \
+	      CROSSING) line=$$(grep "^CROSSING " $$log | grep -F " cell $$buffer (" | head -n 1) ;; \
+	      THROUGH) line=$$(grep "^THROUGH net clock_fault_across: " $$log | head -n 1) ;; \
+	      AROUND) line=$$(grep "^AROUND net clock_fault_around: " $$log | head -n 1) ;; \
+	    esac; \
+	    if [[ -z $$buffer || -z $$line ]]; then echo "not caught: $$named"; missed=1; else echo "caught: $$line"; fi; \
+	  done; \
+	  if (( missed )); then echo "CLOCK CHANNELS FAULT CASE FAILED (see $$log)"; exit 1; fi; \
+	  echo "CLOCK CHANNELS FAULT CASE PASSED: the moved buffer and both wires were caught"
