@@ -2,12 +2,8 @@ set level $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_SESSION)
 set views $::env(HANDOFF_VIEW_DIR)
+source [file join [file dirname [info script]] ports.tcl]
 set results [open $out/abstract_$corner.tsv w]
-
-proc emit {args} {
-  puts $::results [join $args \t]
-  flush $::results
-}
 
 # PIN PLACEMENT
 # {patterns side layer} of each level, as the integration notes give them.
@@ -32,7 +28,7 @@ proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-if {[catch {
+run_session {
 
   # LIBRARIES AND WRAPPER
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -237,11 +233,4 @@ if {[catch {
     emit timing $side [format %.4f [expr {$worst * 1e9}]]
   }
 
-} message]} {
-  emit error [string map {\n " "} $message]
-  puts "Error: $message"
-  close $results
-  exit 1
 }
-emit end
-close $results

@@ -6,7 +6,7 @@ set root $::env(HANDOFF_ROOT)
 source $root/scripts/handoff/ports.tcl
 set results [open $out/netlist.tsv w]
 
-if {[catch {
+run_session {
 
   # LIBERTY
   lassign [dict get {
@@ -54,24 +54,11 @@ if {[catch {
     }
   }
   trace add execution source leave clock_edge_reference
-  set sdc $::env(HANDOFF_SDC)
   set here [pwd]
   cd $root
-  sta::redirect_string_begin
-  set failed [catch {source $sdc} message]
-  set text [sta::redirect_string_end]
+  read_constraints $::env(HANDOFF_SDC) $out/netlist_sdc.log
   cd $here
   trace remove execution source leave clock_edge_reference
-  set stream [open $out/netlist_sdc.log w]
-  puts $stream $text
-  close $stream
-  if {$failed} {
-    error "$sdc: $message"
-  }
-  set warnings [regexp -all -inline -line {^(Warning|Error).*$} $text]
-  if {[llength $warnings]} {
-    error "[llength $warnings] warnings reading $sdc: [lindex $warnings 0]"
-  }
   foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
@@ -97,11 +84,4 @@ if {[catch {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $out/netlist_hold.rpt
   report_timing $level
 
-} message]} {
-  emit error [string map {\n " "} $message]
-  puts "Error: $message"
-  close $results
-  exit 1
 }
-emit end
-close $results

@@ -18,6 +18,37 @@ proc emit {args} {
   flush $::results
 }
 
+# Runs the session at global level and closes its results with an error row
+# or the end row.
+proc run_session {body} {
+  if {[catch {uplevel #0 $body} message]} {
+    emit error [string map {\n " "} $message]
+    puts "Error: $message"
+    close $::results
+    exit 1
+  }
+  emit end
+  close $::results
+}
+
+# Sources an SDC with its messages kept in a log, and stops on an error or a
+# warning.
+proc read_constraints {sdc log} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel #0 [list source $sdc]} message]
+  set text [sta::redirect_string_end]
+  set stream [open $log w]
+  puts $stream $text
+  close $stream
+  if {$failed} {
+    error "$sdc: $message"
+  }
+  set warnings [regexp -all -inline -line {^(Warning|Error).*$} $text]
+  if {[llength $warnings]} {
+    error "[llength $warnings] warnings reading $sdc: [lindex $warnings 0]"
+  }
+}
+
 proc ns {seconds} {
   return [format %.4f [expr {$seconds * 1e9}]]
 }

@@ -33,7 +33,7 @@ proc tree_paths {file} {
   return $found
 }
 
-if {[catch {
+run_session {
 
   # LIBERTY
   # The kit's cells for the driving cell of the constraints, and the block's
@@ -87,19 +87,7 @@ if {[catch {
   close $stream
   emit constraints [llength $kept] [llength $dropped]
 
-  sta::redirect_string_begin
-  set failed [catch {source $out/boundary.sdc} message]
-  set text [sta::redirect_string_end]
-  set stream [open $out/view_sdc.log w]
-  puts $stream $text
-  close $stream
-  if {$failed} {
-    error "boundary.sdc: $message"
-  }
-  set warnings [regexp -all -inline -line {^(Warning|Error).*$} $text]
-  if {[llength $warnings]} {
-    error "[llength $warnings] warnings reading boundary.sdc: [lindex $warnings 0]"
-  }
+  read_constraints $out/boundary.sdc $out/view_sdc.log
   set_operating_conditions -analysis_type on_chip_variation
 
   # SLACK AND INSERTION
@@ -107,11 +95,4 @@ if {[catch {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $out/view_hold.rpt
   report_timing $level [tree_paths $view]
 
-} message]} {
-  emit error [string map {\n " "} $message]
-  puts "Error: $message"
-  close $results
-  exit 1
 }
-emit end
-close $results
