@@ -90,8 +90,9 @@ Power
   from the core. One TopMetal1 layer cannot carry both rails across each other's
   straps, so the VDD straps reach only the north bar and the VSS straps only the
   south bar, and each lane strap is fed from one end.
-- In the top's LEF the VDD bar runs from y = 2,507.36 to 2,519.36 um and the VSS
-  bar from 5.68 to 17.68 um, both from x = 32.16 to 3,979.44 um.
+- In the top's LEF and routed database the VDD bar runs from y = 2,507.36 to
+  2,519.36 um and the VSS bar from 5.68 to 17.68 um, both from x = 20.16 to
+  3,985.44 um, the outer edges of the first and last straps.
 - TopMetal2 belongs to the chip. The chip lands five taps per rail on these bars,
   so the five VDD taps are on the north bar and the five VSS taps on the south
   bar. Sign-off assumes them at the positions below, at a tenth, three tenths,
@@ -109,18 +110,128 @@ Power
   the lane at sustained power). The drop in the chip's grid up to the taps is the
   chip's own budget.
 
-.. list-table:: Supply taps in the block's coordinates
+Power feed points
+-----------------
+
+Sign-off's static drop check feeds each rail at the five taps, each as a square
+on TopMetal1 as wide as the shape under it, so every tap is a 12 um square across
+its bar. The table gives each tap against the bars and straps of run T23's routed
+database. Every tap lies on its bar's centre line, 6 um from either edge. The
+VDD straps run on 5.68 um past the north bar to the die's edge, and the VSS
+straps 5.68 um past the south bar, so a square that lies on a strap ends that far
+short of the strap's end.
+
+.. list-table:: Supply taps in the block's coordinates (um)
    :header-rows: 1
 
    * - rail
-     - bar centre y (um)
-     - tap x (um)
+     - x
+     - y
+     - layer
+     - shape
+     - to the bar's west end
+     - to the bar's east end
+     - strap under the square
+     - square
    * - VDD
+     - 401.42
      - 2,513.36
-     - 401.42, 1,204.27, 2,007.12, 2,809.97, 3,612.82
+     - TopMetal1
+     - VDD bar
+     - 381.26
+     - 3,584.02
+     - 0.86 um of the strap at x = 406.56 to 430.56
+     - wholly on the bar
+   * - VDD
+     - 1,204.27
+     - 2,513.36
+     - TopMetal1
+     - VDD bar
+     - 1,184.11
+     - 2,781.17
+     - 5.09 um of the strap at x = 1,179.36 to 1,203.36
+     - wholly on the bar
+   * - VDD
+     - 2,007.12
+     - 2,513.36
+     - TopMetal1
+     - VDD bar
+     - 1,986.96
+     - 1,978.32
+     - none
+     - wholly on the bar
+   * - VDD
+     - 2,809.97
+     - 2,513.36
+     - TopMetal1
+     - VDD bar
+     - 2,789.81
+     - 1,175.47
+     - all of it, on the strap at x = 2,802.24 to 2,826.24, 7.73 and 16.27 from
+       its edges
+     - wholly on the bar and the strap
+   * - VDD
+     - 3,612.82
+     - 2,513.36
+     - TopMetal1
+     - VDD bar
+     - 3,592.66
+     - 372.62
+     - none
+     - wholly on the bar
    * - VSS
+     - 401.42
      - 11.68
-     - 401.42, 1,204.27, 2,007.12, 2,809.97, 3,612.82
+     - TopMetal1
+     - VSS bar
+     - 381.26
+     - 3,584.02
+     - none
+     - wholly on the bar
+   * - VSS
+     - 1,204.27
+     - 11.68
+     - TopMetal1
+     - VSS bar
+     - 1,184.11
+     - 2,781.17
+     - none
+     - wholly on the bar
+   * - VSS
+     - 2,007.12
+     - 11.68
+     - TopMetal1
+     - VSS bar
+     - 1,986.96
+     - 1,978.32
+     - all of it, on the strap at x = 1,990.80 to 2,014.80, 16.32 and 7.68 from
+       its edges
+     - wholly on the bar and the strap
+   * - VSS
+     - 2,809.97
+     - 11.68
+     - TopMetal1
+     - VSS bar
+     - 2,789.81
+     - 1,175.47
+     - none
+     - wholly on the bar
+   * - VSS
+     - 3,612.82
+     - 11.68
+     - TopMetal1
+     - VSS bar
+     - 3,592.66
+     - 372.62
+     - 5.14 um of the strap at x = 3,613.68 to 3,637.68
+     - wholly on the bar
+
+No square reaches the end of a bar or a strap, so every tap stays at the chip's
+position. In the solver's mesh each strap joins its bar, and no TopMetal1 segment
+of either rail is longer than 20 um, so the fault that the lane showed with a
+square on a strap's end is absent here. The sign-off ir run at commit ``1398447``
+on run T23's layout read 0.490% on VDD and 0.355% on VSS, the figures of the
+release run.
 
 Test access
 -----------
