@@ -93,6 +93,20 @@ Closed:
 - Layout of both levels to GDS, the hand-off views (`make handoff`) and their
   check (`make handoff-check`), the test document (`doc/test.rst`) and the chain
   lists of the release (`doc/chains/`).
+- Mutant 17 of the top's draw is caught by `make mbist-march` (see the weaknesses
+  below for sign-off's count).
+- The top's IR feed points: all ten lie wholly on their bars, clear of every end
+  (`doc/integration.rst`).
+- Code that the flow, the bench and the hand-off check repeated is shared:
+  `new_clock_buffer`, `clock_driver`, `branch_nets` and `register_arrivals` in
+  `flow/common/procs.tcl`, the RAM channels of the tree stage and of the clock
+  channel trace in `flow/common/channels.tcl`, the bench's MBIST abort tasks, the
+  bench's pass rule and the fault cases' edited RTL copy in `tb/bench.mk`, and the
+  hand-off check's session ending and constraint loading in
+  `scripts/handoff/ports.tcl`. Each changed stage was run again from the release's
+  databases of L26 and T23 (tree, global route, the three ECO rounds, the lane's
+  latency files) and wrote the same DEF and files; the bench, the hand-off check,
+  sign-off's bench and mutants and every changed fault case gave the same results.
 - Read latency at depth 10: 2,560 cycles hold up to a 21-cycle memory
   (`make depth-sweep`). Stripes per batch: 11 in a destage's first batch, 6 in
   one small batch among full ones, 8 in later batches in a row
@@ -104,6 +118,13 @@ Open:
   open sign-off item, and the reason that the top's release run fails.
 - At the built egress depth of 10, a 22-cycle memory makes one lane's flash
   stream idle for 2 cycles, a listed miss of the depth sweep.
+- Four clock nets of the routed lane cross a RAM channel (`make clock-channels`,
+  which traces all 3,818 clock nets and their wires): two channel buffers that
+  stand inside the channel between RAMs 1 and 0 and are fed from outside it, the
+  reset synchronizer's first register in the channel between RAMs 3 and 2, and a
+  buffer of the RAMs' branch in a channel that drives nothing. No clock wire
+  crosses a channel or runs around the stack's end. They are listed misses in
+  `tests/clock_channels.misses`, and their fix waits for the next layout.
 
 Weaknesses written down:
 - The lane's setup margin is +0.008 ns, on the exit latch of chain 2 to
@@ -113,27 +134,31 @@ Weaknesses written down:
   than sign-off's (784), and its mean reads about 0.17 ns later than sign-off's
   on T22's route; the step acts only 0.4 ns after its own mean.
 - The tree stage's moves of clock cells out of the RAM channels stop after four
-  rounds, and the fourth still moved six cells; none of the routed lane's clock
-  nets was traced for a crossing after it.
+  rounds, and the fourth still moved six cells.
 - The channel buffers put about 0.5 ns more into the lane's insertion delay.
 - Mutant 17 of the top's draw (lane 0's march without reads) survives sign-off's
   bench, whose kit RAM model cannot fail a read, and sign-off's bench may not bind
-  into the design. `make mbist-march` checks every BIST operation of the 19 RAMs
-  against March C- with monitors bound to the kit's models, and fails on the same
-  change in lane 3; the lane-0 mutant itself was not run through it.
+  into the design, so sign-off's draw still counts it as a survivor. `make
+  mbist-march`, which checks every BIST operation of the 19 RAMs against March C-
+  with monitors bound to the kit's models, catches it: its exact change in lane 0
+  is one of that check's two fault cases, and fails it as it must.
 - OpenROAD's IR solver, as sign-off runs it, builds a wrong mesh when a feed
-  square sits on a strap's end; the lane's feed points avoid that, and the top's
-  feed points, on its bars, were not examined for it.
+  square sits on a strap's end. The lane's feed points sit clear of the ends. The
+  top's ten lie on the middle of their TopMetal1 bars, none on an end
+  (`doc/integration.rst`, Power feed points), and none was moved. Two of them sit
+  where a strap crosses its bar, and sign-off takes the bar's 12 um square there.
 - The RAM input diodes are placed in the top only: in the lane's RAM stack they
   left shorts that the router could not clear.
 - Sign-off's DRC does not check density, and its release runs leave out the kit's
   extra rules at this size (the `make signoff` runs include them).
 - Sign-off's electrical check does not count antenna diodes against the fanout
   limit; the flow's ECO rounds split such nets anyway.
-- `duplicates --change --base 69bc940` listed 12 pairs in the changes of runs L25
-  and T22: among them `branch_nets` in both `cts.tcl` and `eco.tcl`, the bench's
-  two late-abort cases, and the loading code of the hand-off check's scripts.
-  None was merged.
+- Of the pairs that `duplicates --change --base 69bc940` listed, those left
+  unmerged are alike in shape only or are wiring: the March C- monitor's `bind`
+  lists, the ending of `flat_sta.tcl` against the hand-off scripts, `mutants.mk`
+  against the bench's recipes, the clock-buffer insertions of `cts.tcl` and
+  `eco.tcl` that join their loads before the buffer (a merge would change the
+  order of pins on the new nets), and the two fault cases of `make mbist-march`.
 
 ## Building and testing
 
@@ -141,7 +166,8 @@ The test command is `bash .ci/run`, which runs `make ci`: the bench, coverage an
 mutants through the sign-off command, the depth sweep, the sparse-batch runs, the
 planted port-B fault of the mbist run, the March C- monitors of `make mbist-march`,
 the four-state check, the mutant proofs,
-the fault cases of the bench and of those checks, the strict antenna check's
+the fault cases of the bench and of those checks (lane 0's and lane 3's march
+without reads for `make mbist-march`), the strict antenna check's
 fault case, the lane through placement with the floorplan check (also on a
 faulty case) and early sign-off of both levels.
 
@@ -169,6 +195,7 @@ top's 40 from synthesis, and the whole release run 2 h 36 min (runs L26 and T23)
 | `make strict-antenna` | the kit's antenna deck with diodes counted only from the layer that joins them, on both GDS |
 | `make mutant-proofs` | k-induction proofs that lane mutants 16, 28 and 32 change nothing that is read |
 | `make mbist-march` | the mbist, crossing and tap runs with a March C- monitor bound to each BIST port of the 19 RAMs |
+| `make clock-channels` | every clock net of the routed lane traced for a cell or wire in a RAM channel, against the listed misses |
 | `make mbist-port-b` | the mbist run on the bench's own parity RAM model with a port-B address fault planted in lane 0 |
 | `make sparse-batches` | the workload with few stripes in a batch, with listed misses |
 | `make release` | `make signoff` and the release runs of both levels, from a clean checkout |
