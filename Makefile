@@ -23,17 +23,32 @@ $(BUILD)/stamps/%.sha: FORCE
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# Each signoff run gets its own folder, since a run empties it first.
+# Each signoff run gets its own folder, since a run empties it first. The four
+# groups run side by side, each printing its output when it ends. Within a
+# group the targets run one after another, since a check and its fault case
+# can share a build folder.
 SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: ci ci-signoff ci-sweeps ci-bench ci-formal
 ci:
+	$(MAKE) -j4 -Otarget ci-signoff ci-sweeps ci-bench ci-formal
+
+ci-signoff:
 	signoff run signoff/destage_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
 	signoff run signoff/destage_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_lane
-	$(MAKE) depth-sweep depth-sweep-fault xcheck xcheck-fault bench-fault mbist-port-b mbist-port-b-fault mbist-march mbist-march-fault \
-	  strict-antenna-fault mutant-proofs mutant-proofs-fault sparse-batches sparse-batches-fault
-	$(MAKE) lane-place lane-abstract-placed lane-check lane-check-faults top-synth
+	$(MAKE) -j1 lane-place lane-abstract-placed lane-check lane-check-faults top-synth
 	signoff run signoff/destage_lane.toml --early $(BUILD)/destage_lane/placed.odb --out $(SIGNOFF_OUT)/early_lane
 	signoff run signoff/destage_top.toml --early $(BUILD)/destage_top/synth.v \
 	  -D lane_views=$(BUILD)/destage_lane/placed_views --out $(SIGNOFF_OUT)/early_top
+
+ci-sweeps:
+	$(MAKE) -j1 depth-sweep depth-sweep-fault sparse-batches sparse-batches-fault
+
+ci-bench:
+	$(MAKE) -j1 xcheck xcheck-fault bench-fault mbist-port-b mbist-port-b-fault mbist-march mbist-march-fault \
+	  strict-antenna-fault
+
+ci-formal:
+	$(MAKE) -j1 mutant-proofs mutant-proofs-fault
 
 # SIGN-OFF
 # Every level to GDS, the full sign-off of the lane and then the top, and the
