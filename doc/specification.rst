@@ -595,7 +595,11 @@ fed from beside RAM 1, the net ``clknet_4_0_0_clk_regs`` to the reset
 synchronizer's first register, a ``dfrbpq`` that the channel move does not select,
 in the channel between RAMs 3 and 2, and the RAMs' branch ``net9178``, which runs
 into the channel between RAMs 1 and 0 to ``wire9177``, a buffer that drives
-nothing. The four stand in ``tests/clock_channels.misses``. The trace reports a
+nothing. The tree stage puts all buffers of a channel at one point 25 um beyond
+its end, and in run L26's tree stage the nine of the channel between RAMs 1 and
+0 lay over x = 689 to 771 um and y = 892 to 983 um once legalized, two of them
+west of the channel's end at x = 695.57 um. What left ``wire9177`` without a load
+was not traced. The four stand in ``tests/clock_channels.misses``. The trace reports a
 listed crossing and fails on any other, and on a listed net that no longer
 crosses.
 

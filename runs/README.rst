@@ -456,7 +456,7 @@ every run used 8 threads.
      - 0
      - 0
      - port skew 0.540 ns; gate-level runs fail from one start state; utilization 56.04%; flat skew 0.772 ns
-   * - L26, release_1_0.rst
+   * - L26, release_1_0_first_run.rst
      - lane
      - full sign-off and release run, SIGNOFF PASS
      - +0.008
@@ -465,7 +465,7 @@ every run used 8 threads.
      - 0
      - 0
      - release 1.0 from a clean checkout; repeats L25 exactly
-   * - T23, release_1_0.rst
+   * - T23, release_1_0_first_run.rst
      - top
      - full sign-off, SIGNOFF OPEN (die area goal); release run FAIL on that goal
      - +0.450

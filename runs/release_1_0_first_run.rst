@@ -1,7 +1,12 @@
-Release 1.0: runs L26 and T23
-=============================
+Release 1.0, first release run: runs L26 and T23, FAIL
+======================================================
 
-Release 1.0 is commit ``3577950``. It was built by ``make release``
+This release run failed. The top's release run read SIGNOFF FAIL on the locked
+die area goal alone, which then misstated the outline that it names, so release
+1.0 was made again on the corrected goal (``runs/release_1_0.rst``). This record
+is kept as it was written for that run.
+
+The release commit of this run was ``3577950``. It was built by ``make release``
 (``scripts/release/run.sh``) in a clean checkout of that commit, with an empty
 ``build/``: both levels from synthesis to GDS, ``make signoff`` (sign-off of the
 lane beside the top's flow, then of the top, then the own checks), and
