@@ -98,9 +98,9 @@ Power
   bar. Sign-off assumes them at the positions below, at a tenth, three tenths,
   half, seven tenths and nine tenths of the die's width, and the static drop
   figures hold only for taps there.
-- The block draws nothing on TopMetal2. The GDS of run T23 has no shape on GDS
+- The block draws nothing on TopMetal2. The GDS of run T24 has no shape on GDS
   layer 134 (TopMetal2) against 50,096 on layer 126 (TopMetal1), and the lane's
-  GDS of run L26 none against 5,192. Neither LEF has a TopMetal2 pin or
+  GDS of run L27 none against 5,192. Neither LEF has a TopMetal2 pin or
   obstruction. ``make handoff-check`` counts the shapes again on every run.
 - The chip's TopMetal2 must keep 5 um between lines where one is wider than 5 um and
   they run side by side for over 50 um (the kit's TM2.bR), straps and rings
@@ -230,8 +230,8 @@ No square reaches the end of a bar or a strap, so every tap stays at the chip's
 position. In the solver's mesh each strap joins its bar, and no TopMetal1 segment
 of either rail is longer than 20 um, so the fault that the lane showed with a
 square on a strap's end is absent here. The sign-off ir run at commit ``1398447``
-on run T23's layout read 0.490% on VDD and 0.355% on VSS, the figures of the
-release run.
+on run T23's layout read 0.490% on VDD and 0.355% on VSS, and release 1.0's run
+T24, whose layout is T23's, read the same.
 
 Test access
 -----------
@@ -311,7 +311,7 @@ Clock insertion
 
 The table gives the earliest and the latest ``clk`` and ``tck`` arrival at the
 block's sinks (registers, latches and RAM clock pins) behind its clock pin, from the
-routed netlists and SPEF of release 1.0 (runs L26 and T23) without derate. The inputs are driven by
+routed netlists and SPEF of release 1.0 (runs L27 and T24) without derate. The inputs are driven by
 ``sg13g2_buf_4``, whose own delay is included (about 0.2 ns at slow). The earliest
 ``clk`` sinks are the RAM clock pins, which hang one buffer after the root. In the
 top the latest ``clk`` sinks are the lanes' registers.
@@ -324,17 +324,17 @@ top the latest ``clk`` sinks are the lanes' registers.
      - slow, latest
      - fast, earliest
      - fast, latest
-   * - ``destage_lane`` ``clk`` (L26)
+   * - ``destage_lane`` ``clk`` (L27)
      - 1.144
      - 3.308
      - 0.565
      - 1.421
-   * - ``destage_top`` ``clk`` (T23)
+   * - ``destage_top`` ``clk`` (T24)
      - 1.423
      - 4.485
      - 0.638
      - 1.978
-   * - ``destage_top`` ``tck`` (T23)
+   * - ``destage_top`` ``tck`` (T24)
      - 1.304
      - 1.404
      - 0.591
@@ -512,16 +512,16 @@ database, differed by at most 0.254 ns at slow. The tolerance leaves 0.05 ns abo
 that and still catches a single arc 1 ns out, as ``make handoff-check-fault`` shows
 on a lane view with ``lane_ready`` 1 ns late (view less netlist -0.892 ns).
 
-.. list-table:: Run of ``make handoff-check`` on L26 and T23, in the release run (102 s)
+.. list-table:: Run of ``make handoff-check`` on L27 and T24, in the release run (93 s)
    :header-rows: 1
 
    * - level
      - largest view less netlist on slack, slow / fast (ns)
      - result
-   * - ``destage_lane`` (L26)
+   * - ``destage_lane`` (L27)
      - 0.110 / 0.024
      - 72 group rows and 8 insertions pass
-   * - ``destage_top`` (T23)
+   * - ``destage_top`` (T24)
      - 0.249 / 0.091
      - 128 group rows and 16 insertions pass; latest ``clk`` 4.432 ns in the
        view against 4.485 ns in the netlist at slow
@@ -530,12 +530,12 @@ Three limits of the views follow from these runs:
 
 - In the first run the top's views, written afresh from T21 by hand, ended their
   ``max_clock_tree_path`` at the lanes' clock pins and understated the latest
-  ``clk`` insertion by 3.07 ns at slow. The views of T23 that ``make top-views``
+  ``clk`` insertion by 3.07 ns at slow. The views of T24 that ``make top-views``
   writes give it within 0.06 ns. A chip that balances its tree should still take
   the table under Clock insertion.
 - The views carry no OCV. With the 5% derate on both sides the view reads up to
-  0.42 ns optimistic on hold at slow in the top (0.26 ns in the lane, T23 and
-  L26), because the insertion inside its checks is not derated.
+  0.42 ns optimistic on hold at slow in the top (0.26 ns in the lane, T24 and
+  L27), because the insertion inside its checks is not derated.
 - The views are written in the functional mode. ``rst_n``, ``trst_n`` and
   ``power_fault`` are bounded with ``-ignore_clock_latency``, which a check inside
   the view cannot follow, so their view figures read the insertion higher and are
@@ -550,13 +550,14 @@ insertion.
 Open
 ----
 
-Release 1.0 (runs L26 and T23) is routed to GDS on the present outline. The lane
-is signed off. The top passes every check of the sign-off command and is open on the
-locked die area goal alone, which is 16.57 um2 below the outline that it names.
-Flat timing of the whole die passes, with 0.739 ns of register skew at the slow
-corner against 0.8. These items are open:
+Release 1.0 (runs L27 and T24) is routed to GDS on the present outline, and both
+levels are signed off, also as release runs. Flat timing of the whole die passes,
+with 0.739 ns of register skew at the slow corner against 0.8. These items are
+open:
 
-- The locked die area goal (a row of ``signoff/pending``).
+- Four clock nets of the routed lane cross a RAM channel (listed misses of
+  ``make clock-channels``, see the specification's clocking section). Their fix
+  waits for the next layout.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field.
 

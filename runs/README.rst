@@ -464,7 +464,7 @@ every run used 8 threads.
      - +0.020
      - 0
      - 0
-     - release 1.0 from a clean checkout; repeats L25 exactly
+     - first release run at 3577950 (its lane passed); repeats L25 exactly
    * - T23, release_1_0_first_run.rst
      - top
      - full sign-off, SIGNOFF OPEN (die area goal); release run FAIL on that goal
@@ -473,7 +473,25 @@ every run used 8 threads.
      - +0.032
      - 0
      - 0
-     - release 1.0; port skew 0.161 ns after the ECO's late port register move; utilization 56.03%; flat skew 0.739 ns
+     - first release run at 3577950, FAIL on the die area goal as the lock then read it; port skew 0.161 ns after the ECO's late port register move; utilization 56.03%; flat skew 0.739 ns
+   * - L27, release_1_0.rst
+     - lane
+     - full sign-off and release run, SIGNOFF PASS
+     - +0.008
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - release 1.0 at e7ee737; L26's layout exactly
+   * - T24, release_1_0.rst
+     - top
+     - full sign-off and release run, SIGNOFF PASS
+     - +0.450
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - release 1.0 at e7ee737 on the lock's corrected die area goal; T23's layout exactly
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)
@@ -580,5 +598,6 @@ The placed lane of run L3 and the placed top of run T5:
 RAMs are drawn in rose, flops in dark blue, other logic in light blue,
 buffers in green, clock gates in red, Metal5 and TopMetal1 supply straps as
 orange and green outlines. The routed lane of run L26 and the routed top of
-run T23 (release 1.0), drawn from their GDS in the kit's layer colours, are
-``destage_lane_final.png`` and ``destage_top_final.png``.
+run T23, drawn from their GDS in the kit's layer colours, are
+``destage_lane_final.png`` and ``destage_top_final.png``. Release 1.0's runs L27
+and T24 have the same GDS.

@@ -14,7 +14,7 @@ AXI4-Stream, and an IEEE 1149.1 TAP starts memory BIST and scan mode.
 The block is built in IHP SG13G2 at 120 MHz as a top level (`destage_top`) with
 one hardened partition, the lane (`destage_lane`), placed four times.
 
-![routed top level with its four lanes, run T23](runs/destage_top_final.png)
+![routed top level with its four lanes, run T23, whose layout T24 repeats](runs/destage_top_final.png)
 
 The specification is `doc/specification.rst`, the ports, registers and records
 are in `doc/interface.rst`, the integration notes in `doc/integration.rst`, and
@@ -24,17 +24,19 @@ review or a failing test.
 
 ## Targets and results
 
-Release 1.0 is commit `3577950`, built by one `make release` (`make signoff` and the
-release runs of both levels) from a clean checkout of that commit: lane run L26 and
-top run T23, recorded in `runs/release_1_0.rst`, with the sign-off figures in
-`runs/signoff.csv`. The lane is signed off: L26 is SIGNOFF PASS, also as a release
-run. The top passes every check of the command in T23 and is SIGNOFF OPEN on one
-item, the locked die area goal, which is 16.57 um2 below the outline that it names
-(a row of `signoff/pending`). Its release run therefore reads SIGNOFF FAIL on that
-goal alone. Flat timing, scan, the netlist MBIST run, the strict antenna deck, the
-targets script, the hand-off view check and the other own checks pass on that run.
+Release 1.0 is commit `e7ee737`, built by one `make release` (`make signoff` and the
+release runs of both levels) from a clean clone of that commit: lane run L27 and
+top run T24, recorded in `runs/release_1_0.rst`, with the sign-off figures in
+`runs/signoff.csv`. Both levels are signed off: L27 and T24 are SIGNOFF PASS, in
+`make signoff` and as release runs, and `signoff/pending` is empty. Flat timing,
+scan, the netlist MBIST run, the March C- monitors, the strict antenna deck, the
+targets script, the hand-off view check, the clock channel trace and the other own
+checks pass on that run. L27 and T24 are the layouts of L26 and T23 exactly (every
+stage database, netlist, SPEF and GDS compared); L26 and T23 were the first release
+run, at `3577950`, whose top failed on the locked die area goal as it then read
+(`runs/release_1_0_first_run.rst`).
 
-| target | specification | lane (L26) | top (T23) |
+| target | specification | lane (L27) | top (T24) |
 |---|---|---|---|
 | stripe interval | 2,560 cycles at most | 2,560 (bench run `workload`) | 2,560 |
 | read beat to flash word | 9 cycles at most | 5 | 5 |
@@ -60,8 +62,9 @@ targets script, the hand-off view check and the other own checks pass on that ru
 | mutants | 85% and 70% caught | 26 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | power in the sustained window | | 61.7 mW | 296.6 mW, each lane counted with its own |
 
-L26 repeats L25 exactly, stage by stage. T23 differs from T22 from detailed
-placement on, by 2 um of total displacement on the same synthesis.
+L27 repeats L26, and L26 L25, exactly, stage by stage. T24 repeats T23; T23
+differs from T22 from detailed placement on, by 2 um of total displacement on the
+same synthesis.
 
 ## What is closed and what is open
 
@@ -73,14 +76,15 @@ Closed:
   both levels, the four-state Icarus check, and the gate-level scan shift and
   MBIST runs on the routed netlists. Lane mutants 16, 28 and 32 are proven
   equivalent (`make mutant-proofs`).
-- The lane: SIGNOFF PASS in L26, and in its release run.
-- The top: every check of the command passes in T23, the gate-level runs from all
-  four start states among them.
+- The lane: SIGNOFF PASS in L27, and in its release run.
+- The top: SIGNOFF PASS in T24, and in its release run, the gate-level runs from
+  all four start states among them. The lock's die area goal now reads the outline
+  that it names (10,136,117 um2).
 - The top's port skew. In T22 the last register of one top chain hung on a delay
   buffer that the tree stage's balance had put ahead of an early leaf, 514 um from
   the net that fed it, and came 0.540 ns after the port registers' mean. Each ECO
   round now moves a port register over 0.4 ns after that mean, on the extracted
-  wires, to a net of its branch near the mean. T23: 0.161 ns.
+  wires, to a net of its branch near the mean. T23 and T24: 0.161 ns.
 - The lane's clock around its RAM stack: the routed lane's registers spread over
   0.545 ns at sign-off.
 - Flat timing of the four lanes and the top in every mode, with register skew
@@ -166,17 +170,19 @@ the four-state check, the mutant proofs,
 the fault cases of the bench and of those checks (lane 0's and lane 3's march
 without reads for `make mbist-march`), the strict antenna check's
 fault case, the lane through placement with the floorplan check (also on a
-faulty case) and early sign-off of both levels.
+faulty case) and early sign-off of both levels. These run in four groups side by
+side (sign-off and the flow, the sweeps, the bench checks, the mutant proofs).
 
 `make signoff` rebuilds both levels to GDS from the committed files, runs
 `signoff run` on `destage_lane` beside the top's flow and then on `destage_top`
 (every check, mode and corner), and then the project's own checks
 (`make own-checks`, the hand-off views and their check among them). It fails at
-the end if any step failed. A SIGNOFF OPEN verdict does not fail it, so it passed
-in the release run. `make release` runs it and then `signoff run --release` on
-both levels, in which nothing may be open, and writes each step's time to
-`build/release/steps.txt`. At 8 threads the lane's flow took 35 minutes and the
-top's 40 from synthesis, and the whole release run 2 h 36 min (runs L26 and T23).
+the end if any step failed. A SIGNOFF OPEN verdict does not fail it. `make
+release` runs it and then `signoff run --release` on both levels, in which nothing
+may be open, and writes each step's time to `build/release/steps.txt`. At 8
+threads the lane's flow took 35 minutes and the top's 40 from synthesis, and the
+whole release run 2 h 36 min (runs L26 and T23, the machine to itself); release
+1.0's run took 2 h 59 min, with CI runs beside its lane flow (runs L27 and T24).
 
 | target | what it does |
 |---|---|
