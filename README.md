@@ -171,7 +171,8 @@ the fault cases of the bench and of those checks (lane 0's and lane 3's march
 without reads for `make mbist-march`), the strict antenna check's
 fault case, the lane through placement with the floorplan check (also on a
 faulty case) and early sign-off of both levels. These run in four groups side by
-side (sign-off and the flow, the sweeps, the bench checks, the mutant proofs).
+side (sign-off and the flow, the sweeps, the bench checks, the mutant proofs),
+and took 456 s from a fresh clone with an empty HOME at commit `4e6cbd5`.
 
 `make signoff` rebuilds both levels to GDS from the committed files, runs
 `signoff run` on `destage_lane` beside the top's flow and then on `destage_top`
