@@ -97,13 +97,24 @@ top-check: $(TOP)/placed.odb $(LANE)/placed.odb
 	  exit $${PIPESTATUS[0]}
 
 # TIMING VIEWS AND ABSTRACT OF THE TOP
-# One corner a session; the slow session also writes the LEF.
+# One corner a session; the slow session also writes the LEF. A second
+# session of the corner, in sta, times the top with the lanes' netlists and
+# puts the clock insertion through the lanes into the view's clock tree paths
+# (flow/destage_top/tree_paths.tcl).
 TOP_VIEW_SDC ?= constraints/destage_top.view.sdc
+LANE_FINAL_TIMING = $(LANE)/final.v $(LANE)/final.spef $(LANE)/final_slow.spef $(LANE)/final_fast.spef
 STAMP_top_views = $(TOP)/final.odb $(TOP)/final.spef $(LANE_VIEWS) $(LANE)/destage_lane_typ.lib $(TOP_VIEW_SDC) \
-                  $(SDC_FILES_destage_top) flow/destage_top/views.tcl $(FLOW_TCL)
-$(BUILD)/stamps/top_views.sha: $(TOP)/final.odb $(LANE_VIEWS) $(LANE)/destage_lane_typ.lib
+                  $(SDC_FILES_destage_top) flow/destage_top/views.tcl flow/destage_top/tree_paths.tcl $(FLOW_TCL) \
+                  $(LANE_FINAL_TIMING)
+$(BUILD)/stamps/top_views.sha: $(TOP)/final.odb $(LANE_VIEWS) $(LANE)/destage_lane_typ.lib $(LANE_FINAL_TIMING)
 $(TOP)/destage_top_%.lib: $(BUILD)/stamps/top_views.sha
 	$(call run_stage,destage_top,flow/destage_top/views.tcl,7_views_$*,VIEW_SDC_FILE=$(TOP_VIEW_SDC) CORNER=$* VIEW_DIR=$(TOP))
+	@echo "sta flow/destage_top/tree_paths.tcl > $(TOP)/logs/7_tree_paths_$*.log"
+	@cd $(ROOT) && CORNER=$* BUILD_DIR=$(TOP) LANE_DIR=$(LANE) VIEW_DIR=$(TOP) VIEW_SDC_FILE=$(TOP_VIEW_SDC) \
+	  /usr/bin/time -f "7_tree_paths_$*: %e s elapsed, %M kB" -o $(TOP)/logs/7_tree_paths_$*.time \
+	  sta -no_init -exit flow/destage_top/tree_paths.tcl > $(TOP)/logs/7_tree_paths_$*.log 2>&1 \
+	  || { tail -n 20 $(TOP)/logs/7_tree_paths_$*.log; exit 1; }
+	@grep "^tree_paths" $(TOP)/logs/7_tree_paths_$*.log
 $(TOP)/destage_top.lef: $(TOP)/destage_top_slow.lib
 .PHONY: top-views
 top-views: $(TOP)/destage_top_slow.lib $(TOP)/destage_top_typ.lib $(TOP)/destage_top_fast.lib
