@@ -9,6 +9,7 @@
 # date lines are left out of the comparison. A file that is in one build and
 # not in the other, or a tool that fails, is reported and fails the script.
 # One line a file goes to OUT/compare.txt: same, differs or missing.
+# COMPARE_LEVELS limits the levels, COMPARE_JOBS the sessions at once (4).
 set -u
 a=$(realpath "$1")
 b=$(realpath "$2")
@@ -16,7 +17,7 @@ out=$(realpath -m "$3")
 mkdir -p "$out"
 : > "$out/compare.txt"
 status=0
-levels="destage_lane destage_top"
+levels=${COMPARE_LEVELS:-destage_lane destage_top}
 
 # Stage databases as DEF, four sessions at a time.
 jobs=$out/def_jobs.txt
@@ -35,7 +36,7 @@ cat > "$out/write_def.tcl" <<'EOF'
 read_db $::env(ODB)
 write_def $::env(DEF)
 EOF
-xargs -P 4 -L 1 sh -c 'if [ -f "$0" ]; then ODB=$0 DEF=$1 openroad -no_init -threads 1 -exit '"$out"'/write_def.tcl > "$1.log" 2>&1 || echo "openroad failed on $0" >> "$1.log"; fi' < "$jobs"
+xargs -P ${COMPARE_JOBS:-4} -L 1 sh -c 'if [ -f "$0" ]; then ODB=$0 DEF=$1 openroad -no_init -threads 1 -exit '"$out"'/write_def.tcl > "$1.log" 2>&1 || echo "openroad failed on $0" >> "$1.log"; fi' < "$jobs"
 
 # Text files minus their date lines.
 strip() {
