@@ -98,9 +98,9 @@ Power
   bar. Sign-off assumes them at the positions below, at a tenth, three tenths,
   half, seven tenths and nine tenths of the die's width, and the static drop
   figures hold only for taps there.
-- The block draws nothing on TopMetal2. The GDS of run T24 has no shape on GDS
-  layer 134 (TopMetal2) against 50,096 on layer 126 (TopMetal1), and the lane's
-  GDS of run L27 none against 5,192. Neither LEF has a TopMetal2 pin or
+- The block draws nothing on TopMetal2. The GDS of run T29 (release 1.1) has no
+  shape on GDS layer 134 (TopMetal2) against 50,107 on layer 126 (TopMetal1), and
+  the lane's GDS of run L32 none against 5,192. Neither LEF has a TopMetal2 pin or
   obstruction. ``make handoff-check`` counts the shapes again on every run.
 - The chip's TopMetal2 must keep 5 um between lines where one is wider than 5 um and
   they run side by side for over 50 um (the kit's TM2.bR), straps and rings
@@ -109,6 +109,43 @@ Power
   counted from the taps and is used up inside the block (1.1% in the top and 0.5% in
   the lane at sustained power). The drop in the chip's grid up to the taps is the
   chip's own budget.
+
+Sustained power
+---------------
+
+Sign-off's power check of release 1.1 (runs L32 and T29) reads 266.5 mW for
+``destage_top`` in the sustained window of the workload, each lane counted at its
+own 58.3 mW. That is the draw that the recorder's hold-up battery must supply while
+all four lanes stream. Release 1.0 read 296.6 mW.
+
+.. list-table:: Sustained power of release 1.1 by sign-off's groups (mW)
+   :header-rows: 1
+
+   * - group
+     - ``destage_lane`` (L32)
+     - ``destage_top`` own (T29)
+   * - clock
+     - 12.657
+     - 9.742
+   * - sequential
+     - 12.328
+     - 9.409
+   * - combinational
+     - 9.005
+     - 14.100
+   * - RAMs
+     - 24.291
+     - 0.087
+   * - total
+     - 58.281
+     - 33.338 (266.464 with the four lanes)
+
+A lane's RAMs are its four parity RAMs (6.07 mW each). The top's own RAM figure
+is that of its sort and log RAMs, which sustained destage hardly uses. The battery
+is best sized by the sustained window, since the whole workload run averages about
+7% less (an estimate). The clock gates that lowered the figure stop a bank's clock
+only in the cycles in which it keeps its value (the specification's Clocks section),
+so a workload that loads those banks more often draws more in the clock group.
 
 Power feed points
 -----------------
@@ -231,7 +268,10 @@ position. In the solver's mesh each strap joins its bar, and no TopMetal1 segmen
 of either rail is longer than 20 um, so the fault that the lane showed with a
 square on a strap's end is absent here. The sign-off ir run at commit ``1398447``
 on run T23's layout read 0.490% on VDD and 0.355% on VSS, and release 1.0's run
-T24, whose layout is T23's, read the same.
+T24, whose layout is T23's, read the same. Release 1.1 builds the top's floorplan
+and grid with the same scripts as release 1.0, ``make handoff-check`` reads the same
+two bars from T29's LEF, and sign-off's ir run of T29 reads 0.461% on VDD and
+0.311% on VSS at its lower power.
 
 Test access
 -----------
@@ -311,10 +351,13 @@ Clock insertion
 
 The table gives the earliest and the latest ``clk`` and ``tck`` arrival at the
 block's sinks (registers, latches and RAM clock pins) behind its clock pin, from the
-routed netlists and SPEF of release 1.0 (runs L27 and T24) without derate. The inputs are driven by
-``sg13g2_buf_4``, whose own delay is included (about 0.2 ns at slow). The earliest
-``clk`` sinks are the RAM clock pins, which hang one buffer after the root. In the
-top the latest ``clk`` sinks are the lanes' registers.
+routed netlists and SPEF of release 1.1 (runs L32 and T29) without derate, as
+``make handoff-check`` reads them, the top with its four lanes' netlists. The
+inputs are driven by ``sg13g2_buf_4``, whose own delay is included (about 0.2 ns
+at slow). The earliest ``clk`` sinks are RAM clock pins: in the lane its parity
+RAMs, which hang one buffer after the root, and in the top the parity RAMs of the
+lanes, since the top's tree clocks the lanes' pins early. The latest ``clk`` sink of
+the top is one of its own registers.
 
 .. list-table:: Insertion delay by corner (ns)
    :header-rows: 1
@@ -324,26 +367,47 @@ top the latest ``clk`` sinks are the lanes' registers.
      - slow, latest
      - fast, earliest
      - fast, latest
-   * - ``destage_lane`` ``clk`` (L27)
-     - 1.144
-     - 3.308
-     - 0.565
-     - 1.421
-   * - ``destage_top`` ``clk`` (T24)
-     - 1.423
-     - 4.485
-     - 0.638
-     - 1.978
-   * - ``destage_top`` ``tck`` (T24)
-     - 1.304
-     - 1.404
-     - 0.591
-     - 0.633
+   * - ``destage_lane`` ``clk`` (L32)
+     - 0.990
+     - 3.462
+     - 0.450
+     - 1.426
+   * - ``destage_top`` ``clk`` (T29)
+     - 1.812
+     - 4.632
+     - 0.881
+     - 1.967
+   * - ``destage_top`` ``tck`` (T29)
+     - 1.306
+     - 1.402
+     - 0.580
+     - 0.611
 
 The port budgets count from the block's mean register arrival, so the chip's
 registers on these ports must be clocked that much later than the block's clock pin.
 The lane's ``.latency`` files give that mean for the lane. For the top, flat timing
 reads it from the routed die.
+
+.. list-table:: ``clk`` arrival at the lane's 5,379 registers from its clock port, as the ``.latency`` files of L32 give it (ns)
+   :header-rows: 1
+
+   * - corner
+     - mean
+     - earliest
+     - latest
+   * - slow
+     - 3.101
+     - 2.800
+     - 3.413
+   * - typical
+     - 1.941
+     - 1.757
+     - 2.128
+   * - fast
+     - 1.304
+     - 1.176
+     - 1.415
+
 
 Read port latency
 -----------------
@@ -512,30 +576,39 @@ database, differed by at most 0.254 ns at slow. The tolerance leaves 0.05 ns abo
 that and still catches a single arc 1 ns out, as ``make handoff-check-fault`` shows
 on a lane view with ``lane_ready`` 1 ns late (view less netlist -0.892 ns).
 
-.. list-table:: Run of ``make handoff-check`` on L27 and T24, in the release run (93 s)
+.. list-table:: Run of ``make handoff-check`` on L32 and T29, in the release run of release 1.1
    :header-rows: 1
 
    * - level
      - largest view less netlist on slack, slow / fast (ns)
      - result
-   * - ``destage_lane`` (L27)
-     - 0.110 / 0.024
+   * - ``destage_lane`` (L32)
+     - 0.110 / 0.021
      - 72 group rows and 8 insertions pass
-   * - ``destage_top`` (T24)
-     - 0.249 / 0.091
-     - 128 group rows and 16 insertions pass; latest ``clk`` 4.432 ns in the
-       view against 4.485 ns in the netlist at slow
+   * - ``destage_top`` (T29)
+     - 0.253 / 0.091
+     - 128 group rows and 16 insertions pass; ``clk`` insertion 1.748 to 4.579 ns
+       in the view against 1.812 to 4.632 ns in the netlist at slow
 
-Three limits of the views follow from these runs:
+Four limits of the views follow from these runs:
 
 - In the first run the top's views, written afresh from T21 by hand, ended their
   ``max_clock_tree_path`` at the lanes' clock pins and understated the latest
   ``clk`` insertion by 3.07 ns at slow. The views of T24 that ``make top-views``
   writes give it within 0.06 ns. A chip that balances its tree should still take
   the table under Clock insertion.
+- ``write_timing_model`` also ends the ``min_clock_tree_path`` at the lanes' clock
+  pins, and adds no lane tree. In T28 and T29 the top's tree clocks those pins
+  0.82 ns after the port at slow, ahead of every other sink, and the views of T28
+  so written gave 0.931 ns of
+  earliest ``clk`` insertion against 1.812 ns in the netlist, which the check
+  failed. ``make top-views`` therefore times the top with the lanes' netlists and
+  SPEF in a second session per corner (``flow/destage_top/tree_paths.tcl``) and
+  writes the earliest and latest ``clk`` arrival so found into both clock tree
+  paths of the view. Every other arc stays as ``write_timing_model`` wrote it.
 - The views carry no OCV. With the 5% derate on both sides the view reads up to
-  0.42 ns optimistic on hold at slow in the top (0.26 ns in the lane, T24 and
-  L27), because the insertion inside its checks is not derated.
+  0.47 ns optimistic on hold at slow in the top (0.30 ns in the lane, T29 and
+  L32), because the insertion inside its checks is not derated.
 - The views are written in the functional mode. ``rst_n``, ``trst_n`` and
   ``power_fault`` are bounded with ``-ignore_clock_latency``, which a check inside
   the view cannot follow, so their view figures read the insertion higher and are
@@ -550,14 +623,11 @@ insertion.
 Open
 ----
 
-Release 1.0 (runs L27 and T24) is routed to GDS on the present outline, and both
+Release 1.1 (runs L32 and T29) is routed to GDS on the present outline, and both
 levels are signed off, also as release runs. Flat timing of the whole die passes,
-with 0.739 ns of register skew at the slow corner against 0.8. These items are
-open:
+with 0.769 ns of register skew at the slow corner against 0.8, and no clock net of
+the routed lane crosses a RAM channel (``make clock-channels``). This item is open:
 
-- Four clock nets of the routed lane cross a RAM channel (listed misses of
-  ``make clock-channels``, see the specification's clocking section). Their fix
-  waits for the next layout.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field.
 

@@ -573,6 +573,24 @@ every run used 8 threads.
      - 0
      - 0
      - attempt 3 on L31; 494,791 um2 of cells; 266.464 mW
+   * - L32, release_1_1.rst
+     - lane
+     - full sign-off and release run, SIGNOFF PASS
+     - +0.084
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - release 1.1 at b9c7561; L31's layout exactly
+   * - T29, release_1_1.rst
+     - top
+     - full sign-off and release run, SIGNOFF PASS
+     - +0.252
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - release 1.1 at b9c7561; T28's layout exactly; 266.464 mW
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)
@@ -678,7 +696,6 @@ The placed lane of run L3 and the placed top of run T5:
 
 RAMs are drawn in rose, flops in dark blue, other logic in light blue,
 buffers in green, clock gates in red, Metal5 and TopMetal1 supply straps as
-orange and green outlines. The routed lane of run L26 and the routed top of
-run T23, drawn from their GDS in the kit's layer colours, are
-``destage_lane_final.png`` and ``destage_top_final.png``. Release 1.0's runs L27
-and T24 have the same GDS.
+orange and green outlines. The routed lane of run L32 and the routed top of
+run T29 (release 1.1), drawn from their GDS in the kit's layer colours, are
+``destage_lane_final.png`` and ``destage_top_final.png``.

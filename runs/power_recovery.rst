@@ -1,10 +1,10 @@
-Power at sustained destage: runs L28 to L29 and T25 to T26
+Power at sustained destage: runs L28 to L31 and T25 to T28
 ==========================================================
 
 Release 1.0 (runs L27 and T24) draws 296.602 mW in sign-off's power check of
 ``destage_top``. The check simulates the bench's ``workload`` run on the final
 netlist with extracted parasitics, at the typical corner, and averages over the
-sustained window that the run prints (52,767 to 378,110 ns), in which all four
+sustained window that the run prints (52,767 to 378,109 ns), in which all four
 lanes stream. Each lane counts at the power of its own sign-off run, 61.718 mW in
 L27, so the top's own logic and RAMs drew 49.729 mW. The aim was 266.9 mW or less,
 10% below release 1.0, with every other target kept.
@@ -444,11 +444,39 @@ against 0.8 at the slow corner::
     top           3526     3.951     4.494     0.543
     u_lane3       5380     3.725     4.309     0.584
     all          25046     3.725     4.494     0.769
-What was not run
-----------------
 
-Of the own checks, only ``make flat-sta`` and ``make clock-channels`` (on L29)
-ran on these layouts. Scan shift, the netlist MBIST run, the hand-off views and their check,
-the strict antenna deck and the targets script did not, and no release run was
-made. ``make ci`` (the CI command) passed at ``4db0353`` in 588 s from a clean
-clone with an empty HOME, with a sign-off run sharing the machine.
+Own checks on L31 and T28
+-------------------------
+
+The own checks that read the layout were run on L31 and T28 at ``02aa534``, each
+as its make target, before the release run:
+
+- ``make scan-shift-lane`` and ``make scan-shift``: every chain passes, 8 lane
+  chains of 672 and 673 elements and 32 top chains of 782 and 783.
+- ``make chain-lists`` passes; ``make mbist-netlist`` passes its three runs (fail
+  bits 00000, 01000 and 00002) in 10,314 cycles.
+- ``make targets``: 16 pass and 1 not applicable; utilization 56.51%, IR at 1.25
+  times sustained power 0.977% on VDD and 0.826% on VSS, hold buffers 7.36% of the
+  lane's cell area and 2.77% of the top's.
+- ``make strict-antenna``: both levels pass, with 16 items (top) and 8 (lane)
+  standing within the allowance of 220.
+- ``make clock-channels`` passes on L31: 3,884 clock nets, none across a channel.
+- ``make handoff-check`` failed. The lanes' views passed, but the top's views gave
+  0.931 ns of earliest ``clk`` insertion at slow against 1.812 ns in the netlist
+  (0.463 against 0.881 ns at fast), over the tolerance of 0.15 ns, in every mode.
+  ``write_timing_model`` ends the top's ``min_clock_tree_path`` at the lanes' clock
+  pins, which T28's tree clocks 0.82 ns after the port, ahead of every other sink,
+  and adds no lane tree. In T24, whose earliest sinks were RAM clock pins at
+  1.423 ns, the view's figure was within the tolerance. Since ``b9c7561`` a second session per corner
+  (``flow/destage_top/tree_paths.tcl``) times the top with the lanes' netlists and
+  writes the earliest and latest ``clk`` arrival into the view's clock tree paths:
+  1.644 ns (was 0.816) at slow. ``make handoff-check`` on T28 with those views
+  passes: 200 port group rows and 24 insertions, ``clk`` within 0.064 ns. Its
+  fault case fails as it must.
+- The fault cases of scan shift (both), chain lists, the netlist MBIST run,
+  targets (10 of 10 caught), flat timing (3 of 3) and the clock channel trace
+  fail as they must on these layouts.
+
+The first release run, at ``8ee469b``, was stopped during the lane's detailed
+routing once the hand-off check was seen to fail; the release was made again at
+``b9c7561`` (``runs/release_1_1.rst``).

@@ -14,73 +14,65 @@ AXI4-Stream, and an IEEE 1149.1 TAP starts memory BIST and scan mode.
 The block is built in IHP SG13G2 at 120 MHz as a top level (`destage_top`) with
 one hardened partition, the lane (`destage_lane`), placed four times.
 
-![routed top level with its four lanes, run T23, whose layout T24 repeats](runs/destage_top_final.png)
+![routed top level with its four lanes, run T29 of release 1.1](runs/destage_top_final.png)
 
 The specification is `doc/specification.rst`, the ports, registers and records
 are in `doc/interface.rst`, the integration notes in `doc/integration.rst`, and
 the review findings with their tests are in `doc/design_review.rst`. The RTL is
 frozen (see the specification): later RTL changes need a reason from a report, a
-review or a failing test. Since release 1.0 the RTL has clock gates for power at
-sustained destage, for the reason and with the review that `runs/power_recovery.rst`
-and `doc/design_review.rst` give. Attempt 3's layout (runs L31 and T28, at `02aa534`)
-gives SIGNOFF PASS at both levels but has not been released (see Power at
-sustained destage below).
+review or a failing test. Release 1.1 adds clock gates for power at sustained
+destage, for the reason and with the review that `runs/power_recovery.rst` and
+`doc/design_review.rst` give.
 
 ## Targets and results
 
-The table is release 1.0's, the last release. Release 1.0 is commit `e7ee737`, built by one `make release` (`make signoff` and the
-release runs of both levels) from a clean clone of that commit: lane run L27 and
-top run T24, recorded in `runs/release_1_0.rst`, with the sign-off figures in
-`runs/signoff.csv`. Both levels are signed off: L27 and T24 are SIGNOFF PASS, in
-`make signoff` and as release runs, and the pending list was empty. Flat timing,
-scan, the netlist MBIST run, the March C- monitors, the strict antenna deck, the
-targets script, the hand-off view check, the clock channel trace and the other own
-checks pass on that run. L27 and T24 are the layouts of L26 and T23 exactly (every
-stage database, netlist, SPEF and GDS compared); L26 and T23 were the first release
-run, at `3577950`, whose top failed on the locked die area goal as it then read
-(`runs/release_1_0_first_run.rst`).
+The table is release 1.1's, the last release. Release 1.1 is commit `b9c7561`,
+built by one `make release` (`make signoff` and the release runs of both levels)
+from a clean clone of that commit: lane run L32 and top run T29, recorded in
+`runs/release_1_1.rst`. L32 and T29 repeat attempt 3's runs L31 and T28, whose
+figures `runs/signoff.csv` holds. Both levels are signed off: L32 and T29 are
+SIGNOFF PASS, in `make signoff` and as release runs, and `tb/pending` was empty.
+Flat timing, scan, the netlist MBIST run, the March C- monitors, the strict
+antenna deck, the targets script, the hand-off view check, the clock channel
+trace and the other own checks pass on that run, and each fault case fails as it
+must. Release 1.0's table is in `runs/release_1_0.rst`.
 
-| target | specification | lane (L27) | top (T24) |
+| target | specification | lane (L32) | top (T29) |
 |---|---|---|---|
 | stripe interval | 2,560 cycles at most | 2,560 (bench run `workload`) | 2,560 |
 | read beat to flash word | 9 cycles at most | 5 | 5 |
-| setup, slow corner, func and mbist | 0 ns or better | +0.008 ns | +0.450 ns |
-| setup, slow corner, shift and capture | 0 ns or better | +0.879 ns | +1.582 ns |
-| hold, fast corner, every mode | 0 ns or better | +0.020 ns | +0.032 ns |
+| setup, slow corner, func and mbist | 0 ns or better | +0.084 ns | +0.252 ns |
+| setup, slow corner, shift and capture | 0 ns or better | +0.718 ns | +1.664 ns |
+| hold, fast corner, every mode | 0 ns or better | +0.033 ns | +0.025 ns |
 | DRC and LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass |
 | routing and antennas | clean | 0 router violations, no antenna fault | 0 router violations, no antenna fault |
-| strict antenna deck | ratio 220 at most | nothing over (20 items within it) | nothing over (20 items within it) |
+| strict antenna deck | ratio 220 at most | nothing over (8 items within it) | nothing over (16 items within it) |
 | slew, capacitance, fanout | Liberty's limits | pass | pass |
-| clock pin slew, typical corner | 150 ps at most | 128.3 ps | 65.4 ps |
-| port registers' clock spread, slow corner | 0.5 ns from their mean | 0.177 ns | 0.161 ns |
-| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.342% VDD, 0.363% VSS | 0.490% VDD, 0.355% VSS |
-| IR drop per rail at 1.25 times sustained power, five taps | 2% | | 1.039% VDD, 0.897% VSS, lane and top added (`make targets`) |
-| utilization, all cells and RAMs over the top's core | 56% | 61% of the lane's own core | 56.03% (`make targets`) |
+| clock pin slew, typical corner | 150 ps at most | 53.7 ps | 75.5 ps |
+| port registers' clock spread, slow corner | 0.5 ns from their mean | 0.232 ns | 0.296 ns |
+| static IR drop at sustained power | lane 0.5%, top 1.1% | 0.321% VDD, 0.350% VSS | 0.461% VDD, 0.311% VSS |
+| IR drop per rail at 1.25 times sustained power, five taps | 2% | | 0.977% VDD, 0.826% VSS, lane and top added (`make targets`) |
+| hold buffers | under 10% of cell area | 7.36% | 2.77% (`make targets`) |
+| utilization, all cells and RAMs over the top's core | 56% | 61.5% of the lane's own core | 56.51% (`make targets`) |
 | outline | near 1.6:1, channels 40 um at most | 980.16 x 2,101.68 um | 4,014.24 x 2,525.04 um (1.59:1), channels 24.48 um |
 | die area (locked goal) | 10,136,117 um2 at most | | 10,136,116.57 um2, the outline of RTL freeze |
 | scan | 32 chains within 2%, no stitch over 150 um but at a lockup latch | 8 chains of 672 and 673 (`make scan-shift-lane`) | 32 chains of 780 to 782 flops (0.26% apart), through the lanes first (`make scan-shift`) |
 | memory BIST through the TAP, final netlist | 40,000 cycles at most, 19 fail bits | | all bits clear, planted faults read back at their bits, 10,314 cycles (`make mbist-netlist`) |
-| clock skew across lanes and top | 0.8 ns | | 0.739 ns slow, 0.323 ns fast (`make flat-sta`) |
-| flat timing of lanes and top | 0 ns or better | | setup +0.300 ns, hold +0.007 ns (`make flat-sta`) |
-| coverage | 90% of lines and branches | 99.3%, 99.4% | 99.0%, 98.2% |
-| mutants | 85% and 70% caught | 26 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| power in the sustained window | | 61.7 mW | 296.6 mW, each lane counted with its own |
+| clock skew across lanes and top | 0.8 ns | | 0.769 ns slow, 0.331 ns fast (`make flat-sta`) |
+| flat timing of lanes and top | 0 ns or better | | setup +0.184 ns, hold +0.019 ns (`make flat-sta`) |
+| coverage | 90% of lines and branches | 99.3%, 99.4% | 99.1%, 98.0% |
+| mutants | 85% and 70% caught | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| power in the sustained window | 266.9 mW at the top (release 1.0 less 10%) | 58.3 mW | 266.5 mW, each lane counted with its own |
 
-L27 repeats L26, and L26 L25, exactly, stage by stage. T24 repeats T23; T23
-differs from T22 from detailed placement on, by 2 um of total displacement on the
-same synthesis.
+## Power at sustained destage
 
-## Power at sustained destage (since release 1.0, not yet released)
+Sign-off's power check of release 1.0 read 296.6 mW for `destage_top`, each lane
+counted at its own 61.7 mW. Release 1.1 aimed at 10% less, 266.9 mW or below, with
+every other target kept, and reads 266.464 mW (-10.16%). The breakdown by group and
+the runs are in `runs/power_recovery.rst`. Three attempts went through sign-off;
+release 1.1 is attempt 3 made again from a clean clone.
 
-Sign-off's power check of release 1.0 reads 296.6 mW for `destage_top`, each lane
-counted at its own 61.7 mW. The aim is 10% less, 266.9 mW or below, with every
-other target kept, and then release 1.1. The breakdown by group and the runs are in
-`runs/power_recovery.rst`. Three attempts have been through sign-off. Attempt 3
-(L31, T28) reads 266.464 mW, 10.16% below release 1.0, and both levels give
-SIGNOFF PASS in `signoff run`, with their figures recorded in `runs/signoff.csv`.
-Release 1.1 is not made yet: it is the next `make release`, from a clean clone.
-
-| | release 1.0 (L27, T24) | attempt 1 (L29, T26, `5b6b17c`) | attempt 2 (L30, T27, `46bdc3f`) | attempt 3 (L31, T28, `02aa534`) |
+| | release 1.0 (L27, T24) | attempt 1 (L29, T26, `5b6b17c`) | attempt 2 (L30, T27, `46bdc3f`) | attempt 3 (L31, T28, `02aa534`) and release 1.1 (L32, T29, `b9c7561`) |
 |---|---|---|---|---|
 | what changed | | clock gates on 349 lane and 1,224 top register bits; idle and channel-crossing clock buffers; top leaves of buf_8 | and delay, balance and leaf-split cells made smaller; top tree of buf_8 | and a delay in front of each clock gate whose registers come early |
 | lane power | 61.718 mW | 61.344 mW | 58.870 mW | 58.281 mW |
@@ -91,7 +83,7 @@ Release 1.1 is not made yet: it is the next `make release`, from a clean clone.
 | lane port skew, slow | 0.177 ns | 0.420 ns | 0.519 ns, over 0.5 | 0.232 ns |
 | flat register skew, slow | 0.739 ns | 1.067 ns, over 0.8 | 1.127 ns, over 0.8; flat hold -0.0002 ns at the fast corner | 0.769 ns; flat setup +0.184 ns, hold +0.019 ns |
 | lane and top IR drop, worst rail | 0.363%, 0.490% | 0.401%, 0.486% | 0.361%, 0.471% | 0.350%, 0.461% |
-| sign-off verdicts | PASS, PASS | lane FAIL on `record` only; top FAIL on `levels` and `record` | lane FAIL on `clocks` (port skew) and `record`; top FAIL on `levels` and `record` | PASS, PASS (`--record`) |
+| sign-off verdicts | PASS, PASS | lane FAIL on `record` only; top FAIL on `levels` and `record` | lane FAIL on `clocks` (port skew) and `record`; top FAIL on `levels` and `record` | PASS, PASS, and PASS as release runs |
 
 In attempts 1 and 2, `record` failed because `runs/signoff.csv` then held release
 1.0's figures, and `levels` on the lane's run.
@@ -100,7 +92,11 @@ and `runs/destage_top_T27.png`.
 
 ## What is closed and what is open
 
-Since release 1.0, closed:
+At release 1.1 (`b9c7561`), closed:
+- Release 1.1 itself: one `make release` from a clean clone, L32 and T29 SIGNOFF
+  PASS in `make signoff` and as release runs, every own check passing and each
+  fault case failing as it must, in 2 h 42 min (`runs/release_1_1.rst`). Its
+  layouts are attempt 3's (L31, T28) file for file.
 - The bench is locked as it stood at release 1.0 (every file under `tb/` and
   `model/destage_ref_pkg.sv`). Open items now stand in `tb/pending`, which is
   empty; `signoff/pending` is gone. `signoff run --only lock` passes on both
@@ -113,20 +109,21 @@ Since release 1.0, closed:
   bench passing unchanged, coverage and mutants at their bars, and two new checks:
   `make random-start` (the bench from random power-up states) and
   `make survivor-tests` (survivors 1 and 30 of the top's mutant draw).
+- The power aim: release 1.1 reads 266.464 mW against 266.9, with every target of
+  release 1.0 kept (the table above). The IR drop fell with the power: at 1.25 times
+  sustained power, from 1.039% to 0.977% on VDD and from 0.897% to 0.826% on VSS.
 - The lane's clock nets no longer cross a RAM channel: `make clock-channels`
-  passes on L29 with `tests/clock_channels.misses` empty.
+  passes on L32 with `tests/clock_channels.misses` empty.
+- The top's Liberty views give the clock insertion through the lanes
+  (`flow/destage_top/tree_paths.tcl`). Written by `write_timing_model` alone, T28's
+  views gave 0.931 ns of earliest `clk` insertion at slow against 1.812 ns in the
+  netlist, and `make handoff-check` failed on them.
 
-- The power aim: attempt 3 (L31, T28) reads 266.464 mW against 266.9, and both
-  levels give SIGNOFF PASS with their figures recorded in `runs/signoff.csv`.
-
-Since release 1.0, open:
-- Release 1.1: one `make release` from a clean clone of this checkout, which
-  should repeat L31 and T28.
-- The own checks other than flat timing (which passes on T28 with 0.769 ns of register skew) and the clock channel trace
-  (on L29) have not run on the new layouts: scan shift, the netlist MBIST run, the
-  hand-off views and their check, the strict antenna deck and the targets script
-  run in the release's `make signoff`.
-- The margin under the power aim is 0.44 mW.
+At release 1.1, open:
+- At the built egress depth of 10, a 22-cycle memory makes one lane's flash
+  stream idle for 2 cycles, a listed miss of the depth sweep, as in release 1.0.
+- The chip has to confirm the reset length of its read interconnect and memory,
+  and choose the `IDCODE` manufacturer field (`doc/integration.rst`).
 
 At release 1.0 (`e7ee737`), closed:
 - RTL of both levels, frozen; `EGRESS_DEPTH` 10. One change since the freeze, for
@@ -181,7 +178,7 @@ At release 1.0, open:
   stream idle for 2 cycles, a listed miss of the depth sweep.
 - Four clock nets of the routed lane crossed a RAM channel (fixed since, above).
 
-Weaknesses written down since release 1.0:
+Weaknesses written down at release 1.1:
 - `make random-start` reaches a reset that stays low from power-up only from
   seeds whose random state starts a reset synchronizer and `test_mode` at 0; the
   five seeds were chosen for that with Verilator 5.046 and may need choosing again
@@ -191,6 +188,17 @@ Weaknesses written down since release 1.0:
   macro; `tests/survivors.mk` repeats the proof loop of the mutant proofs.
 - The clock gate instances in the RTL repeat one four-line pattern, as the
   wrapper requires.
+- The margin under the power aim is 0.44 mW, and the lane's setup margin at the
+  slow corner is +0.084 ns (top +0.252 ns, flat +0.184 ns); flat hold is +0.019 ns
+  at the fast corner, and the register skew 0.769 ns against 0.8.
+- Sign-off's mutant draws of release 1.1 leave three survivors at each level. In
+  the lane, mutant 6 is caught by `make mbist-port-b`, and 16 and 28 are proven
+  equivalent by `make mutant-proofs`, as in release 1.0. In the top, survivors 1
+  and 30 are caught by `make survivor-tests`, and survivor 18, lane 0's march
+  without reads (release 1.0's mutant 17), by `make mbist-march`.
+- The top's clock tree paths in its Liberty views come from a second timing
+  session, not from `write_timing_model`; `make handoff-check` compares them with
+  the netlist and passes within 0.064 ns at slow.
 
 At release 1.0, weaknesses written down:
 - The lane's setup margin is +0.008 ns, on the exit latch of chain 2 to
@@ -238,8 +246,8 @@ fault case, the random-start bench runs and the survivor tests with their fault
 cases, the lane through placement with the floorplan check (also on a
 faulty case) and early sign-off of both levels. These run in four groups side by
 side (sign-off and the flow, the sweeps, the bench checks, the mutant proofs),
-and took 588 s from a fresh clone with an empty HOME at commit `4db0353`, with a
-sign-off run sharing the machine.
+and took 601 s from a fresh clone with an empty HOME at commit `ff75f5a`, with
+release 1.1's `make signoff` sharing the machine.
 
 `make signoff` rebuilds both levels to GDS from the committed files, runs
 `signoff run` on `destage_lane` beside the top's flow and then on `destage_top`
@@ -251,6 +259,8 @@ may be open, and writes each step's time to `build/release/steps.txt`. At 8
 threads the lane's flow took 35 minutes and the top's 40 from synthesis, and the
 whole release run 2 h 36 min (runs L26 and T23, the machine to itself); release
 1.0's run took 2 h 59 min, with CI runs beside its lane flow (runs L27 and T24).
+Release 1.1's took 2 h 42 min (runs L32 and T29): the lane's flow 45 minutes, the
+top's 38, and `make signoff` after the top's flow 79, with one CI run beside it.
 
 | target | what it does |
 |---|---|
@@ -281,7 +291,10 @@ figures are written into `flow/common/procs.tcl`. `scripts/records/worst_paths.p
 writes the worst path of each mode of a sign-off run into `runs/paths/`, and
 `scripts/records/release_tables.py` the tables of a release run's record.
 `scripts/records/power_groups.py` writes a sign-off run's power by group, with
-the largest units, instances and nets of each.
+the largest units, instances and nets of each, `scripts/records/chain_table.py`
+the chain tables of `doc/test.rst` from the chain lists, and
+`scripts/records/compare_builds.sh` compares two build folders stage by stage
+(DEF of every database, netlists, views, SPEF and GDS).
 
 Stages rerun when the content of their inputs changes: a stamp under
 `build/stamps` holds a hash of each stage's inputs.
