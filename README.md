@@ -246,8 +246,9 @@ fault case, the random-start bench runs and the survivor tests with their fault
 cases, the lane through placement with the floorplan check (also on a
 faulty case) and early sign-off of both levels. These run in four groups side by
 side (sign-off and the flow, the sweeps, the bench checks, the mutant proofs),
-and took 601 s from a fresh clone with an empty HOME at commit `ff75f5a`, with
-release 1.1's `make signoff` sharing the machine.
+and took 560 s from a fresh clone with an empty HOME at commit `fc7909a`, the
+release record's commit (601 s at `ff75f5a`, with release 1.1's `make signoff`
+sharing the machine).
 
 `make signoff` rebuilds both levels to GDS from the committed files, runs
 `signoff run` on `destage_lane` beside the top's flow and then on `destage_top`
