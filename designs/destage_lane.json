@@ -34,6 +34,7 @@
     "files": [
       "rtl/destage_top.sv",
       "rtl/top_tap.sv",
+      "rtl/metal_bit.sv",
       "rtl/top_mbist_ctrl.sv",
       "rtl/top_cmd_parser.sv",
       "rtl/top_trigger.sv",

@@ -738,6 +738,19 @@ asynchronous to ``tck``. With ``tms`` high at the release the controller stays i
 Test-Logic-Reset whichever edge sees the release first, so the chip holds ``tms``
 high while it releases ``trst_n``.
 
+IDCODE
+~~~~~~
+
+IDCODE reads 0x10001001 at release: version 1 in bits 31:28, part number 0x0001
+in bits 27:12, manufacturer field 0x000 in bits 11:1 and bit 0 fixed at 1. A
+block that is delivered as routed GDS cannot take a new value from a synthesis
+parameter, so bits 31 to 1 come from metal-set cells. Each bit is a
+``metal_bit`` with one tie-high and one tie-low cell, and the bit's net is joined
+to the cell that gives its value. Both cells are kept through synthesis and the
+flow, so no constant reaches the TAP's capture logic and a metal revision can
+move any bit by rewiring alone. Simulation of the RTL sees the constant that the
+``IDCODE`` parameter gives.
+
 Scan
 ~~~~
 

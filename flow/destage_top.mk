@@ -4,7 +4,7 @@ include flow/common/rules.mk
 include flow/common/layout.mk
 
 TOP     := $(BUILD)/destage_top
-TOP_RTL ?= $(sort rtl/destage_top.sv $(wildcard rtl/top_*.sv) rtl/destage_sorter.sv \
+TOP_RTL ?= $(sort rtl/destage_top.sv $(wildcard rtl/top_*.sv) rtl/metal_bit.sv rtl/destage_sorter.sv \
            $(wildcard rtl/sort_*.sv) rtl/sram_1p_256x48.sv rtl/sram_1p_256x32.sv $(LANE_RTL))
 TOP_SDC ?= constraints/destage_top.flow.sdc
 TOP_ENV  = SDC_FILE=$(TOP_SDC)

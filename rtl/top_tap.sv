@@ -56,6 +56,7 @@ module top_tap #(
   logic [3:0]  ir_shift;
   logic        bypass_shift;
   logic [31:0] idcode_shift;
+  logic [31:0] idcode_value;
   logic        scan_shift;
   logic        mbist_shift;
   logic [21:0] status_shift;
@@ -135,6 +136,15 @@ module top_tap #(
   assign select_mbist_ctrl   = (instruction == MBIST_CTRL);
   assign select_mbist_status = (instruction == MBIST_STATUS);
 
+  // IDCODE
+  // Bits 31 to 1 come from tie cells that a metal revision can swap, so the
+  // version and manufacturer fields can change without new base layers.
+  assign idcode_value[0] = 1'b1;
+
+  for (genvar bit_index = 1; bit_index < 32; bit_index++) begin : g_idcode
+    metal_bit #(.VALUE(IDCODE[bit_index])) u_bit (.value(idcode_value[bit_index]));
+  end
+
   // DATA REGISTERS
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -145,7 +155,7 @@ module top_tap #(
       status_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       bypass_shift <= 1'b0;
-      idcode_shift <= IDCODE;
+      idcode_shift <= idcode_value;
       scan_shift   <= test_mode;
       mbist_shift  <= 1'b0;
       status_shift <= status_stable;

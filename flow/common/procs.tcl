@@ -213,6 +213,14 @@ proc prepare_netlist {} {
   set synth_cells [llength [$block getInsts]]
   remove_buffers
   puts "cells: $synth_cells from synthesis, [llength [$block getInsts]] without ABC buffers"
+
+  # The metal-set constant bits keep both their tie cells and their nets, so
+  # that a metal revision can move a bit from one to the other.
+  foreach inst [$block getInsts] {
+    if {[regexp {\.u_bit\.u_(one|zero)$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
   repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
   repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
   foreach inst [$block getInsts] {
@@ -679,7 +687,8 @@ proc fence_flash_buffers {} {
 }
 
 # IDLE BUFFERS
-# Buffers whose output drives nothing, removed until none is left; on a routed
+# Buffers whose output drives nothing, removed until none is left (spares
+# aside, which are do-not-touch); on a routed
 # database the wire of each one's input net goes too, for the router to lay
 # again. Returns the number removed.
 proc remove_idle_buffers {} {
@@ -689,7 +698,7 @@ proc remove_idle_buffers {} {
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst findITerm X] getNet]
