@@ -182,6 +182,58 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# CLOCK CHAIN ON ROUTED WIRES
+# The tree stage sizes the chain at the top's clock port on placement
+# estimates. On the routed top of run T29 the top's registers came 0.104 ns
+# after the lanes' where the estimate had put them 0.052 ns before, and the
+# flash ports' input paths into the lanes lost that much setup. The first
+# round takes buffers off the chain's end while the top stays more than half
+# a buffer after the lanes.
+if {$eco_round == 1 && [llength $blocks] > 0} {
+  set latency_file [dict get $blocks destage_lane]/destage_lane_slow.latency
+  set lane_latency ""
+  set handle [open $latency_file]
+  foreach line [split [read $handle] "\n"] {
+    regexp {^mean\s+(\S+)} $line -> lane_latency
+  }
+  close $handle
+  if {![string is double -strict $lane_latency]} {
+    utl::error FLW 49 "$latency_file gives no mean"
+  }
+  set lane_pins [list]
+  foreach inst [$block getInsts] {
+    if {[dict exists $blocks [[$inst getMaster] getName]]} {
+      lappend lane_pins [get_pins "[$inst getName]/clk"]
+    }
+  }
+  set trimmed 0
+  while {1} {
+    set lane_mean [expr {[tcl::mathop::+ {*}[lmap pin $lane_pins {get_property $pin arrival_max_rise}]] \
+      / [llength $lane_pins] + $lane_latency}]
+    set top_mean [report_register_arrivals "routed top, $trimmed chain buffers removed"]
+    puts [format "clock chain: lanes' registers %.3f ns, top's %.3f ns" $lane_mean $top_mean]
+    set chain_end [$block findInst clock_delay_$trimmed]
+    if {$top_mean - $lane_mean < 0.05 || $chain_end eq "NULL" || [$block findInst clock_delay_[expr {$trimmed + 1}]] eq "NULL"} {
+      break
+    }
+    set input [[$chain_end findITerm A] getNet]
+    set output [[$chain_end findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $chain_end} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    if {[$input getWire] ne "NULL"} {
+      odb::dbWire_destroy [$input getWire]
+    }
+    odb::dbInst_destroy $chain_end
+    odb::dbNet_destroy $output
+    incr trimmed
+  }
+  puts "clock chain: $trimmed buffers removed"
+}
+
 # PORT BUFFERS
 # Stitching puts the lane's scan ports straight on the chains' first flops and
 # exit latches. Sign-off wants a buffer at every port that switches, so each

@@ -4,13 +4,14 @@ FLOW_COMMON_LAYOUT := 1
 KLAYOUT_ENV = QT_QPA_PLATFORM=offscreen
 
 # $(call layout_stages,LEVEL,PREFIX,DIR,ENV,SDC,EXTRA_STITCH_INPUTS,LEFS,GDS)
-# Scan stitching, clock tree, global and detailed route, final database and
+# Scan stitching, clock tree, spare cells, global and detailed route, final database and
 # GDS of one level, each stage restarting from the saved database of the
 # one before.
 define layout_stages
-.PHONY: $(2)-stitch $(2)-cts $(2)-groute $(2)-route $(2)-eco $(2)-eco2 $(2)-eco3 $(2)-final $(2)-gds
+.PHONY: $(2)-stitch $(2)-cts $(2)-spares $(2)-groute $(2)-route $(2)-eco $(2)-eco2 $(2)-eco3 $(2)-final $(2)-gds
 $(2)-stitch: $(3)/3_3_stitch.odb
 $(2)-cts:    $(3)/4_cts.odb
+$(2)-spares: $(3)/4_spares.odb
 $(2)-groute: $(3)/5_1_groute.odb
 $(2)-route:  $(3)/5_2_route.odb
 $(2)-eco:    $(3)/5_3_eco.odb
@@ -32,9 +33,15 @@ $$(BUILD)/stamps/$(2)_cts.sha: $(3)/3_3_stitch.odb
 $(3)/4_cts.odb: $$(BUILD)/stamps/$(2)_cts.sha
 	$$(call run_stage,$(1),flow/common/cts.tcl,4_cts,$(4))
 
+# SPARE CELLS
+STAMP_$(2)_spares = $(3)/4_cts.odb $(5) $$(SDC_FILES_$(1)) flow/common/spares.tcl $$(FLOW_TCL)
+$$(BUILD)/stamps/$(2)_spares.sha: $(3)/4_cts.odb
+$(3)/4_spares.odb: $$(BUILD)/stamps/$(2)_spares.sha
+	$$(call run_stage,$(1),flow/common/spares.tcl,4_spares,$(4))
+
 # GLOBAL ROUTE, REPAIR AND ANTENNAS
-STAMP_$(2)_groute = $(3)/4_cts.odb $(5) $$(SDC_FILES_$(1)) flow/common/route_global.tcl $$(FLOW_TCL)
-$$(BUILD)/stamps/$(2)_groute.sha: $(3)/4_cts.odb
+STAMP_$(2)_groute = $(3)/4_spares.odb $(5) $$(SDC_FILES_$(1)) flow/common/route_global.tcl $$(FLOW_TCL)
+$$(BUILD)/stamps/$(2)_groute.sha: $(3)/4_spares.odb
 $(3)/5_1_groute.odb: $$(BUILD)/stamps/$(2)_groute.sha
 	$$(call run_stage,$(1),flow/common/route_global.tcl,5_1_groute,$(4))
 

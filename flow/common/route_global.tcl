@@ -1,5 +1,5 @@
 source flow/common/procs.tcl
-open_stage 4_cts 1
+open_stage 4_spares 1
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
