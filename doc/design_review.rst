@@ -7,8 +7,9 @@ through the requirements and the plan (R1 to R10). The second was a reading of t
 plan and the requirements, with nothing run (S1 to S5). Every finding of these two
 comes with a failing case, and every fix is now part of the `specification`_ or the
 `interface`_ document. The third review and its findings (C1 to C9) follow the first
-table, then the findings of writing the test document (T1) and of the review of the
-clock gates for sustained power (G1 and G2).
+table, then the findings of writing the test document (T1), of the review of the
+clock gates for sustained power (G1 and G2) and of the review of the metal-set
+IDCODE (M1 to M6).
 
 .. list-table::
    :header-rows: 1
@@ -487,6 +488,75 @@ gates. The design now has 28 new gates in the top and nine in each lane.
        the whole reset instead.
      - low
      - Resets section restated.
+     - the specification
+     - fixed in the specification
+
+The IDCODE change of release 1.2, which takes bits 31 to 1 from metal-set tie
+cell pairs, was reviewed once by a reader of the specification and the change
+alone (M1 to M6). The reviewer modelled the stock flow on a copy of the wrapper,
+and M1 records what that model showed and how the project's flow differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 24 15 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - M1
+     - Dead logic removal takes out the 31 tie cells whose outputs are open, and
+       tie fanout repair replaces the 31 used ones with new cells named after
+       their loads, so no pair is left for a revision. Seen on a copy of the
+       wrapper in the stock flow.
+     - high
+     - The flow removes no dead logic, and ``prepare_netlist`` marks both cells
+       of every pair do-not-touch before tie fanout repair.
+     - ``make targets`` (31 pairs with their names, each value net with one
+       load and the other output open), the top's ECO rehearsal
+     - all 62 cells kept with their names after the top's floorplan stage
+   * - M2
+     - The open cell of a pair has no connection, so placement can leave it far
+       from its partner, and a revision then needs long new wires on several
+       layers.
+     - medium
+     - The spare stage places each open cell beside its partner and stops if
+       one stands over 40 um from it.
+     - ``flow/common/spares.tcl`` (FLW-0065), the rehearsal's rerouted nets
+     - in the flow
+   * - M3
+     - A bit joined to the wrong cell in the netlist goes unseen if only the RTL
+       reads IDCODE.
+     - medium
+     - None needed: sign-off's gate-level runs take the bench's ``tap`` run, which
+       compares IDCODE with 0x10001001, on the top's synthesized and final
+       netlists.
+     - ``gatesim`` in sign-off
+     - covered
+   * - M4
+     - Bit 0 is fixed in the RTL whatever the parameter's bit 0, and nothing rejects
+       the manufacturer code 0x7F that IEEE 1149.1 forbids.
+     - low
+     - The specification says that the RTL takes bits 31 to 1 from the parameter.
+       No elaboration check was added.
+     - the specification
+     - open: a parameter with bit 0 clear or a field of 0x7F is not rejected
+   * - M5
+     - The manufacturer field 0x000 is no JEDEC code, and a BSDL written from the
+       RTL can disagree with the silicon after a revision.
+     - low
+     - The specification calls the field a placeholder and asks that the
+       parameter and the chip's BSDL follow each revision.
+     - the specification, ``doc/integration.rst``
+     - fixed in the documents
+   * - M6
+     - "Reads 0x10001001 at release" can be taken for the value after
+       ``trst_n`` is released, and the text named neither the cells nor the one
+       load of each bit's net.
+     - low
+     - IDCODE section restated: loaded in Capture-DR, instance names, one load.
      - the specification
      - fixed in the specification
 

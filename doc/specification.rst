@@ -741,15 +741,21 @@ high while it releases ``trst_n``.
 IDCODE
 ~~~~~~
 
-IDCODE reads 0x10001001 at release: version 1 in bits 31:28, part number 0x0001
-in bits 27:12, manufacturer field 0x000 in bits 11:1 and bit 0 fixed at 1. A
-block that is delivered as routed GDS cannot take a new value from a synthesis
-parameter, so bits 31 to 1 come from metal-set cells. Each bit is a
-``metal_bit`` with one tie-high and one tie-low cell, and the bit's net is joined
-to the cell that gives its value. Both cells are kept through synthesis and the
-flow, so no constant reaches the TAP's capture logic and a metal revision can
-move any bit by rewiring alone. Simulation of the RTL sees the constant that the
-``IDCODE`` parameter gives.
+The IDCODE register is loaded in Capture-DR with 0x10001001 in this release:
+version 1 in bits 31:28, part number 0x0001 in bits 27:12, manufacturer field
+0x000 in bits 11:1 and bit 0 fixed at 1. The manufacturer field is a placeholder
+until the chip's JEDEC code is set, and the chip's BSDL must give the value that
+the silicon holds.
+
+A block that is delivered as routed GDS cannot take a new value from a synthesis
+parameter, so bits 31 to 1 come from metal-set cells. Each bit is a ``metal_bit``
+(``u_tap.g_idcode[N].u_bit``) with one tie-high cell ``u_one`` and one tie-low cell
+``u_zero``. The bit's net has one load in the capture logic and is joined to the
+cell that gives its value, and the other cell's output is open and placed beside
+it. Both cells are kept through synthesis and the flow, so no constant reaches the
+capture logic and a metal revision can move any bit by rewiring alone. Simulation
+of the RTL sees bits 31 to 1 of the ``IDCODE`` parameter. A revision that changes
+the value also changes that parameter, so that RTL, netlist and BSDL stay in step.
 
 Scan
 ~~~~

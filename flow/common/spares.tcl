@@ -280,9 +280,32 @@ foreach centre $centres {
   }
   incr group_index
 }
+# METAL-SET BITS
+# The open cell of each metal_bit pair drives nothing, so placement leaves it
+# wherever it fell. It joins its partner, which stands by the bit's load, so
+# that a metal revision moves the bit over a few microns.
+set metal_bits [list]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*\.u_bit\.u_)(one|zero)$} [$inst getName]]} {
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {[llength [[$output getNet] getITerms]] == 1} {
+      lappend metal_bits $inst
+    }
+  }
+}
+foreach inst $metal_bits {
+  regexp {^(.*\.u_bit\.u_)(one|zero)$} [$inst getName] -> stem value
+  set partner [$block findInst $stem[expr {$value eq "one" ? "zero" : "one"}]]
+  lassign [$partner getLocation] x y
+  $inst setLocation [expr {$x + [[$partner getMaster] getWidth]}] $y
+  $inst setPlacementStatus PLACED
+}
+puts "metal-set bits: [llength $metal_bits] open cells beside their partners"
+
 set locked [list]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]
+      && [lsearch -exact $metal_bits $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -339,6 +362,16 @@ foreach centre $centres {
   }
   incr group_index
 }
+foreach inst $metal_bits {
+  regexp {^(.*\.u_bit\.u_)(one|zero)$} [$inst getName] -> stem value
+  set partner [$block findInst $stem[expr {$value eq "one" ? "zero" : "one"}]]
+  set distance [expr {hypot([lindex [$inst getLocation] 0] - [lindex [$partner getLocation] 0], \
+    [lindex [$inst getLocation] 1] - [lindex [$partner getLocation] 1]) / $dbu}]
+  if {$distance > 40.0} {
+    utl::error FLW 65 "[$inst getName] stands [format %.1f $distance] um from its partner"
+  }
+}
+
 set worst 0.0
 foreach register $registers {
   set worst [expr {max($worst, [lindex [nearest $register $centroids] 1])}]
