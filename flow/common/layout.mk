@@ -39,6 +39,12 @@ $$(BUILD)/stamps/$(2)_spares.sha: $(3)/4_cts.odb
 $(3)/4_spares.odb: $$(BUILD)/stamps/$(2)_spares.sha
 	$$(call run_stage,$(1),flow/common/spares.tcl,4_spares,$(4))
 
+.PHONY: $(2)-spares-picture
+$(2)-spares-picture: $(3)/spares.png
+$(3)/spares.png: $(3)/4_spares.odb flow/common/picture.tcl flow/common/picture.py
+	cd $$(ROOT) && LEVEL=$(1) BUILD_DIR=$(3) PICTURE_STAGE=4_spares $$(OPENROAD) flow/common/picture.tcl > $(3)/logs/spares_picture.log 2>&1
+	cd $$(ROOT) && $$(PYTHON_EXE) flow/common/picture.py $(3)/4_spares.boxes $$@ 600
+
 # GLOBAL ROUTE, REPAIR AND ANTENNAS
 STAMP_$(2)_groute = $(3)/4_spares.odb $(5) $$(SDC_FILES_$(1)) flow/common/route_global.tcl $$(FLOW_TCL)
 $$(BUILD)/stamps/$(2)_groute.sha: $(3)/4_spares.odb

@@ -13,6 +13,7 @@ styles = {
     "buffer": (0x5c8f5c, 0),
     "flop": (0x3f5f9f, 0),
     "gate": (0xd04040, 0),
+    "spare": (0xe8590c, 0),
     "Metal5": (0xd08a20, 1),
     "TopMetal1": (0x2f9e44, 1),
     "pin": (0x000000, 0),

@@ -1,9 +1,10 @@
 source flow/common/procs.tcl
-read_db $build_dir/placed.odb
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "placed"}]
+read_db $build_dir/$stage.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set out [open $build_dir/placed.boxes w]
+set out [open $build_dir/$stage.boxes w]
 
 proc put_box {out kind box} {
   global dbu
@@ -17,6 +18,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
     set kind macro
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
   } elseif {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]} {
     set kind flop
   } elseif {[string match sg13g2_*gcp* $master]} {
