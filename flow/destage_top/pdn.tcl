@@ -2,7 +2,17 @@ source flow/common/procs.tcl
 open_stage 2_2_scan
 
 # SUPPLY NETS
+# global_connect passes over do-not-touch cells, which the IDCODE's metal-set
+# tie cells are from the floorplan on, so they are opened for it.
+set kept [lmap inst [[ord::get_db_block] getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
 connect_supplies
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "do-not-touch cells joined to the supplies: [llength $kept]"
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRAPS OVER THE LANES
