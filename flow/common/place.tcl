@@ -8,13 +8,14 @@ set clock_gates [llength [get_cells -filter "ref_name == sg13g2_slgcp_1" *]]
 # The floorplan gave every tied pin its own tie cell, mostly the reset pins of
 # registers without a reset. Pins within one 30 um bin now share a tie cell,
 # eight at most (the kit's fanout limit). A tie cell that drives a port keeps
-# its own net.
+# its own net, and the IDCODE's metal-set cells, which are do-not-touch, stay
+# as they are.
 set block [ord::get_db_block]
 set bin [expr {30 * [$block getDbUnitsPerMicron]}]
 set ties [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master ni {sg13g2_tiehi sg13g2_tielo}} {
+  if {$master ni {sg13g2_tiehi sg13g2_tielo} || [$inst isDoNotTouch]} {
     continue
   }
   lassign [$inst getLocation] x y
