@@ -666,6 +666,38 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# A resized register that legalisation took over 10 um from its place goes
+# back to its old size and place, and the new and resized cells are placed
+# again around it. In the lane of run L33 an upsize moved one scan flop 60 um,
+# past a spare group beside it, and its chain stitch grew from 146 to 170 um
+# against the 150 allowed.
+set dbu [$block getDbUnitsPerMicron]
+set reverted [list]
+dict for {name state} $placed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign $state master location
+  lassign $location x y
+  lassign [$inst getLocation] new_x new_y
+  if {abs($new_x - $x) + abs($new_y - $y) > 10 * $dbu} {
+    $inst swapMaster $master
+    $inst setLocation $x $y
+    lappend reverted $inst
+  }
+}
+if {[llength $reverted] > 0} {
+  foreach inst [concat $locked $reverted] {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst [concat $locked $reverted] {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ECO: registers returned to their size and place: [llength $reverted]"
 check_placement -verbose
 puts "ECO: buffers that drove nothing, removed: [remove_idle_buffers]"
 set touched 0
