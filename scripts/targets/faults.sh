@@ -52,7 +52,8 @@ for named in "top: .* listed as sg13g2_sdf" "top chain 6: scan_out\[6\] comes fr
     echo "named: $(echo $found | cut -c1-150)"
   fi
 done
-for check in lanes pins-top hold-top scan-list scan-ports scan-stitches scan-lockups scan-ends scan-balance ir-VDD; do
+for check in lanes pins-top hold-top scan-list scan-ports scan-stitches scan-lockups scan-ends scan-balance ir-VDD \
+             spare-ties-top metal-bits-top; do
   faulty=$(line faulty $check)
   if [[ $faulty != FAIL* ]]; then
     echo "not caught: $check (${faulty:-no line})"
@@ -64,8 +65,31 @@ for check in lanes pins-top hold-top scan-list scan-ports scan-stitches scan-loc
     echo "caught: ${faulty:0:150}"
   fi
 done
+
+# The spare group's loss must fail the reach, or the group count where no
+# single group leaves a register over 150 um.
+removal=$(sed -n 's/^fault: \(spare_.*\)/\1/p' $out/plant.log | head -n 1)
+if grep -q "^fault: no single spare group" $out/plant.log; then
+  check=spares-top
+else
+  check=spare-dist-top
+fi
+faulty=$(line faulty $check)
+if [[ -z $removal ]]; then
+  echo "not planted: no spare group was removed"
+  missed=$((missed + 1))
+elif [[ $faulty != FAIL* ]]; then
+  echo "not caught: $check (${faulty:-no line}), $removal"
+  missed=$((missed + 1))
+elif [[ $faulty == "$(line unchanged $check)" ]]; then
+  echo "not shown: $check fails alike on the unchanged inputs"
+  missed=$((missed + 1))
+else
+  echo "caught: $removal"
+  echo "caught: ${faulty:0:150}"
+fi
 if (( missed )); then
   echo "TARGETS FAULT CASES FAILED: $missed not caught"
   exit 1
 fi
-echo "TARGETS FAULT CASES PASSED: all 10 faults were caught"
+echo "TARGETS FAULT CASES PASSED: all 13 faults were caught"

@@ -240,9 +240,11 @@ scan_item scan-list {
         dict set seen $name 1
       }
     }
+    # Spare flops stay off the chains, which the spare checks hold them to.
     set unchained 0
     foreach inst [$block getInsts] {
-      if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $seen [string map {\\ {}} [$inst getName]]]} {
+      if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $seen [string map {\\ {}} [$inst getName]]]
+          && ![regexp {^spare_\d+_} [$inst getName]]} {
         incr unchained
       }
     }

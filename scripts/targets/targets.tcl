@@ -391,6 +391,9 @@ if {[llength [glob -nocomplain $constraints/*.sdc]] == 0} {
   result FAIL clock-slew "set_max_transition -clock_path in [join $limits {, }], and this script does not measure clock-path slew"
 }
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
+
 if {$failures} {
   puts "TARGETS FAILED: $failures of [expr {$failures + $passes}] checks"
   exit 1

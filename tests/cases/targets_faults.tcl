@@ -64,6 +64,131 @@ if {$port eq "NULL" || $net eq "NULL"} {
 }
 $port disconnect
 $port connect $net
+
+# ONE SPARE GROUP REMOVED
+# The group whose loss leaves a register of the logic farthest from any other
+# group: a register's nearest and second nearest centroids give that distance
+# for its nearest group.
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> index]} {
+    dict lappend members $index $inst
+  }
+}
+if {[dict size $members] < 2} {
+  error "the top has [dict size $members] spare groups"
+}
+set centroids [dict create]
+dict for {index insts} $members {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  dict set centroids $index [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+set left [dict create]
+dict for {index centroid} $centroids {
+  dict set left $index 0.0
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(s?dfrbp|dllrq)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set distances [list]
+  dict for {index centroid} $centroids {
+    lappend distances [list $index [expr {hypot($x - [lindex $centroid 0], $y - [lindex $centroid 1]) / $dbu}]]
+  }
+  lassign [lsort -real -index 1 $distances] first second
+  dict for {index distance} $left {
+    set without [expr {$index eq [lindex $first 0] ? [lindex $second 1] : [lindex $first 1]}]
+    if {$without > $distance} {
+      dict set left $index $without
+    }
+  }
+}
+set removed [lindex [lsort -real -decreasing -stride 2 -index 1 $left] 0]
+set reach [dict get $left $removed]
+# The spares and their tie nets are do-not-touch, which the database enforces.
+foreach inst [dict get $members $removed] {
+  $inst setDoNotTouch 0
+}
+foreach inst [dict get $members $removed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [string match spare_* [$net getName]]} {
+      $net setDoNotTouch 0
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+dict unset members $removed
+puts [format "fault: spare_%s removed, leaving a register %.1f um from the nearest group" $removed $reach]
+if {$reach <= 150.0} {
+  puts "fault: no single spare group leaves a register over 150 um, so only the group count can catch this"
+}
+
+# A SPARE FLOP ON THE CLOCK
+# The first remaining group's flop takes the clock net of the register
+# nearest to it.
+set index [lindex [lsort [dict keys $members]] 0]
+set flop [$block findInst spare_${index}_flop]
+if {$flop eq "NULL"} {
+  error "the top has no spare flop in group $index"
+}
+set box [$flop getBBox]
+set nearest Inf
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {![regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
+      || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set other [$inst getBBox]
+  set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+  if {$distance < $nearest} {
+    set nearest $distance
+    set clock_net [$clock getNet]
+  }
+}
+set pin [$flop findITerm CLK]
+set tie_net [$pin getNet]
+$flop setDoNotTouch 0
+$tie_net setDoNotTouch 0
+$pin disconnect
+$pin connect $clock_net
+$tie_net setDoNotTouch 1
+$flop setDoNotTouch 1
+puts "fault: [$flop getName]/CLK on [$clock_net getName]"
+# IDCODE BIT 5 MOVED TO ITS OTHER CELL
+# The change a metal revision would make, so the layout no longer reads the
+# RTL's IDCODE.
+set one [$block findInst {u_tap.g_idcode\[5\].u_bit.u_one}]
+set zero [$block findInst {u_tap.g_idcode\[5\].u_bit.u_zero}]
+if {$one eq "NULL" || $zero eq "NULL"} {
+  error "the top has no metal-set cells for IDCODE bit 5"
+}
+set one_pin [$one findITerm L_HI]
+set zero_pin [$zero findITerm L_LO]
+set one_net [$one_pin getNet]
+set zero_net [$zero_pin getNet]
+foreach inst [list $one $zero] {
+  $inst setDoNotTouch 0
+}
+$one_pin disconnect
+$zero_pin disconnect
+$one_pin connect $zero_net
+$zero_pin connect $one_net
+foreach inst [list $one $zero] {
+  $inst setDoNotTouch 1
+}
+puts "fault: IDCODE bit 5 moved to [$one getName]"
 odb::write_db $db $out/destage_top.odb
 
 # CHAIN FAULTS
