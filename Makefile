@@ -96,6 +96,17 @@ signoff-lane:
 signoff-top:
 	signoff run signoff/destage_top.toml --out $(SIGNOFF_OUT)/destage_top
 
+# WORST PATHS
+# The worst setup and hold path of each mode of a release's sign-off runs, into
+# runs/paths/, for example 'make worst-paths LANE_RUN=L32 TOP_RUN=T29'.
+WORST_PATHS_LANE_DIR ?= $(SIGNOFF_OUT)/release_lane
+WORST_PATHS_TOP_DIR  ?= $(SIGNOFF_OUT)/release_top
+.PHONY: worst-paths
+worst-paths:
+	$(if $(and $(LANE_RUN),$(TOP_RUN)),,$(error worst-paths needs the run names, LANE_RUN and TOP_RUN))
+	python3 scripts/records/worst_paths.py $(WORST_PATHS_LANE_DIR) destage_lane $(LANE_RUN) runs/paths
+	python3 scripts/records/worst_paths.py $(WORST_PATHS_TOP_DIR) destage_top $(TOP_RUN) runs/paths
+
 -include flow/*.mk
 -include tb/bench.mk
 -include model/model.mk

@@ -174,6 +174,113 @@ Not run or not checked
 - Four clock nets of the routed lane cross a RAM channel, listed misses of
   ``make clock-channels``; their fix waits for the next layout.
 
+State at release 1.0
+--------------------
+
+These are the lists of closed items, open items and weaknesses of release 1.0 at
+``e7ee737``, with runs L27 and T24, as the README carried them until release 1.1.
+
+Closed
+~~~~~~
+
+- RTL of both levels, frozen; ``EGRESS_DEPTH`` 10. One change since the freeze, for
+  finding T1 of the design review: the BIST status now reads aborted for a run
+  stopped after the top's engine has finished (``rtl/top_mbist_ctrl.sv``).
+- The twelve-run bench on the kit's RAM models, with coverage and mutants at
+  both levels, the four-state Icarus check, and the gate-level scan shift and
+  MBIST runs on the routed netlists. Lane mutants 16, 28 and 32 are proven
+  equivalent (``make mutant-proofs``).
+- The lane: SIGNOFF PASS in L27, and in its release run.
+- The top: SIGNOFF PASS in T24, and in its release run, the gate-level runs from
+  all four start states among them. The lock's die area goal now reads the outline
+  that it names (10,136,117 um2).
+- The top's port skew. In T22 the last register of one top chain hung on a delay
+  buffer that the tree stage's balance had put ahead of an early leaf, 514 um from
+  the net that fed it, and came 0.540 ns after the port registers' mean. Each ECO
+  round now moves a port register over 0.4 ns after that mean, on the extracted
+  wires, to a net of its branch near the mean. T23 and T24: 0.161 ns.
+- The lane's clock around its RAM stack: the routed lane's registers spread over
+  0.545 ns at sign-off.
+- Flat timing of the four lanes and the top in every mode, with register skew
+  0.739 ns at the slow corner against 0.8 (``make flat-sta``).
+- Setup and hold of both levels in every mode at every corner, at each level's
+  sign-off and in flat timing.
+- IR: the lane's share, the top's, and the 2% limit per rail at 1.25 times
+  sustained power with both levels added (``make targets``).
+- Utilization 56.03% of the top's core (``make targets``).
+- Layout of both levels to GDS, the hand-off views (``make handoff``) and their
+  check (``make handoff-check``), the test document (``doc/test.rst``) and the chain
+  lists of the release (``doc/chains/``).
+- Mutant 17 of the top's draw is caught by ``make mbist-march`` (see the weaknesses
+  below for sign-off's count).
+- The top's IR feed points: all ten lie wholly on their bars, clear of every end
+  (``doc/integration.rst``).
+- Code that the flow, the bench and the hand-off check repeated is shared:
+  ``new_clock_buffer``, ``clock_driver``, ``branch_nets`` and ``register_arrivals`` in
+  ``flow/common/procs.tcl``, the RAM channels of the tree stage and of the clock
+  channel trace in ``flow/common/channels.tcl``, the bench's MBIST abort tasks, the
+  bench's pass rule and the fault cases' edited RTL copy in ``tb/bench.mk``, and the
+  hand-off check's session ending and constraint loading in
+  ``scripts/handoff/ports.tcl``. Each changed stage was run again from the release's
+  databases of L26 and T23 (tree, global route, the three ECO rounds, the lane's
+  latency files) and wrote the same DEF and files; the bench, the hand-off check,
+  sign-off's bench and mutants and every changed fault case gave the same results.
+- Read latency at depth 10: 2,560 cycles hold up to a 21-cycle memory
+  (``make depth-sweep``). Stripes per batch: 11 in a destage's first batch, 6 in
+  one small batch among full ones, 8 in later batches in a row
+  (``make sparse-batches``).
+
+Open
+~~~~
+
+- At the built egress depth of 10, a 22-cycle memory makes one lane's flash
+  stream idle for 2 cycles, a listed miss of the depth sweep.
+- Four clock nets of the routed lane crossed a RAM channel (fixed in release 1.1).
+
+Weaknesses
+~~~~~~~~~~
+
+- The lane's setup margin is +0.008 ns, on the exit latch of chain 2 to
+  ``scan_out[2]``. Six of the eight exit latches share one clock buffer that the
+  first ECO round adds. Flat timing's hold margin is +0.007 ns, inside lane 1.
+- The port register set of the ECO step (1,538 registers at the top) is wider
+  than sign-off's (784), and its mean reads about 0.17 ns later than sign-off's
+  on T22's route; the step acts only 0.4 ns after its own mean.
+- The tree stage's moves of clock cells out of the RAM channels stop after four
+  rounds, and the fourth still moved six cells.
+- The channel buffers put about 0.5 ns more into the lane's insertion delay.
+- Mutant 17 of the top's draw (lane 0's march without reads) survives sign-off's
+  bench, whose kit RAM model cannot fail a read, and sign-off's bench may not bind
+  into the design, so sign-off's draw still counts it as a survivor. ``make
+  mbist-march``, which checks every BIST operation of the 19 RAMs against March C-
+  with monitors bound to the kit's models, catches it: its exact change in lane 0
+  is one of that check's two fault cases, and fails it as it must.
+- OpenROAD's IR solver, as sign-off runs it, builds a wrong mesh when a feed
+  square sits on a strap's end. The lane's feed points sit clear of the ends. The
+  top's ten lie on the middle of their TopMetal1 bars, none on an end
+  (``doc/integration.rst``, Power feed points), and none was moved. Two of them sit
+  where a strap crosses its bar, and sign-off takes the bar's 12 um square there.
+- The RAM input diodes are placed in the top only: in the lane's RAM stack they
+  left shorts that the router could not clear.
+- Sign-off's DRC does not check density, and its release runs leave out the kit's
+  extra rules at this size (the ``make signoff`` runs include them).
+- Sign-off's electrical check does not count antenna diodes against the fanout
+  limit; the flow's ECO rounds split such nets anyway.
+- Of the pairs that ``duplicates --change --base 69bc940`` listed, those left
+  unmerged are alike in shape only or are wiring: the March C- monitor's ``bind``
+  lists, the ending of ``flat_sta.tcl`` against the hand-off scripts, ``mutants.mk``
+  against the bench's recipes, the clock-buffer insertions of ``cts.tcl`` and
+  ``eco.tcl`` that join their loads before the buffer (a merge would change the
+  order of pins on the new nets), and the two fault cases of ``make mbist-march``.
+
+Build times
+~~~~~~~~~~~
+
+At 8 threads the lane's flow took 35 minutes and the top's 40 from synthesis, and
+the whole first release run 2 h 36 min (runs L26 and T23, the machine to itself).
+Release 1.0's run took 2 h 59 min, with CI runs beside its lane flow (runs L27 and
+T24).
+
 Tables
 ------
 

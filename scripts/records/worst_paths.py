@@ -2,18 +2,23 @@
 
 Usage: worst_paths.py SIGNOFF_FOLDER LEVEL RUN OUT_FOLDER
 
-Setup is read at the slow corner and hold at the fast one, from
-timing/MODE/CORNER/setup.rpt and hold.rpt of the sign-off run's folder. Each
-output file holds the path with the least slack of its report.
+Reads timing/MODE/CORNER/setup.rpt and hold.rpt of the sign-off run's folder
+for every mode and corner, and writes OUT_FOLDER/LEVEL_MODE_CHECK.txt with the
+path of least slack over the three corners. A missing or unreadable report
+stops the script before any file is written.
 """
 import pathlib
 import re
 import sys
 
-CORNERS = {"setup": "slow_1p08V_125C", "hold": "fast_1p32V_m40C"}
+from release_tables import CORNERS, MODES, load
+
+CHECKS = ["setup", "hold"]
 
 
 def worst_path(report):
+    if not report.is_file():
+        sys.exit(f"{report} is missing")
     text = report.read_text()
     paths = ["Startpoint:" + part for part in text.split("Startpoint:")[1:]]
     if not paths:
@@ -28,23 +33,35 @@ def worst_path(report):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) != 5 or not sys.argv[3]:
         sys.exit(__doc__)
     folder, level, run, out = pathlib.Path(sys.argv[1]), sys.argv[2], sys.argv[3], pathlib.Path(sys.argv[4])
-    modes = sorted(path.name for path in (folder / "timing").iterdir() if path.is_dir())
-    if not modes:
-        sys.exit(f"{folder}/timing has no mode")
+
+    # Sign-off names its run after the configuration, so a folder of the other level is caught here.
+    name = load(folder / "report.json").get("name")
+    if name != level:
+        sys.exit(f"{folder} is a sign-off run of {name}, not of {level}")
+
+    # WORST PATH OVER CORNERS
+    worst = {}
+    for mode in MODES:
+        for check in CHECKS:
+            candidates = []
+            for corner in CORNERS:
+                slack, path = worst_path(folder / "timing" / mode / corner / f"{check}.rpt")
+                candidates.append((slack, corner, path))
+            worst[mode, check] = min(candidates, key=lambda item: item[0])
+
+    # RECORDS
     out.mkdir(parents=True, exist_ok=True)
-    for mode in modes:
-        for check, corner in CORNERS.items():
-            report = folder / "timing" / mode / corner / f"{check}.rpt"
-            if not report.exists():
-                sys.exit(f"{report} is missing")
-            slack, path = worst_path(report)
-            target = out / f"{level}_{mode}_{check}.txt"
-            target.write_text(f"# Run {run}, {level}, {mode}, {check} at {corner}: worst path of the sign-off report,\n"
-                              f"# written by scripts/records/worst_paths.py.\n{path}")
-            print(f"{level} {mode} {check} {corner}: {slack:+.4f} ns")
+    for (mode, check), (slack, corner, path) in worst.items():
+        target = out / f"{level}_{mode}_{check}.txt"
+        target.write_text(f"# Run {run}, {level}, {mode}, {check} at {corner}: worst path of the sign-off reports\n"
+                          f"# over {len(CORNERS)} corners, written by scripts/records/worst_paths.py from {folder.name}.\n"
+                          f"{path}")
+        start = re.search(r"^Startpoint: (\S+)", path, re.M).group(1)
+        end = re.search(r"^Endpoint: (\S+)", path, re.M).group(1)
+        print(f"{run} {level} {mode:7} {check:5} {corner:15} {slack:+.4f} ns  {start} -> {end}")
 
 
 main()
