@@ -754,7 +754,8 @@ parameter, so bits 31 to 1 come from metal-set cells. Each bit is a ``metal_bit`
 cell that gives its value, and the other cell's output is open and placed beside
 it. Both cells are kept through synthesis and the flow, so no constant reaches the
 capture logic and a metal revision can move any bit by rewiring alone. Simulation
-of the RTL sees bits 31 to 1 of the ``IDCODE`` parameter. A revision that changes
+of the RTL takes the cells' models, so it sees bits 31 to 1 of the ``IDCODE``
+parameter. A revision that changes
 the value also changes that parameter, so that RTL, netlist and BSDL stay in step.
 
 Scan

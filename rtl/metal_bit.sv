@@ -6,19 +6,16 @@ module metal_bit #(
   output logic value
 );
 
-`ifdef SYNTHESIS
   logic one;
   logic zero;
 
   // Both tie cells stay in every revision, so a metal change moves the bit's
   // net from one to the other without touching the base layers. Synthesis
-  // cannot see their values, so no constant reaches the logic behind.
+  // takes kit cells as they are and cannot see their values, so no constant
+  // reaches the logic behind.
   (* keep *) sg13g2_tiehi u_one  (.L_HI(one));
   (* keep *) sg13g2_tielo u_zero (.L_LO(zero));
 
   assign value = VALUE ? one : zero;
-`else
-  assign value = VALUE;
-`endif
 
 endmodule
