@@ -591,6 +591,42 @@ every run used 8 threads.
      - 0
      - 0
      - release 1.1 at b9c7561; T28's layout exactly; 266.464 mW
+   * - L33, spare_cells.rst
+     - lane
+     - full sign-off, SIGNOFF PASS (recorded)
+     - +0.076
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - spares, 42 groups of 14; a scan stitch of 169.6 um after the ECO (make targets)
+   * - T30, spare_cells.rst
+     - top
+     - full sign-off, SIGNOFF FAIL on design and levels
+     - +0.285
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - spares and the metal-set IDCODE on L33; ifdef SYNTHESIS refused; 266.429 mW
+   * - L34, spare_cells.rst
+     - lane
+     - full sign-off, SIGNOFF PASS (recorded)
+     - +0.078
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - at eb0b947; ECO returns moved registers; 58.263 mW; stitch 149.0 um
+   * - T31, spare_cells.rst
+     - top
+     - full sign-off, SIGNOFF PASS (recorded)
+     - +0.293
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - at eb0b947 on L34; two port chain buffers off on routed wires; 266.423 mW
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)

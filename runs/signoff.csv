@@ -3,33 +3,33 @@ destage_lane,bench_read_to_flash_cycles,5
 destage_lane,bench_stripe_cycles,2560
 destage_lane,bench_sustained_end_ns,378109
 destage_lane,bench_sustained_start_ns,52767
-destage_lane,cell_area_um2,625030
+destage_lane,cell_area_um2,632349
 destage_lane,core_area_um2,1.99584e+06
 destage_lane,die_area_um2,2.05998e+06
-destage_lane,excepted_endpoints,1828
+destage_lane,excepted_endpoints,1832
 destage_lane,exceptions,8
-destage_lane,hold_slack_ns,0.032709
+destage_lane,hold_slack_ns,0.021403
 destage_lane,max_delays_ns,4.5
 destage_lane,period_ns,8.333
-destage_lane,power_mw,58.2814
-destage_lane,setup_slack_ns,0.08388
+destage_lane,power_mw,58.2626
+destage_lane,setup_slack_ns,0.078034
 destage_lane,synth_cells,14909
-destage_lane,timed_endpoints,47852
-destage_lane,wire_length_um,2.12984e+06
+destage_lane,timed_endpoints,47854
+destage_lane,wire_length_um,2.13958e+06
 destage_top,bench_read_to_flash_cycles,5
 destage_top,bench_stripe_cycles,2560
 destage_top,bench_sustained_end_ns,378109
 destage_top,bench_sustained_start_ns,52767
-destage_top,cell_area_um2,494791
+destage_top,cell_area_um2,499903
 destage_top,core_area_um2,9.90404e+06
 destage_top,die_area_um2,1.01361e+07
-destage_top,excepted_endpoints,5860
+destage_top,excepted_endpoints,5856
 destage_top,exceptions,21
-destage_top,hold_slack_ns,0.02467
+destage_top,hold_slack_ns,0.025855
 destage_top,max_delays_ns,11.5
 destage_top,period_ns,8.333
-destage_top,power_mw,266.464
-destage_top,setup_slack_ns,0.252416
-destage_top,synth_cells,14175
-destage_top,timed_endpoints,41620
-destage_top,wire_length_um,3.62654e+06
+destage_top,power_mw,266.423
+destage_top,setup_slack_ns,0.29287
+destage_top,synth_cells,14297
+destage_top,timed_endpoints,41618
+destage_top,wire_length_um,3.64995e+06
