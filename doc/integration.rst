@@ -283,9 +283,10 @@ Test access
   boundary register samples the controls on the next rising edge of ``tck``.
 - ``tdi`` goes to the boundary register directly at chip level, as well as to the
   block.
-- The ``IDCODE`` parameter (default 0x10001001) carries a manufacturer field in bits
-  11:1 that the chip sets to its own code. Version and part number can be set in the
-  same parameter.
+- ``IDCODE`` reads 0x10001001. Its bits 31 to 1 are wired in metal in the
+  delivered GDS, so the chip sets its manufacturer field (bits 11:1), and the
+  version at each metal revision, with the block's metal-only ECO stage (Metal
+  revisions). A new ``IDCODE`` parameter alone changes only the RTL.
 - In the scan modes the tester drives ``clk`` at 25 MHz, and the 32 chains are on
   ``scan_in`` and ``scan_out``. Chain i starts in lane i div 8 and ends in the
   top, where a buffer after a flop on the rising edge of ``clk`` drives
@@ -620,6 +621,52 @@ of every port budget, so they apply to the netlist only. With the Liberty view t
 chip must count the budgets from its own registers, clocked as under Clock
 insertion.
 
+Metal revisions
+---------------
+
+Bits 31 to 1 of IDCODE are metal-set. Each bit is a ``metal_bit``
+(``u_tap.g_idcode[N].u_bit``) with one tie-high cell ``u_one`` and one tie-low
+cell ``u_zero``. The bit's net runs to the cell that gives its value, and the
+other cell's output is open. Bit 0 is fixed at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - at release
+   * - 31:28
+     - version
+     - 1
+   * - 27:12
+     - part number
+     - 0x0001
+   * - 11:1
+     - manufacturer
+     - 0x000, set by the chip
+
+The chip sets its manufacturer field, and raises the version field at every
+metal revision, with the metal-only ECO stage of the block (``flow/eco.mk``):
+
+- The input is a patch to ``rtl/`` that gives ``IDCODE`` its new value in
+  ``destage_top`` and ``top_tap``, as ``tests/cases/eco/top_idcode_version.patch``
+  does for version 2 (0x20001001), and the top's released database
+  (``build/destage_top/final.odb``) with the lane's views beside it.
+- ``make eco-top ECO_TOP_PATCH=PATCH`` applies the patch to a copy of ``rtl/`` in
+  ``build/eco_top``, synthesizes it with the top's settings, and compares that
+  netlist with the database. Each changed bit's net moves from one tie cell of its
+  ``metal_bit`` to the other, and only those nets are routed again. No cell is
+  added, removed, moved or resized, so only metal and via masks change.
+- The stage writes ``final.odb``, ``final.v``, ``final.def``, the SPEF files
+  and ``final.gds`` in ``build/eco_top``. ``make eco-signoff-top`` runs sign-off
+  on them with ``signoff/eco_top.toml``, whose ``frozen`` check holds the base
+  layers to the released database.
+
+The same stage makes small logic changes from the spare cells (groups of 14
+named ``spare_NN_KIND``, with a flop and nine gates each). It stops with
+``ECO STOP:`` and its reason, and places nothing, when a change needs a cell
+that no free spare within 150 um provides.
+
 Open
 ----
 
@@ -629,7 +676,8 @@ with 0.769 ns of register skew at the slow corner against 0.8, and no clock net 
 the routed lane crosses a RAM channel (``make clock-channels``). This item is open:
 
 - The chip has to confirm the reset length of its read interconnect and memory, and
-  choose the ``IDCODE`` manufacturer field.
+  choose the ``IDCODE`` manufacturer field, which it then sets by a metal revision
+  (Metal revisions).
 
 .. _specification: specification.rst
 .. _interface: interface.rst

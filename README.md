@@ -105,6 +105,30 @@ Open:
 - Sign-off's IR solver builds a wrong mesh for a feed square on a strap's end, so
   every feed point sits clear of the ends (`doc/integration.rst`).
 
+## After release 1.1
+
+Release 1.2 is being prepared and is not made yet. The figures in this section
+come from the development runs L34 and T31 at `eb0b947` (`runs/spare_cells.rst`),
+and the release table above stays release 1.1's.
+
+- Spare cells in both levels (`flow/common/spares.tcl`, after the clock tree): 42
+  groups of 14 cells in the lane (588 cells, 2.25% of its cells) and 33 in the
+  top (462, 2.16%), every register within 150 um of a group (130.7 and 140.4 um).
+  `make targets` checks them, their ties and their distance.
+- `IDCODE` bits 31 to 1 come from metal-set tie cell pairs (`rtl/metal_bit.sv`,
+  review findings M1 to M6), and `make targets` reads 0x10001001 from the wiring.
+- The top's port clock chain is trimmed on routed wires, which took the top's
+  setup margin from +0.252 ns (T29) to +0.293 ns and the flat register skew
+  from 0.769 to 0.656 ns.
+- L34 and T31 give SIGNOFF PASS (recorded), and `make own-checks` passes with
+  every fault case failing: setup +0.078 and +0.293 ns, hold +0.021 and +0.026
+  ns, 266.423 mW against the 266.9 mW aim.
+- Weaknesses of these runs: flat hold is +0.002 ns at the fast corner, on a scan
+  stitch inside a lane, and the longest scan stitch is 149.0 um against 150.
+
+Still open for release 1.2: the metal-only ECO stage and its two rehearsals
+judged by sign-off, and the release run from a clean clone.
+
 ## Building and testing
 
 The test command is `bash .ci/run`, which checks the tools and runs `make ci`:
