@@ -126,8 +126,15 @@ and the release table above stays release 1.1's.
 - Weaknesses of these runs: flat hold is +0.002 ns at the fast corner, on a scan
   stitch inside a lane, and the longest scan stitch is 149.0 um against 150.
 
-Still open for release 1.2: the metal-only ECO stage and its two rehearsals
-judged by sign-off, and the release run from a clean clone.
+- The metal-only ECO stage (`flow/eco.mk`, `make eco-rehearsal`) was rehearsed
+  on the development build (`runs/eco_rehearsal.rst`): a parity-error flag in
+  the lane on spare gates and a spare flop, and `IDCODE` version 2 in the top.
+  Sign-off's `frozen` (base layers kept, no cell added, removed, resized or
+  moved), `equiv`, timing, DRC and LVS pass on both, and the stage refuses a
+  change of 32 new registers (`make eco-stop-fault`).
+
+Still open for release 1.2: the release run from a clean clone, the rehearsals
+on its layouts, and its record.
 
 ## Building and testing
 
