@@ -131,7 +131,5 @@ eco-signoff-lane: $(ECO_LANE)/final.gds
 eco-signoff-top: $(ECO_TOP)/final.gds
 	signoff run signoff/eco_top.toml -D base=$(TOP) -D lane_views=$(LANE) --only $(ECO_CHECKS) --out $(SIGNOFF_OUT)/eco_top
 
-eco-rehearsal:
-	$(MAKE) --no-print-directory eco-stop-fault
-	$(MAKE) --no-print-directory eco-signoff-lane
-	$(MAKE) --no-print-directory eco-signoff-top
+# With -j2 the lane's and the top's rehearsals run side by side.
+eco-rehearsal: eco-stop-fault eco-signoff-lane eco-signoff-top

@@ -2,13 +2,11 @@ ECO rehearsals on the development build
 =======================================
 
 The metal-only ECO stage (``flow/eco.mk``, ``flow/eco/``,
-``scripts/eco/match.py``) was rehearsed on the development build with spare
-cells: 42 groups of 14 in the lane, and the IDCODE bits of the top on their
-metal-set tie pairs. That build stood in the spare-cell work's own build folder,
-so the rehearsals read it through links in ``build/eco_base`` (the lane's also
-by its full path), given as ``LANE=`` and ``TOP=`` on make's command line.
-They wrote only into ``build/eco_lane``, ``build/eco_top``, ``build/eco_stop``
-and ``build/signoff/eco_*``.
+``scripts/eco/match.py``) was rehearsed by ``make -j2 eco-rehearsal`` on the
+development build with spare cells in ``build/`` (runs L34 and T31): 42 groups
+of 14 in the lane, and the IDCODE bits of the top on their metal-set tie pairs.
+The rehearsals wrote only into ``build/eco_lane``, ``build/eco_top``,
+``build/eco_stop`` and ``build/signoff/eco_*``.
 
 Each rehearsal applies its patch of ``tests/cases/eco/`` to a copy of
 ``rtl/``, synthesizes it with the level's ORFS settings, and compares that
@@ -35,7 +33,7 @@ Changes
      - one changed endpoint (``u_crc.cpl_error`` D); five gates of the new
        netlist mapped onto eight spare gates and one spare flop of groups 30 and
        39, one inverter served by an xnor2 with its other input held low; the
-       flop on the result gate's leaf net 38 um away; 29 connections
+       flop on the result gate's leaf net 38 um away; 29 pins moved
    * - top, ``top_idcode_version.patch``
      - IDCODE version 1 to 2 (0x20001001)
      - bits 28 and 29: each bit's net moved to the other tie cell of its
@@ -57,9 +55,7 @@ Sign-off
 --------
 
 Each rehearsal ran ``signoff run`` with ``--only frozen,equiv,structure,timing,
-placement,routing,antenna,drc,lvs`` (``make eco-signoff-lane`` and
-``make eco-signoff-top``, run one by one with ``make eco-stop-fault`` rather
-than as ``make eco-rehearsal``). Timing covers the four modes at the slow,
+placement,routing,antenna,drc,lvs``. Timing covers the four modes at the slow,
 typical and fast corners. The base figures are the development build's own
 sign-off runs.
 
@@ -103,14 +99,14 @@ The first lane tries stopped in the stage:
       Required ratio:  200.00 (Cumulative area) (VIOLATED)
 
 The patch had put a spare nand2 on ``net7447``, a fanout net whose pins lie
-300 um from the spare. Routed again from its pins, the net broke the ratio at a
-pin of its own, with either seed, with jumpers asked for before the route
-(global routing saw no violation), and with the patch's pin moved off it. Diodes
-are new cells, so the stage now moves the patch's pins from such a net to the
-next base net of the same function, gives the net back its base wire when its
-pins are the base's again, asks for jumpers while the routed wires show the
-ratio, and routes again, three rounds at most. The lane passed in the first
-round (the nand2 on ``net7440``).
+about 300 um from the spare. Routed again from its pins, the net broke the
+ratio at a pin of its own, with other seeds, with jumpers asked for before the
+route (global routing saw no violation), and with the patch's pin moved off it.
+Diodes are new cells, so the stage now moves the patch's pins from such a net
+to the next base net of the same function, gives the net back its base wire
+when its pins are the base's again, asks for jumpers while the routed wires
+show the ratio, and routes again, three rounds at most. The lane passed in the
+first round (the nand2 on ``net7440``).
 
 The first top run removed two cells in the ``frozen`` figures: each freed tie
 cell had been left with no signal net, and a cell with no connection drops out
@@ -120,9 +116,8 @@ netlist.
 Not checked
 -----------
 
-- The rehearsals ran on a stand-in for the release: the spare-cell build in its
-  own folder, not a release build. The top's LVS took the lane's inside from a
-  drc and lvs run of that lane's GDS (``build/signoff/eco_base_lane``).
+- The rehearsals ran on the development build, not on a release build. The
+  top's LVS took the lane's inside from that build's own sign-off of the lane.
 - Sign-off ran only the checks named above. Bench, gate simulation, coverage,
   crossings, power and IR drop were not run on the rehearsals. The top's bench
   still expects IDCODE 0x10001001, and the stage copies only ``rtl/``, so a
