@@ -540,9 +540,13 @@ and M1 records what that model showed and how the project's flow differs.
        the manufacturer code 0x7F that IEEE 1149.1 forbids.
      - low
      - The specification says that the RTL takes bits 31 to 1 from the parameter.
-       No elaboration check was added.
-     - the specification
-     - open: a parameter with bit 0 clear or a field of 0x7F is not rejected
+       ``make targets`` (``metal-bits-top``) fails when the parameter's default
+       in ``rtl/destage_top.sv`` has bit 0 clear or a manufacturer field of
+       0x7F, and when the wiring differs from it in any bit. The RTL has no
+       elaboration check.
+     - ``make targets``; its fault case ``tests/cases/targets_idcode_reserved.sv``
+       (0x100010FE) fails on both rules in ``make targets-fault``
+     - covered by ``make targets``, added after release 1.2's commit
    * - M5
      - The manufacturer field 0x000 is no JEDEC code, and a BSDL written from the
        RTL can disagree with the silicon after a revision.

@@ -26,7 +26,8 @@ fi
 
 # RUNS
 $openroad scripts/targets/targets.tcl > $out/unchanged.log 2>&1
-TARGETS_TOP_DB=$out/destage_top.odb TARGETS_TOP_CHAINS=$out/scan_chains.txt TARGETS_LANE_CHAINS=$out/lane_chains.txt \
+TARGETS_IDCODE_RTL=tests/cases/targets_idcode_reserved.sv \
+  TARGETS_TOP_DB=$out/destage_top.odb TARGETS_TOP_CHAINS=$out/scan_chains.txt TARGETS_LANE_CHAINS=$out/lane_chains.txt \
   TARGETS_LANE_SIGNOFF=$out/signoff_lane $openroad scripts/targets/targets.tcl > $out/faulty.log 2>&1
 status=$?
 
@@ -43,7 +44,8 @@ if (( status == 0 )); then
   missed=1
 fi
 for named in "top: .* listed as sg13g2_sdf" "top chain 6: scan_out\[6\] comes from" "top chain 1: u_lane0 .* to top " \
-             "top chain 0: .* um$"; do
+             "top chain 0: .* um$" "the RTL's IDCODE 0x100010FE has bit 0 clear" \
+             "the RTL's IDCODE 0x100010FE has the manufacturer field 0x7F"; do
   found=$(grep -E "^ +$named" $out/faulty.log | grep -vxFf <(grep -E "^ +$named" $out/unchanged.log) | head -n 1)
   if [[ -z $found ]]; then
     echo "not named: $named"
@@ -92,4 +94,4 @@ if (( missed )); then
   echo "TARGETS FAULT CASES FAILED: $missed not caught"
   exit 1
 fi
-echo "TARGETS FAULT CASES PASSED: all 13 faults were caught"
+echo "TARGETS FAULT CASES PASSED: all 15 faults were caught"

@@ -273,17 +273,32 @@ foreach level {lane top} {
 # METAL-SET IDCODE
 # Bits 31 to 1 of IDCODE as the layout wires them: each metal_bit pair must
 # have both cells, the value net on one of them with its single load, the other
-# output open and within 40 um, and the bits must give the RTL's IDCODE.
+# output open and within 40 um, and the bits must give the RTL's IDCODE. The
+# RTL's value itself must have bit 0 set, which the TAP gives whatever the
+# parameter says, and a manufacturer field (bits 11 to 1) other than 0x7F,
+# which IEEE 1149.1 does not allow. TARGETS_IDCODE_RTL names another RTL file
+# for the fault case.
 proc metal_bits {block} {
-  set handle [open rtl/destage_top.sv]
+  set rtl_file rtl/destage_top.sv
+  if {[info exists ::env(TARGETS_IDCODE_RTL)]} {
+    set rtl_file $::env(TARGETS_IDCODE_RTL)
+  }
+  set handle [open $rtl_file]
   set text [read $handle]
   close $handle
   if {![regexp {IDCODE\s*=\s*32'h([0-9A-Fa-f_]+)} $text -> hex]} {
-    return [list 0 "no IDCODE default in rtl/destage_top.sv"]
+    return [list 0 "no IDCODE default in $rtl_file"]
   }
-  set expected [expr {"0x[string map {_ {}} $hex]" & 0xFFFFFFFE}]
+  set parameter [expr {"0x[string map {_ {}} $hex]"}]
+  set expected [expr {$parameter & 0xFFFFFFFE}]
   set dbu [$block getDbUnitsPerMicron]
   set faults [list]
+  if {($parameter & 1) == 0} {
+    lappend faults [format "the RTL's IDCODE 0x%08X has bit 0 clear, which the TAP sets" $parameter]
+  }
+  if {(($parameter >> 1) & 0x7FF) == 0x7F} {
+    lappend faults [format "the RTL's IDCODE 0x%08X has the manufacturer field 0x7F, which IEEE 1149.1 does not allow" $parameter]
+  }
   set value 0
   for {set bit 1} {$bit < 32} {incr bit} {
     set cells [dict create]
