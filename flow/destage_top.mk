@@ -56,14 +56,14 @@ $(TOP)/2_floorplan.odb: $(BUILD)/stamps/top_pdn.sha
 	$(call run_stage,destage_top,flow/destage_top/pdn.tcl,2_3_pdn,$(TOP_ENV))
 
 # GLOBAL PLACEMENT
-STAMP_top_gpl = $(TOP)/2_floorplan.odb $(TOP_SDC) $(SDC_FILES_destage_top) flow/common/global_place.tcl $(FLOW_TCL)
-$(BUILD)/stamps/top_gpl.sha: $(TOP)/2_floorplan.odb
+STAMP_top_gpl = $(TOP)/2_floorplan.odb $(LANE_VIEWS) $(TOP_SDC) $(SDC_FILES_destage_top) flow/common/global_place.tcl $(FLOW_TCL)
+$(BUILD)/stamps/top_gpl.sha: $(TOP)/2_floorplan.odb $(LANE_VIEWS)
 $(TOP)/3_1_gpl.odb: $(BUILD)/stamps/top_gpl.sha
 	$(call run_stage,destage_top,flow/common/global_place.tcl,3_1_gpl,$(TOP_ENV))
 
 # REPAIR AND DETAILED PLACEMENT
-STAMP_top_place = $(TOP)/3_1_gpl.odb $(TOP_SDC) $(SDC_FILES_destage_top) flow/common/place.tcl $(FLOW_TCL)
-$(BUILD)/stamps/top_place.sha: $(TOP)/3_1_gpl.odb
+STAMP_top_place = $(TOP)/3_1_gpl.odb $(LANE_VIEWS) $(TOP_SDC) $(SDC_FILES_destage_top) flow/common/place.tcl $(FLOW_TCL)
+$(BUILD)/stamps/top_place.sha: $(TOP)/3_1_gpl.odb $(LANE_VIEWS)
 $(TOP)/placed.odb: $(BUILD)/stamps/top_place.sha
 	$(call run_stage,destage_top,flow/common/place.tcl,3_2_place,$(TOP_ENV))
 
@@ -80,6 +80,10 @@ TOP_GDS  = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
 # The tree stage also reads the lane's slow latency, by which it sizes the
 # chain at the clock port.
 CTS_TCL_destage_top := flow/destage_top/ram_clocks.tcl $(LANE)/destage_lane_slow.latency
+# Every stage after the floorplan reads the lane's views: the placement and
+# repair stages its Liberty and LEF, the tree stage and the first ECO round its
+# latency.
+BLOCK_VIEWS_destage_top = $(LANE_VIEWS)
 $(eval $(call layout_stages,destage_top,top,$(TOP),$(TOP_ENV),$(TOP_SDC),$(LANE)/scan_chains.txt,$(TOP_LEFS),$(TOP_GDS)))
 
 # LAYOUT PICTURE
