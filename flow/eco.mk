@@ -128,8 +128,12 @@ eco-top:  $(ECO_TOP)/final.gds
 eco-signoff-lane: $(ECO_LANE)/final.gds
 	signoff run signoff/eco_lane.toml -D base=$(LANE) --only $(ECO_CHECKS) --out $(SIGNOFF_OUT)/eco_lane
 
+# The top's LVS takes the lane's inside as clean from the base lane's own
+# sign-off, which lies beside the base's folders.
+ECO_LANE_REPORT ?= $(patsubst %/,%,$(dir $(LANE)))/signoff/destage_lane/report.json
 eco-signoff-top: $(ECO_TOP)/final.gds
-	signoff run signoff/eco_top.toml -D base=$(TOP) -D lane_views=$(LANE) --only $(ECO_CHECKS) --out $(SIGNOFF_OUT)/eco_top
+	signoff run signoff/eco_top.toml -D base=$(TOP) -D lane_views=$(LANE) -D lane_report=$(ECO_LANE_REPORT) \
+	  --only $(ECO_CHECKS) --out $(SIGNOFF_OUT)/eco_top
 
 # With -j2 the lane's and the top's rehearsals run side by side.
 eco-rehearsal: eco-stop-fault eco-signoff-lane eco-signoff-top

@@ -64,6 +64,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "destage_lane"
 lef = "$lane_views/destage_lane.lef"
 gds = "$lane_views/final.gds"
+report = "$lane_report"
 lib = { slow = "$lane_views/destage_lane_slow.lib", typical = "$lane_views/destage_lane_typ.lib", fast = "$lane_views/destage_lane_fast.lib" }
 
 # CROSSINGS

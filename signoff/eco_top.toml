@@ -6,6 +6,9 @@ design = "designs/eco_top.json"
 [vars]
 base = "build/destage_top"
 lane_views = "build/destage_lane"
+# The lane's own sign-off, which shows its GDS clean for the top's levels and
+# LVS checks.
+lane_report = "build/signoff/destage_lane/report.json"
 
 # The rehearsal of a metal-only change on the top: RTL patched by
 # tests/cases/eco/top_idcode_version.patch, built by make eco-top.
