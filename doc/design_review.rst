@@ -546,7 +546,7 @@ and M1 records what that model showed and how the project's flow differs.
        elaboration check.
      - ``make targets``; its fault case ``tests/cases/targets_idcode_reserved.sv``
        (0x100010FE) fails on both rules in ``make targets-fault``
-     - covered by ``make targets``, added after release 1.2's commit
+     - covered by ``make targets``, added after release 1.2's commit and run on its layouts
    * - M5
      - The manufacturer field 0x000 is no JEDEC code, and a BSDL written from the
        RTL can disagree with the silicon after a revision.

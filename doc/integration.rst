@@ -98,9 +98,9 @@ Power
   bar. Sign-off assumes them at the positions below, at a tenth, three tenths,
   half, seven tenths and nine tenths of the die's width, and the static drop
   figures hold only for taps there.
-- The block draws nothing on TopMetal2. The GDS of run T29 (release 1.1) has no
-  shape on GDS layer 134 (TopMetal2) against 50,107 on layer 126 (TopMetal1), and
-  the lane's GDS of run L32 none against 5,192. Neither LEF has a TopMetal2 pin or
+- The block draws nothing on TopMetal2. The GDS of run T32 (release 1.2) has no
+  shape on GDS layer 134 (TopMetal2) against 50,101 on layer 126 (TopMetal1), and
+  the lane's GDS of run L35 none against 5,192. Neither LEF has a TopMetal2 pin or
   obstruction. ``make handoff-check`` counts the shapes again on every run.
 - The chip's TopMetal2 must keep 5 um between lines where one is wider than 5 um and
   they run side by side for over 50 um (the kit's TM2.bR), straps and rings
@@ -113,32 +113,32 @@ Power
 Sustained power
 ---------------
 
-Sign-off's power check of release 1.1 (runs L32 and T29) reads 266.5 mW for
+Sign-off's power check of release 1.2 (runs L35 and T32) reads 266.49 mW for
 ``destage_top`` in the sustained window of the workload, each lane counted at its
-own 58.3 mW. That is the draw that the recorder's hold-up battery must supply while
-all four lanes stream. Release 1.0 read 296.6 mW.
+own 58.26 mW. That is the draw that the recorder's hold-up battery must supply while
+all four lanes stream. Release 1.1 read 266.46 mW and release 1.0 296.60 mW.
 
-.. list-table:: Sustained power of release 1.1 by sign-off's groups (mW)
+.. list-table:: Sustained power of release 1.2 by sign-off's groups (mW)
    :header-rows: 1
 
    * - group
-     - ``destage_lane`` (L32)
-     - ``destage_top`` own (T29)
+     - ``destage_lane`` (L35)
+     - ``destage_top`` own (T32)
    * - clock
-     - 12.657
-     - 9.742
+     - 12.671
+     - 9.534
    * - sequential
-     - 12.328
-     - 9.409
+     - 12.326
+     - 9.377
    * - combinational
-     - 9.005
-     - 14.100
+     - 8.974
+     - 14.441
    * - RAMs
-     - 24.291
+     - 24.292
      - 0.087
    * - total
-     - 58.281
-     - 33.338 (266.464 with the four lanes)
+     - 58.263
+     - 33.440 (266.490 with the four lanes)
 
 A lane's RAMs are its four parity RAMs (6.07 mW each). The top's own RAM figure
 is that of its sort and log RAMs, which sustained destage hardly uses. The battery
@@ -269,9 +269,10 @@ of either rail is longer than 20 um, so the fault that the lane showed with a
 square on a strap's end is absent here. The sign-off ir run at commit ``1398447``
 on run T23's layout read 0.490% on VDD and 0.355% on VSS, and release 1.0's run
 T24, whose layout is T23's, read the same. Release 1.1 builds the top's floorplan
-and grid with the same scripts as release 1.0, ``make handoff-check`` reads the same
-two bars from T29's LEF, and sign-off's ir run of T29 reads 0.461% on VDD and
-0.311% on VSS at its lower power.
+and grid with the same scripts as release 1.0, and so does release 1.2. ``make
+handoff-check`` reads the same two bars from T32's LEF, and sign-off's ir run of
+T32 reads 0.440% on VDD and 0.317% on VSS (T29 of release 1.1: 0.461% and
+0.311%).
 
 Test access
 -----------
@@ -352,7 +353,7 @@ Clock insertion
 
 The table gives the earliest and the latest ``clk`` and ``tck`` arrival at the
 block's sinks (registers, latches and RAM clock pins) behind its clock pin, from the
-routed netlists and SPEF of release 1.1 (runs L32 and T29) without derate, as
+routed netlists and SPEF of release 1.2 (runs L35 and T32) without derate, as
 ``make handoff-check`` reads them, the top with its four lanes' netlists. The
 inputs are driven by ``sg13g2_buf_4``, whose own delay is included (about 0.2 ns
 at slow). The earliest ``clk`` sinks are RAM clock pins: in the lane its parity
@@ -368,28 +369,28 @@ the top is one of its own registers.
      - slow, latest
      - fast, earliest
      - fast, latest
-   * - ``destage_lane`` ``clk`` (L32)
-     - 0.990
-     - 3.462
-     - 0.450
-     - 1.426
-   * - ``destage_top`` ``clk`` (T29)
-     - 1.812
-     - 4.632
-     - 0.881
-     - 1.967
-   * - ``destage_top`` ``tck`` (T29)
-     - 1.306
-     - 1.402
-     - 0.580
-     - 0.611
+   * - ``destage_lane`` ``clk`` (L35)
+     - 0.977
+     - 3.448
+     - 0.436
+     - 1.436
+   * - ``destage_top`` ``clk`` (T32)
+     - 1.599
+     - 4.414
+     - 0.708
+     - 1.918
+   * - ``destage_top`` ``tck`` (T32)
+     - 1.372
+     - 1.456
+     - 0.613
+     - 0.642
 
 The port budgets count from the block's mean register arrival, so the chip's
 registers on these ports must be clocked that much later than the block's clock pin.
 The lane's ``.latency`` files give that mean for the lane. For the top, flat timing
 reads it from the routed die.
 
-.. list-table:: ``clk`` arrival at the lane's 5,379 registers from its clock port, as the ``.latency`` files of L32 give it (ns)
+.. list-table:: ``clk`` arrival at the lane's 5,379 registers from its clock port, as the ``.latency`` files of L35 give it (ns)
    :header-rows: 1
 
    * - corner
@@ -397,17 +398,17 @@ reads it from the routed die.
      - earliest
      - latest
    * - slow
-     - 3.101
-     - 2.800
-     - 3.413
+     - 3.100
+     - 2.803
+     - 3.340
    * - typical
-     - 1.941
-     - 1.757
-     - 2.128
+     - 1.942
+     - 1.760
+     - 2.112
    * - fast
-     - 1.304
-     - 1.176
-     - 1.415
+     - 1.308
+     - 1.182
+     - 1.427
 
 
 Read port latency
@@ -577,19 +578,19 @@ database, differed by at most 0.254 ns at slow. The tolerance leaves 0.05 ns abo
 that and still catches a single arc 1 ns out, as ``make handoff-check-fault`` shows
 on a lane view with ``lane_ready`` 1 ns late (view less netlist -0.892 ns).
 
-.. list-table:: Run of ``make handoff-check`` on L32 and T29, in the release run of release 1.1
+.. list-table:: Run of ``make handoff-check`` on L35 and T32, in the release run of release 1.2
    :header-rows: 1
 
    * - level
      - largest view less netlist on slack, slow / fast (ns)
      - result
-   * - ``destage_lane`` (L32)
-     - 0.110 / 0.021
+   * - ``destage_lane`` (L35)
+     - 0.109 / 0.021
      - 72 group rows and 8 insertions pass
-   * - ``destage_top`` (T29)
-     - 0.253 / 0.091
-     - 128 group rows and 16 insertions pass; ``clk`` insertion 1.748 to 4.579 ns
-       in the view against 1.812 to 4.632 ns in the netlist at slow
+   * - ``destage_top`` (T32)
+     - 0.252 / 0.091
+     - 128 group rows and 16 insertions pass; ``clk`` insertion 1.487 to 4.360 ns
+       in the view against 1.599 to 4.414 ns in the netlist at slow
 
 Four limits of the views follow from these runs:
 
@@ -608,8 +609,8 @@ Four limits of the views follow from these runs:
   writes the earliest and latest ``clk`` arrival so found into both clock tree
   paths of the view. Every other arc stays as ``write_timing_model`` wrote it.
 - The views carry no OCV. With the 5% derate on both sides the view reads up to
-  0.47 ns optimistic on hold at slow in the top (0.30 ns in the lane, T29 and
-  L32), because the insertion inside its checks is not derated.
+  0.47 ns optimistic on hold at slow in the top (0.30 ns in the lane, T32 and
+  L35), because the insertion inside its checks is not derated.
 - The views are written in the functional mode. ``rst_n``, ``trst_n`` and
   ``power_fault`` are bounded with ``-ignore_clock_latency``, which a check inside
   the view cannot follow, so their view figures read the insertion higher and are
@@ -665,15 +666,21 @@ metal revision, with the metal-only ECO stage of the block (``flow/eco.mk``):
 The same stage makes small logic changes from the spare cells (groups of 14
 named ``spare_NN_KIND``, with a flop and nine gates each). It stops with
 ``ECO STOP:`` and its reason, and places nothing, when a change needs a cell
-that no free spare within 150 um provides.
+that no free spare within 150 um provides. On release 1.2's layouts (runs L35 and
+T32), ``make eco-rehearsal`` made version 2 in the top and a one-register fix in
+the lane, and sign-off's ``frozen``, ``equiv``, timing, DRC and LVS checks passed on
+both (``runs/release_1_2.rst``). A revision's change to the bench is not made by
+the stage: the top's bench expects 0x10001001.
 
 Open
 ----
 
-Release 1.1 (runs L32 and T29) is routed to GDS on the present outline, and both
+Release 1.2 (runs L35 and T32) is routed to GDS on the present outline, and both
 levels are signed off, also as release runs. Flat timing of the whole die passes,
-with 0.769 ns of register skew at the slow corner against 0.8, and no clock net of
-the routed lane crosses a RAM channel (``make clock-channels``). This item is open:
+with 0.625 ns of register skew at the slow corner against 0.8, and no clock net of
+the routed lane crosses a RAM channel (``make clock-channels``). Both levels carry
+spare cells for a metal-only change, and the ECO stage's rehearsals on the release's
+layouts pass sign-off (``runs/release_1_2.rst``). This item is open:
 
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field, which it then sets by a metal revision

@@ -755,8 +755,11 @@ cell that gives its value, and the other cell's output is open and placed beside
 it. Both cells are kept through synthesis and the flow, so no constant reaches the
 capture logic and a metal revision can move any bit by rewiring alone. Simulation
 of the RTL takes the cells' models, so it sees bits 31 to 1 of the ``IDCODE``
-parameter. A revision that changes
-the value also changes that parameter, so that RTL, netlist and BSDL stay in step.
+parameter. A revision that changes the value also changes that parameter, so that
+RTL, netlist and BSDL stay in step. The parameter must have bit 0 set and a
+manufacturer field other than 0x7F, which IEEE 1149.1 does not allow; the RTL does
+not check it, and ``make targets`` fails on either, as on a wired bit that differs
+from the parameter.
 
 Scan
 ~~~~
@@ -1028,24 +1031,27 @@ Sustained power is the workload's power in the window in which all four lanes
 stream. The ``workload`` run prints that window as ``sustained_start_ns`` and
 ``sustained_end_ns`` (52,767 to 378,109 ns), and the power settings of both levels
 use it, because the whole run averages about 7% lower (an estimate). Sign-off's
-power check of release 1.1 (runs L32 and T29) gives 266.5 mW for ``destage_top``,
-each lane counted at its own 58.3 mW, against 296.6 mW in release 1.0 (runs L27
-and T24). The parity RAMs dominate the lane: 6.07 mW each, 24.3 mW of its 58.3 mW,
-nearly all of it the kit's access energy at the clock pin (36.0 pJ a read and
-42.3 pJ a write at the typical corner) at the rate of the read-modify-write. The
+power check of release 1.2 (runs L35 and T32) gives 266.49 mW for ``destage_top``,
+each lane counted at its own 58.26 mW, against 266.46 mW in release 1.1 and 296.60
+mW in release 1.0 (runs L27 and T24). The parity RAMs dominate the lane: 6.07 mW
+each, 24.3 mW of its 58.3 mW, nearly all of it the kit's access energy at the
+clock pin (36.0 pJ a read and 42.3 pJ a write at the typical corner) at the rate
+of the read-modify-write. The
 clock tree takes 12.7 mW of the lane, its registers 12.3 mW and its other logic
-9.0 mW. The top's own logic and RAMs take 33.3 mW: 9.7 mW in the clock tree,
-9.4 mW in registers and 14.1 mW in other logic, most of it the read data
+9.0 mW. The top's own logic and RAMs take 33.4 mW: 9.5 mW in the clock tree,
+9.4 mW in registers and 14.4 mW in other logic, most of it the read data
 broadcast to the four lanes (13.2 mW of 14.4 in release 1.0's breakdown). The
 clock gates for power (see Clocks) took the clock and register groups down from
-release 1.0's 28.8 mW to 25.0 mW in the lane and from 35.3 mW to 19.2 mW in the
-top. ``runs/power_recovery.rst`` gives the breakdown by run.
+release 1.0's 28.8 mW to 25.0 mW in the lane and from 35.3 mW to 18.9 mW in the
+top. ``runs/power_recovery.rst`` gives the breakdown by run, and
+``runs/release_1_2.rst`` that of release 1.2. The spare cells switch in no mode.
 
 On the present outline and tap positions the drop at sustained power in release
-1.1 is 0.321% on VDD and 0.350% on VSS in the lane (run L32, fed at the strap ends)
-and 0.461% and 0.311% in the top (run T29). With both added, that is 0.977% and
-0.826% per rail at 1.25 times the power (``make targets``), within the 2%. Release
-1.0, at its higher power, read 1.039% and 0.897% that way.
+1.2 is 0.329% on VDD and 0.349% on VSS in the lane (run L35, fed at the strap ends)
+and 0.440% and 0.317% in the top (run T32). With both added, that is 0.961% and
+0.833% per rail at 1.25 times the power (``make targets``), within the 2%. Release
+1.1 read 0.977% and 0.826% that way, and release 1.0, at its higher power, 1.039%
+and 0.897%.
 
 Timing budgets
 --------------
@@ -1229,7 +1235,7 @@ The results of the first full run of both levels are these:
        neither level is signed off
 
 Four lane mutants survived the sign-off command's draw in release 1.0. The draw of
-release 1.1 (run L32) is of 32 mutants and holds no inverted clock at a job
+releases 1.1 and 1.2 (runs L32 and L35) is of 32 mutants and holds no inverted clock at a job
 entry's gate; it sets aside mutant 4 (a clock gate's test enable held at 0) and
 proves mutant 13 equivalent itself, so three survive: 6, 16 and 28. Of release
 1.0's four, three change nothing at the ports:

@@ -626,7 +626,25 @@ every run used 8 threads.
      - +0.026
      - 0
      - 0
-     - at eb0b947 on L34; two port chain buffers off on routed wires; 266.423 mW
+     - at eb0b947 on L34, placed and stitched on L33's views; two port chain buffers off on routed wires; 266.423 mW
+   * - L35, release_1_2.rst
+     - lane
+     - full sign-off and release run, SIGNOFF PASS
+     - +0.078
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - release 1.2 at 3a4bdf6; L34's layout exactly
+   * - T32, release_1_2.rst
+     - top
+     - full sign-off and release run, SIGNOFF PASS
+     - +0.248
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - release 1.2 at 3a4bdf6; placed on L35's views, where T31 kept L33's; 266.490 mW
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)
@@ -732,6 +750,6 @@ The placed lane of run L3 and the placed top of run T5:
 
 RAMs are drawn in rose, flops in dark blue, other logic in light blue,
 buffers in green, clock gates in red, Metal5 and TopMetal1 supply straps as
-orange and green outlines. The routed lane of run L32 and the routed top of
-run T29 (release 1.1), drawn from their GDS in the kit's layer colours, are
+orange and green outlines. The routed lane of run L35 and the routed top of
+run T32 (release 1.2), drawn from their GDS in the kit's layer colours, are
 ``destage_lane_final.png`` and ``destage_top_final.png``.

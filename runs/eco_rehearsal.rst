@@ -1,5 +1,12 @@
-ECO rehearsals on the development build
-=======================================
+ECO rehearsals
+==============
+
+The stage was rehearsed twice: first on the development build (runs L34 and
+T31), which this record describes, and then on release 1.2's layouts (runs L35
+and T32) in a build folder of its own, whose verdicts and ``frozen`` figures are
+in ``runs/release_1_2.rst``. On the release both rehearsals pass the same checks,
+with 186 nets rerouted in the lane (its database the same as here, byte for byte)
+and 46 in the top.
 
 The metal-only ECO stage (``flow/eco.mk``, ``flow/eco/``,
 ``scripts/eco/match.py``) was rehearsed by ``make -j2 eco-rehearsal`` on the
@@ -116,8 +123,8 @@ netlist.
 Not checked
 -----------
 
-- The rehearsals ran on the development build, not on a release build. The
-  top's LVS took the lane's inside from that build's own sign-off of the lane.
+- The top's LVS takes the lane's inside as clean from the base lane's own
+  sign-off report (``lane_report``).
 - Sign-off ran only the checks named above. Bench, gate simulation, coverage,
   crossings, power and IR drop were not run on the rehearsals. The top's bench
   still expects IDCODE 0x10001001, and the stage copies only ``rtl/``, so a
