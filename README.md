@@ -133,7 +133,7 @@ The test command is `bash .ci/run`, which checks the tools and runs `make ci`:
 sign-off's lock, design, bench, coverage and mutants, the sweeps, the bench and
 formal checks with their fault cases, the lane through placement with the
 floorplan check, and early sign-off of both levels, in four groups side by side.
-A CI run at `9b2c3f9` took 629 s from a fresh clone.
+A CI run at `8743024` took 565 s from a fresh clone with an empty HOME.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on each and then
 `make own-checks`, and fails at the end if any step failed. `make release` runs it
