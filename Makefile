@@ -36,9 +36,9 @@ ci-signoff:
 	signoff run signoff/destage_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
 	signoff run signoff/destage_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_lane
 	$(MAKE) -j1 lane-place lane-abstract-placed lane-check lane-check-faults top-synth
-	signoff run signoff/destage_lane.toml --early $(BUILD)/destage_lane/placed.odb --out $(SIGNOFF_OUT)/early_lane
-	signoff run signoff/destage_top.toml --early $(BUILD)/destage_top/synth.v \
-	  -D lane_views=$(BUILD)/destage_lane/placed_views --out $(SIGNOFF_OUT)/early_top
+	signoff run signoff/destage_lane.toml --early $(BUILD)/base/destage_lane/placed.odb --out $(SIGNOFF_OUT)/early_lane
+	signoff run signoff/destage_top.toml --early $(BUILD)/base/destage_top/synth.v \
+	  -D lane_views=$(BUILD)/base/destage_lane/placed_views --out $(SIGNOFF_OUT)/early_top
 
 ci-sweeps:
 	$(MAKE) -j1 depth-sweep depth-sweep-fault sparse-batches sparse-batches-fault
@@ -73,7 +73,7 @@ OWN_CHECKS := xcheck xcheck-fault scan-shift-lane scan-shift-lane-fault scan-shi
               flat-sta flat-sta-fault targets targets-fault strict-antenna strict-antenna-fault \
               sparse-batches sparse-batches-fault handoff handoff-check handoff-check-fault \
               clock-channels clock-channels-fault survivor-tests survivor-tests-fault \
-              random-start random-start-fault
+              random-start random-start-fault eco-stop-fault
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \

@@ -376,7 +376,7 @@ Test-Logic-Reset selects IDCODE.
      - chip boundary register through ``bsr_``
    * - 0001
      - IDCODE
-     - 32-bit identification, parameter ``IDCODE`` (default 0x10001001)
+     - 32-bit identification, parameter ``IDCODE`` (default 0x20001001)
    * - 0010
      - SAMPLE/PRELOAD
      - chip boundary register through ``bsr_``
@@ -415,11 +415,24 @@ is cleared by Test-Logic-Reset and by ``trst_n``.
 Macros are numbered 0 sort RAM A, 1 sort RAM B, 2 log RAM, and 3 + 4L + r for
 parity RAM r of lane L. A BIST start while a destage runs, a destage start
 condition holds or a lane is still in reset is rejected: the status then reads done
-0, running 0, aborted 1 and every fail bit 0. A start while a run is in progress is
-ignored. A core reset ends a run and clears the status to 0. A start that is still
-crossing from ``tck`` to ``clk`` when either reset is asserted is dropped. A run is March C- on every macro
-through its BIST port: port A then port B of each two-port RAM, all RAMs of an
-engine in parallel. A run takes 10,300 cycles or fewer.
+0, running 0, aborted 1 and every fail bit 0. A start while ``test_mode`` is set runs
+nothing and is reported the same way, with the fail bits of the run before it. A
+start while a run is in progress is ignored. A core reset ends a run and clears the
+status to 0. A run is March C- on every macro through its BIST port: port A then
+port B of each two-port RAM, all RAMs of an engine in parallel. A run takes 10,300
+cycles or fewer.
+
+A start crosses from ``tck`` to ``clk`` by a four-phase handshake of about six
+``tck`` cycles, and the resets act on it as follows:
+
+- A start given while ``rst_n`` is asserted is dropped. No run follows the reset,
+  and the status stays 0.
+- A start given in the handshake of an earlier start waits for it and is sent
+  next. This holds also when ``rst_n`` is asserted during that handshake, so that
+  the waiting start is taken after the core reset.
+- A core reset drops a start that the core has not yet accepted.
+- ``trst_n`` drops a start whose request the core's first synchronizer stage has
+  not yet sampled. A start that it has sampled is taken.
 
 Resets
 ------
@@ -557,9 +570,16 @@ FIFO has room for every beat it has requested and not yet received. At
 ``EGRESS_DEPTH`` 8 a lane requests single beats, and two-beat bursts at larger depths.
 
 The order in which requests of different lanes and descriptor reads leave on
-``rd_ar`` is free, within two rules: the lanes' requests come before descriptor reads,
-and descriptor reads are issued only while some enabled lane sends its P or Q segment
-or no lane holds a stripe.
+``rd_ar`` is free, within two rules:
+
+- A lane's request reaches the arbiter in the cycle after its ``rdreq_valid`` pulse,
+  and goes out before every descriptor read chosen after that cycle. A descriptor
+  read chosen in that cycle goes first, since the arbiter selects its next lane a
+  cycle ahead. A read is chosen in the cycle before ``rd_arvalid`` rises for it.
+- Descriptor reads are issued only while some enabled lane that holds a stripe
+  sends its P or Q segment, or while no lane holds a stripe. A lane counts as
+  sending P or Q from the first word of its P segment until the first word of its
+  next segment.
 
 The top sends a stripe's eight jobs, one per cycle in member order, only when the
 lane has a free stripe slot. It counts a slot as freed when it takes the lane's Q

@@ -66,7 +66,12 @@ packet that arrives during a destage updates the shadow set at its ``tlast`` and
 reaches the active set when the destage has ended, before a new start is tested. It
 is not lost, and it never changes a destage that is under way. A packet that is
 still incomplete when a destage starts has no effect on that destage. The final
-record of a destage counts the packets applied and discarded while it ran.
+record of a destage counts the packets applied and discarded from its start cycle
+until the record is queued. The counters count while a destage runs and the last
+final record is no longer marked queued, and that mark is cleared by
+``destage_start``, the cycle after the start cycle. Release 1.2 therefore lost a
+packet that ended in the start cycle of every destage but the first after reset,
+and the count now also runs in the cycle of ``destage_start``.
 ``cmd_tready`` is high outside reset, so the parser never stalls the stream.
 
 Start of a destage
@@ -180,9 +185,14 @@ request every four cycles.
 
 The top arbitrates round robin among the four lanes, with descriptor fetch below
 them, and issues ``rd_ar`` with ARID equal to the lane number (4 for descriptors).
-Descriptor reads are issued only while at least one enabled lane is in its P or Q
-phase, or while no lane is streaming. In the other cycles the lanes can use the
-whole port (see Throughput). ``rd_rready`` is high outside reset, so the port never
+Descriptor reads are issued only while at least one enabled lane that holds a
+stripe is in its P or Q phase, or while no lane holds a stripe. In the other
+cycles the lanes can use the whole port (see Throughput). A lane's phase is the
+member field of the last word on its flash stream, and it is cleared while the
+lane holds no stripe. Release 1.2 kept the phase of a lane after its last stripe,
+so a lane that had ended on Q opened the window for descriptor reads while the
+other lanes drew data, and a lane given a new stripe in the next destage counted
+as in P or Q until its first data word. ``rd_rready`` is high outside reset, so the port never
 sees backpressure, and beats are routed to their lane by RID.
 
 Distribution
@@ -741,8 +751,8 @@ high while it releases ``trst_n``.
 IDCODE
 ~~~~~~
 
-The IDCODE register is loaded in Capture-DR with 0x10001001 in this release:
-version 1 in bits 31:28, part number 0x0001 in bits 27:12, manufacturer field
+The IDCODE register is loaded in Capture-DR with 0x20001001 in revision 1.3:
+version 2 in bits 31:28, part number 0x0001 in bits 27:12, manufacturer field
 0x000 in bits 11:1 and bit 0 fixed at 1. The manufacturer field is a placeholder
 until the chip's JEDEC code is set, and the chip's BSDL must give the value that
 the silicon holds.
@@ -820,6 +830,19 @@ BIST and destage never share the RAMs. A BIST start while a destage runs or is
 pending is rejected and reported as aborted. A destage start aborts a BIST run and
 waits until every engine has released its RAMs. A power fault during BIST therefore
 delays the destage by a few cycles only.
+
+A start is held in a settle count of 15 cycles, which covers its way through the
+lane boundary registers and back as ``mbist_running``. An abort sent within that
+time cuts the count to its two low bits, which still cover the start and the abort
+on their way to the lane engines, so that the destage begins at most 4 cycles later
+than with no BIST. A start while ``test_mode`` holds the engines clears each
+engine's done flag and runs nothing, so the status reads aborted.
+
+The TAP side of the start handshake holds a start that meets a busy handshake and
+sends it once the handshake is free. During a core reset the core's acknowledge is
+high, which looks like a busy handshake, so the TAP records whether a request of
+its own is still in the handshake (``request_seen``, clocked on the rising edge of
+``tck``) and drops a start that meets an acknowledge with no request behind it.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 // Destage engine top level: control, read port, log, test access and four lanes.
 
 module destage_top #(
-  parameter logic [31:0] IDCODE = 32'h10001001
+  parameter logic [31:0] IDCODE = 32'h20001001
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -247,7 +247,9 @@ module destage_top #(
   );
 
   // CONFIGURATION
-  assign count_enable = running && !final_queued;
+  // The last destage's final record is marked queued until destage_start, so the
+  // start window counts on its own.
+  assign count_enable = running && (!final_queued || destage_start);
 
   top_cmd_parser u_cmd_parser (
     .clk                  (clk),

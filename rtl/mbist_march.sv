@@ -83,6 +83,10 @@ module mbist_march #(
       if (running) begin
         aborted <= 1'b1;
       end
+      // A start held off by test mode or an abort still clears the last result.
+      if (start) begin
+        done <= 1'b0;
+      end
       running <= 1'b0;
       issuing <= 1'b0;
       drain   <= 2'd0;

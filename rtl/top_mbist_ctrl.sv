@@ -46,6 +46,7 @@ module top_mbist_ctrl (
   logic        start_reject;
   logic [3:0]  settle_count;
   logic        abort_sent;
+  logic        abort_send;
   logic        rejected;
   logic        run_started;
 
@@ -89,6 +90,7 @@ module top_mbist_ctrl (
   // start is rejected and reported as aborted.
   assign start_reject = start_request && !bist_busy && (destage_pending || !system_ready);
   assign start_accept = start_request && !bist_busy && !destage_pending && system_ready;
+  assign abort_send   = abort_request && bist_busy && !abort_sent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,9 +107,13 @@ module top_mbist_ctrl (
         rejected <= 1'b0;
       end
 
+      // An abort sent early in the settle time cuts it to the few cycles that
+      // the start and the abort still need to reach the lane engines.
       if (start_accept) begin
         run_started  <= 1'b1;
         settle_count <= SETTLE_CYCLES;
+      end else if (abort_send) begin
+        settle_count <= settle_count & 4'd3;
       end else if (settle_count != 4'd0) begin
         settle_count <= settle_count - 4'd1;
       end
@@ -119,7 +125,7 @@ module top_mbist_ctrl (
       end
 
       lane_mbist_start <= start_accept;
-      lane_mbist_abort <= abort_request && bist_busy && !abort_sent;
+      lane_mbist_abort <= abort_send;
     end
   end
 

@@ -117,13 +117,17 @@ module top_read_arbiter (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         parity_phase[l] <= 1'b0;
+      end else if (!lane_busy[l]) begin
+        parity_phase[l] <= 1'b0;
       end else if (flash_tvalid[l]) begin
         parity_phase[l] <= flash_tuser[l][3];
       end
     end
   end
 
-  assign fetch_window = ((parity_phase & lane_enable) != 4'd0) || (lane_busy == 4'd0);
+  // A lane that holds no stripe has no phase. The phase clears a cycle after its
+  // last stripe is taken back, so the window masks that cycle.
+  assign fetch_window = ((parity_phase & lane_enable & lane_busy) != 4'd0) || (lane_busy == 4'd0);
 
   // ARBITER
   // Round robin over the lanes starting after the last one served; descriptor

@@ -1,7 +1,7 @@
 // IEEE 1149.1 test access port with the private scan and memory BIST registers.
 
 module top_tap #(
-  parameter logic [31:0] IDCODE = 32'h10001001
+  parameter logic [31:0] IDCODE = 32'h20001001
 ) (
   input  logic        tck,
   input  logic        trst_n,
@@ -71,6 +71,7 @@ module top_tap #(
   logic        select_mbist_status;
 
   logic        mbist_wanted;
+  logic        request_seen;                 // a request of ours not yet fully acknowledged
   logic        start_update;
   logic        handshake_busy;
   logic        acknowledge_sync;
@@ -246,6 +247,17 @@ module top_tap #(
   assign start_update   = (state == UPDATE_DR) && select_mbist_ctrl && mbist_shift;
   assign handshake_busy = mbist_request || acknowledge_sync;
 
+  // The core's acknowledge is high through its own reset. A start that finds it
+  // high with no request of ours behind it is dropped, not held for after the
+  // reset.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= mbist_request || (request_seen && acknowledge_sync);
+    end
+  end
+
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_wanted  <= 1'b0;
@@ -254,7 +266,7 @@ module top_tap #(
       mbist_wanted  <= 1'b0;
       mbist_request <= 1'b1;
     end else begin
-      if (start_update) begin
+      if (start_update && (mbist_request || request_seen)) begin
         mbist_wanted <= 1'b1;
       end
       if (acknowledge_sync) begin

@@ -8,7 +8,15 @@ lane_views = "build/destage_lane"
 # LVS checks.
 lane_report = "build/signoff/destage_lane/report.json"
 
+# Revision 1.3: rtl/ on release 1.2's layouts by the metal-only ECO stage
+# (flow/eco.mk). The base is release 1.2's, rebuilt from its RTL.
 [files]
 synth = "build/destage_top/synth.v"
 odb = "build/destage_top/final.odb"
 gds = "build/destage_top/final.gds"
+
+# Cells, places and fill stay those of the base, so only metal and vias
+# change.
+[frozen]
+start = "build/base/destage_top/final.odb"
+keep = ["base_layers", "ports", "pins", "outline"]

@@ -3,7 +3,7 @@ design = "designs/eco_lane.json"
 
 # The signed-off lane that the rehearsal changes.
 [vars]
-base = "build/destage_lane"
+base = "build/base/destage_lane"
 
 # The rehearsal of a metal-only change on the lane: RTL patched by
 # tests/cases/eco/lane_parity_error.patch, built by make eco-lane.

@@ -4,11 +4,11 @@ design = "designs/eco_top.json"
 # The signed-off top that the rehearsal changes, and the lane whose views and
 # GDS it reads.
 [vars]
-base = "build/destage_top"
-lane_views = "build/destage_lane"
+base = "build/base/destage_top"
+lane_views = "build/base/destage_lane"
 # The lane's own sign-off, which shows its GDS clean for the top's levels and
 # LVS checks.
-lane_report = "build/signoff/destage_lane/report.json"
+lane_report = "build/base/signoff/destage_lane/report.json"
 
 # The rehearsal of a metal-only change on the top: RTL patched by
 # tests/cases/eco/top_idcode_version.patch, built by make eco-top.

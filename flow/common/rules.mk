@@ -13,14 +13,19 @@ SDC_FILES_destage_lane := $(call level_sdc_files,destage_lane)
 SDC_FILES_destage_top  := $(call level_sdc_files,destage_top)
 ORFS_SYNTH_DIR = orfs/results/ihp-sg13g2/$(1)/base
 
+# Release 1.2's RTL, which the base layouts are built from (flow/base.mk).
+BASE_RTL = $(BUILD)/base/rtl
+
 # Yosys's abc hangs with an unset or dumb TERM and a long TMPDIR.
 SYNTH_ENV = TMPDIR=/tmp TERM=xterm
 
-# $(call run_stage,LEVEL,SCRIPT,LOG,ENV): one openroad session, timed, with its log.
+# $(call run_stage,FOLDER,SCRIPT,LOG,ENV): one openroad session on the level
+# that names the folder under build/ (destage_lane, base/destage_top), timed,
+# with its log.
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "openroad $(2) > $(BUILD)/$(1)/logs/$(3).log"
-	@cd $(ROOT) && LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(4) \
+	@cd $(ROOT) && LEVEL=$(notdir $(1)) BUILD_DIR=$(BUILD)/$(1) $(4) \
 	  /usr/bin/time -f "$(3): %e s elapsed, %M kB" -o $(BUILD)/$(1)/logs/$(3).time \
 	  $(OPENROAD) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(1)/logs/$(3).log; exit 1; }

@@ -9,7 +9,7 @@ module scan_tb;
 `endif
   localparam real SCAN_NS = 40.0;
   localparam real TCK_NS  = 40.0;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1000_1001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2000_1001;
   localparam int SPARE_BITS = 16;
 
   // CLOCKS

@@ -10,7 +10,7 @@ module xcheck_tb;
   localparam int  MEMORY_LATENCY = 16;
   localparam int  PROBES         = 35;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1000_1001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2000_1001;
   localparam logic [3:0]  IR_EXTEST       = 4'b0000;
   localparam logic [3:0]  IR_SAMPLE       = 4'b0010;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1010;

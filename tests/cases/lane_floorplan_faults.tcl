@@ -1,4 +1,4 @@
-read_db build/destage_lane/placed.odb
+read_db $::env(BUILD_DIR)/placed.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -32,4 +32,4 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] / 2}] [expr {[$die yMax] - 520}] \
   [expr {[$die xMax] / 2 + 260}] [$die yMax]
 
-write_db build/destage_lane/placed_with_faults.odb
+write_db $::env(BUILD_DIR)/placed_with_faults.odb
