@@ -134,13 +134,70 @@ global_route -end_incremental
 puts "ECO: [llength $rerouted] nets to route: [join $rerouted {, }]"
 
 # DETAILED ROUTE
+# The router reads a kept wire back from the database without its taper, so
+# the clock tree's rule (0.36 um to Metal1, twice the kit's spacing) then
+# holds at the pins too. On L35's wires its first pass found 481 Metal1
+# spacing markers, every one at a clock net with a rule, and its repair
+# passes moved the neighbours' wires. The nets that keep their wire lose the
+# rule for the route, and the nets that the route lays keep theirs.
+#
+# The router then writes back every net that lost its rule, with each of
+# its segments as a taper. A net whose shapes came back unchanged gets its
+# base wire again, so that the rule stays on the segments that had it.
+# Wires are compared on their encoding without the rule entries (opcode 3)
+# and without the flag bits above each opcode, which mark the default width.
+proc wire_shapes {wire} {
+  set items [list]
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    set opcode [expr {[$wire getOpcode $i] & 0x1f}]
+    if {$opcode != 3} {
+      lappend items [list $opcode [$wire getData $i]]
+    }
+  }
+  return $items
+}
+
+proc detailed_route_kept {args} {
+  set kept [dict create]
+  foreach net [$::block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set holder [odb::dbNet_create $::block eco_wire_holder]
+    set base [odb::dbWire_create $holder]
+    $base append [$net getWire]
+    $base detach
+    odb::dbNet_destroy $holder
+    dict set kept $net [list $rule $base]
+    $net setNonDefaultRule NULL
+  }
+  catch {detailed_route {*}$args} message options
+  set changed 0
+  dict for {net entry} $kept {
+    lassign $entry rule base
+    $net setNonDefaultRule $rule
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [wire_shapes $wire] eq [wire_shapes $base]} {
+      odb::dbWire_destroy $wire
+      $base attach $net
+    } else {
+      odb::dbWire_destroy $base
+      puts "ECO: [$net getName] was routed again without its rule"
+      incr changed
+    }
+  }
+  puts "ECO: [expr {[dict size $kept] - $changed}] of [dict size $kept] nets with a rule have their base wire again"
+  return -options $options $message
+}
+
 # A routed block can stop the router with DRT-1231 on a pin of a net that
 # the change did not touch. That net loses its wire too and the route runs
 # again.
 set route_args [list -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $build_dir/logs/eco_drc.rpt]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
+  set failed [catch {detailed_route_kept {*}$route_args} message]
   set output [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -219,7 +276,7 @@ for {set round 1} {[check_antennas -report_file $antenna_report] > 0} {incr roun
     }
   }
   global_route -end_incremental
-  detailed_route {*}[lreplace $route_args 3 3 [expr {$round + 1}]]
+  detailed_route_kept {*}[lreplace $route_args 3 3 [expr {$round + 1}]]
 }
 dict for {name wire} $base_wires {
   odb::dbWire_destroy $wire
