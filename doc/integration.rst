@@ -284,7 +284,7 @@ Test access
   boundary register samples the controls on the next rising edge of ``tck``.
 - ``tdi`` goes to the boundary register directly at chip level, as well as to the
   block.
-- ``IDCODE`` reads 0x10001001. Its bits 31 to 1 are wired in metal in the
+- ``IDCODE`` reads 0x20001001 in revision 1.3. Its bits 31 to 1 are wired in metal in the
   delivered GDS, so the chip sets its manufacturer field (bits 11:1), and the
   version at each metal revision, with the block's metal-only ECO stage (Metal
   revisions). A new ``IDCODE`` parameter alone changes only the RTL.
@@ -622,6 +622,64 @@ of every port budget, so they apply to the netlist only. With the Liberty view t
 chip must count the budgets from its own registers, clocked as under Clock
 insertion.
 
+Revision 1.3
+------------
+
+Revision 1.3 is release 1.2's layout of both levels with new metal and via
+masks only. Its base layers (cells, places, fill and every layer below the
+first metal) are release 1.2's. It mends five faults at the ports that a
+functional review of release 1.2 found, and raises the ``IDCODE`` version to 2.
+
+.. list-table:: ``IDCODE`` by release
+   :header-rows: 1
+
+   * - ``IDCODE``
+     - release
+     - masks
+   * - 0x10001001
+     - 1.0, 1.1 and 1.2
+     - every layer
+   * - 0x20001001
+     - revision 1.3
+     - metal and via masks over release 1.2's base layers
+
+.. list-table:: What revision 1.3 changes at the ports
+   :header-rows: 1
+
+   * - finding
+     - release 1.2
+     - revision 1.3
+   * - F1
+     - From the second destage after reset on, a command packet that ended in
+       the start cycle was not counted in the final log record (words 3 and 8).
+     - Counted, as in the first destage.
+   * - F2
+     - A BIST start given while ``rst_n`` was asserted was held by the TAP and
+       ran in full after the reset.
+     - Dropped. The status stays 0.
+   * - F3
+     - A BIST start with ``test_mode`` set after a finished run read done 1,
+       aborted 0, with nothing run.
+     - Reads done 0, aborted 1.
+   * - F4
+     - Descriptor reads could leave while no lane sent P or Q, after a lane had
+       ended its last stripe on Q.
+     - A lane that holds no stripe has no P or Q phase.
+   * - F5
+     - A destage start that aborted a BIST run in its first cycles began up to
+       15 cycles late, against 8.
+     - At most 4 cycles late.
+
+The text on the resets during a BIST start's handshake and on the order of lane
+requests against descriptor reads was settled to the design, which is unchanged
+there (`interface`_ document).
+
+The revision is built by ``make``: release 1.2's RTL is ``rtl/`` with
+``eco/revision_1_3.patch`` taken back (``flow/base.mk``), from which both levels
+are built to their routed databases in ``build/base/``, and the metal-only ECO
+stage then makes the delivered levels in ``build/destage_lane`` and
+``build/destage_top`` from ``rtl/`` as it stands.
+
 Metal revisions
 ---------------
 
@@ -635,10 +693,10 @@ other cell's output is open. Bit 0 is fixed at 1.
 
    * - bits
      - field
-     - at release
+     - at revision 1.3
    * - 31:28
      - version
-     - 1
+     - 2
    * - 27:12
      - part number
      - 0x0001
@@ -647,30 +705,25 @@ other cell's output is open. Bit 0 is fixed at 1.
      - 0x000, set by the chip
 
 The chip sets its manufacturer field, and raises the version field at every
-metal revision, with the metal-only ECO stage of the block (``flow/eco.mk``):
+metal revision, with the metal-only ECO stage of the block (``flow/eco.mk``),
+as revision 1.3 did:
 
-- The input is a patch to ``rtl/`` that gives ``IDCODE`` its new value in
-  ``destage_top`` and ``top_tap``, as ``tests/cases/eco/top_idcode_version.patch``
-  does for version 2 (0x20001001), and the top's released database
-  (``build/destage_top/final.odb``) with the lane's views beside it.
-- ``make eco-top ECO_TOP_PATCH=PATCH`` applies the patch to a copy of ``rtl/`` in
-  ``build/eco_top``, synthesizes it with the top's settings, and compares that
-  netlist with the database. Each changed bit's net moves from one tie cell of its
-  ``metal_bit`` to the other, and only those nets are routed again. No cell is
-  added, removed, moved or resized, so only metal and via masks change.
-- The stage writes ``final.odb``, ``final.v``, ``final.def``, the SPEF files
-  and ``final.gds`` in ``build/eco_top``. ``make eco-signoff-top`` runs sign-off
-  on them with ``signoff/eco_top.toml``, whose ``frozen`` check holds the base
-  layers to the released database.
-
-The same stage makes small logic changes from the spare cells (groups of 14
-named ``spare_NN_KIND``, with a flop and nine gates each). It stops with
-``ECO STOP:`` and its reason, and places nothing, when a change needs a cell
-that no free spare within 150 um provides. On release 1.2's layouts (runs L35 and
-T32), ``make eco-rehearsal`` made version 2 in the top and a one-register fix in
-the lane, and sign-off's ``frozen``, ``equiv``, timing, DRC and LVS checks passed on
-both (``runs/release_1_2.rst``). A revision's change to the bench is not made by
-the stage: the top's bench expects 0x10001001.
+- The input is the revision's RTL in ``rtl/``, which gives ``IDCODE`` its new
+  value in ``destage_top`` and ``top_tap``, and the base layouts built from the
+  release's RTL.
+- The stage synthesizes ``rtl/`` with the level's settings and compares that
+  netlist with the base database by random simulation. Each changed bit's net
+  moves from one tie cell of its ``metal_bit`` to the other. Other changes are
+  built from spare cells (groups of 14 named ``spare_NN_KIND``, with a flop and
+  nine gates each) near the pins they drive. Where a change sits above a wide
+  fanout, such as a counter's enable, one base net is given the new function
+  and its loads are kept.
+- No cell is added, removed, moved or resized, so only metal and via masks
+  change. Sign-off's ``frozen`` check holds the base layers, ports, pins and
+  outline to the base database.
+- The stage stops with ``ECO STOP:`` and its reason, and places nothing, when a
+  change needs a cell that no free spare within 300 um provides
+  (``make eco-stop-fault``).
 
 Open
 ----

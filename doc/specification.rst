@@ -188,12 +188,13 @@ them, and issues ``rd_ar`` with ARID equal to the lane number (4 for descriptors
 Descriptor reads are issued only while at least one enabled lane that holds a
 stripe is in its P or Q phase, or while no lane holds a stripe. In the other
 cycles the lanes can use the whole port (see Throughput). A lane's phase is the
-member field of the last word on its flash stream, and it is cleared while the
-lane holds no stripe. Release 1.2 kept the phase of a lane after its last stripe,
-so a lane that had ended on Q opened the window for descriptor reads while the
-other lanes drew data, and a lane given a new stripe in the next destage counted
-as in P or Q until its first data word. ``rd_rready`` is high outside reset, so the port never
-sees backpressure, and beats are routed to their lane by RID.
+member field of the last word on its flash stream, and the window counts it only
+while the lane holds a stripe. Release 1.2 counted it for every enabled lane, so
+a lane that had ended its last stripe on Q opened the window for descriptor reads
+while the other lanes drew data. A lane given a new stripe still counts as in P
+or Q until its first data word, as the `interface`_ document states.
+``rd_rready`` is high outside reset, so the port never sees backpressure, and
+beats are routed to their lane by RID.
 
 Distribution
 ~~~~~~~~~~~~

@@ -83,24 +83,16 @@ index 7a32de0..08b71d1 100644
    end
  
 diff --git a/rtl/top_read_arbiter.sv b/rtl/top_read_arbiter.sv
-index 6778502..3180a0f 100644
+index 6778502..1885f81 100644
 --- a/rtl/top_read_arbiter.sv
 +++ b/rtl/top_read_arbiter.sv
-@@ -117,13 +117,17 @@ module top_read_arbiter (
-     always_ff @(posedge clk or negedge rst_n) begin
-       if (!rst_n) begin
-         parity_phase[l] <= 1'b0;
-+      end else if (!lane_busy[l]) begin
-+        parity_phase[l] <= 1'b0;
-       end else if (flash_tvalid[l]) begin
-         parity_phase[l] <= flash_tuser[l][3];
-       end
+@@ -123,7 +123,9 @@ module top_read_arbiter (
      end
    end
  
 -  assign fetch_window = ((parity_phase & lane_enable) != 4'd0) || (lane_busy == 4'd0);
-+  // A lane that holds no stripe has no phase. The phase clears a cycle after its
-+  // last stripe is taken back, so the window masks that cycle.
++  // A lane that holds no stripe keeps the phase of its last Q segment, which
++  // must not open the window.
 +  assign fetch_window = ((parity_phase & lane_enable & lane_busy) != 4'd0) || (lane_busy == 4'd0);
  
    // ARBITER

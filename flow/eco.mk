@@ -8,6 +8,9 @@ include flow/common/rules.mk
 
 ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_REACH   := 150
+# In the top a new pin more than 50 um from its base net takes that net through
+# a spare buffer beside it, against the antenna rule. The lane needs none.
+ECO_RECEIVER_destage_top := 50
 ECO_CHECKS  := frozen,equiv,structure,timing,placement,routing,antenna,drc,lvs
 
 # $(call eco_stage,DIR,LEVEL,SCRIPT,LOG,ENV,LANE_VIEWS): one openroad session
@@ -27,6 +30,7 @@ endef
 # patch mapped onto the spares; stops with 'ECO STOP:' and the reason.
 eco_match = $(PYTHON_EXE) scripts/eco/match.py --base $(1)/base.dump --new $(1)/synth.dump \
   --liberty $(ECO_LIBERTY) --work $(1) --hold scan_en=0 --skip-port 'scan_out*' --reach $(ECO_REACH) \
+  --receiver-distance $(or $(ECO_RECEIVER_$(notdir $(1))),0) \
   --operations $(2) --report $(1)/eco_report.txt
 
 # $(call metal_eco,NAME,DIR,LEVEL,BASE,PATCH,RTL,CONFIG,SDC,LEFS,GDS,BASE_VIEWS,SOURCE,LANE_VIEWS)
