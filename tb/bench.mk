@@ -5,6 +5,11 @@
 BENCH_DIR   := $(BUILD)/bench
 BENCH_FILES := model/destage_ref_pkg.sv tb/tb_env_pkg.sv tb/tb_axi_memory.sv tb/tb_flash_sink.sv \
                tb/tb_ready_driver.sv tb/tb_log_sink.sv tb/tb_tap_monitor.sv tb/destage_tb.sv
+# The lane monitors check rules at the lanes' ports, where sign-off's bench may
+# not reach, so every build of make's own adds them and sign-off's does not.
+# The plusarg makes a run fail if they are missing.
+BENCH_MONITORS     := tb/tb_lane_monitor.sv
+BENCH_MONITOR_ARGS := +lane_monitors
 BENCH_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_CELLS := $(wildcard tb/cells/*.v)
 BENCH_SRAMS := $(foreach macro,1P_256x48 1P_256x32 2P_512x32,$(SRAM_VERILOG)/RM_IHPSG13_$(macro)_c2_bm_bist.v) \
@@ -48,10 +53,10 @@ BENCH_RUNS := +test=workload \
 
 bench-build: $(BENCH_DIR)/obj/destage_tb
 
-$(BENCH_DIR)/obj/destage_tb: $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS)
+$(BENCH_DIR)/obj/destage_tb: $(BENCH_FILES) $(BENCH_MONITORS) $(BENCH_RTL) $(BENCH_CELLS)
 	@mkdir -p $(BENCH_DIR)
 	verilator $(BENCH_FLAGS) --Mdir $(ROOT)/$(BENCH_DIR)/obj -o destage_tb \
-	  $(addprefix $(ROOT)/,$(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS)) $(BENCH_SRAMS) \
+	  $(addprefix $(ROOT)/,$(BENCH_FILES) $(BENCH_MONITORS) $(BENCH_RTL) $(BENCH_CELLS)) $(BENCH_SRAMS) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 bench: $(BENCH_DIR)/obj/destage_tb
@@ -60,7 +65,7 @@ bench: $(BENCH_DIR)/obj/destage_tb
 	  args="$$(echo $$run | tr ',' ' ')"; \
 	  name="$$(echo $$run | tr -d '+' | tr ',' '_' | tr '=' '-')"; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/destage_tb $$args $(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  $(BENCH_DIR)/obj/destage_tb $$args $(BENCH_MONITOR_ARGS) $(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if $(call bench_passed,$(BENCH_DIR)/$$name.log); then \
@@ -78,8 +83,11 @@ bench: $(BENCH_DIR)/obj/destage_tb
 # fail with its own message: an early reset release, a flash stream that waits
 # for tready, an idle cycle per segment, a read request one cycle later than
 # the room rule allows, a BIST status that misses an abort after the top's
-# engine has finished, and a march without its reads in every engine. Logs go
-# to build/bench_fault/CASE.
+# engine has finished, a march without its reads in every engine, a BIST start
+# that trst_n does not drop before the core samples it, descriptor reads ahead
+# of waiting lane requests, and lane engines that keep done through a start in
+# test mode. The last two only the lane monitors can see. Logs go to
+# build/bench_fault/CASE.
 # A case is NAME:RUN:MESSAGE, with commas between the run's plusargs and dots
 # for the spaces of the message, which is a regular expression.
 BENCH_FAULT_DIR   := $(BUILD)/bench_fault
@@ -88,7 +96,10 @@ BENCH_FAULT_CASES := bench_reset_release_early:+test=resets,+seed=5:after.reset:
                      bench_flash_idle:+test=workload:idled.for \
                      bench_request_room_late:+test=stall:idled.for \
                      bench_mbist_late_abort:+test=mbist:past.the.top.engine:.MBIST_STATUS.fail.00000.aborted.0 \
-                     bench_mbist_reads_skipped:+test=mbist:10220.cycles.after.the.start:.MBIST_STATUS.fail.00000.aborted.0.running.0.done.1
+                     bench_mbist_reads_skipped:+test=mbist:10220.cycles.after.the.start:.MBIST_STATUS.fail.00000.aborted.0.running.0.done.1 \
+                     bench_trst_keeps_request:+test=crossing,+seed=6:expected.the.start.dropped \
+                     bench_descriptor_reads_first:+test=lanes,+seed=7:goes.before.lane \
+                     bench_lane_done_kept:+test=mbist:keeps.mbist_done.1.after.a.BIST.start.with.test_mode.set
 
 .PHONY: bench-fault
 bench-fault:
@@ -99,11 +110,11 @@ bench-fault:
 	  rm -rf $$dir; \
 	  $(call edited_copy,$$dir/rtl,$(BENCH_RTL)); \
 	  if ! verilator $(BENCH_FLAGS) --Mdir $(ROOT)/$$dir/obj -o destage_tb \
-	       $(addprefix $(ROOT)/,$(BENCH_FILES)) $$(for file in $(BENCH_RTL); do echo $(ROOT)/$$dir/rtl/$$(basename $$file); done) \
+	       $(addprefix $(ROOT)/,$(BENCH_FILES) $(BENCH_MONITORS)) $$(for file in $(BENCH_RTL); do echo $(ROOT)/$$dir/rtl/$$(basename $$file); done) \
 	       $(addprefix $(ROOT)/,$(BENCH_CELLS)) $(BENCH_SRAMS) > $$dir/build.log 2>&1; then \
 	    echo "$$name: build failed, see $$dir/build.log"; failed=1; continue; \
 	  fi; \
-	  $$dir/obj/destage_tb $$(echo $$run | tr ',' ' ') $(BENCH_PERIOD) > $$dir/run.log 2>&1; \
+	  $$dir/obj/destage_tb $$(echo $$run | tr ',' ' ') $(BENCH_MONITOR_ARGS) $(BENCH_PERIOD) > $$dir/run.log 2>&1; \
 	  if grep -q 'BENCH FAIL' $$dir/run.log && grep -q "^ERROR: .*$$pattern" $$dir/run.log; then \
 	    echo "$$name: the bench failed on $$(echo $$run | tr ',' ' '), as it must"; \
 	  else \
@@ -133,15 +144,15 @@ MBIST_PORT_B_RUN   := +test=mbist +port_b_fault
 MBIST_PORT_B_CASES := mbist_port_b_unplanted bench_port_b_write_inverted
 
 .PHONY: mbist-port-b mbist-port-b-fault
-$(MBIST_PORT_B_DIR)/obj/destage_tb: $(BENCH_FILES) $(MBIST_PORT_B_RTL) $(BENCH_CELLS) $(MBIST_PORT_B_MODEL)
+$(MBIST_PORT_B_DIR)/obj/destage_tb: $(BENCH_FILES) $(BENCH_MONITORS) $(MBIST_PORT_B_RTL) $(BENCH_CELLS) $(MBIST_PORT_B_MODEL)
 	@mkdir -p $(MBIST_PORT_B_DIR)
 	verilator $(BENCH_FLAGS) --Mdir $(abspath $(MBIST_PORT_B_DIR))/obj -o destage_tb \
-	  $(abspath $(BENCH_FILES) $(MBIST_PORT_B_RTL) $(BENCH_CELLS) $(MBIST_PORT_B_MODEL)) $(MBIST_PORT_B_SRAMS) \
+	  $(abspath $(BENCH_FILES) $(BENCH_MONITORS) $(MBIST_PORT_B_RTL) $(BENCH_CELLS) $(MBIST_PORT_B_MODEL)) $(MBIST_PORT_B_SRAMS) \
 	  > $(MBIST_PORT_B_DIR)/build.log 2>&1 || { tail -40 $(MBIST_PORT_B_DIR)/build.log; exit 1; }
 
 mbist-port-b: $(MBIST_PORT_B_DIR)/obj/destage_tb
 	@log=$(MBIST_PORT_B_DIR)/run.log; \
-	$(MBIST_PORT_B_DIR)/obj/destage_tb $(MBIST_PORT_B_RUN) $(BENCH_PERIOD) > $$log 2>&1; \
+	$(MBIST_PORT_B_DIR)/obj/destage_tb $(MBIST_PORT_B_RUN) $(BENCH_MONITOR_ARGS) $(BENCH_PERIOD) > $$log 2>&1; \
 	status=$$?; \
 	grep -E '^mbist: |^ERROR: |^test ' $$log; \
 	if $(call bench_passed,$$log) \
@@ -188,10 +199,10 @@ MBIST_MARCH_RUNS ?= +test=mbist +test=crossing,+seed=6 +test=tap
 MBIST_MARCH_CASES := mbist_march_lane_reads_skipped:3 mbist_march_lane0_mutant17:0
 
 .PHONY: mbist-march mbist-march-fault
-$(MBIST_MARCH_DIR)/obj/destage_tb: $(BENCH_FILES) tb/tb_march_monitor.sv $(MBIST_MARCH_RTL) $(BENCH_CELLS)
+$(MBIST_MARCH_DIR)/obj/destage_tb: $(BENCH_FILES) $(BENCH_MONITORS) tb/tb_march_monitor.sv $(MBIST_MARCH_RTL) $(BENCH_CELLS)
 	@mkdir -p $(MBIST_MARCH_DIR)
 	verilator $(BENCH_FLAGS) --Mdir $(abspath $(MBIST_MARCH_DIR))/obj -o destage_tb \
-	  $(abspath $(BENCH_FILES) tb/tb_march_monitor.sv $(MBIST_MARCH_RTL) $(BENCH_CELLS)) $(BENCH_SRAMS) \
+	  $(abspath $(BENCH_FILES) $(BENCH_MONITORS) tb/tb_march_monitor.sv $(MBIST_MARCH_RTL) $(BENCH_CELLS)) $(BENCH_SRAMS) \
 	  > $(MBIST_MARCH_DIR)/build.log 2>&1 || { tail -40 $(MBIST_MARCH_DIR)/build.log; exit 1; }
 
 mbist-march: $(MBIST_MARCH_DIR)/obj/destage_tb
@@ -199,7 +210,7 @@ mbist-march: $(MBIST_MARCH_DIR)/obj/destage_tb
 	for run in $(MBIST_MARCH_RUNS); do \
 	  args="$$(echo $$run | tr ',' ' ')"; \
 	  log=$(MBIST_MARCH_DIR)/$$(echo $$run | tr -d '+' | tr ',' '_' | tr '=' '-').log; \
-	  $(MBIST_MARCH_DIR)/obj/destage_tb $$args +march $(BENCH_PERIOD) > $$log 2>&1; \
+	  $(MBIST_MARCH_DIR)/obj/destage_tb $$args +march $(BENCH_MONITOR_ARGS) $(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  grep -E '^ERROR: ' $$log | head -4; \
 	  if $(call bench_passed,$$log); then \

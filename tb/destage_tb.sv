@@ -7,7 +7,7 @@ module destage_tb;
 
   localparam real TCK_NS       = 40.0;
   localparam int  READY_EDGES  = 12;       // rst_n release to rd_rready and cmd_tready high
-  localparam logic [31:0] IDCODE_VALUE = 32'h1000_1001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2000_1001;
 
   localparam logic [3:0] IR_EXTEST       = 4'b0000;
   localparam logic [3:0] IR_IDCODE       = 4'b0001;
@@ -294,6 +294,150 @@ module destage_tb;
         $display("%0d ar id %0d addr %010x len %0d", cycle, rd_arid, rd_araddr, rd_arlen);
       if (log_tvalid && log_tready)
         $display("%0d log %08x last %0d", cycle, log_tdata, log_tlast);
+    end
+  end
+
+  // PORT EVENTS
+  // Cycles of the last two command tlasts, first descriptor read since the run
+  // cleared it, and the last final record taken on log_.
+
+  longint      tlast_cycle = -1;
+  longint      tlast_before = -1;
+  longint      first_descriptor_cycle = -1;
+  logic [31:0] log_record[$];
+  record_t     final_taken;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      log_record.delete();
+    end else begin
+      if (cmd_tvalid && cmd_tready && cmd_tlast) begin
+        tlast_before = tlast_cycle;
+        tlast_cycle = cycle;
+      end
+      if (log_tvalid && log_tready) begin
+        log_record.push_back(log_tdata);
+        if (log_tlast) begin
+          if (log_record.size() == 16 && log_record[0][31:24] == 8'h02) begin
+            for (int i = 0; i < 16; i++)
+              final_taken[i] = log_record[i];
+          end
+          log_record.delete();
+        end
+      end
+    end
+  end
+
+  // FETCH WINDOW AT THE PORTS
+  // Descriptor reads are issued only while some enabled lane that holds a stripe
+  // sends P or Q, or while no lane holds a stripe. A lane sends P or Q from the
+  // first word of its P segment until the first word of its next segment, which
+  // its flash stream shows. Seen from the top's ports, a lane surely holds a
+  // stripe from its first read request or flash word until the tlast of its Q
+  // segment, or past it while read beats of its next stripe are still due.
+  // The lanes' first reads are staggered, so a lane can hold a stripe for
+  // hundreds of cycles before the ports show it. A lane whose next stripe in the
+  // plan belongs to a batch whose descriptors have all been requested is
+  // therefore taken as possibly holding it, and a read fails only if the rule
+  // fails for every lane that may hold a stripe while some lane surely holds
+  // one. The check misses a read issued between the fetch of a batch and the
+  // dispatch of its stripes, and it cannot see the order of a lane's request
+  // against a descriptor read. A rule that holds within PORT_WINDOW_SLACK cycles
+  // of the cycle in which the read is offered on rd_ar counts as held for it.
+  // The lane monitors of make bench (tb_lane_monitor.sv) check both rules
+  // exactly at the lanes' ports.
+  localparam int PORT_WINDOW_SLACK = 8;
+
+  logic [3:0]  seen_holding = '0;
+  logic [3:0]  parity_sending = '0;
+  int          beats_due[4] = '{0, 0, 0, 0};  // lane read beats requested and not yet returned
+  longint      window_cycle = -1000;          // last cycle in which the rule held
+  longint      empty_cycle = -1000;           // last cycle with no lane seen holding
+  longint      open_cycle[$];                 // descriptor reads offered outside the rule so far
+  logic [39:0] open_addr[$];
+  logic [3:0]  open_holding[$];
+  bit          ar_waiting = 1'b0;
+  int          descriptors_held = 0;          // offered while a lane was seen holding
+
+  // The lane's next stripe in the plan belongs to a batch whose descriptor
+  // beats, 64 to a batch, have all been requested.
+  function automatic bit next_batch_fetched(int lane);
+    int idx;
+    int beats;
+    if (!active || flash_stripe[lane] >= lane_plan[lane].size())
+      return 1'b0;
+    idx = lane_plan[lane][flash_stripe[lane]];
+    beats = 64 * (int'(plan[idx].batch) + 1);
+    if (beats > int'(totals.table_beats))
+      beats = int'(totals.table_beats);
+    return table_beats_read >= beats;
+  endfunction
+
+  always @(posedge clk) begin
+    bit         offer;
+    logic [3:0] enabled;
+    logic [3:0] may_hold;
+
+    if (!rst_n) begin
+      seen_holding = '0;
+      parity_sending = '0;
+      for (int l = 0; l < 4; l++)
+        beats_due[l] = 0;
+      window_cycle = cycle;
+      empty_cycle = cycle;
+      open_cycle.delete();
+      open_addr.delete();
+      open_holding.delete();
+      ar_waiting = 1'b0;
+    end else begin
+      offer = rd_arvalid && !ar_waiting;
+      ar_waiting = rd_arvalid && !rd_arready;
+
+      for (int l = 0; l < 4; l++) begin
+        if (offer && rd_arid == 4'(l))
+          seen_holding[l] = 1'b1;
+        if (flash_tvalid[l]) begin
+          seen_holding[l] = 1'b1;
+          parity_sending[l] = flash_tuser[l][3];
+        end
+        if (rd_arvalid && rd_arready && rd_arid == 4'(l))
+          beats_due[l] += int'(rd_arlen) + 1;
+        if (rd_rvalid && rd_rready && rd_rid == 4'(l) && beats_due[l] > 0)
+          beats_due[l]--;
+      end
+      enabled = active ? expected[0].cfg.lane_enable : 4'hF;
+      for (int l = 0; l < 4; l++)
+        may_hold[l] = seen_holding[l] || next_batch_fetched(l);
+      if (seen_holding == 4'd0)
+        empty_cycle = cycle;
+      if (seen_holding == 4'd0 || (may_hold & enabled & parity_sending) != 4'd0)
+        window_cycle = cycle;
+      for (int l = 0; l < 4; l++)
+        if (flash_tvalid[l] && flash_tready[l] && flash_tlast[l] && flash_tuser[l] == 4'd9 && beats_due[l] == 0)
+          seen_holding[l] = 1'b0;
+
+      if (offer && rd_arid == 4'd4) begin
+        if (first_descriptor_cycle < 0)
+          first_descriptor_cycle = cycle;
+        if (cycle - empty_cycle > PORT_WINDOW_SLACK)
+          descriptors_held++;
+        if (cycle - window_cycle > PORT_WINDOW_SLACK) begin
+          open_cycle.push_back(cycle);
+          open_addr.push_back(rd_araddr);
+          open_holding.push_back(seen_holding);
+        end
+      end
+
+      // a read waits PORT_WINDOW_SLACK cycles for the rule to hold
+      while (open_cycle.size() > 0
+             && (window_cycle >= open_cycle[0] || cycle - open_cycle[0] >= PORT_WINDOW_SLACK)) begin
+        if (window_cycle < open_cycle[0])
+          fail($sformatf("descriptor read at %010x outside the fetch window at the ports: no enabled lane that may hold a stripe sends P or Q within %0d cycles, lanes surely holding %04b (3 to 0)",
+                         open_addr[0], PORT_WINDOW_SLACK, open_holding[0]));
+        void'(open_cycle.pop_front());
+        void'(open_addr.pop_front());
+        void'(open_holding.pop_front());
+      end
     end
   end
 
@@ -1706,6 +1850,421 @@ module destage_tb;
     wait_destages(3000);
   endtask
 
+  // FURTHER STEPS
+  // Each task below runs after the steps of one of the runs above (see RUN),
+  // and alone under its own +test name. Its watchdog counts from the cycle in
+  // which it begins.
+
+  // Waits for the first descriptor read since first_descriptor_cycle was cleared.
+  task automatic wait_descriptor_read(int limit, output longint at);
+    int waited;
+    waited = 0;
+    while (first_descriptor_cycle < 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (first_descriptor_cycle < 0)
+      fail($sformatf("no descriptor read within %0d cycles of a start", limit));
+    at = first_descriptor_cycle;
+  endtask
+
+  // A SW_START packet, then a one-word packet whose tlast is accepted in the
+  // start cycle, the cycle after the SW_START's tlast. The one-word packet is
+  // discarded, and it counts in the destage's final record. Returns the cycles
+  // from the SW_START's tlast to the first descriptor read.
+  task automatic start_with_discard(output longint delay);
+    longint start_tlast;
+    longint read_cycle;
+    int number;
+    number = destages_done + 1;
+    push_destage(shadow, 2'b10);
+    first_descriptor_cycle = -1;
+    packet_write(REG_CTRL, {30'd0, 1'b1, shadow_arm});
+    cmd_words.push_back(packet[0]);
+    cmd_lasts.push_back(1'b0);
+    cmd_words.push_back(packet[1]);
+    cmd_lasts.push_back(1'b1);
+    cmd_words.push_back(32'(REG_LANES));
+    cmd_lasts.push_back(1'b1);
+    packet.delete();
+    wait (cmd_words.size() == 0);
+    tick(1);
+    start_tlast = tlast_before;
+    if (tlast_cycle != start_tlast + 1)
+      fail($sformatf("bench: the one-word packet's tlast came %0d cycles after the SW_START's", tlast_cycle - start_tlast));
+    count_packet(0, 1'b0);
+    wait_descriptor_read(2000, read_cycle);
+    delay = read_cycle - start_tlast;
+    wait_destages(10000);
+    if (final_taken[8] != 32'd1)
+      fail($sformatf("discarded packet in the start cycle of destage %0d of the run not counted: final record word 8 is %0d, expected 1",
+                     number, final_taken[8]));
+  endtask
+
+  // Packets whose tlast is accepted in the start cycle count in the final
+  // record, on the first destage after reset and on later ones. The start
+  // cycle must fall exactly, so the command stream has no gaps here.
+  task automatic test_start_packets();
+    int start;
+    config_t cfg;
+    longint software_delay;
+    longint delay;
+    longint read_cycle;
+    longint fault_cycle;
+    longint start_cycle;
+    longint latency;
+    int number;
+
+    watchdog_cycles = cycle + 60000;
+    cmd_gaps = 1'b0;
+    new_memory();
+    start = full_stripes(1);
+    cfg = table_config(start, 8, 4'hF);
+    configure(cfg);
+
+    // a software start, which also gives the delay from a start to the first
+    // descriptor read
+    start_with_discard(software_delay);
+
+    // a fault start, whose start cycle lies as far before its first descriptor
+    // read as a software start's
+    write_ctrl(1'b1, 1'b0);
+    push_destage(shadow, 2'b01);
+    first_descriptor_cycle = -1;
+    @(posedge clk);
+    #0.5;
+    power_fault = 1'b1;
+    fault_cycle = cycle;
+    wait_descriptor_read(2000, read_cycle);
+    latency = read_cycle - software_delay + 1 - fault_cycle;
+    $display("start_packets: SW_START tlast to the first descriptor read %0d cycles, fault to the start cycle %0d cycles",
+             software_delay, latency);
+    wait_destages(10000);
+    fault_level(1'b0);
+    tick(60);
+
+    // the discarded packet on a later destage
+    start_with_discard(delay);
+    if (delay != software_delay)
+      fail($sformatf("bench: SW_START tlast to the first descriptor read %0d cycles, %0d before", delay, software_delay));
+
+    // an ARM write whose tlast is accepted in the start cycle of a fault start
+    number = destages_done + 1;
+    push_destage(shadow, 2'b01);
+    first_descriptor_cycle = -1;
+    @(posedge clk);
+    #0.5;
+    power_fault = 1'b1;
+    fault_cycle = cycle;
+    while (cycle < fault_cycle + latency - 2)
+      @(posedge clk);
+    #0.5;
+    packet_write(REG_CTRL, {30'd0, 1'b0, 1'b1});
+    send_words(0, packet.size());
+    void'(apply_packet());
+    packet.delete();
+    wait_descriptor_read(2000, read_cycle);
+    start_cycle = read_cycle - software_delay + 1;
+    if (tlast_cycle != start_cycle)
+      fail($sformatf("bench: the ARM write's tlast came %0d cycles after the start cycle", tlast_cycle - start_cycle));
+    else
+      count_packet(0, 1'b1);
+    wait_destages(10000);
+    if (final_taken[3] != 32'd1)
+      fail($sformatf("applied packet in the start cycle of destage %0d of the run not counted: final record word 3 is %0d, expected 1",
+                     number, final_taken[3]));
+    fault_level(1'b0);
+    write_ctrl(1'b0, 1'b0);
+    tick(60);
+  endtask
+
+  // A BIST start given while rst_n is low starts no run after the reset.
+  task automatic test_mbist_reset();
+    logic [21:0] status;
+    longint released;
+    longint started;
+
+    watchdog_cycles = cycle + 50000;
+    for (int way = 0; way < 2; way++) begin
+      @(posedge clk);
+      #0.5;
+      rst_n = 1'b0;
+      flush();
+      shadow = '0;
+      shadow_arm = 1'b0;
+      tick(8);
+      mbist_start();
+      // the release comes 60 cycles or about 2 cycles after Update-DR
+      if (way == 0)
+        tick(60);
+      rst_n = 1'b1;
+      released = cycle;
+      wait_ports_open();
+      tick(200);
+      mbist_status(status);
+      if (status != 22'd0)
+        fail($sformatf("BIST start given in core reset: MBIST_STATUS fail %05x aborted %0d running %0d done %0d %0d cycles after the release, expected no run and 0",
+                       status[21:3], status[2], status[1], status[0], cycle - released));
+      while (cycle < released + 10500)
+        @(posedge clk);
+      mbist_read(status);
+      if (status != 22'd0)
+        fail($sformatf("BIST start given in core reset: MBIST_STATUS fail %05x aborted %0d running %0d done %0d %0d cycles after the release, expected no run and 0",
+                       status[21:3], status[2], status[1], status[0], cycle - released));
+    end
+
+    // a start after the reset runs
+    mbist_run_for(2000, started);
+    while (cycle < started + 10300)
+      @(posedge clk);
+    mbist_read(status);
+    check_status(status, 1'b1, 1'b0, 1'b0, "start after the core reset");
+  endtask
+
+  // After a finished run, a start with test_mode set runs nothing and reads
+  // as aborted with the fail bits of the run before it. The lane monitors of
+  // make bench check each lane's mbist_done after that start.
+  task automatic test_mbist_test_mode();
+    logic [63:0] out;
+    logic [21:0] status;
+    logic [21:0] finished;
+    longint started;
+
+    watchdog_cycles = cycle + 40000;
+    mbist_status(finished);
+    if (finished[2:0] != 3'b001) begin
+      mbist_run_for(2000, started);
+      while (cycle < started + 10300)
+        @(posedge clk);
+      mbist_read(finished);
+      check_status(finished, 1'b1, 1'b0, 1'b0, "10300 cycles after the start");
+    end
+
+    want_test_mode_start = 1'b1;
+    load_ir(IR_SCAN_MODE);
+    tap_dr_bits(1, 64'd1, 1'b0, out);
+    mbist_start();
+    tick(40);
+    mbist_status(status);
+    if (status != {finished[21:3], 3'b100})
+      fail($sformatf("BIST start with test_mode set after a finished run: MBIST_STATUS fail %05x aborted %0d running %0d done %0d, expected fail %05x aborted 1 done 0",
+                     status[21:3], status[2], status[1], status[0], finished[21:3]));
+
+    // test_mode cleared, a start runs again
+    tap_reset_tms();
+    mbist_run_for(2000, started);
+    while (cycle < started + 10300)
+      @(posedge clk);
+    mbist_read(status);
+    check_status(status, 1'b1, 1'b0, 1'b0, "run after test mode");
+  endtask
+
+  // Descriptor reads of destages that follow one in which every lane ended on
+  // its Q segment, where the fetch window checks apply. One stripe in each of
+  // three batches keeps lane 0 alone streaming while the next batches are
+  // fetched. Two stripes in each of two batches gives lanes 1 to 3 their
+  // stripes while descriptor reads wait.
+  task automatic test_fetch_window();
+    int start;
+    config_t cfg;
+    int batches[2] = '{3, 2};
+
+    watchdog_cycles = cycle + 80000;
+    new_memory();
+    start = full_stripes(4);
+    cfg = table_config(start, 32, 4'hF);
+    configure(cfg);
+    software_start();
+    wait_destages(20000);
+
+    descriptors_held = 0;
+    foreach (batches[i]) begin
+      start = sparse_stripes(batches[i], i + 1, 0, batches[i]);
+      cfg = table_config(start, 256 * batches[i], 4'hF);
+      configure(cfg);
+      software_start();
+      wait_destages(30000);
+    end
+    $display("fetch_window: %0d descriptor reads while a lane was seen holding a stripe", descriptors_held);
+    if (descriptors_held == 0)
+      fail("no descriptor read came while a lane was seen holding a stripe");
+  endtask
+
+  // Cycles from a SW_START's tlast to the first descriptor read.
+  task automatic start_delay(output longint delay);
+    longint start_tlast;
+    longint read_cycle;
+    first_descriptor_cycle = -1;
+    software_start();
+    tick(1);
+    start_tlast = tlast_cycle;
+    wait_descriptor_read(2000, read_cycle);
+    delay = read_cycle - start_tlast;
+    wait_destages(10000);
+  endtask
+
+  // A start condition that meets a BIST run begins its destage at most 8
+  // cycles later than with no BIST. The start comes 0 to 26 cycles after the
+  // tck edge into a BIST start's Update-DR, which acts half a tck period later,
+  // so the sweep covers a start before the BIST start and in each of its
+  // first cycles. Then starts in the middle of runs. The table holds only
+  // invalid descriptors, so each destage ends soon after its reads.
+  task automatic test_abort_delay();
+    int start;
+    config_t cfg;
+    logic [63:0] out;
+    longint started;
+    longint base;
+    longint delay;
+    longint worst;
+    string late;
+    int into_run[3] = '{1500, 4000, 10000};
+
+    watchdog_cycles = cycle + 200000;
+    new_memory();
+    start = table_start();
+    repeat (4)
+      table_words.push_back(descriptor(1'b0, fresh_stripe(), $urandom % 8, 25'($urandom)));
+    close_table();
+    cfg = table_config(start, 4, 4'hF);
+    configure(cfg);
+
+    start_delay(base);
+    start_delay(delay);
+    if (delay != base)
+      fail($sformatf("start delay with no BIST %0d cycles, then %0d", base, delay));
+    $display("abort_delay: %0d cycles from SW_START tlast to the first descriptor read with no BIST", base);
+
+    worst = 0;
+    late = "";
+    for (int k = 0; k <= 26; k++) begin
+      load_ir(IR_MBIST_CTRL);
+      fork
+        tap_dr_bits(1, 64'd1, 1'b0, out);
+        begin
+          @(negedge tck);
+          repeat (5)
+            @(posedge tck);
+          tick(k);
+          start_delay(delay);
+        end
+      join
+      $display("abort_delay: start %0d cycles after the tck edge into Update-DR, %0d cycles later than with no BIST",
+               k, delay - base);
+      if (delay - base > worst)
+        worst = delay - base;
+      if (delay - base > 8)
+        late = {late, $sformatf(" %0d", k)};
+    end
+    if (late != "")
+      late = {late, " cycles after the tck edge into Update-DR"};
+
+    foreach (into_run[i]) begin
+      mbist_run_for(into_run[i], started);
+      start_delay(delay);
+      $display("abort_delay: start %0d cycles into a run, %0d cycles later than with no BIST", into_run[i],
+               delay - base);
+      if (delay - base > worst)
+        worst = delay - base;
+      if (delay - base > 8)
+        late = {late, late == "" ? "" : ",", $sformatf(" %0d cycles into a run", into_run[i])};
+    end
+    $display("abort_delay: at most %0d cycles later than with no BIST", worst);
+    if (late != "")
+      fail($sformatf("a start that meets a BIST run begins the destage up to %0d cycles later than with no BIST, at most 8 allowed (starts%s)",
+                     worst, late));
+  endtask
+
+  // trst_n asserted at each phase of a BIST start's crossing. The start is
+  // taken if the core's first synchronizer stage, on the first clk edge after
+  // Update-DR, has sampled the request, and dropped otherwise.
+  task automatic test_crossing_trst();
+    logic [63:0] out;
+    logic [21:0] status;
+    config_t idle;
+    real update_ns;
+    real sample_ns;
+    real reset_ns;
+    real offset[10] = '{-3.0, -0.75, -0.5, -0.25, -0.1, 0.1, 0.25, 0.5, 1.0, 2.5};
+    bit near;
+    bit expect_taken;
+    int taken;
+    int dropped;
+    int unclear;
+
+    watchdog_cycles = cycle + 80000;
+    new_memory();
+    idle = '0;
+    taken = 0;
+    dropped = 0;
+    unclear = 0;
+    for (int i = 0; i < 20; i++) begin
+      load_ir(IR_MBIST_CTRL);
+      fork
+        tap_dr_bits(1, 64'd1, 1'b0, out);
+        begin
+          @(negedge tck);
+          repeat (5)
+            @(posedge tck);
+          #(TCK_NS / 2.0);
+          update_ns = $realtime;
+          near = update_ns - edge_ns < 0.5 || edge_ns + period_ns - update_ns < 0.5;
+          sample_ns = edge_ns + period_ns;
+          if (sample_ns <= update_ns)
+            sample_ns += period_ns;
+          reset_ns = sample_ns + period_ns * offset[i % 10];
+          if (reset_ns > $realtime)
+            #(reset_ns - $realtime);
+          else
+            reset_ns = $realtime;
+          trst_n = 1'b0;
+          #(TCK_NS);
+          trst_n = 1'b1;
+        end
+      join
+      tap_reset_tms();
+      mbist_status(status);
+      // A clk edge within 0.5 ns of Update-DR may or may not sample the request.
+      expect_taken = reset_ns > sample_ns;
+      if (near)
+        unclear++;
+      else if (status[1])
+        taken++;
+      else
+        dropped++;
+      if (status[21:3] != 19'd0 || (!near && status[1] != expect_taken))
+        fail($sformatf("trst_n %.2f ns from the first clk edge after Update-DR: MBIST_STATUS %06x, expected the start %s",
+                       reset_ns - sample_ns, status, expect_taken ? "taken" : "dropped"));
+      if (status[1]) begin
+        configure(idle);
+        software_start();
+        wait_destages(2000);
+      end
+    end
+    $display("crossing_trst: %0d starts taken, %0d dropped, %0d with a clk edge within 0.5 ns of Update-DR", taken,
+             dropped, unclear);
+    if (taken == 0 || dropped == 0)
+      fail($sformatf("trst_n across the crossing: %0d starts taken and %0d dropped, both must appear", taken, dropped));
+  endtask
+
+  // Descriptor reads of later batches meet the lanes' requests. The lane
+  // monitors of make bench check the order, and that a request arrived in the
+  // cycle in which a descriptor read was chosen at least once.
+  task automatic test_request_order();
+    int start;
+    config_t cfg;
+
+    watchdog_cycles = cycle + 90000;
+    new_memory();
+    start = full_stripes(96);
+    cfg = table_config(start, 768, 4'hF);
+    configure(cfg);
+    random_arready = 1'b1;
+    want_same_cycle_request = 1'b1;
+    software_start();
+    wait_destages(80000);
+  endtask
+
   // RUN
 
   initial begin
@@ -1759,22 +2318,54 @@ module destage_tb;
     tap_move(1'b1);
     tap_move(1'b0);
 
+    // make bench binds the lane monitors and says so with +lane_monitors
+    if ($test$plusargs("lane_monitors") && (lane_monitors != 4 || read_order_monitors != 1))
+      fail($sformatf("%0d lane monitors and %0d read order monitors bound, expected 4 and 1", lane_monitors,
+                     read_order_monitors));
+
     case (test)
       "workload":     test_workload(batches, 1'b0);
       "stall":        test_workload(batches, 1'b1);
       "backpressure": test_backpressure();
       "errors":       test_errors();
-      "descriptors":  test_descriptors();
-      "config":       test_config();
+      "descriptors": begin
+        test_descriptors();
+        test_fetch_window();
+      end
+      "config": begin
+        test_config();
+        test_start_packets();
+      end
       "fault":        test_fault();
-      "resets":       test_resets();
-      "crossing":     test_crossing();
+      "resets": begin
+        test_resets();
+        test_mbist_reset();
+      end
+      "crossing": begin
+        test_crossing();
+        test_crossing_trst();
+      end
       "tap":          test_tap();
-      "mbist":        test_mbist();
-      "lanes":        test_lanes();
+      "mbist": begin
+        test_mbist();
+        test_mbist_test_mode();
+        test_abort_delay();
+      end
+      "lanes": begin
+        test_lanes();
+        test_request_order();
+      end
+      "fetch_window":    test_fetch_window();
+      "start_packets":   test_start_packets();
+      "mbist_reset":     test_mbist_reset();
+      "crossing_trst":   test_crossing_trst();
+      "mbist_test_mode": test_mbist_test_mode();
+      "abort_delay":     test_abort_delay();
+      "request_order":   test_request_order();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
+    run_ended = 1'b1;
     expect_quiet(100);
     report_march();
     if (expected.size() != 0)

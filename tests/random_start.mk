@@ -23,10 +23,10 @@ RANDOM_START_FAULT := random_start_gate_reset
 
 .PHONY: random-start random-start-fault
 
-$(RANDOM_START_DIR)/obj/destage_tb: $(BENCH_FILES) $(RANDOM_START_RTL) $(BENCH_CELLS)
+$(RANDOM_START_DIR)/obj/destage_tb: $(BENCH_FILES) $(BENCH_MONITORS) $(RANDOM_START_RTL) $(BENCH_CELLS)
 	@mkdir -p $(RANDOM_START_DIR)
 	verilator $(RANDOM_START_FLAGS) --Mdir $(abspath $(RANDOM_START_DIR))/obj -o destage_tb \
-	  $(abspath $(BENCH_FILES) $(RANDOM_START_RTL) $(BENCH_CELLS)) $(BENCH_SRAMS) \
+	  $(abspath $(BENCH_FILES) $(BENCH_MONITORS) $(RANDOM_START_RTL) $(BENCH_CELLS)) $(BENCH_SRAMS) \
 	  > $(RANDOM_START_DIR)/build.log 2>&1 || { tail -40 $(RANDOM_START_DIR)/build.log; exit 1; }
 
 random-start: $(RANDOM_START_DIR)/obj/destage_tb
@@ -39,7 +39,7 @@ random-start: $(RANDOM_START_DIR)/obj/destage_tb
 	  for run in $(RANDOM_START_RUNS); do \
 	    args="$$(echo $$run | tr ',' ' ')"; \
 	    log=$(RANDOM_START_DIR)/seed-$${seed}_$$(echo $$run | tr -d '+' | tr ',' '_' | tr '=' '-').log; \
-	    $(RANDOM_START_DIR)/obj/destage_tb $$args $(BENCH_PERIOD) +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    $(RANDOM_START_DIR)/obj/destage_tb $$args $(BENCH_MONITOR_ARGS) $(BENCH_PERIOD) +verilator+rand+reset+2 +verilator+seed+$$seed \
 	      > $$log 2>&1; \
 	    status=$$?; \
 	    count=$$((count + 1)); \

@@ -4,7 +4,7 @@ module mbist_tb;
 
   localparam real CLK_NS = 8.333;
   localparam real TCK_NS = 40.0;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1000_1001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2000_1001;
   localparam int RESET_CYCLES = 16;
   localparam int READY_LIMIT  = 100;
   localparam int CYCLE_LIMIT  = 40000;
@@ -148,6 +148,28 @@ module mbist_tb;
       if (done_cycle - start_cycle > CYCLE_LIMIT)
         fail($sformatf("BIST took %0d cycles, over %0d", done_cycle - start_cycle, CYCLE_LIMIT));
     end
+
+    // START WITH TEST MODE
+    // After the finished run, a start with test_mode set runs nothing and must
+    // read as aborted, with the run's fail bits, and clear each lane's done.
+    set_test_mode(1'b1);
+    load_ir(IR_MBIST_CTRL);
+    tap_scan(1'b0, 1, 64'd1, out);
+    load_ir(IR_MBIST_STATUS);
+    tap_scan(1'b0, 30, 64'h5A, out);
+    status = out[21:0];
+    $display("status after a start in test mode: done %0d running %0d aborted %0d fail %05x", status[0],
+             status[1], status[2], status[21:3]);
+    if (status[2:0] !== 3'b100)
+      fail($sformatf("a start with test_mode set after a finished run reads done %0d running %0d aborted %0d, expected aborted",
+                     status[0], status[1], status[2]));
+    if (status[21:3] !== expected_fail)
+      fail($sformatf("a start with test_mode set after a finished run reads fail bits %05x, expected the run's %05x",
+                     status[21:3], expected_fail));
+    if ({dut.u_lane3.mbist_done, dut.u_lane2.mbist_done, dut.u_lane1.mbist_done, dut.u_lane0.mbist_done} !== 4'd0)
+      fail($sformatf("lane mbist_done %b%b%b%b (3 to 0) after a start with test_mode set, expected 0",
+                     dut.u_lane3.mbist_done, dut.u_lane2.mbist_done, dut.u_lane1.mbist_done, dut.u_lane0.mbist_done));
+    set_test_mode(1'b0);
 
     if (errors == 0) begin
       $display("MBIST PASS");
