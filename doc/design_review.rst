@@ -9,7 +9,8 @@ comes with a failing case, and every fix is now part of the `specification`_ or 
 `interface`_ document. The third review and its findings (C1 to C9) follow the first
 table, then the findings of writing the test document (T1), of the review of the
 clock gates for sustained power (G1 and G2) and of the review of the metal-set
-IDCODE (M1 to M6).
+IDCODE (M1 to M6), and the functional review of release 1.2 (F1 to F5, W1 and
+W2).
 
 .. list-table::
    :header-rows: 1
@@ -531,8 +532,8 @@ and M1 records what that model showed and how the project's flow differs.
        reads IDCODE.
      - medium
      - None needed: sign-off's gate-level runs take the bench's ``tap`` run, which
-       compares IDCODE with 0x10001001, on the top's synthesized and final
-       netlists.
+       compares IDCODE with the release's value (0x20001001 in revision 1.3), on
+       the top's synthesized and final netlists.
      - ``gatesim`` in sign-off
      - covered
    * - M4
@@ -563,6 +564,97 @@ and M1 records what that model showed and how the project's flow differs.
      - IDCODE section restated: loaded in Capture-DR, instance names, one load.
      - the specification
      - fixed in the specification
+
+A functional review of release 1.2 read its RTL against the `interface`_
+document, by reading only (F1 to F5, W1 and W2). Each finding became steps of a
+bench run that fail on release 1.2's RTL with their own message, before any RTL
+change. The fixes are revision 1.3, made on release 1.2's layouts by the
+metal-only ECO stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 24 15 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - Second destage after reset: a SW_START packet, then a one-word packet
+       ending in the start cycle. Its discard pulse comes while the last
+       destage's final record is still marked queued, so ``count_enable`` is 0
+       and word 8 of the final record misses it (word 3 likewise for an applied
+       packet).
+     - medium
+     - ``count_enable`` also counts in the cycle of ``destage_start``
+       (``destage_top.sv``, two gates).
+     - ``config +seed=4`` (start-cycle packets on destages 1 and 3 after reset,
+       and a fault start)
+     - fixed in the RTL; the top's ECO of this fix is open (``signoff/pending``)
+   * - F2
+     - A BIST start given while ``rst_n`` is asserted meets the core's
+       acknowledge at its reset value 1, is held by the TAP and runs in full
+       after the reset.
+     - medium
+     - The TAP drops a start that meets an acknowledge with no request of its
+       own behind it (``request_seen``, one ``tck`` flop on a spare, and four
+       gates). The interface says a start during ``rst_n`` is dropped.
+     - ``resets +seed=5``
+     - fixed in the RTL
+   * - F3
+     - After a finished run, a start with ``test_mode`` set runs nothing, and
+       every engine's stop branch keeps done, so MBIST_STATUS reads done 1,
+       aborted 0.
+     - medium
+     - A start in the stop branch clears done (``mbist_march.sv``, in the lane
+       and the top).
+     - ``mbist`` (status 0x000004 with the last run's fail bits); each lane's
+       ``mbist_done`` in ``tb/tb_lane_monitor.sv``; ``make mbist-netlist``
+     - fixed in the RTL and in the lane's layout
+   * - F4
+     - A lane's P or Q phase outlives its last stripe, so in the next destage a
+       descriptor read leaves while only lane 0 holds a stripe and no lane
+       sends P or Q. Inside one destage a lane that ended on Q does the same.
+     - low
+     - The fetch window counts a lane's phase only while the lane holds a
+       stripe (four gates). The interface states when a lane counts as
+       sending P or Q.
+     - ``descriptors +seed=3`` at the top's ports; the exact rule at the lanes'
+       ports in ``tb/tb_lane_monitor.sv``
+     - fixed in the RTL; the top's ECO misses setup by 0.687 ns on it
+       (``signoff/pending``)
+   * - F5
+     - A start condition in the cycle after a BIST start is accepted waits for
+       the settle count of 15, so the destage begins 15 cycles late against the
+       interface's 8.
+     - low
+     - An abort sent in the settle time cuts the count to its two low bits
+       (``top_mbist_ctrl.sv``): at most 4 cycles late.
+     - ``mbist`` (start conditions 0 to 26 cycles after the tck edge into
+       Update-DR, and mid-run)
+     - fixed in the RTL
+   * - W1
+     - A BIST start whose request the core's first synchronizer stage has
+       sampled is taken even if ``trst_n`` is asserted before the second stage,
+       where the interface said that a start still crossing is dropped.
+     - low
+     - None in the design. The interface now says which starts each reset
+       drops.
+     - ``crossing +seed=6`` (20 ``trst_n`` phases, both outcomes);
+       ``bench_trst_keeps_request.sed`` fails it
+     - settled in the interface
+   * - W2
+     - A lane request that reaches the arbiter in the cycle in which a
+       descriptor read is chosen goes out after that read, where the interface
+       put every lane request first.
+     - low
+     - None in the design, which selects its next lane a cycle ahead. The
+       interface now gives the order cycle by cycle.
+     - ``lanes +seed=7`` with ``tb/tb_lane_monitor.sv``;
+       ``bench_descriptor_reads_first.sed`` fails it
+     - settled in the interface
 
 .. _specification: specification.rst
 .. _interface: interface.rst

@@ -1197,23 +1197,30 @@ runs:
    * - ``errors``
      - read errors on segment and descriptor beats, malformed packets
    * - ``descriptors``
-     - invalid and duplicate descriptors, partial batches, stripes in two batches
+     - invalid and duplicate descriptors, partial batches, stripes in two
+       batches; then the fetch window over destages of one and two stripes a
+       batch (F4)
    * - ``config``
-     - packets before, during and across a destage
+     - packets before, during and across a destage; then packets that end in
+       the start cycle, counted in the final record (F1)
    * - ``fault``
      - every start condition of a destage
    * - ``resets``
-     - each reset alone and both together, in mid-traffic, at minimum length
+     - each reset alone and both together, in mid-traffic, at minimum length;
+       then a BIST start during ``rst_n`` (F2)
    * - ``crossing``
-     - resets in each cycle of a transfer between ``clk`` and ``tck``
+     - resets in each cycle of a transfer between ``clk`` and ``tck``; then
+       ``trst_n`` at 20 phases around the core's first sampling edge (W1)
    * - ``tap``
      - instructions, IDCODE, BYPASS and the ``bsr_`` controls
    * - ``mbist``
-     - BIST runs, and BIST against destage starts
+     - BIST runs, and BIST against destage starts; then a start with
+       ``test_mode`` set (F3) and the destage's delay after an abort (F5)
    * - ``stall``
      - long flash stalls that pull lanes into phase
    * - ``lanes``
-     - lane enable masks and the lane order
+     - lane enable masks and the lane order; then lane requests against
+       descriptor reads (W2)
 
 ``tests/depth_sweep.sh`` runs the workload at the four depths described under
 Throughput.
