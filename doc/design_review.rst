@@ -345,7 +345,7 @@ column of the others gives what has been done since.
        balance (L24 and T20) the lane spreads 0.427 ns on placement wires but
        0.92 ns routed, and flat timing reads 0.953 ns slow and 0.476 ns fast
        (L24 and T21),
-       open (``signoff/pending``). The typical corner is not timed.
+       open (``tb/pending``). The typical corner is not timed.
    * - C8
      - The sorter's and the log RAMs stay on the port's branch while the top's
        registers start behind the chain, so at the slow corner the RAMs are
@@ -592,7 +592,7 @@ metal-only ECO stage.
        (``destage_top.sv``, two gates).
      - ``config +seed=4`` (start-cycle packets on destages 1 and 3 after reset,
        and a fault start)
-     - fixed in the RTL; the top's ECO of this fix is open (``signoff/pending``)
+     - fixed in the RTL; the top's ECO of this fix is open (``tb/pending``)
    * - F2
      - A BIST start given while ``rst_n`` is asserted meets the core's
        acknowledge at its reset value 1, is held by the TAP and runs in full
@@ -624,7 +624,7 @@ metal-only ECO stage.
      - ``descriptors +seed=3`` at the top's ports; the exact rule at the lanes'
        ports in ``tb/tb_lane_monitor.sv``
      - fixed in the RTL; the top's ECO misses setup by 0.687 ns on it
-       (``signoff/pending``)
+       (``tb/pending``)
    * - F5
      - A start condition in the cycle after a BIST start is accepted waits for
        the settle count of 15, so the destage begins 15 cycles late against the
