@@ -729,12 +729,13 @@ Open
 ----
 
 Release 1.2 (runs L35 and T32) is routed to GDS on the present outline, and both
-levels are signed off, also as release runs. Flat timing of the whole die passes,
-with 0.625 ns of register skew at the slow corner against 0.8, and no clock net of
-the routed lane crosses a RAM channel (``make clock-channels``). Both levels carry
-spare cells for a metal-only change, and the ECO stage's rehearsals on the release's
-layouts pass sign-off (``runs/release_1_2.rst``). This item is open:
+levels are signed off, also as release runs (``runs/release_1_2.rst``). Revision
+1.3's lane (run L36) is signed off. Its top is not: the metal-only ECO of the
+top's fixes is open (``runs/revision_1_3.rst``), so the chip must take release
+1.2's top, or wait for revision 1.3's. These items are open:
 
+- Revision 1.3's top: setup at the slow corner on F1's and F4's patches, and its
+  release.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field, which it then sets by a metal revision
   (Metal revisions).

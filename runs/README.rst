@@ -645,6 +645,51 @@ every run used 8 threads.
      - 0
      - 0
      - release 1.2 at 3a4bdf6; placed on L35's views, where T31 kept L33's; 266.490 mW
+   * - L36, revision_1_3.rst
+     - lane
+     - revision 1.3 by the metal-only ECO stage, full sign-off, SIGNOFF PASS (recorded)
+     - +0.078
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - L35 with F3 on one spare a21oi; 6 nets rerouted; 58.263 mW
+   * - T33, revision_1_3.rst
+     - top
+     - revision 1.3 ECO, sign-off without bench and power, failed
+     - -3.731
+     - not read
+     - +0.028
+     - 0
+     - 0
+     - 131 nets given, 177 rerouted (frozen); equiv: 64 packet counter registers differ (uniform patterns)
+   * - T34, revision_1_3.rst
+     - top
+     - revision 1.3 ECO, sign-off of timing, logic, routing and LVS, failed
+     - -1.333
+     - not read
+     - +0.028
+     - 0
+     - not run
+     - 154 nets rerouted (frozen); F1 by rectification; equiv: u_tap.mbist_wanted differs; F4 at -0.676
+   * - T35, revision_1_3.rst
+     - top
+     - revision 1.3 ECO, stopped in the stage
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - F2 with its new register; antenna rule broken at u_cmd_parser.discarded_pulse after three rounds
+   * - T36, revision_1_3.rst
+     - top
+     - revision 1.3 ECO, stopped in the stage
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - receivers up to 300 um; antenna rule broken at two nets of F4's patch after three rounds
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)

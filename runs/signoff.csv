@@ -11,11 +11,11 @@ destage_lane,exceptions,8
 destage_lane,hold_slack_ns,0.021403
 destage_lane,max_delays_ns,4.5
 destage_lane,period_ns,8.333
-destage_lane,power_mw,58.2626
+destage_lane,power_mw,58.2634
 destage_lane,setup_slack_ns,0.078034
-destage_lane,synth_cells,14909
+destage_lane,synth_cells,15233
 destage_lane,timed_endpoints,47854
-destage_lane,wire_length_um,2.13958e+06
+destage_lane,wire_length_um,2.13987e+06
 destage_top,bench_read_to_flash_cycles,5
 destage_top,bench_stripe_cycles,2560
 destage_top,bench_sustained_end_ns,378109

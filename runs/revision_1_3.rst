@@ -1,0 +1,237 @@
+Revision 1.3
+============
+
+Revision 1.3 mends the five port faults of the functional review of release 1.2
+(F1 to F5 in the design review) and raises the IDCODE version to 2, by new metal
+and via masks only on release 1.2's layouts (L35 and T32). This record covers the
+bench runs that show each fault, the RTL fixes, the base rebuild, the metal-only
+ECO stage's work on both levels and its sign-off: lane run L36 and top runs T33
+to T35. The lane is signed off. The top is not: the last run, T35, is listed
+below with what it misses.
+
+Findings shown on release 1.2
+-----------------------------
+
+Each finding became steps appended to one of the bench's twelve runs before any
+RTL change. On release 1.2's RTL (commit ``3a4bdf6``) these runs fail with the
+finding's own message; on ``rtl/`` all twelve pass (9.4 s together):
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - run
+     - failure on release 1.2
+   * - F1
+     - ``config +seed=4``
+     - ``discarded packet in the start cycle of destage 6 of the run not counted:
+       final record word 8 is 0, expected 1``, and ``applied packet in the start
+       cycle of destage 9 of the run not counted: final record word 3 is 0,
+       expected 1``
+   * - F2
+     - ``resets +seed=5``
+     - ``BIST start given in core reset: MBIST_STATUS fail 00000 aborted 0 running 1
+       done 0 430 cycles after the release, expected no run and 0``
+   * - F3
+     - ``mbist``
+     - ``BIST start with test_mode set after a finished run: MBIST_STATUS fail 00000
+       aborted 0 running 0 done 1, expected fail 00000 aborted 1 done 0``; with the
+       lane monitors ``lane 0 keeps mbist_done 1 after a BIST start with test_mode
+       set`` (all four lanes)
+   * - F4
+     - ``descriptors +seed=3``
+     - ``descriptor read at 8a41a594c0 outside the fetch window at the ports: no
+       enabled lane that may hold a stripe sends P or Q within 8 cycles, lanes
+       surely holding 1011``
+   * - F5
+     - ``mbist``
+     - ``a start that meets a BIST run begins the destage up to 14 cycles later than
+       with no BIST, at most 8 allowed (starts 4 5 6 7 8 9 cycles after the tck edge
+       into Update-DR)``
+
+``tap`` and ``resets`` also fail on release 1.2 on the IDCODE value alone
+(``IDCODE read 10001001 then 216d, expected 20001001 then 216d``). W1 and W2 were
+settled in the interface text, so their checks pass on both RTLs; their fault
+cases (``bench_trst_keeps_request.sed``, ``bench_descriptor_reads_first.sed``)
+fail ``crossing`` and ``lanes`` as they must.
+
+Bench changes against release 1.2
+---------------------------------
+
+The bench changed only by added steps and checks and by the IDCODE value. No run,
+seed, bound or message of release 1.2 was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+     - reason
+   * - ``tb/destage_tb.sv``
+     - ``IDCODE_VALUE`` 0x10001001 to 0x20001001
+     - the revision's IDCODE
+   * - ``tb/destage_tb.sv``
+     - port event monitor (command ``tlast``, first descriptor read, final record)
+     - F1 and F5 measure from the ports
+   * - ``tb/destage_tb.sv``
+     - fetch-window check at the top's ports
+     - F4, within the sign-off rule that a bench does not reach inside the design
+   * - ``tb/destage_tb.sv``
+     - seven step tasks, each called after the existing steps of ``config``,
+       ``resets``, ``mbist``, ``descriptors``, ``crossing`` and ``lanes``
+     - F1 to F5, W1, W2, inside sign-off's limit of twelve runs
+   * - ``tb/tb_env_pkg.sv``
+     - monitor counters and flags
+     - shared by the steps and the monitors
+   * - ``tb/tb_lane_monitor.sv`` (new)
+     - each lane's ``mbist_done`` after a start, the exact fetch-window rule and
+       the W2 order at the lanes' ports, bound to ``destage_lane`` and
+       ``destage_top``
+     - lane ports cannot be read by sign-off's bench; ``make bench`` and the own
+       BIST benches compile this file
+   * - ``tb/bench.mk``, ``tests/random_start.mk``
+     - the monitors and their plusarg; three fault cases
+     - W1, W2 and a lane that keeps done must fail their runs
+
+ECO stage
+---------
+
+Release 1.2's RTL is ``rtl/`` with ``eco/revision_1_3.patch`` taken back
+(``flow/base.mk``), checked against ``eco/release_1_2_rtl.sha256``. In this build
+folder the base databases in ``build/base/`` are release 1.2's own release build,
+reused because their content stamps agree; ``make`` in a clean clone builds them
+again from the base RTL, which was not run in this record.
+
+The rehearsal's 186 rerouted nets in the lane came from the router, not the edit.
+A routed wire read back from the database loses the taper of the clock tree's
+non-default rule (0.36 um to Metal1 against the kit's 0.18), so at the pins of 298
+clock nets the base's own vias read as spacing faults:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 528.
+  Viol/Layer      Metal1 Metal2
+  Metal Spacing      481     47
+
+This was seen on release 1.2's lane with no edit at all, and the router's repair
+passes then moved neighbouring wires. The stage now lifts the rule from nets that
+keep their wires for the route and gives back each unchanged net's base wire. On
+the rehearsal the lane rerouted 25 nets (186 before) in 377 s (1107 s), and the top
+2 (46).
+
+The matcher needed three additions for the top, each found by a failed run:
+
+- A change above a wide fanout (F4's fetch window feeds 44 address and control
+  registers) is made by giving one base net the new function (substitution).
+- The patterns are biased so that long carry chains switch. With uniform
+  patterns F1's patch left the upper bits of the packet counters on the old
+  enable, which sign-off's ``equiv`` found (T33).
+- A base net may take the OR or AND of itself and two or three register outputs
+  (rectification). F1 is mended so on the two counters' carry-in nets: the count
+  enable ORed with ``destage_start``, ``running`` and the packet pulse.
+- An endpoint that reads a register only the new netlist has is rebuilt with it.
+  In T34 a substitution had mended ``u_tap.mbist_wanted`` without F2's
+  ``request_seen``, since no random pattern reached Update-DR of MBIST_CTRL.
+
+Lane, run L36
+-------------
+
+F3 needed one gate: ``spare_20_a21oi`` drives ``u_mbist.done``'s D pin. L36 gives
+SIGNOFF PASS on all 29 checks, recorded in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L35 (release 1.2)
+     - L36 (revision 1.3)
+   * - setup, slow, func and mbist
+     - +0.078 ns
+     - +0.078 ns
+   * - setup, slow, shift and capture
+     - +0.763 ns
+     - +0.763 ns
+   * - hold, fast, every mode
+     - +0.021 ns
+     - +0.021 ns
+   * - power, sustained window
+     - 58.263 mW
+     - 58.263 mW
+   * - IR drop, VDD and VSS
+     - 0.329% and 0.349%
+     - 0.329% and 0.349%
+   * - frozen: cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+   * - frozen: nets rerouted
+     -
+     - 6
+   * - spares used and left
+     - 588 left
+     - 1 used (an a21oi), 587 left
+   * - synthesized cells
+     - 14,909
+     - 15,233
+   * - mutants, coverage of lines and branches
+     - 27 of 30, 99.3%, 99.4%
+     - 27 of 30, 99.3%, 99.4%
+
+The synthesized netlist of ``rtl/`` has 324 more cells than release 1.2's, as ABC
+maps the whole design again; the layout keeps release 1.2's cells. The GDS layers
+that differ from release 1.2's are Metal1 to Metal5 (8/0, 10/0, 30/0, 50/0, 67/0)
+and Via1 to Via4 (19/0, 29/0, 49/0, 66/0), by ``scripts/records/gds_layers.py``.
+``make scan-shift-lane`` and ``make clock-channels`` pass on L36, each with its
+fault case failing.
+
+Top, runs T33 to T35
+--------------------
+
+The top's change maps onto spare cells in four groups: F1, F2 (with the new
+``request_seen`` register on a spare flop, clocked from the ``tck`` tree and reset
+by ``trst_n``), F3's top engine, F5 and the IDCODE pair moves near the TAP and the
+BIST control, and F4's fetch window near the read arbiter. Each run is the base T32
+with the stage's edit; only the matcher changed between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - matcher
+     - result
+   * - T33
+     - uniform patterns, substitutions
+     - 131 nets given, 177 rerouted (``frozen``), 0 cells changed; DRC, LVS,
+       routing, antenna and IR pass; ``equiv`` and ``rtl``: 64 packet counter
+       registers differ; setup -3.731 ns (F1's patch before the counters' carry
+       chain, 101 endpoints) and -0.687 ns (F4)
+   * - T34
+     - biased patterns, rectification, drivers
+     - 154 nets rerouted, 0 cells changed; counters now equal; ``equiv``:
+       ``u_tap.mbist_wanted`` differs (F2 without ``request_seen``); setup
+       -1.333 ns on F1 (17 endpoints) and -0.676 ns on F4 (38); hold +0.028 ns
+   * - T35
+     - endpoints that read a new register rebuilt with it
+     - stopped in the stage: ``ECO: 1 nets break the antenna rule:
+       u_cmd_parser.discarded_pulse`` after three rounds, since the drivers had
+       taken the near buf_16 spares that T34 had used as receivers
+   * - T36
+     - receivers up to twice the reach
+     - stopped in the stage: ``ECO: 2 nets break the antenna rule:
+       eco_spare_18_nor2, eco_spare_19_o21ai``, the patch's own nets in F4's window,
+       once receivers 150 to 300 um from their loads had spread the patch
+
+F1's path in T34 runs from ``u_trigger.destage_start`` through four base fanout
+buffers to the patch's nand2 and o21ai, whose output crosses 92 fF to the driver
+(1.43 ns), and then through the counter's carry chain of 4.3 ns. Release 1.2 had
++1.005 ns on this endpoint. F4's path runs from ``active_lane_enable[1]`` through
+the rebuilt window (eleven spare gates over 300 um) to the address registers.
+Both need a patch placed and driven for the path rather than near the endpoints'
+centre, which the stage does not do yet.
+
+Not run
+-------
+
+No ``make release`` from a clean clone was run for this revision, and
+``scripts/records/compare_builds.sh`` was not run on a rebuilt base. On the top,
+flat timing, power, IR at 1.25 times, ``make targets``, ``make scan-shift``,
+``make mbist-netlist`` and the hand-off views were not run on a revised database.
