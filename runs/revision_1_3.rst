@@ -183,6 +183,12 @@ and Via1 to Via4 (19/0, 29/0, 49/0, 66/0), by ``scripts/records/gds_layers.py``.
 ``make scan-shift-lane`` and ``make clock-channels`` pass on L36, each with its
 fault case failing.
 
+.. image:: destage_lane_L36.png
+   :width: 40%
+
+The routed lane of run L36, drawn from its GDS. It is L35's layout with one
+spare gate joined in metal.
+
 Top, runs T33 to T35
 --------------------
 
