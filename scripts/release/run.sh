@@ -30,10 +30,15 @@ step lane-flow make lane-gds lane-abstract || failed="$failed lane-flow"
 step release-lane signoff run signoff/destage_lane.toml --release --out build/signoff/release_lane &
 lane_release=$!
 step top-flow make top-gds top-views || failed="$failed top-flow"
-step release-top signoff run signoff/destage_top.toml --release --out build/signoff/release_top &
+# The top's run reads the lane's sign-off report for the lane's power, DRC and
+# LVS. 'make signoff' empties build/signoff/destage_lane when its lane run
+# starts, so the top's release run reads the lane's release run instead, once
+# that has ended (revision 1.3's first release run read the emptied folder).
+wait $lane_release || failed="$failed release-lane"
+step release-top signoff run signoff/destage_top.toml --release -D lane_report=build/signoff/release_lane/report.json \
+  --out build/signoff/release_top &
 top_release=$!
 step make-signoff make signoff || failed="$failed make-signoff"
-wait $lane_release || failed="$failed release-lane"
 wait $top_release || failed="$failed release-top"
 echo "release run ended $(date -u +%FT%TZ), failed:${failed:- none}" >> $out/steps.txt
 [ -z "$failed" ]

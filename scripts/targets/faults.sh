@@ -90,8 +90,18 @@ else
   echo "caught: $removal"
   echo "caught: ${faulty:0:150}"
 fi
+# Operations that name a spare the top lacks, and leave out the spares that
+# the stage wired, must fail the spare ties of the unchanged top.
+TARGETS_TOP_ECO=tests/cases/targets_eco_operations.tcl $openroad scripts/targets/targets.tcl > $out/operations.log 2>&1
+faulty=$(line operations spare-ties-top)
+if [[ $faulty != FAIL* ]] || ! grep -q "spare_99_inv in the ECO operations is no spare of the top" $out/operations.log; then
+  echo "not caught: spare-ties-top with operations that do not match the top (${faulty:-no line})"
+  missed=$((missed + 1))
+else
+  echo "caught: ${faulty:0:150}"
+fi
 if (( missed )); then
   echo "TARGETS FAULT CASES FAILED: $missed not caught"
   exit 1
 fi
-echo "TARGETS FAULT CASES PASSED: all 15 faults were caught"
+echo "TARGETS FAULT CASES PASSED: all 16 faults were caught"

@@ -168,10 +168,33 @@ proc spare_reach {level block} {
 # Every spare output is open, apart from the low ties of the group, whose nets
 # reach spares only. Every spare input is on a tie cell's net, and no spare
 # flop has its clock pin on a clock net or stands in the level's chain list.
+# A spare that the metal-only ECO stage used is named in the level's
+# operations (eco_operations.tcl, TARGETS_LANE_ECO and TARGETS_TOP_ECO): its
+# pins may carry the revision's nets and its flop a clock, but it stays off the
+# chains. A spare that is wired and not named there is a fault, and so is a
+# named one that the level lacks. A level built without the stage has no
+# operations file, and then every spare must be tied.
+proc eco_used_spares {level block} {
+  set path [setting TARGETS_[string toupper $level]_ECO build/destage_$level/eco_operations.tcl]
+  set used [dict create]
+  if {![file exists $path]} {
+    return [list $used "no ECO operations ($path)"]
+  }
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^eco_connect \{([^\}]+)\}} $line -> name] && [regexp $::spare_pattern $name]} {
+      dict set used $name 1
+    }
+  }
+  close $handle
+  list $used "[dict size $used] used by the ECO operations in $path"
+}
+
 proc spare_ties {level block} {
   if {$::scan_error ne ""} {
     error "no readable chain lists: $::scan_error"
   }
+  lassign [eco_used_spares $level $block] used used_text
   set chained [dict create]
   dict for {index chain} [set ::${level}_chains] {
     foreach element [dict get $chain elements] {
@@ -203,6 +226,13 @@ proc spare_ties {level block} {
   dict for {index members} $groups {
     foreach {kind inst} $members {
       set name [$inst getName]
+      if {[dict exists $used $name]} {
+        dict set used $name 2
+        if {[regexp $::register_pattern [[$inst getMaster] getName]] && [dict exists $chained $name]} {
+          lappend faults "$name on $level chain [dict get $chained $name]"
+        }
+        continue
+      }
       foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
@@ -259,9 +289,14 @@ proc spare_ties {level block} {
   if {[dict size $groups] == 0} {
     lappend faults "no spare cells in the $level"
   }
+  dict for {name state} $used {
+    if {$state != 2} {
+      lappend faults "$name in the ECO operations is no spare of the $level"
+    }
+  }
   log_faults $faults
   list [expr {[llength $faults] == 0}] [expr {[llength $faults] ? "[llength $faults] faults: [join [lrange $faults 0 4] {, }]" \
-    : "every spare output open but the $ties low ties', $inputs spare inputs on tie cells' nets, $flops spare flops off the clock nets and the $level's chains"}]
+    : "spares $used_text; of the others, every output open but the $ties low ties', $inputs inputs on tie cells' nets, $flops flops off the clock nets; no spare flop on the $level's chains"}]
 }
 
 foreach level {lane top} {
