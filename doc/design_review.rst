@@ -592,7 +592,7 @@ metal-only ECO stage.
        (``destage_top.sv``, two gates).
      - ``config +seed=4`` (start-cycle packets on destages 1 and 3 after reset,
        and a fault start)
-     - fixed in the RTL; the top's metal-only ECO is open (``tb/pending``)
+     - fixed in the RTL and in the top's layout by metal only (T38, release 1.3)
    * - F2
      - A BIST start given while ``rst_n`` is asserted meets the core's
        acknowledge at its reset value 1, is held by the TAP and runs in full
@@ -602,7 +602,7 @@ metal-only ECO stage.
        own behind it (``request_seen``, one ``tck`` flop on a spare, and four
        gates). The interface says a start during ``rst_n`` is dropped.
      - ``resets +seed=5``
-     - fixed in the RTL; the top's metal-only ECO is open (``tb/pending``)
+     - fixed in the RTL and in the top's layout by metal only (T38, release 1.3)
    * - F3
      - After a finished run, a start with ``test_mode`` set runs nothing, and
        every engine's stop branch keeps done, so MBIST_STATUS reads done 1,
@@ -612,7 +612,8 @@ metal-only ECO stage.
        and the top).
      - ``mbist`` (status 0x000004 with the last run's fail bits); each lane's
        ``mbist_done`` in ``tb/tb_lane_monitor.sv``; ``make mbist-netlist``
-     - fixed in the RTL and in the lane's layout (L36); the top's is open
+     - fixed in the RTL and in both levels' layouts by metal only (L36, T38,
+       release 1.3)
    * - F4
      - A lane's P or Q phase outlives its last stripe, so in the next destage a
        descriptor read leaves while only lane 0 holds a stripe and no lane
@@ -623,7 +624,7 @@ metal-only ECO stage.
        sending P or Q.
      - ``descriptors +seed=3`` at the top's ports; the exact rule at the lanes'
        ports in ``tb/tb_lane_monitor.sv``
-     - fixed in the RTL; the top's metal-only ECO is open (``tb/pending``)
+     - fixed in the RTL and in the top's layout by metal only (T38, release 1.3)
    * - F5
      - A start condition in the cycle after a BIST start is accepted waits for
        the settle count of 15, so the destage begins 15 cycles late against the
@@ -633,7 +634,7 @@ metal-only ECO stage.
        (``top_mbist_ctrl.sv``): at most 4 cycles late.
      - ``mbist`` (start conditions 0 to 26 cycles after the tck edge into
        Update-DR, and mid-run)
-     - fixed in the RTL; the top's metal-only ECO is open (``tb/pending``)
+     - fixed in the RTL and in the top's layout by metal only (T38, release 1.3)
    * - W1
      - A BIST start whose request the core's first synchronizer stage has
        sampled is taken even if ``trst_n`` is asserted before the second stage,

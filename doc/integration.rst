@@ -674,6 +674,23 @@ The text on the resets during a BIST start's handshake and on the order of lane
 requests against descriptor reads was settled to the design, which is unchanged
 there (`interface`_ document).
 
+.. list-table:: Revision 1.3's mask order
+   :header-rows: 1
+
+   * - level
+     - GDS layers that differ from release 1.2's
+     - spares used and left
+   * - ``destage_lane``
+     - Metal1 to Metal5 (8/0, 10/0, 30/0, 50/0, 67/0), Via1 to Via4 (19/0, 29/0,
+       49/0, 66/0)
+     - 1 used, 587 left
+   * - ``destage_top``
+     - the same nine layers
+     - 36 used, 426 left
+
+The base layers are release 1.2's: sign-off's ``frozen`` check finds no cell
+added, removed, resized or moved in either level.
+
 The revision is built by ``make``: release 1.2's RTL is ``rtl/`` with
 ``eco/revision_1_3.patch`` taken back (``flow/base.mk``), from which both levels
 are built to their routed databases in ``build/base/``, and the metal-only ECO
@@ -728,14 +745,13 @@ as revision 1.3 did:
 Open
 ----
 
-Release 1.2 (runs L35 and T32) is routed to GDS on the present outline, and both
-levels are signed off, also as release runs (``runs/release_1_2.rst``). Revision
-1.3's lane (run L36) is signed off. Its top is not: the metal-only ECO of the
-top's fixes is open (``runs/revision_1_3.rst``), so the chip must take release
-1.2's top, or wait for revision 1.3's. These items are open:
+Release 1.2 (runs L35 and T32) is routed to GDS on the present outline and
+released (``runs/release_1_2.rst``). Revision 1.3 of it, by metal only, is signed
+off in development runs (L36, T38) and its lane as a release run (L37); its
+release from a clean clone is not yet made (``runs/release_1_3.rst``). These
+items are open:
 
-- Revision 1.3's top: setup at the slow corner on F1's and F4's patches, and its
-  release.
+- Release 1.3's release runs from a clean clone.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field, which it then sets by a metal revision
   (Metal revisions).

@@ -690,6 +690,42 @@ every run used 8 threads.
      - 0
      - not run
      - receivers up to 300 um; antenna rule broken at two nets of F4's patch after three rounds
+   * - T37, revision_1_3.rst
+     - top
+     - revision 1.3 ECO, sign-off of timing, logic, routing and LVS, failed
+     - -0.392
+     - not read
+     - +0.028
+     - 0
+     - not run
+     - 119 nets rerouted (frozen); equiv and rtl pass; F4 by four partial rectifications; F1's shared nand2 at 74 fF
+   * - T38, revision_1_3.rst
+     - top
+     - revision 1.3 ECO, full sign-off, SIGNOFF PASS (recorded, record_top2)
+     - +0.091
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 117 nets rerouted (frozen); one patch per counter; worst path through the base's hold7335; 266.507 mW
+   * - L37, release_1_3.rst
+     - lane
+     - clean clone of ecd08f9, release run, SIGNOFF PASS
+     - +0.078
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - base rebuilt from release 1.2's RTL (equal to L35), then the ECO stage; 6 nets rerouted
+   * - T39, release_1_3.rst
+     - top
+     - clean clone of ecd08f9, release run, SIGNOFF FAIL
+     - +0.091
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - power, IR, DRC, LVS and levels read an emptied lane report; record held T32's figures
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)

@@ -6,8 +6,8 @@ Revision 1.3 mends the five port faults of the functional review of release 1.2
 and via masks only on release 1.2's layouts (L35 and T32). This record covers the
 bench runs that show each fault, the RTL fixes, the base rebuild, the metal-only
 ECO stage's work on both levels and its sign-off: lane run L36 and top runs T33
-to T35. The lane is signed off. The top is not: the last run, T35, is listed
-below with what it misses.
+to T38. Both are signed off in development runs (L36, T38); the release is
+recorded in ``release_1_3.rst``.
 
 Findings shown on release 1.2
 -----------------------------
@@ -100,7 +100,8 @@ Release 1.2's RTL is ``rtl/`` with ``eco/revision_1_3.patch`` taken back
 (``flow/base.mk``), checked against ``eco/release_1_2_rtl.sha256``. In this build
 folder the base databases in ``build/base/`` are release 1.2's own release build,
 reused because their content stamps agree; ``make`` in a clean clone builds them
-again from the base RTL, which was not run in this record.
+again from the base RTL, which the release's clean clone did and found equal
+(``release_1_3.rst``).
 
 The rehearsal's 186 rerouted nets in the lane came from the router, not the edit.
 A routed wire read back from the database loses the taper of the clock tree's
@@ -189,7 +190,7 @@ fault case failing.
 The routed lane of run L36, drawn from its GDS. It is L35's layout with one
 spare gate joined in metal.
 
-Top, runs T33 to T35
+Top, runs T33 to T38
 --------------------
 
 The top's change maps onto spare cells in four groups: F1, F2 (with the new
@@ -225,19 +226,55 @@ with the stage's edit; only the matcher changed between them.
      - stopped in the stage: ``ECO: 2 nets break the antenna rule:
        eco_spare_18_nor2, eco_spare_19_o21ai``, the patch's own nets in F4's window,
        once receivers 150 to 300 um from their loads had spread the patch
+   * - T37
+     - relaxed rectification checked on a second pattern set, base inverses for
+       leaf inverters, drivers within 40 um of the patch's last gate, receivers
+       within 60 um of their load
+     - 100 nets given, 119 rerouted, 0 cells changed; ``equiv``, ``rtl``, LVS,
+       routing and antenna pass; F4 passes timing; setup -0.392 ns on F1 (8
+       endpoints): the nand2 that both counters' patches shared drove 74 fF
+       across two spare groups (0.68 ns)
+   * - T38
+     - endpoints share a patch only within 60 um
+     - 104 nets given, 117 rerouted, 0 cells changed; ``equiv``, ``rtl``,
+       ``frozen``, LVS, routing, antenna and every timing check pass; setup
+       +0.091 ns at slow in func and mbist, hold +0.028 ns at fast
 
 F1's path in T34 runs from ``u_trigger.destage_start`` through four base fanout
 buffers to the patch's nand2 and o21ai, whose output crosses 92 fF to the driver
 (1.43 ns), and then through the counter's carry chain of 4.3 ns. Release 1.2 had
 +1.005 ns on this endpoint. F4's path runs from ``active_lane_enable[1]`` through
 the rebuilt window (eleven spare gates over 300 um) to the address registers.
-Both need a patch placed and driven for the path rather than near the endpoints'
-centre, which the stage does not do yet.
+Both needed a patch placed and driven for the path rather than near the
+endpoints' centre.
 
-Not run
--------
+T37 and T38 do that in four ways. F4 is now four gates of two inputs, not a
+rebuilt window: the relaxed pass of the rectification lets a net mend part of the
+patterns where the other lanes' terms are the cause, and each lane's phase net
+(``net5460``, ``_10194_``, ``net5862``, ``net5865``) is masked by the two slot
+registers of its lane. A fit found on the 4,096 patterns is kept only if it also
+holds on a second set of 4,096 drawn under another salt; without that check the
+first relaxed fits used unrelated registers (``job_addr_q[9]``,
+``rdat_data[94]``). A leaf inverter is left out where the base already carries the
+inverse nearer the patch. The buf_16 driver of each counter's carry-in stands 6.5
+and 11.2 um from its o21ai. In T38 each counter has a patch of its own, in its own
+spare group.
 
-No ``make release`` from a clean clone was run for this revision, and
-``scripts/records/compare_builds.sh`` was not run on a rebuilt base. On the top,
-flat timing, power, IR at 1.25 times, ``make targets``, ``make scan-shift``,
-``make mbist-netlist`` and the hand-off views were not run on a revised database.
+T38's worst setup path, +0.091 ns, runs from ``u_cmd_parser.applied_pulse``
+through the base's hold buffer ``hold7335`` (1.46 ns into 152 fF), F1's nand2 and
+o21ai in spare group 26 and the buf_16 driver into the counter's carry chain. The
+stage's antenna round moved the patch's input from the register's own net to the
+hold buffer's output (``net7334``), its listed alternative. Release 1.2's top had
++0.248 ns; the 0.157 ns lost is this path.
+
+T38 was then run through the whole of sign-off (SIGNOFF PASS on every check but
+``record``, which held release 1.2's figures), and ``signoff run --record``
+(run ``record_top2``) wrote its row into ``runs/signoff.csv``. Its power is
+266.507 mW in the sustained window (release 1.2: 266.490), IR drop 0.440% VDD
+and 0.318% VSS, DRC clean.
+
+.. image:: destage_top_T38.png
+   :width: 60%
+
+The routed top of run T38, drawn from its GDS: T32's layout with 36 spare cells
+joined in metal.

@@ -1,0 +1,183 @@
+Release 1.3: runs L37 and T39
+=============================
+
+Release 1.3 is revision 1.3 of release 1.2: the same base layers (release 1.2's
+cells, places, fill and every layer below the first metal), with new metal and
+via masks that mend findings F1 to F5 of the functional review and set
+``IDCODE`` to 0x20001001. The development runs that led to it are in
+``revision_1_3.rst`` (L36, T33 to T38).
+
+How it was made
+---------------
+
+A clean clone of commit ``ecd08f9``, with no ``build/``, ran ``make release``
+(``scripts/release/run.sh``) from 22:16 to 01:22 UTC, at 4 threads a layout
+stage. It built release 1.2's RTL from ``eco/revision_1_3.patch`` and both
+levels' base layouts from it, made the delivered levels with the metal-only ECO
+stage, ran ``signoff run --release`` on each level and ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - result at ``ecd08f9``
+   * - ``lane-flow`` (base lane, lane ECO, lane views)
+     - 2,978 s
+     - made
+   * - ``release-lane`` (L37)
+     - 294 s
+     - SIGNOFF PASS, release
+   * - ``top-flow`` (base top, top ECO, top views)
+     - 2,825 s
+     - made
+   * - ``release-top`` (T39)
+     - 408 s
+     - SIGNOFF FAIL: ``power``, ``ir``, ``drc``, ``lvs`` and ``levels`` found no
+       lane report, and ``record`` failed
+   * - ``make signoff``
+     - 5,346 s
+     - lane SIGNOFF PASS; top SIGNOFF FAIL on ``record`` alone; own checks
+       passed but ``make targets``
+
+The run at ``ecd08f9`` therefore did not release. It had three faults, all in the
+project's scripts and records, none in a layout:
+
+- ``scripts/release/run.sh`` started the top's release run beside ``make
+  signoff``, whose lane run empties ``build/signoff/destage_lane`` as it starts.
+  The top's run then read no lane report for the lane's power, DRC and LVS
+  (``error run: macro.report: there is no file
+  build/signoff/destage_lane/report.json``). Release 1.2's run had not met this
+  race. The script now waits for the lane's release run and points the top's at
+  its report (``-D lane_report``).
+- ``runs/signoff.csv`` still held T32's row for the top, and the revision has
+  5,864 excepted endpoints where T32 had 5,856: the spare flop that holds
+  ``request_seen`` is a new register on ``tck`` under the crossing exceptions.
+  ``signoff run --record`` on T38, the development build of the same commit's
+  layout, wrote the top's row (run ``record_top2``).
+- ``make targets`` required every spare to be tied and open, as on release 1.2,
+  so the 1 spare used in the lane and the 36 in the top failed
+  ``spare-ties``. A spare that the level's ECO operations name is now exempt
+  from the tie rules and kept off the chains; a wired spare not named there, or a
+  named one the level lacks, is a fault (new fault case
+  ``tests/cases/targets_eco_operations.tcl``).
+
+These three changes are commit ``4f1f445``. It touches no input of any stage,
+so in the clone's build folder ``make -n`` of both levels' GDS and views had
+nothing to do (``make lane-gds lane-abstract top-gds top-views`` ran nothing and
+ended in 2 s). The two release runs and ``make targets`` were started again there
+at ``4f1f445``; their results are not part of this record.
+
+So release 1.3 is not made: no ``make release`` has passed from a clean clone.
+The evidence that stands is the clean build's layouts and reports at
+``ecd08f9``, T38's full sign-off with ``--record`` (SIGNOFF PASS, 31 checks) on the
+same layout, and L37 (SIGNOFF PASS as a release).
+
+Base rebuilt against release 1.2
+--------------------------------
+
+``scripts/records/compare_builds.sh`` compared the clean clone's
+``build/base/`` with release 1.2's own release build (``3a4bdf6``, L35 and T32),
+file by file (``release_1_3_compare.txt``):
+
+- 68 files the same: every stage database of both levels written out as DEF (30),
+  and 38 text files (final netlists, SPEF at every corner, chain lists, latency
+  files).
+- ``synth.v`` of each level differs only in the source paths of its ``src``
+  attributes (``build/base/rtl/`` against ``rtl/``); without those lines the
+  two are equal.
+- The base does not write the views and GDS that only a delivered level needs
+  (lane typical Liberty and latency, the top's views and LEF, both GDS). The
+  delivered GDS is the ECO stage's, and ``frozen`` holds it to the base
+  database.
+
+Verdicts and figures
+--------------------
+
+Figures of the clean build at ``ecd08f9``: the lane from L37 (release run,
+SIGNOFF PASS), the top from its ``make signoff`` run (SIGNOFF FAIL on ``record``
+only) and T38. Setup and hold in ns, each slow / typical / fast; TNS is 0 in every
+mode and corner of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - setup WNS
+     - hold WNS
+   * - lane, func and mbist
+     - +0.078 / +0.232 / +0.347
+     - +0.050 / +0.045 / +0.021
+   * - lane, shift and capture
+     - +0.763 / +2.200 / +3.026
+     - +0.050 / +0.045 / +0.021
+   * - top, func and mbist
+     - +0.091 / +1.730 / +2.531
+     - +0.062 / +0.049 / +0.028
+   * - top, shift and capture
+     - +1.619 / +2.322 / +2.727
+     - +0.062 / +0.049 / +0.028
+
+- Flat timing (``make flat-sta``, both netlists): setup +0.091 ns, hold +0.007
+  ns, register skew 0.625 ns slow and 0.313 ns fast against 0.8; its three fault
+  cases caught. Release 1.2: +0.156, +0.007, 0.625 and 0.313.
+- Power in the sustained window: top 266.507 mW (at most 266.9; release 1.2
+  266.490), lane 58.263 mW. IR drop: lane 0.329% VDD and 0.349% VSS, top 0.440%
+  and 0.318%; at 1.25 times sustained power 0.962% VDD and 0.833% VSS (at most
+  2.0%).
+- ``make targets`` on the clean build: 21 of 23 passed, ``spare-ties`` failed on
+  both levels (above); at ``4f1f445`` on T38 all 23 pass and the 16 fault cases
+  are caught. Hold buffers 7.12% (lane) and 2.63% (top), longest stitch 149.0 um,
+  ``IDCODE`` wiring 0x20001001.
+- ``make scan-shift-lane`` and ``scan-shift``: every chain passes (8 lane chains,
+  32 top chains). ``make chain-lists``: 8 lane chains of 672 and 673 elements, 32
+  top chains of 782 and 783. ``make mbist-netlist``: clean, lane 2 RAM 1 and
+  sorter B runs pass, each also reading done 0, aborted 1 after a start in test
+  mode (F3); the unexpected RAM fault fails. ``make handoff-check``: 200 group
+  rows and 24 insertions within tolerance. Strict antenna, clock channels,
+  xcheck, random start, sparse batches, BIST monitors and survivor tests pass,
+  each fault case failing.
+- Run time: 3 h 6 min for the clean ``make release`` (steps above).
+
+Spares, ``frozen`` and mask layers
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spares used
+     - spares left
+     - ``frozen``: cells added, removed, resized, moved
+     - nets rerouted
+     - GDS layers that differ from release 1.2's
+   * - ``destage_lane``
+     - 1 (a21oi)
+     - 587 of 588
+     - 0, 0, 0, 0
+     - 6
+     - Metal1 to Metal5 (8/0, 10/0, 30/0, 50/0, 67/0), Via1 to Via4 (19/0, 29/0,
+       49/0, 66/0)
+   * - ``destage_top``
+     - 36: 8 buf_16, 8 inv, 7 o21ai, 5 a21oi, 4 nand2, 2 nor2, 1 xnor2, 1 flop
+     - 426 of 462
+     - 0, 0, 0, 0
+     - 117
+     - Metal1 to Metal5 (8/0, 10/0, 30/0, 50/0, 67/0), Via1 to Via4 (19/0, 29/0,
+       49/0, 66/0)
+
+The top's layers are from ``scripts/records/gds_layers.py`` on T38's GDS against
+release 1.2's (the top cell flattened, lanes included). ``frozen`` is
+sign-off's judge of the base layers; the list is for the mask order.
+
+Not run or not checked
+----------------------
+
+- No ``make release`` ran from a clean clone at the release commit itself (above).
+- The ECO matcher finds the patch by random simulation on two sets of 4,096
+  patterns; sign-off's ``equiv`` and ``rtl`` are its proof.
+- Flat hold stays +0.007 ns and the longest scan stitch 149.0 um against 150, as
+  in release 1.2. The lane's setup margin stays +0.078 ns. The top's setup margin
+  fell from +0.248 to +0.091 ns on F1's patch (``revision_1_3.rst``).
+- Three mutants survive each level's draw, as in release 1.2, and are caught by
+  own checks.

@@ -13,68 +13,78 @@ for memory BIST and scan. It is built in IHP SG13G2 at 120 MHz as a top level
 levels carry spare cells, and bits 31 to 1 of `IDCODE` are set in metal, so that
 a late fix or a new `IDCODE` needs new metal and via masks only.
 
-![routed top level with its four lanes, run T32](runs/destage_top_final.png)
+![routed top level with its four lanes, run T38 (revision 1.3)](runs/destage_top_T38.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review
 findings in `doc/design_review.rst`. The RTL is frozen, and a later change to it
 needs a reason from a report, a review or a failing test.
 
-## Revision 1.3
+## Release 1.3
 
-Revision 1.3 mends five faults at the ports that a functional review of release
-1.2 found (F1 to F5 in `doc/design_review.rst`) and sets `IDCODE` to 0x20001001,
-with new metal and via masks only on release 1.2's layouts. `rtl/` holds the
-revision; release 1.2's RTL is `rtl/` with `eco/revision_1_3.patch` taken back,
-and `make` builds both levels from it into `build/base/` before the metal-only ECO
-stage makes the delivered levels. The figures below come from commits `9d085c5` (lane, run L36) and `2112acd` (top, run T34).
+Release 1.3 is revision 1.3 of release 1.2. It mends five faults at the ports
+that a functional review of release 1.2 found (F1 to F5 in
+`doc/design_review.rst`) and sets `IDCODE` to 0x20001001, with new metal and via
+masks only on release 1.2's layouts. `rtl/` holds the revision; release 1.2's RTL
+is `rtl/` with `eco/revision_1_3.patch` taken back, and `make` builds both levels
+from it into `build/base/` before the metal-only ECO stage makes the delivered
+levels. The record is `runs/release_1_3.rst`, the development runs are in
+`runs/revision_1_3.rst`. Figures come from the clean clone's build of `ecd08f9`
+(runs L37 and T39) and from T38, the development build of the same layout.
 
-The lane is signed off: run L36 gives SIGNOFF PASS, recorded in
-`runs/signoff.csv`. The top is not: its last routed run, T34, is described in
-`runs/revision_1_3.rst`, and the two runs after it stop in the ECO stage, and its misses stand in `tb/pending`. No release 1.3
-has been made. Release 1.2 is commit `3a4bdf6` (runs L35 and T32), recorded in
-`runs/release_1_2.rst`.
+Release 1.3 is not made. A clean clone of `ecd08f9` ran `make release`: the lane's
+release run L37 gives SIGNOFF PASS; the top's (T39) failed on a race in
+`scripts/release/run.sh` (its lane report was emptied beside it) and on
+`record`, which still held release 1.2's figures; `make targets` failed the
+spares that the ECO used. Commit `4f1f445` mends all three. T38, the same top
+layout in the development build, gives SIGNOFF PASS on all 31 checks with
+`--record`. The release runs at `4f1f445` on the clean build were started and are
+not recorded here.
 
-| target | specification | lane, L35 (1.2) | lane, L36 (1.3) | top, T32 (1.2) | top, T34 (1.3) |
+| target | specification | lane, L35 (1.2) | lane, L37 (1.3) | top, T32 (1.2) | top, T39 (1.3) |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | pass | pass | pass | fail: equiv, rtl, setup |
-| setup, slow, func and mbist | 0 ns or better | +0.078 ns | +0.078 ns | +0.248 ns | -1.333 ns |
+| sign-off | SIGNOFF PASS | pass | pass | pass | T38 pass; T39 release run failed (race, record) |
+| setup, slow, func and mbist | 0 ns or better | +0.078 ns | +0.078 ns | +0.248 ns | +0.091 ns |
+| setup, slow, shift and capture | 0 ns or better | +0.763 ns | +0.763 ns | +1.618 ns | +1.619 ns |
 | hold, fast, every mode | 0 ns or better | +0.021 ns | +0.021 ns | +0.028 ns | +0.028 ns |
+| flat setup and hold (`make flat-sta`) | 0 ns or better | | | +0.156, +0.007 ns | +0.091, +0.007 ns |
 | frozen: cells added, removed, resized, moved | 0 | | 0, 0, 0, 0 | | 0, 0, 0, 0 |
-| nets rerouted | near what the change needs | | 6 | | 154 |
-| spare cells used | | | 1 of 588 | | 41 of 462 |
-| power, sustained window | 266.9 mW | 58.263 mW | 58.263 mW | 266.490 mW | not run |
-| stripe interval, read beat to flash word | 2,560 and 9 cycles | 2,560, 5 | 2,560, 5 | 2,560, 5 | bench on RTL: 2,560, 5 |
+| nets rerouted | near what the change needs | | 6 | | 117 |
+| spare cells used, left | | | 1, 587 | | 36, 426 |
+| power, sustained window | 266.9 mW | 58.263 mW | 58.263 mW | 266.490 mW | 266.507 mW |
+| IR drop at 1.25 times, VDD and VSS | 2.0% | | | 0.961%, 0.833% | 0.962%, 0.833% |
+| stripe interval, read beat to flash word | 2,560 and 9 cycles | 2,560, 5 | 2,560, 5 | 2,560, 5 | 2,560, 5 |
 
 Each finding's bench steps fail on release 1.2's RTL with their own message and
-pass on `rtl/` (`runs/revision_1_3.rst`). The metal-only ECO stage now keeps the
-rerouted nets near the change: the lane's rehearsal on release 1.2 went from 186 to
-25, since the router no longer reads the clock tree's tapered wires as spacing
-faults.
+pass on `rtl/` (`runs/revision_1_3.rst`). The rebuilt base equals release 1.2's
+release build in every stage database and final netlist
+(`scripts/records/compare_builds.sh`, `runs/release_1_3_compare.txt`). Both
+levels' new masks are Metal1 to Metal5 and Via1 to Via4.
 
 ## Closed and open
 
 Closed:
-- F1 to F5 fixed in `rtl/`, W1 and W2 settled in `doc/interface.rst`, each with
-  bench steps in sign-off's twelve runs and lane-port checks in `make bench`.
-- The lane's revision (F3) on one spare gate, signed off as L36.
-- Release 1.2's RTL recovered from the committed patch and checked against its
-  file sums (`make base-rtl`).
+- F1 to F5 fixed in `rtl/` and in both levels' layouts by metal only; W1 and W2
+  settled in `doc/interface.rst`; each with bench steps in sign-off's twelve runs
+  and lane-port checks in `make bench`.
+- The top's revision: F4 by four two-input gates, F1 by one patch per packet
+  counter with its own driver, F2's `request_seen` on a spare flop off the
+  chains; `equiv` and `rtl` pass against `rtl/`.
+- Release 1.2's base rebuilt from the committed patch and shown equal to release
+  1.2's build; `tb/pending` is empty; `make targets` knows the spares that an ECO
+  used.
 
-Open (`tb/pending`):
-- Revision 1.3's top. Run T34 misses setup by 1.333 ns on F1's patch and
-  0.676 ns on F4's, and `u_tap.mbist_wanted` differs from the RTL (F2 built
-  without its new register). The stage now builds F2 with `request_seen` on a
-  spare flop, but its runs T35 and T36 stop on the antenna rule. The patches
-  need placing and driving for their paths, not near their endpoints' centre.
-- `make release` from a clean clone for revision 1.3, and the rebuilt base shown
-  equal to release 1.2's by `scripts/records/compare_builds.sh`.
-- On the top's revised database: flat timing, power, IR at 1.25 times, `make
-  targets`, `make scan-shift`, `make mbist-netlist`, hand-off views.
+Open:
+- Release 1.3 itself: the two release runs from a clean clone at `4f1f445` or
+  later, each SIGNOFF PASS (`runs/release_1_3.rst`).
+- The top's setup margin fell from +0.248 to +0.091 ns: F1's patch reads the
+  packet pulse after the base's hold buffer `hold7335` (the antenna round's
+  alternative), 240 um from its spare group.
 - For the next full-layer release: lane setup margin (+0.078 ns), flat hold
   (+0.007 ns) and the longest scan stitch (149.0 um against 150) have no margin
   held by any step; a full-layer release would repair timing with a hold and
-  setup margin in the ECO rounds and cap stitch length in the stitching stage.
+  setup margin in the ECO rounds, cap stitch length in the stitching stage, and
+  place spare groups closer than 160 um in the top's band.
 - The chip confirms the reset length of its read interconnect and memory and
   chooses the `IDCODE` manufacturer field (`doc/integration.rst`).
 
@@ -98,13 +108,14 @@ The test command is `bash .ci/run`, which checks the tools and runs `make ci`:
 sign-off's lock, design, bench, coverage and mutants, the sweeps, the bench and
 formal checks with their fault cases, the lane through placement with the
 floorplan check, and early sign-off of both levels, in four groups side by side.
-A CI run at `471e4b9` took 1,353 s (22 min 33 s, beside two layout runs) from a fresh clone with an empty HOME.
+A CI run at `ecd08f9` took 1,513 s (25 min 13 s, beside the release run and a sign-off run) from a fresh clone with an empty HOME.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on each and then
 `make own-checks`, and fails at the end if any step failed. `make release` runs it
 from a clean checkout and then `signoff run --release` on both levels. Release
-1.2's took 2 h 37 min at 8 threads; revision 1.3 adds the ECO stage of each level
-(about 10 minutes each). Stages rerun only when the content of their inputs
+1.3's clean run took 3 h 6 min (`runs/release_1_3.rst`): 50 min for the lane,
+47 min for the top, each from release 1.2's RTL through the ECO stage, and 89 min
+for `make signoff`. Stages rerun only when the content of their inputs
 changes (`build/stamps`).
 
 | target | what it does |
