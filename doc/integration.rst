@@ -747,11 +747,11 @@ Open
 
 Release 1.2 (runs L35 and T32) is routed to GDS on the present outline and
 released (``runs/release_1_2.rst``). Revision 1.3 of it, by metal only, is signed
-off in development runs (L36, T38) and its lane as a release run (L37); its
-release from a clean clone is not yet made (``runs/release_1_3.rst``). These
-items are open:
+off as release runs on a clean clone's build (L37, T39), though its one ``make
+release`` from a fresh clone at the release commit is still to run
+(``runs/release_1_3.rst``). These items are open:
 
-- Release 1.3's release runs from a clean clone.
+- One ``make release`` of revision 1.3 from a fresh clone.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field, which it then sets by a metal revision
   (Metal revisions).

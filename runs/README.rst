@@ -719,13 +719,13 @@ every run used 8 threads.
      - base rebuilt from release 1.2's RTL (equal to L35), then the ECO stage; 6 nets rerouted
    * - T39, release_1_3.rst
      - top
-     - clean clone of ecd08f9, release run, SIGNOFF FAIL
+     - clean clone of ecd08f9, release run, SIGNOFF FAIL; again at 4f1f445 on the same build, SIGNOFF PASS
      - +0.091
      - 0
      - +0.028
      - 0
      - 0
-     - power, IR, DRC, LVS and levels read an emptied lane report; record held T32's figures
+     - first run: power, IR, DRC, LVS and levels read an emptied lane report, record held T32's figures
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)

@@ -65,13 +65,21 @@ project's scripts and records, none in a layout:
 These three changes are commit ``4f1f445``. It touches no input of any stage,
 so in the clone's build folder ``make -n`` of both levels' GDS and views had
 nothing to do (``make lane-gds lane-abstract top-gds top-views`` ran nothing and
-ended in 2 s). The two release runs and ``make targets`` were started again there
-at ``4f1f445``; their results are not part of this record.
+ended in 2 s). There, at ``4f1f445``, from 03:55 UTC:
 
-So release 1.3 is not made: no ``make release`` has passed from a clean clone.
-The evidence that stands is the clean build's layouts and reports at
-``ecd08f9``, T38's full sign-off with ``--record`` (SIGNOFF PASS, 31 checks) on the
-same layout, and L37 (SIGNOFF PASS as a release).
+- ``signoff run signoff/destage_lane.toml --release``: SIGNOFF PASS, 29 checks
+  (L37 again).
+- ``signoff run signoff/destage_top.toml --release -D
+  lane_report=build/signoff/release_lane/report.json``: SIGNOFF PASS, 31 checks
+  (T39 again).
+- ``make targets``: 23 passed, 1 not applicable; ``make targets-fault``: 16 of 16
+  caught.
+
+Both levels of the clean build are therefore signed off as releases. What is
+not met is the letter of the release procedure: the one ``make release`` from a
+clean clone ran at ``ecd08f9`` and failed; the release runs passed at
+``4f1f445`` on that clone's build, and ``make release`` was not repeated in a
+fresh clone at ``4f1f445``.
 
 Base rebuilt against release 1.2
 --------------------------------

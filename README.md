@@ -32,18 +32,19 @@ levels. The record is `runs/release_1_3.rst`, the development runs are in
 `runs/revision_1_3.rst`. Figures come from the clean clone's build of `ecd08f9`
 (runs L37 and T39) and from T38, the development build of the same layout.
 
-Release 1.3 is not made. A clean clone of `ecd08f9` ran `make release`: the lane's
-release run L37 gives SIGNOFF PASS; the top's (T39) failed on a race in
-`scripts/release/run.sh` (its lane report was emptied beside it) and on
-`record`, which still held release 1.2's figures; `make targets` failed the
-spares that the ECO used. Commit `4f1f445` mends all three. T38, the same top
-layout in the development build, gives SIGNOFF PASS on all 31 checks with
-`--record`. The release runs at `4f1f445` on the clean build were started and are
-not recorded here.
+A clean clone of `ecd08f9` ran `make release`. The lane's release run L37 gave
+SIGNOFF PASS; the top's (T39) failed on a race in `scripts/release/run.sh` (its
+lane report was emptied beside it) and on `record`, which still held release
+1.2's figures, and `make targets` failed the spares that the ECO used. Commit
+`4f1f445` mends all three, and on that clone's build, which it left unchanged,
+both release runs then give SIGNOFF PASS (lane 29 checks, top 31) and `make
+targets` passes. `make release` itself was not repeated in a fresh clone at
+`4f1f445`, so it stands open below. T38, the same top layout in the development
+build, gives SIGNOFF PASS with `--record`.
 
 | target | specification | lane, L35 (1.2) | lane, L37 (1.3) | top, T32 (1.2) | top, T39 (1.3) |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | pass | pass | pass | T38 pass; T39 release run failed (race, record) |
+| sign-off | SIGNOFF PASS | pass | pass | pass | pass (T39 release run at `4f1f445`) |
 | setup, slow, func and mbist | 0 ns or better | +0.078 ns | +0.078 ns | +0.248 ns | +0.091 ns |
 | setup, slow, shift and capture | 0 ns or better | +0.763 ns | +0.763 ns | +1.618 ns | +1.619 ns |
 | hold, fast, every mode | 0 ns or better | +0.021 ns | +0.021 ns | +0.028 ns | +0.028 ns |
@@ -75,8 +76,8 @@ Closed:
   used.
 
 Open:
-- Release 1.3 itself: the two release runs from a clean clone at `4f1f445` or
-  later, each SIGNOFF PASS (`runs/release_1_3.rst`).
+- One `make release` from a fresh clone at `4f1f445` or later; CI at that
+  commit (it passed at `ecd08f9`).
 - The top's setup margin fell from +0.248 to +0.091 ns: F1's patch reads the
   packet pulse after the base's hold buffer `hold7335` (the antenna round's
   alternative), 240 um from its spare group.
