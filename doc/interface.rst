@@ -161,7 +161,8 @@ one.
      - ``CTRL``
      - 0: ``ARM``; 1: ``SW_START``
      - ``ARM`` arms the power-fault start and persists until written 0.
-       ``SW_START`` written 1 requests one software-started destage.
+       ``SW_START`` written 1 requests one software-started destage. A request
+       while one is pending adds nothing.
    * - 1
      - ``CACHE_BASE``
      - 28:0
@@ -269,7 +270,8 @@ enabled lanes are counted from lane 0 upward. A lane holds two stripes; a stripe
 waits until its lane has a free slot. The first stripe of each enabled lane after
 the first waits until 640 cycles after the previous lane's first stripe was
 dispatched, so that the lanes' parity phases do not coincide. With no lane enabled
-no stripe is dispatched and the destage ends with its final record.
+no descriptor is read and no stripe is dispatched, and words 1 and 4 to 6 of the
+final record are 0. The destage then ends with its final record.
 
 Flash streams
 -------------
@@ -288,7 +290,8 @@ order. D0 of the next stripe follows Q with no gap when its data is ready.
 A read error on a beat does not stop the stream: the beat's data is sent as
 received and the member's bit in the record's error mask is set.
 
-With an empty FIFO and ``flashN_tready`` high, a read-data beat that is on the read
+With an empty FIFO (every earlier word of the lane taken at its flash port) and
+``flashN_tready`` high from cycle c on, a read-data beat that is on the read
 port in cycle c has its word 0 on ``flashN_tdata``, with ``flashN_tvalid`` high, in
 cycle c + 5. The requirement is c + 9 or earlier.
 
@@ -338,7 +341,11 @@ first record of a destage.
    * - 2
      - sequence number
    * - 3
-     - packets applied from the start cycle until the final record is queued
+     - packets applied, counted at their ``tlast``, from the start cycle (for a
+       software start, the cycle after its packet's ``tlast``) through the cycle in
+       which the last stripe record's last word is taken. With no stripe record,
+       the window ends six cycles before word 0 of the final record is presented
+       on ``log_tdata``.
    * - 4
      - invalid descriptors (entries past a partial last batch not counted)
    * - 5
@@ -348,7 +355,7 @@ first record of a destage.
    * - 7
      - start cause: bit 0 power fault, bit 1 software
    * - 8
-     - packets discarded in the same window
+     - packets discarded, counted the same way
    * - 9 to 15
      - 0
 
@@ -426,7 +433,10 @@ A start crosses from ``tck`` to ``clk`` by a four-phase handshake of about six
 ``tck`` cycles, and the resets act on it as follows:
 
 - A start given while ``rst_n`` is asserted is dropped. No run follows the reset,
-  and the status stays 0.
+  and the status stays 0. The TAP samples ``rst_n`` on the falling edge of ``tck``
+  in Update-DR, where the start is given.
+- A start given after the release of ``rst_n`` is never dropped. It runs, or it is
+  rejected while a lane is still in reset.
 - A start given in the handshake of an earlier start waits for it and is sent
   next. This holds also when ``rst_n`` is asserted during that handshake, so that
   the waiting start is taken after the core reset.
@@ -578,8 +588,9 @@ The order in which requests of different lanes and descriptor reads leave on
   cycle ahead. A read is chosen in the cycle before ``rd_arvalid`` rises for it.
 - Descriptor reads are issued only while some enabled lane that holds a stripe
   sends its P or Q segment, or while no lane holds a stripe. A lane counts as
-  sending P or Q from the first word of its P segment until the first word of its
-  next segment.
+  sending P or Q from the cycle after the first word of its P segment is presented
+  on its flash port until the cycle after the first word of its next segment is
+  presented.
 
 The top sends a stripe's eight jobs, one per cycle in member order, only when the
 lane has a free stripe slot. It counts a slot as freed when it takes the lane's Q

@@ -187,12 +187,11 @@ The top arbitrates round robin among the four lanes, with descriptor fetch below
 them, and issues ``rd_ar`` with ARID equal to the lane number (4 for descriptors).
 Descriptor reads are issued only while at least one enabled lane that holds a
 stripe is in its P or Q phase, or while no lane holds a stripe. In the other
-cycles the lanes can use the whole port (see Throughput). A lane's phase is the
-member field of the last word on its flash stream, and the window counts it only
-while the lane holds a stripe. Release 1.2 counted it for every enabled lane, so
-a lane that had ended its last stripe on Q opened the window for descriptor reads
-while the other lanes drew data. A lane given a new stripe still counts as in P
-or Q until its first data word, as the `interface`_ document states.
+cycles the lanes can use the whole port (see Throughput). A lane's phase is
+registered from ``tuser`` of the word presented on its flash port, so it changes
+in the cycle after a segment's first word appears, as the `interface`_ document
+states. The window counts a lane's phase only while the lane holds a stripe, so a
+lane that ended its last stripe on Q does not open it.
 ``rd_rready`` is high outside reset, so the port never sees backpressure, and
 beats are routed to their lane by RID.
 
@@ -840,10 +839,17 @@ than with no BIST. A start while ``test_mode`` holds the engines clears each
 engine's done flag and runs nothing, so the status reads aborted.
 
 The TAP side of the start handshake holds a start that meets a busy handshake and
-sends it once the handshake is free. During a core reset the core's acknowledge is
-high, which looks like a busy handshake, so the TAP records whether a request of
-its own is still in the handshake (``request_seen``, clocked on the rising edge of
-``tck``) and drops a start that meets an acknowledge with no request behind it.
+sends it once the handshake is free. The core's acknowledge is high through a core
+reset and for a few cycles after it, so the TAP tells a request of its own still in
+the handshake (``request_seen``, on the rising edge of ``tck``) from an acknowledge
+that a reset left. A reset synchronizer in ``tck`` (``reset_meta`` on the falling
+edge, ``reset_clear`` on the rising edge) reads whether ``rst_n`` was high at a
+start's falling edge and has stayed high since. A start with no request of the
+TAP's behind it is sent at once only when ``reset_clear`` is set and the handshake
+is free. Otherwise it is held for one ``tck`` cycle in ``start_held``, then kept and
+sent once the handshake is free if ``rst_n`` was high at its edge, and dropped if
+not. The request therefore never reaches the core's synchronizer in the cycles
+after a release in which the core would take it as held across the reset.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 Revision 1.3 of the RTL against release 1.2 (written by make base-files).
 
 diff --git a/rtl/destage_top.sv b/rtl/destage_top.sv
-index 36d3345..2a16a47 100644
+index 36d3345..a142503 100644
 --- a/rtl/destage_top.sv
 +++ b/rtl/destage_top.sv
 @@ -1,7 +1,7 @@
@@ -13,7 +13,15 @@ index 36d3345..2a16a47 100644
  ) (
    input  logic         clk,
    input  logic         rst_n,
-@@ -247,7 +247,9 @@ module destage_top #(
+@@ -201,6 +201,7 @@ module destage_top #(
+   ) u_tap (
+     .tck               (tck),
+     .trst_n            (trst_n),
++    .rst_n             (rst_n),
+     .tms               (tms),
+     .tdi               (tdi),
+     .tdo               (tdo),
+@@ -247,7 +248,9 @@ module destage_top #(
    );
  
    // CONFIGURATION
@@ -98,10 +106,10 @@ index 6778502..1885f81 100644
    // ARBITER
    // Round robin over the lanes starting after the last one served; descriptor
 diff --git a/rtl/top_tap.sv b/rtl/top_tap.sv
-index a58e67b..e962616 100644
+index a58e67b..bbd5044 100644
 --- a/rtl/top_tap.sv
 +++ b/rtl/top_tap.sv
-@@ -1,7 +1,7 @@
+@@ -1,10 +1,11 @@
  // IEEE 1149.1 test access port with the private scan and memory BIST registers.
  
  module top_tap #(
@@ -110,21 +118,31 @@ index a58e67b..e962616 100644
  ) (
    input  logic        tck,
    input  logic        trst_n,
-@@ -71,6 +71,7 @@ module top_tap #(
++  input  logic        rst_n,              // core reset, asynchronous to tck
+   input  logic        tms,
+   input  logic        tdi,
+   output logic        tdo,
+@@ -71,6 +72,13 @@ module top_tap #(
    logic        select_mbist_status;
  
    logic        mbist_wanted;
 +  logic        request_seen;                 // a request of ours not yet fully acknowledged
++  logic        reset_meta;
++  logic        reset_clear;                  // rst_n high at the last falling tck edge, and since
++  logic        reset_both_n;
++  logic        start_now;
++  logic        start_held;                   // a start waiting one cycle for reset_clear
++  logic        start_kept;
    logic        start_update;
    logic        handshake_busy;
    logic        acknowledge_sync;
-@@ -246,6 +247,17 @@ module top_tap #(
+@@ -246,19 +254,65 @@ module top_tap #(
    assign start_update   = (state == UPDATE_DR) && select_mbist_ctrl && mbist_shift;
    assign handshake_busy = mbist_request || acknowledge_sync;
  
-+  // The core's acknowledge is high through its own reset. A start that finds it
-+  // high with no request of ours behind it is dropped, not held for after the
-+  // reset.
++  // The core's acknowledge is high through its own reset and for a few cycles
++  // after it. request_seen tells a request of ours still in the handshake from
++  // an acknowledge that a core reset left.
 +  always_ff @(posedge tck or negedge trst_n) begin
 +    if (!trst_n) begin
 +      request_seen <= 1'b0;
@@ -133,15 +151,62 @@ index a58e67b..e962616 100644
 +    end
 +  end
 +
++  // rst_n as the falling tck edge sees it: a reset synchronizer whose first
++  // stage samples on the falling edge, where a start is given, and whose second
++  // stage follows half a cycle later. Any assertion clears both at once, so
++  // reset_clear read on the next falling edge says that rst_n was high at the
++  // start's edge and has stayed high since.
++  assign reset_both_n = rst_n && trst_n;
++
++  always_ff @(negedge tck or negedge reset_both_n) begin
++    if (!reset_both_n) begin
++      reset_meta <= 1'b0;
++    end else begin
++      reset_meta <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge tck or negedge reset_both_n) begin
++    if (!reset_both_n) begin
++      reset_clear <= 1'b0;
++    end else begin
++      reset_clear <= reset_meta;
++    end
++  end
++
++  // A start with no request of ours behind it is sent at once only with no
++  // core reset in the last cycle and a free handshake. Otherwise it is held one
++  // cycle, until reset_clear tells whether rst_n was high at its edge: then it
++  // is kept and sent once the handshake is free, since an acknowledge that is
++  // still high is the one that the reset left, and otherwise it is dropped.
++  assign start_now  = start_update && (mbist_request || request_seen || reset_clear);
++  assign start_kept = start_held && reset_clear;
++
    always_ff @(negedge tck or negedge trst_n) begin
      if (!trst_n) begin
        mbist_wanted  <= 1'b0;
-@@ -254,7 +266,7 @@ module top_tap #(
-       mbist_wanted  <= 1'b0;
-       mbist_request <= 1'b1;
+       mbist_request <= 1'b0;
+-    end else if (!handshake_busy && (start_update || mbist_wanted)) begin
+-      mbist_wanted  <= 1'b0;
+-      mbist_request <= 1'b1;
++      start_held    <= 1'b0;
      end else begin
 -      if (start_update) begin
-+      if (start_update && (mbist_request || request_seen)) begin
-         mbist_wanted <= 1'b1;
+-        mbist_wanted <= 1'b1;
+-      end
+-      if (acknowledge_sync) begin
+-        mbist_request <= 1'b0;
++      start_held <= start_update && !(mbist_request || request_seen) && (handshake_busy || !reset_clear);
++      if (!handshake_busy && (start_now || mbist_wanted || start_kept)) begin
++        mbist_wanted  <= 1'b0;
++        mbist_request <= 1'b1;
++      end else begin
++        if ((start_update && (mbist_request || request_seen)) || start_kept) begin
++          mbist_wanted <= 1'b1;
++        end
++        if (acknowledge_sync) begin
++          mbist_request <= 1'b0;
++        end
        end
-       if (acknowledge_sync) begin
+     end
+   end

@@ -201,6 +201,7 @@ module destage_top #(
   ) u_tap (
     .tck               (tck),
     .trst_n            (trst_n),
+    .rst_n             (rst_n),
     .tms               (tms),
     .tdi               (tdi),
     .tdo               (tdo),

@@ -47,7 +47,9 @@ BENCH_RUNS := +test=workload \
               +test=tap \
               +test=mbist \
               +test=stall \
-              +test=lanes,+seed=7
+              +test=lanes,+seed=7 \
+              +test=reset_release,+seed=8 \
+              +test=reset_release,+seed=9,+tck_ns=200
 
 .PHONY: bench bench-build
 
@@ -55,7 +57,7 @@ bench-build: $(BENCH_DIR)/obj/destage_tb
 
 $(BENCH_DIR)/obj/destage_tb: $(BENCH_FILES) $(BENCH_MONITORS) $(BENCH_RTL) $(BENCH_CELLS)
 	@mkdir -p $(BENCH_DIR)
-	verilator $(BENCH_FLAGS) --Mdir $(ROOT)/$(BENCH_DIR)/obj -o destage_tb \
+	verilator $(BENCH_FLAGS) --Mdir $(abspath $(BENCH_DIR))/obj -o destage_tb \
 	  $(addprefix $(ROOT)/,$(BENCH_FILES) $(BENCH_MONITORS) $(BENCH_RTL) $(BENCH_CELLS)) $(BENCH_SRAMS) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -74,7 +76,7 @@ bench: $(BENCH_DIR)/obj/destage_tb
 	    verdict=FAIL; failed=1; \
 	  fi; \
 	  printf '%-28s %s %6.1f s  %s\n' "$$args" $$verdict $$seconds \
-	    "$$(grep -E '^test |^FIGURE|^stall ' $(BENCH_DIR)/$$name.log | tr '\n' ' ')"; \
+	    "$$(grep -E '^test |^FIGURE|^stall |^reset_release: tck [0-9]+ ns:' $(BENCH_DIR)/$$name.log | tr '\n' ' ')"; \
 	done; \
 	exit $$failed
 

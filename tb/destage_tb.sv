@@ -5,7 +5,6 @@ module destage_tb;
   import destage_ref_pkg::*;
   import tb_env_pkg::*;
 
-  localparam real TCK_NS       = 40.0;
   localparam int  READY_EDGES  = 12;       // rst_n release to rd_rready and cmd_tready high
   localparam logic [31:0] IDCODE_VALUE = 32'h2000_1001;
 
@@ -31,6 +30,7 @@ module destage_tb;
   logic rst_n = 1'b1;
   logic trst_n = 1'b1;
   logic power_fault = 1'b0;
+  real  tck_ns = 40.0;
 
   initial begin
     real value;
@@ -41,8 +41,11 @@ module destage_tb;
 
   // tck runs free, with a phase that drifts against clk
   initial begin
+    real value;
+    if ($value$plusargs("tck_ns=%f", value))
+      tck_ns = value;
     #(3.3);
-    forever #(TCK_NS / 2.0) tck = ~tck;
+    forever #(tck_ns / 2.0) tck = ~tck;
   end
 
   always @(negedge clk)
@@ -802,7 +805,7 @@ module destage_tb;
   task automatic trst_pulse(real low_ns);
     @(negedge tck);
     tms = 1'b1;
-    #(TCK_NS * 0.3);
+    #(tck_ns * 0.3);
     trst_n = 1'b0;
     #(low_ns);
     trst_n = 1'b1;
@@ -1458,9 +1461,9 @@ module destage_tb;
     fork
       tap_dr_bits(40, {$urandom, $urandom}, 1'b0, out);
       begin
-        #(TCK_NS * 15.0);
+        #(tck_ns * 15.0);
         trst_n = 1'b0;
-        #(TCK_NS);
+        #(tck_ns);
         trst_n = 1'b1;
       end
     join
@@ -1495,13 +1498,13 @@ module destage_tb;
               core_reset(8, 1'b1);
               if (i % 3 == 2) begin
                 trst_n = 1'b0;
-                #(TCK_NS);
+                #(tck_ns);
                 trst_n = 1'b1;
               end
             join
           end else begin
             trst_n = 1'b0;
-            #(TCK_NS);
+            #(tck_ns);
             trst_n = 1'b1;
           end
         end
@@ -1542,7 +1545,7 @@ module destage_tb;
             @(posedge tck);
             @(posedge tck);
             @(posedge tck);
-            #(TCK_NS / 2.0 + period_ns * (real'(k) + real'($urandom % 100) / 100.0));
+            #(tck_ns / 2.0 + period_ns * (real'(k) + real'($urandom % 100) / 100.0));
             if (reset_kind == 0) begin
               rst_n = 1'b0;
               flush();
@@ -1552,7 +1555,7 @@ module destage_tb;
               rst_n = 1'b1;
             end else begin
               trst_n = 1'b0;
-              #(TCK_NS);
+              #(tck_ns);
               trst_n = 1'b1;
             end
           end
@@ -1586,7 +1589,7 @@ module destage_tb;
         begin
           @(posedge tck);
           @(posedge tck);
-          #(TCK_NS / 2.0 + period_ns * (real'(k) + real'($urandom % 100) / 100.0));
+          #(tck_ns / 2.0 + period_ns * (real'(k) + real'($urandom % 100) / 100.0));
           rst_n = 1'b0;
           flush();
           #(period_ns * 8.0);
@@ -1605,7 +1608,7 @@ module destage_tb;
     mbist_status(status);
     check_status(status, 1'b0, 1'b1, 1'b0, "after the start");
     tick(3000);
-    trst_pulse(TCK_NS);
+    trst_pulse(tck_ns);
     mbist_status(status);
     check_status(status, 1'b0, 1'b1, 1'b0, "after the TAP reset");
     while (cycle < started + 10400)
@@ -1682,7 +1685,7 @@ module destage_tb;
     tap_move(1'b1);
     tap_move(1'b0);
     tap_move(1'b0);
-    trst_pulse(TCK_NS);
+    trst_pulse(tck_ns);
     read_idcode(1'b0);
     load_ir(IR_EXTEST);
     tap_move(1'b1);
@@ -1704,7 +1707,7 @@ module destage_tb;
       if (way == 0)
         tap_reset_tms();
       else
-        trst_pulse(TCK_NS);
+        trst_pulse(tck_ns);
       mbist_start();
       mbist_status(status);
       check_status(status, 1'b0, 1'b1, 1'b0, "start after test mode");
@@ -1848,6 +1851,243 @@ module destage_tb;
     configure(cfg);
     software_start();
     wait_destages(3000);
+  endtask
+
+  typedef enum {START_DROPPED, START_RAN, START_REJECTED, START_WRONG} start_outcome_t;
+  typedef enum {READ_ONCE, READ_QUICK, READ_BRIEF} start_read_t;
+
+  function automatic string offset_text(real offset_ns);
+    if (offset_ns < 0.0)
+      return $sformatf("%.1f ns before", -offset_ns);
+    return $sformatf("%.1f ns after", offset_ns);
+  endfunction
+
+  // One start of MBIST_CTRL whose falling tck edge in Update-DR comes
+  // offset_ns after the release of a core reset low_ns long, or before the
+  // release where negative. The quick form reads the status as soon as the
+  // start has crossed, and again after a run's length unless the start was
+  // rejected. The brief form takes a running engine as a run and reads again
+  // only after a start in the reset, at once. Otherwise the status is read
+  // once, 11,000 cycles after Update-DR. A wrong outcome is described in wrong.
+  task automatic release_start(real offset_ns, real low_ns, start_read_t read, output start_outcome_t outcome,
+                               output string wrong);
+    logic [21:0] early;
+    logic [21:0] status;
+    longint update_cycle;
+    longint late_cycles;
+    real release_ns;
+    real release_phase_ns;
+    real update_ns;
+    int idle;
+    int tck_cycles;
+    bit after;
+    bit quick;
+
+    // Run-Test/Idle cycles ahead of Select-DR, so that the reset can begin
+    // after the first falling edge of the scan
+    idle = int'($ceil((offset_ns + low_ns) / tck_ns)) - 4;
+    if (idle < 0)
+      idle = 0;
+    tck_cycles = int'($ceil(tck_ns / period_ns));
+    after = offset_ns > 0.0;
+    quick = read != READ_ONCE;
+    early = 'x;
+    status = 'x;
+    late_cycles = 0;
+    wrong = "";
+
+    load_ir(IR_MBIST_CTRL);
+    @(posedge tck);
+    repeat (idle)
+      tap_queue(1'b0, 1'b0);
+    tap_queue(1'b1, 1'b0);
+    tap_queue(1'b0, 1'b0);
+    tap_queue(1'b0, 1'b0);
+    tap_queue(1'b1, 1'b1);
+    tap_queue(1'b1, 1'b0);
+    tap_queue(1'b0, 1'b0);
+
+    // The player sets the first tms at the next falling edge, and Update-DR
+    // falls idle + 5 tck periods after it.
+    fork
+      tap_play();
+      begin
+        @(negedge tck);
+        #(tck_ns * real'(idle + 5) - offset_ns - low_ns);
+        rst_n = 1'b0;
+        flush();
+        shadow = '0;
+        shadow_arm = 1'b0;
+        #(low_ns);
+        rst_n = 1'b1;
+        release_ns = $realtime;
+        release_phase_ns = $realtime - edge_ns;
+      end
+      begin
+        @(negedge tck);
+        #(tck_ns * real'(idle + 5));
+        update_ns = $realtime;
+        update_cycle = cycle;
+        if (u_tap.state.name() != "UPDATE_DR")
+          fail($sformatf("bench: TAP in %s where Update-DR of MBIST_CTRL was due", u_tap.state.name()));
+      end
+    join
+
+    if (quick) begin
+      tick(READY_EDGES + 8 * tck_cycles);
+      mbist_status(early);
+      if (read == READ_QUICK && !(after && early == 22'h4)) begin
+        late_cycles = 10300 + 3 * tck_cycles;
+        while (cycle < update_cycle + late_cycles)
+          @(posedge clk);
+        mbist_read(status);
+      end
+
+      // A run that a dropped start began late would still be running.
+      if (read == READ_BRIEF && !after) begin
+        late_cycles = cycle - update_cycle;
+        mbist_read(status);
+      end
+    end else begin
+      late_cycles = 11000;
+      while (cycle < update_cycle + late_cycles)
+        @(posedge clk);
+      mbist_status(status);
+    end
+
+    if (!after)
+      outcome = (!quick || early == 22'h0) && status == 22'h0 ? START_DROPPED : START_WRONG;
+    else if (quick && early == 22'h4 || !quick && status == 22'h4)
+      outcome = START_REJECTED;
+    else
+      outcome = (!quick || early == 22'h2) && (read == READ_BRIEF || status == 22'h1) ? START_RAN : START_WRONG;
+
+    if (outcome == START_WRONG) begin
+      wrong = $sformatf("tck %.0f ns, start %s the release of a %.1f ns reset: MBIST_STATUS", tck_ns,
+                        offset_text(offset_ns), low_ns);
+      if (quick)
+        wrong = {wrong, $sformatf(" %06x %0d cycles", early, READY_EDGES + 8 * tck_cycles)};
+      if (late_cycles > 0)
+        wrong = {wrong, $sformatf("%s %06x %0d cycles", quick ? " and" : "", status, late_cycles)};
+      wrong = {wrong, " after Update-DR, expected "};
+      if (after && read == READ_BRIEF)
+        wrong = {wrong, "a run (000002) or a rejection (000004)"};
+      else if (after)
+        wrong = {wrong, "a run (000001) or a rejection (000004)"};
+      else
+        wrong = {wrong, "no run (000000)"};
+      wrong = {wrong, $sformatf(" (rst_n rose at %.3f ns, %.3f ns after a rising clk edge, Update-DR at %.3f ns)", release_ns,
+                                release_phase_ns, update_ns)};
+    end
+  endtask
+
+  // Gives one start at each point, counts the outcomes and prints them on one
+  // line. form names a sweep other than the full one.
+  task automatic sweep_release_starts(real offsets[$], real lows[$], start_read_t reads[$], string form);
+    real first_rejected;
+    real last_rejected;
+    start_outcome_t outcome;
+    string wrong;
+    string wrong_points;
+    string range;
+    int ran;
+    int rejected;
+    int dropped;
+    int failed;
+
+    tap_reset_tms();
+    ran = 0;
+    rejected = 0;
+    dropped = 0;
+    failed = 0;
+    first_rejected = 0.0;
+    last_rejected = 0.0;
+    wrong_points = "";
+
+    foreach (offsets[i]) begin
+      release_start(offsets[i], lows[i], reads[i], outcome, wrong);
+      case (outcome)
+        START_RAN:     ran++;
+        START_DROPPED: dropped++;
+        START_REJECTED: begin
+          if (rejected == 0 || offsets[i] < first_rejected)
+            first_rejected = offsets[i];
+          if (rejected == 0 || offsets[i] > last_rejected)
+            last_rejected = offsets[i];
+          rejected++;
+        end
+        default: begin
+          $display("reset_release: %s", wrong);
+          if (wrong_points != "")
+            wrong_points = {wrong_points, ","};
+          wrong_points = {wrong_points, " ", offset_text(offsets[i])};
+          failed++;
+        end
+      endcase
+    end
+
+    range = "";
+    if (rejected > 0)
+      range = $sformatf(" (%.1f to %.1f ns after the release)", first_rejected, last_rejected);
+    $display("reset_release: tck %.0f ns: %0d starts%s, %0d ran, %0d rejected%s, %0d dropped, %0d wrong", tck_ns,
+             offsets.size(), form, ran, rejected, range, dropped, failed);
+    if (failed > 0)
+      fail($sformatf("BIST start around the release of rst_n at tck %.0f ns: %0d of %0d starts%s wrong, Update-DR%s the release",
+                     tck_ns, failed, offsets.size(), form, wrong_points));
+  endtask
+
+  // The falling tck edge in Update-DR of a BIST start is swept from inside a
+  // core reset to five tck periods after its release. A start during the
+  // reset leaves no run and the status 0. A start after the release runs to
+  // done, or is rejected while a lane is still in reset, and is never lost.
+  // The short resets put Update-DR one or two tck periods after the reset
+  // began, when at a slow tck the TAP may not yet have seen the core's
+  // acknowledge. The first start is the plain case, read 11,000 cycles later.
+  task automatic test_mbist_reset_release();
+    real low_ns;
+    real offsets[$];
+    real lows[$];
+    start_read_t reads[$];
+    real in_reset[5] = '{60.0, 30.0, 10.0, 4.0, 1.0};
+    real offset;
+
+    low_ns = 8.0 * period_ns;
+
+    // plain start
+    offsets.push_back(60.0);
+    lows.push_back(low_ns);
+
+    // during the reset
+    for (int k = 2; k >= 1; k--) begin
+      offsets.push_back(-tck_ns * real'(k));
+      lows.push_back(tck_ns * real'(k) + low_ns);
+    end
+    foreach (in_reset[i]) begin
+      offsets.push_back(-in_reset[i]);
+      lows.push_back(low_ns);
+    end
+
+    // after the release
+    offsets.push_back(1.0);
+    lows.push_back(low_ns);
+    for (offset = 4.0; offset < 5.0 * tck_ns + 0.5; offset += 4.0) begin
+      offsets.push_back(offset);
+      lows.push_back(low_ns);
+    end
+
+    // short resets, 2 ns either side of the falling tck edge
+    for (int k = 1; k <= 2; k++)
+      for (int side = -1; side <= 1; side += 2) begin
+        offsets.push_back(tck_ns * real'(k) + 2.0 * real'(side) - low_ns);
+        lows.push_back(low_ns);
+      end
+
+    reads.push_back(READ_ONCE);
+    while (reads.size() < offsets.size())
+      reads.push_back(READ_QUICK);
+
+    watchdog_cycles = cycle + 14000 * offsets.size();
+    sweep_release_starts(offsets, lows, reads, "");
   endtask
 
   // FURTHER STEPS
@@ -2019,6 +2259,31 @@ module destage_tb;
       @(posedge clk);
     mbist_read(status);
     check_status(status, 1'b1, 1'b0, 1'b0, "start after the core reset");
+  endtask
+
+  // A brief form of the reset_release sweep for sign-off's bench: two starts
+  // in an 8-cycle reset, ten after its release and one a tck period after the
+  // reset began. A run is taken as running and not waited for, because the
+  // next point's reset ends it.
+  task automatic test_mbist_reset_release_brief();
+    real low_ns;
+    real offsets[$] = '{-10.0, -1.0, 1.0, 5.0, 9.0, 13.0, 17.0, 25.0, 33.0, 45.0, 60.0, 100.0};
+    real lows[$];
+    start_read_t reads[$];
+
+    low_ns = 8.0 * period_ns;
+    offsets.push_back(tck_ns + 2.0 - low_ns);
+    foreach (offsets[i]) begin
+      lows.push_back(low_ns);
+      reads.push_back(READ_BRIEF);
+    end
+
+    watchdog_cycles = cycle + 2000 * offsets.size();
+    sweep_release_starts(offsets, lows, reads, " in the brief sweep");
+
+    // end the last run
+    core_reset(8, 1'b1);
+    wait_ports_open();
   endtask
 
   // After a finished run, a start with test_mode set runs nothing and reads
@@ -2206,7 +2471,7 @@ module destage_tb;
           @(negedge tck);
           repeat (5)
             @(posedge tck);
-          #(TCK_NS / 2.0);
+          #(tck_ns / 2.0);
           update_ns = $realtime;
           near = update_ns - edge_ns < 0.5 || edge_ns + period_ns - update_ns < 0.5;
           sample_ns = edge_ns + period_ns;
@@ -2218,7 +2483,7 @@ module destage_tb;
           else
             reset_ns = $realtime;
           trst_n = 1'b0;
-          #(TCK_NS);
+          #(tck_ns);
           trst_n = 1'b1;
         end
       join
@@ -2312,7 +2577,7 @@ module destage_tb;
     march_checks = 1'b1;
     tick(9);
     rst_n = 1'b1;
-    #(TCK_NS);
+    #(tck_ns);
     trst_n = 1'b1;
     wait_ports_open();
     tap_move(1'b1);
@@ -2340,6 +2605,7 @@ module destage_tb;
       "resets": begin
         test_resets();
         test_mbist_reset();
+        test_mbist_reset_release_brief();
       end
       "crossing": begin
         test_crossing();
@@ -2362,6 +2628,8 @@ module destage_tb;
       "mbist_test_mode": test_mbist_test_mode();
       "abort_delay":     test_abort_delay();
       "request_order":   test_request_order();
+      "reset_release":   test_mbist_reset_release();
+      "reset_release_brief": test_mbist_reset_release_brief();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
