@@ -635,6 +635,20 @@ metal-only ECO stage.
      - ``mbist`` (start conditions 0 to 26 cycles after the tck edge into
        Update-DR, and mid-run)
      - fixed in the RTL and in the top's layout by metal only (T38, release 1.3)
+   * - F6
+     - A BIST start given just after ``rst_n`` rises meets the acknowledge that
+       the reset left, still high for about 2.5 ``tck`` cycles, and the TAP drops
+       it: MBIST_STATUS reads 0 with no run (8 to 100 ns after the release at
+       ``tck`` 25 MHz).
+     - medium
+     - The TAP samples ``rst_n`` on the falling ``tck`` edge through a reset
+       synchronizer (``reset_meta``, ``reset_clear``) and holds a start with no
+       request of its own for one cycle (``start_held``), then sends it once the
+       handshake is free if ``rst_n`` was high at its edge (``top_tap.sv``, three
+       flops and their gates).
+     - ``resets +seed=5`` (13 starts around the release); ``reset_release`` at
+       ``tck`` 40 and 200 ns in ``make bench``
+     - fixed in the RTL and in the top's layout by metal only (T41)
    * - W1
      - A BIST start whose request the core's first synchronizer stage has
        sampled is taken even if ``trst_n`` is asserted before the second stage,

@@ -751,7 +751,9 @@ off as release runs on a clean clone's build (L37, T39), though its one ``make
 release`` from a fresh clone at the release commit is still to run
 (``runs/release_1_3.rst``). These items are open:
 
-- One ``make release`` of revision 1.3 from a fresh clone.
+- F6 in the top's layout (T41): its full sign-off and ``--record`` run and the
+  top-level own checks, then one ``make release`` of revision 1.3 from a fresh
+  clone.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field, which it then sets by a metal revision
   (Metal revisions).

@@ -726,6 +726,33 @@ every run used 8 threads.
      - 0
      - 0
      - first run: power, IR, DRC, LVS and levels read an emptied lane report, record held T32's figures
+   * - T40, revision_1_3.rst
+     - top
+     - revision 1.3 with F6, ECO stage stopped in its third antenna round
+     - not read
+     - not read
+     - not read
+     - 0
+     - 2 antenna nets
+     - tie-high 3.2 mm from its flop, a nor2 345 um from its flop
+   * - L38, revision_1_3.rst
+     - lane
+     - full sign-off beside T41, SIGNOFF PASS (30 checks)
+     - +0.078
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - L36's layout, rebuilt from committed files
+   * - T41, revision_1_3.rst
+     - top
+     - revision 1.3 with F6, routed; flow's final report (sign-off run below)
+     - +0.267
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 132 nets rerouted, 53 spares used, one antenna round
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)

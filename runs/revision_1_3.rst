@@ -278,3 +278,61 @@ and 0.318% VSS, DRC clean.
 
 The routed top of run T38, drawn from its GDS: T32's layout with 36 spare cells
 joined in metal.
+
+Top, runs T40 and T41 (F6)
+--------------------------
+
+F6 (``doc/design_review.rst``) changes the TAP's start handshake: three new
+registers (``reset_meta`` on the falling ``tck`` edge, ``reset_clear`` on the
+rising edge, ``start_held`` on the falling edge) and their gates, on top of F1 to
+F5. The matcher rebuilds the TAP's handshake cone as one patch of 15 gates with
+four registers (``request_seen`` again among them), within 300 um of its pins.
+It needed one addition and two corrections:
+
+- A new register on the falling edge sits behind an inverter in the new
+  netlist. Its clock is now taken from a base net behind an odd number of
+  inverters on the tree of the same root (``net7075`` and ``net7073``).
+- T40 tied ``reset_meta``'s D pin to ``spare_00_tiehi``, 3.2 mm away at the
+  west end of the band, since the tie-high search took the first free tie, not
+  the nearest. It now takes the nearest.
+- T40 put ``request_seen``'s nor2 in spare group 29 and its flop in group 26,
+  345 um apart. The ECO stage's three antenna rounds left that net at a
+  cumulative ratio of 297 on Metal3 against 200, and the tie-high net over the
+  limit too, so T40 was stopped before its fourth round would have ended it
+  (FLW 206). Spares of one master now swap places while that shortens the
+  patch's own nets: 6,083 um became 4,153 um in the TAP's patch, and 848 um
+  became 279 um in F5's.
+
+T41 routed with one antenna round (``net5460``, F4's patch, moved to its
+alternative ``net5461``) and 132 nets rerouted. It uses 53 spares (10 inv, 9
+a21oi, 9 buf_16, 6 nand2, 6 nor2, 5 o21ai, 4 flops, 2 xnor2, 1 buf_2, 1 tiehi)
+of 462. The flow's final report reads setup +0.267 ns and hold +0.028 ns; the
+figures of record are sign-off's, below once its run has ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - antenna rounds
+     - nets rerouted
+     - spares used
+     - result
+   * - T38
+     - 1
+     - 117
+     - 36
+     - SIGNOFF PASS (F1 to F5)
+   * - T40
+     - 3, two nets left over the ratio
+     - (stopped)
+     - 53
+     - stopped in the ECO stage
+   * - T41
+     - 1
+     - 132
+     - 53
+     - routed, DRC-clean by the router; sign-off run ``destage_top``
+
+The lane is unchanged by F6. Run L38, the lane's full sign-off in the same
+build, gives SIGNOFF PASS on 30 checks with L36's figures (setup +0.078 ns, hold
++0.021 ns, 58.263 mW). No picture of T41 was drawn.

@@ -22,10 +22,12 @@ needs a reason from a report, a review or a failing test.
 
 ## Release 1.3
 
-Release 1.3 is revision 1.3 of release 1.2. It mends five faults at the ports
-that a functional review of release 1.2 found (F1 to F5 in
-`doc/design_review.rst`) and sets `IDCODE` to 0x20001001, with new metal and via
-masks only on release 1.2's layouts. `rtl/` holds the revision; release 1.2's RTL
+Release 1.3 is revision 1.3 of release 1.2. It mends six faults at the ports
+(F1 to F6 in `doc/design_review.rst`) and sets `IDCODE` to 0x20001001, with new
+metal and via masks only on release 1.2's layouts. F6, a BIST start given just
+after the release of `rst_n` that the TAP lost, was added after the runs below
+and is laid out in the top's run T41 (lane unchanged, run L38); its state is
+given under its own heading. `rtl/` holds the revision; release 1.2's RTL
 is `rtl/` with `eco/revision_1_3.patch` taken back, and `make` builds both levels
 from it into `build/base/` before the metal-only ECO stage makes the delivered
 levels. The record is `runs/release_1_3.rst`, the development runs are in
@@ -62,12 +64,41 @@ release build in every stage database and final netlist
 (`scripts/records/compare_builds.sh`, `runs/release_1_3_compare.txt`). Both
 levels' new masks are Metal1 to Metal5 and Via1 to Via4.
 
+### F6 in the layout (T41, L38)
+
+At commit `aa5e844` and its successor, in the development build:
+
+- Lane L38: full sign-off, SIGNOFF PASS on 30 checks, with L36's figures.
+- Top T41: the ECO stage routed F1 to F6 on release 1.2's top with one antenna
+  round, 132 nets rerouted and 53 of 462 spares. The flow's final report reads
+  setup +0.267 ns and hold +0.028 ns. Its full sign-off run (`make
+  signoff-top`) had not ended when this commit was made, so the top is not
+  signed off with F6; `record` will also need `signoff run --record`, since the
+  TAP has three more `tck` registers than T38.
+- Own checks run on this build, each with its fault case, pass: `xcheck`,
+  `scan-shift-lane`, `mbist-port-b`, `mbist-march`, `sparse-batches`,
+  `survivor-tests`, `random-start` and `eco-stop-fault`. `make targets` passed
+  21 of its 22 checks on T41 (53 spares used by the ECO, `metal-bits-top` reads
+  0x20001001) and failed `ir-drop`, which reads the top's sign-off report that
+  did not yet exist. The other top-level checks (`scan-shift`, `mbist-netlist`,
+  `chain-lists`, `flat-sta`, `handoff`, `handoff-check`) were running beside
+  the sign-off run.
+- The table above is T38's and T39's, without F6.
+
 ## Closed and open
 
 Closed:
 - F1 to F5 fixed in `rtl/` and in both levels' layouts by metal only; W1 and W2
   settled in `doc/interface.rst`; each with bench steps in sign-off's twelve runs
   and lane-port checks in `make bench`.
+- F6 fixed in `rtl/` (the TAP samples `rst_n` on the falling `tck` edge), with a
+  13-start sweep in the `resets` run and the full sweeps `reset_release` at
+  `tck` 40 and 200 ns in `make bench`; all fail on the RTL before the fix and on
+  release 1.2, and pass now. The interface states the reset rules after the fix.
+- The interface and production-test note give the ports' behaviour in seven
+  more places (no lane enabled, a second `SW_START`, the flash latency's empty
+  FIFO, the counting window of final record words 3 and 8, when a lane counts as
+  sending P or Q, reading MBIST_STATUS after a wait, and the aborted bit).
 - The top's revision: F4 by four two-input gates, F1 by one patch per packet
   counter with its own driver, F2's `request_seen` on a spare flop off the
   chains; `equiv` and `rtl` pass against `rtl/`.
@@ -76,8 +107,10 @@ Closed:
   used.
 
 Open:
-- One `make release` from a fresh clone at `4f1f445` or later; CI at that
-  commit (it passed at `ecd08f9`).
+- F6 in the top's layout: T41's full sign-off, its `--record` run and the
+  top-level own checks; then one `make release` from a fresh clone at the
+  commit that closes them (a fresh clone's `make release` at `8899ce8` was
+  stopped after its lane flow, since F6 supersedes it).
 - The top's setup margin fell from +0.248 to +0.091 ns: F1's patch reads the
   packet pulse after the base's hold buffer `hold7335` (the antenna round's
   alternative), 240 um from its spare group.
@@ -99,6 +132,12 @@ Open:
 - F2's fix leaves one case: a start given during a core reset that began inside
   an earlier start's handshake is still taken after the reset
   (`doc/interface.rst`).
+- F6's exactness rests on sampling `rst_n` at the falling `tck` edge: a start
+  within the flop's setup and hold window of the release may go either way. In
+  RTL no start after the release was rejected, so the rejection branch of the
+  new check was seen only on the RTL before the fix.
+- The matcher's spare swap shortens a patch's own nets only; T41's TAP patch
+  still spans spare groups 25 to 29 (4,153 um of its own nets).
 - Release 1.2's weaknesses stand: small margins, mutant survivors (lane 6, top 1,
   18 and 30 caught by own checks), and the notes on DRC density, RAM diodes and
   the IR solver in `runs/release_1_2.rst`.
