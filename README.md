@@ -66,23 +66,28 @@ levels' new masks are Metal1 to Metal5 and Via1 to Via4.
 
 ### F6 in the layout (T41, L38)
 
-At commit `aa5e844` and its successor, in the development build:
+At commit `632e19b` and its successor, in the development build:
 
 - Lane L38: full sign-off, SIGNOFF PASS on 30 checks, with L36's figures.
 - Top T41: the ECO stage routed F1 to F6 on release 1.2's top with one antenna
-  round, 132 nets rerouted and 53 of 462 spares. The flow's final report reads
-  setup +0.267 ns and hold +0.028 ns. Its full sign-off run (`make
-  signoff-top`) had not ended when this commit was made, so the top is not
-  signed off with F6; `record` will also need `signoff run --record`, since the
-  TAP has three more `tck` registers than T38.
+  round, 132 nets rerouted and 53 of 462 spares. Its full sign-off run (`make
+  signoff-top`) passed every check that had ended when this commit was made
+  (among them equiv, rtl, crossings, slack, frozen, bench, gatesim, routing,
+  power, IR and LVS), except `clocks`: the clock-pin slew of `spare_29_flop`
+  (`start_held`) is 164.13 ps against 150 ps at the typical corner, since its
+  clock net reaches 155 um to it. DRC had not ended. `record` will need a run
+  with `--record`. Both misses stand in `tb/pending`, so the top is not signed
+  off with F6.
+- Flat timing of T41 (`make flat-sta`): setup +0.156 ns, hold +0.007 ns, skew
+  0.625 ns slow and 0.313 ns fast.
 - Own checks run on this build, each with its fault case, pass: `xcheck`,
-  `scan-shift-lane`, `mbist-port-b`, `mbist-march`, `sparse-batches`,
-  `survivor-tests`, `random-start` and `eco-stop-fault`. `make targets` passed
-  21 of its 22 checks on T41 (53 spares used by the ECO, `metal-bits-top` reads
-  0x20001001) and failed `ir-drop`, which reads the top's sign-off report that
-  did not yet exist. The other top-level checks (`scan-shift`, `mbist-netlist`,
-  `chain-lists`, `flat-sta`, `handoff`, `handoff-check`) were running beside
-  the sign-off run.
+  `scan-shift-lane`, `scan-shift`, `mbist-netlist`, `chain-lists`,
+  `mbist-port-b`, `mbist-march`, `sparse-batches`, `survivor-tests`,
+  `random-start`, `flat-sta`, `handoff-check`, `eco-stop-fault` and `handoff`.
+  `make targets` passed 21 of its 22 checks on T41 (`metal-bits-top` reads
+  0x20001001) and failed `ir-drop`, since it ran before the top's sign-off report
+  existed; it was not run again. `clock-channels` and `strict-antenna` were not
+  run on T41.
 - The table above is T38's and T39's, without F6.
 
 ## Closed and open
