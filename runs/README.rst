@@ -746,7 +746,7 @@ every run used 8 threads.
      - L36's layout, rebuilt from committed files
    * - T41, revision_1_3.rst
      - top
-     - revision 1.3 with F6, routed; flow's final report (sign-off run below)
+     - revision 1.3 with F6, routed; sign-off FAIL on clocks (clock-pin slew 164 ps against 150), DRC not ended
      - +0.267
      - 0
      - +0.028

@@ -306,8 +306,13 @@ It needed one addition and two corrections:
 T41 routed with one antenna round (``net5460``, F4's patch, moved to its
 alternative ``net5461``) and 132 nets rerouted. It uses 53 spares (10 inv, 9
 a21oi, 9 buf_16, 6 nand2, 6 nor2, 5 o21ai, 4 flops, 2 xnor2, 1 buf_2, 1 tiehi)
-of 462. The flow's final report reads setup +0.267 ns and hold +0.028 ns; the
-figures of record are sign-off's, below once its run has ended.
+of 462. The flow's final report reads setup +0.267 ns and hold +0.028 ns, and
+flat timing (``make flat-sta``) +0.156 ns and +0.007 ns. Sign-off failed
+``clocks`` only among the checks that had ended: ``start_held`` sits on
+``spare_29_flop``, clocked from ``net7073`` 155 um away, and its clock pin sees
+164.13 ps of slew at the typical corner against 150 ps. The spare swap moved
+registers for the patch's data nets and did not weigh the clock net's reach,
+which is the next change to the matcher.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +336,9 @@ figures of record are sign-off's, below once its run has ended.
      - 1
      - 132
      - 53
-     - routed, DRC-clean by the router; sign-off run ``destage_top``
+     - routed; sign-off: every check that ended passes but ``clocks``
+       (clock-pin slew 164.13 ps against 150 ps at ``spare_29_flop/CLK``), DRC
+       not ended at the record
 
 The lane is unchanged by F6. Run L38, the lane's full sign-off in the same
 build, gives SIGNOFF PASS on 30 checks with L36's figures (setup +0.078 ns, hold
