@@ -753,6 +753,15 @@ every run used 8 threads.
      - 0
      - 0
      - 132 nets rerouted, 53 spares used, one antenna round
+   * - T42, revision_1_3.rst
+     - top
+     - revision 1.3 with F6, the matcher weighing clock reach; full sign-off, SIGNOFF PASS (recorded)
+     - +0.247
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 132 nets rerouted by the stage, 53 spares; clock-pin slew 85.3 ps at worst; 266.521 mW
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)

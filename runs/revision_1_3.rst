@@ -279,8 +279,8 @@ and 0.318% VSS, DRC clean.
 The routed top of run T38, drawn from its GDS: T32's layout with 36 spare cells
 joined in metal.
 
-Top, runs T40 and T41 (F6)
---------------------------
+Top, runs T40 to T42 (F6)
+-------------------------
 
 F6 (``doc/design_review.rst``) changes the TAP's start handshake: three new
 registers (``reset_meta`` on the falling ``tck`` edge, ``reset_clear`` on the
@@ -311,8 +311,48 @@ flat timing (``make flat-sta``) +0.156 ns and +0.007 ns. Sign-off failed
 ``clocks`` only among the checks that had ended: ``start_held`` sits on
 ``spare_29_flop``, clocked from ``net7073`` 155 um away, and its clock pin sees
 164.13 ps of slew at the typical corner against 150 ps. The spare swap moved
-registers for the patch's data nets and did not weigh the clock net's reach,
-which is the next change to the matcher.
+registers for the patch's data nets and did not weigh the clock net's reach.
+
+The falling-edge nets near the TAP are each one ``sg13g2_inv_1`` that clocks a
+single flop (``net7075`` for ``mbist_request``, ``net7073`` for ``tdo``), so a
+register on such a net must stand near its one sink; the tree's ``buf_8`` leaves
+gave 38 ps of slew at 103 um in T41. T41's clock slews at the typical corner
+were 61 ps at 45 um from ``net7075`` and 164 ps at 155 um from ``net7073``
+(``tdo`` on the same net read 164 ps too). The matcher now adds each new
+register's distance to its nearest clock net of its edge into the swap's
+length, twice, and twenty times each um beyond 60 um per unit of the net's
+drive strength, and starts one swap climb from each order of the new registers
+on their spare flops, since swaps of one pair stop where a register's gates
+hold it in place. On T41's netlists this puts ``start_held`` on
+``spare_28_flop``, 66 um from ``net7073``, ``reset_meta`` on ``spare_26_flop``,
+45 um from ``net7075``, and the rising-edge ``request_seen`` and ``reset_clear``
+on ``spare_29_flop`` and ``spare_27_flop``, 146 and 103 um from ``buf_8``
+leaves; the TAP patch's own nets are about 3,970 um. The lane's operations are
+unchanged, so its layout is L38's.
+
+T42 is the ECO stage again with that matcher, at commit ``4cfce08``: one antenna
+round (``net5460`` again, and ``eco_spare_25_a21oi``), 132 nets rerouted, the
+same 53 spares, cells 84,905 before and after. The flow's final report reads
+setup +0.322 ns and hold +0.028 ns. Flat timing (``make flat-sta``) reads setup
++0.156 ns and hold +0.007 ns, skew 0.625 ns slow and 0.313 ns fast, as T41.
+Its full sign-off with ``--record`` (``build/signoff/destage_top``) gives
+SIGNOFF PASS on 31 checks: setup +0.247 ns at the slow corner in ``func`` and
+``mbist`` (``rd_arready`` to ``u_read_arbiter.queue_count[5]``, a port path of
+the base), +1.624 ns in ``shift`` and ``capture``, hold +0.028 ns at the fast
+corner in every mode, 266.521 mW, IR drop 0.440% on VDD and 0.318% on VSS, 0 DRC
+markers from 862 rules, LVS against the final netlist, and the worst clock-pin
+slew 85.3 ps at ``spare_28_flop/CLK`` (``start_held``) against 150 ps. F1's
+packet-counter paths, T38's worst at +0.091 ns, now read +0.474 ns
+(``applied_pulse`` to ``packets_applied[31]``). ``frozen`` passes its four items
+(base layers, ports, pins, outline); its figures read 1 cell added and none
+removed, resized or moved, while the start and final databases list the same
+84,905 instances with the same masters and places, so what the one added cell
+counts was not found. Sign-off gives 148 nets rerouted against the stage's 132.
+The run wrote T42's figures to ``runs/signoff.csv`` and ``tb/pending`` is empty.
+The project's own checks on T42 pass, each with its fault case: ``scan-shift``,
+``chain-lists``, ``mbist-netlist``, ``handoff-check``, ``clock-channels``,
+``strict-antenna`` (20 items within the allowance in each level) and
+``flat-sta``; ``make handoff`` rebuilt the hand-off views from T42.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +379,17 @@ which is the next change to the matcher.
      - routed; sign-off: every check that ended passes but ``clocks``
        (clock-pin slew 164.13 ps against 150 ps at ``spare_29_flop/CLK``), DRC
        not ended at the record
+   * - T42
+     - 1
+     - 132
+     - 53
+     - SIGNOFF PASS (31 checks, recorded); clock-pin slew 85.3 ps at worst
 
 The lane is unchanged by F6. Run L38, the lane's full sign-off in the same
 build, gives SIGNOFF PASS on 30 checks with L36's figures (setup +0.078 ns, hold
 +0.021 ns, 58.263 mW). No picture of T41 was drawn.
+
+.. image:: destage_top_T42.png
+
+The routed top of run T42, drawn from its GDS: T32's layout with 53 spare cells
+joined by metal, which the picture does not tell apart at this scale.

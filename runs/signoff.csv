@@ -23,13 +23,13 @@ destage_top,bench_sustained_start_ns,52767
 destage_top,cell_area_um2,501108
 destage_top,core_area_um2,9.90404e+06
 destage_top,die_area_um2,1.01361e+07
-destage_top,excepted_endpoints,5864
+destage_top,excepted_endpoints,5904
 destage_top,exceptions,21
 destage_top,hold_slack_ns,0.027845
 destage_top,max_delays_ns,11.5
 destage_top,period_ns,8.333
-destage_top,power_mw,266.507
-destage_top,setup_slack_ns,0.091429
-destage_top,synth_cells,14332
-destage_top,timed_endpoints,41626
-destage_top,wire_length_um,3.66342e+06
+destage_top,power_mw,266.521
+destage_top,setup_slack_ns,0.247086
+destage_top,synth_cells,14275
+destage_top,timed_endpoints,41646
+destage_top,wire_length_um,3.66795e+06
