@@ -648,7 +648,7 @@ metal-only ECO stage.
        flops and their gates).
      - ``resets +seed=5`` (13 starts around the release); ``reset_release`` at
        ``tck`` 40 and 200 ns in ``make bench``
-     - fixed in the RTL and in the top's layout by metal only (T41)
+     - fixed in the RTL and in the top's layout by metal only (T42)
    * - W1
      - A BIST start whose request the core's first synchronizer stage has
        sampled is taken even if ``trst_n`` is asserted before the second stage,

@@ -746,14 +746,14 @@ Open
 ----
 
 Release 1.2 (runs L35 and T32) is routed to GDS on the present outline and
-released (``runs/release_1_2.rst``). Revision 1.3 of it, by metal only, is signed
-off as release runs on a clean clone's build (L37, T39), though its one ``make
-release`` from a fresh clone at the release commit is still to run
-(``runs/release_1_3.rst``). These items are open:
+released (``runs/release_1_2.rst``). Revision 1.3 of it, by metal only, was
+signed off without F6 as release runs on a clean clone's build (L37, T39,
+``runs/release_1_3.rst``); with F6, the top is signed off in the development run
+T42 and the unchanged lane in L38 (``runs/revision_1_3.rst``). These items are
+open:
 
-- F6 in the top's layout (T41): its full sign-off and ``--record`` run and the
-  top-level own checks, then one ``make release`` of revision 1.3 from a fresh
-  clone.
+- One ``make release`` of revision 1.3 with F6 from a fresh clone at the
+  release commit.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field, which it then sets by a metal revision
   (Metal revisions).

@@ -13,7 +13,7 @@ for memory BIST and scan. It is built in IHP SG13G2 at 120 MHz as a top level
 levels carry spare cells, and bits 31 to 1 of `IDCODE` are set in metal, so that
 a late fix or a new `IDCODE` needs new metal and via masks only.
 
-![routed top level with its four lanes, run T38 (revision 1.3)](runs/destage_top_T38.png)
+![routed top level with its four lanes, run T42 (revision 1.3)](runs/destage_top_T42.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review
@@ -24,38 +24,33 @@ needs a reason from a report, a review or a failing test.
 
 Release 1.3 is revision 1.3 of release 1.2. It mends six faults at the ports
 (F1 to F6 in `doc/design_review.rst`) and sets `IDCODE` to 0x20001001, with new
-metal and via masks only on release 1.2's layouts. F6, a BIST start given just
-after the release of `rst_n` that the TAP lost, was added after the runs below
-and is laid out in the top's run T41 (lane unchanged, run L38); its state is
-given under its own heading. `rtl/` holds the revision; release 1.2's RTL
-is `rtl/` with `eco/revision_1_3.patch` taken back, and `make` builds both levels
-from it into `build/base/` before the metal-only ECO stage makes the delivered
-levels. The record is `runs/release_1_3.rst`, the development runs are in
-`runs/revision_1_3.rst`. Figures come from the clean clone's build of `ecd08f9`
-(runs L37 and T39) and from T38, the development build of the same layout.
+metal and via masks only on release 1.2's layouts. `rtl/` holds the revision;
+release 1.2's RTL is `rtl/` with `eco/revision_1_3.patch` taken back, and `make`
+builds both levels from it into `build/base/` before the metal-only ECO stage
+makes the delivered levels. The record is `runs/release_1_3.rst`, the
+development runs are in `runs/revision_1_3.rst`.
 
-A clean clone of `ecd08f9` ran `make release`. The lane's release run L37 gave
-SIGNOFF PASS; the top's (T39) failed on a race in `scripts/release/run.sh` (its
-lane report was emptied beside it) and on `record`, which still held release
-1.2's figures, and `make targets` failed the spares that the ECO used. Commit
-`4f1f445` mends all three, and on that clone's build, which it left unchanged,
-both release runs then give SIGNOFF PASS (lane 29 checks, top 31) and `make
-targets` passes. `make release` itself was not repeated in a fresh clone at
-`4f1f445`, so it stands open below. T38, the same top layout in the development
-build, gives SIGNOFF PASS with `--record`.
+Figures come from the development build: lane L38 (at `632e19b`; the lane's
+layout is unchanged since) and top T42 (at `4cfce08`, its record committed in
+`6e78d7e`), both full sign-off runs with SIGNOFF PASS, T42 with `--record`. T42
+holds F1 to F6. The release runs L37 and T39 of `runs/release_1_3.rst` gave SIGNOFF
+PASS on the layout without F6 at `4f1f445`. `make release` from a fresh clone of
+`6e78d7e`, with F6, was running when this commit was made; its result is not
+part of these figures.
 
-| target | specification | lane, L35 (1.2) | lane, L37 (1.3) | top, T32 (1.2) | top, T39 (1.3) |
+| target | specification | lane, L35 (1.2) | lane, L38 (1.3) | top, T32 (1.2) | top, T42 (1.3) |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | pass | pass | pass | pass (T39 release run at `4f1f445`) |
-| setup, slow, func and mbist | 0 ns or better | +0.078 ns | +0.078 ns | +0.248 ns | +0.091 ns |
-| setup, slow, shift and capture | 0 ns or better | +0.763 ns | +0.763 ns | +1.618 ns | +1.619 ns |
+| sign-off | SIGNOFF PASS | pass | pass | pass | pass |
+| setup, slow, func and mbist | 0 ns or better | +0.078 ns | +0.078 ns | +0.248 ns | +0.247 ns |
+| setup, slow, shift and capture | 0 ns or better | +0.763 ns | +0.763 ns | +1.618 ns | +1.624 ns |
 | hold, fast, every mode | 0 ns or better | +0.021 ns | +0.021 ns | +0.028 ns | +0.028 ns |
-| flat setup and hold (`make flat-sta`) | 0 ns or better | | | +0.156, +0.007 ns | +0.091, +0.007 ns |
-| frozen: cells added, removed, resized, moved | 0 | | 0, 0, 0, 0 | | 0, 0, 0, 0 |
-| nets rerouted | near what the change needs | | 6 | | 117 |
-| spare cells used, left | | | 1, 587 | | 36, 426 |
-| power, sustained window | 266.9 mW | 58.263 mW | 58.263 mW | 266.490 mW | 266.507 mW |
-| IR drop at 1.25 times, VDD and VSS | 2.0% | | | 0.961%, 0.833% | 0.962%, 0.833% |
+| flat setup and hold (`make flat-sta`) | 0 ns or better | | | +0.156, +0.007 ns | +0.156, +0.007 ns |
+| frozen: cells added, removed, resized, moved | 0 | | 0, 0, 0, 0 | | 1, 0, 0, 0 (see below) |
+| nets rerouted (sign-off's count) | near what the change needs | | 6 | | 148 |
+| spare cells used, left | | | 1, 587 | | 53, 409 |
+| clock-pin slew, typical corner | 150 ps | | 50.4 ps | | 85.3 ps |
+| power, sustained window | 266.9 mW | 58.263 mW | 58.263 mW | 266.490 mW | 266.521 mW |
+| IR drop at 1.25 times, VDD and VSS (`make targets`) | 2.0% | | | 0.961%, 0.833% | 0.962%, 0.833% |
 | stripe interval, read beat to flash word | 2,560 and 9 cycles | 2,560, 5 | 2,560, 5 | 2,560, 5 | 2,560, 5 |
 
 Each finding's bench steps fail on release 1.2's RTL with their own message and
@@ -64,31 +59,19 @@ release build in every stage database and final netlist
 (`scripts/records/compare_builds.sh`, `runs/release_1_3_compare.txt`). Both
 levels' new masks are Metal1 to Metal5 and Via1 to Via4.
 
-### F6 in the layout (T41, L38)
-
-At commit `632e19b` and its successor, in the development build:
-
-- Lane L38: full sign-off, SIGNOFF PASS on 30 checks, with L36's figures.
-- Top T41: the ECO stage routed F1 to F6 on release 1.2's top with one antenna
-  round, 132 nets rerouted and 53 of 462 spares. Its full sign-off run (`make
-  signoff-top`) passed every check that had ended when this commit was made
-  (among them equiv, rtl, crossings, slack, frozen, bench, gatesim, routing,
-  power, IR and LVS), except `clocks`: the clock-pin slew of `spare_29_flop`
-  (`start_held`) is 164.13 ps against 150 ps at the typical corner, since its
-  clock net reaches 155 um to it. DRC had not ended. `record` will need a run
-  with `--record`. Both misses stand in `tb/pending`, so the top is not signed
-  off with F6.
-- Flat timing of T41 (`make flat-sta`): setup +0.156 ns, hold +0.007 ns, skew
-  0.625 ns slow and 0.313 ns fast.
-- Own checks run on this build, each with its fault case, pass: `xcheck`,
-  `scan-shift-lane`, `scan-shift`, `mbist-netlist`, `chain-lists`,
-  `mbist-port-b`, `mbist-march`, `sparse-batches`, `survivor-tests`,
-  `random-start`, `flat-sta`, `handoff-check`, `eco-stop-fault` and `handoff`.
-  `make targets` passed 21 of its 22 checks on T41 (`metal-bits-top` reads
-  0x20001001) and failed `ir-drop`, since it ran before the top's sign-off report
-  existed; it was not run again. `clock-channels` and `strict-antenna` were not
-  run on T41.
-- The table above is T38's and T39's, without F6.
+T42's worst setup path is a port path of the base (`rd_arready` to
+`u_read_arbiter.queue_count[5]`); F1's packet-counter paths, T38's worst at
++0.091 ns, read +0.474 ns. `frozen` passes on base layers, ports, pins and
+outline; its figures count one cell added, while the start and final databases
+list the same 84,905 instances with the same masters and places, and what that
+count holds was not found. The own checks on T42's build pass, each with its
+fault case: `scan-shift`, `chain-lists`, `mbist-netlist`, `handoff-check`,
+`clock-channels`, `strict-antenna`, `flat-sta` and `targets` (23 checks; IR as
+above, `metal-bits-top` reads 0x20001001), and `eco-stop-fault` stops with its
+reason under the new matcher; `make handoff` rebuilt the hand-off
+views from T42. The own checks on the RTL and the bench (`xcheck`,
+`mbist-port-b`, `mbist-march`, `sparse-batches`, `survivor-tests`,
+`random-start`) last passed on the same RTL at `e8d7bea`.
 
 ## Closed and open
 
@@ -100,25 +83,24 @@ Closed:
   13-start sweep in the `resets` run and the full sweeps `reset_release` at
   `tck` 40 and 200 ns in `make bench`; all fail on the RTL before the fix and on
   release 1.2, and pass now. The interface states the reset rules after the fix.
+  F6 is in the top's layout by metal only (T42: SIGNOFF PASS, recorded, and the
+  own checks on its build pass).
 - The interface and production-test note give the ports' behaviour in seven
   more places (no lane enabled, a second `SW_START`, the flash latency's empty
   FIFO, the counting window of final record words 3 and 8, when a lane counts as
   sending P or Q, reading MBIST_STATUS after a wait, and the aborted bit).
 - The top's revision: F4 by four two-input gates, F1 by one patch per packet
-  counter with its own driver, F2's `request_seen` on a spare flop off the
-  chains; `equiv` and `rtl` pass against `rtl/`.
+  counter with its own driver, F2's `request_seen` and F6's three registers on
+  spare flops off the chains, each falling-edge register within 66 um of its
+  clock net; `equiv` and `rtl` pass against `rtl/`.
 - Release 1.2's base rebuilt from the committed patch and shown equal to release
   1.2's build; `tb/pending` is empty; `make targets` knows the spares that an ECO
   used.
 
 Open:
-- F6 in the top's layout: T41's full sign-off, its `--record` run and the
-  top-level own checks; then one `make release` from a fresh clone at the
-  commit that closes them (a fresh clone's `make release` at `8899ce8` was
-  stopped after its lane flow, since F6 supersedes it).
-- The top's setup margin fell from +0.248 to +0.091 ns: F1's patch reads the
-  packet pulse after the base's hold buffer `hold7335` (the antenna round's
-  alternative), 240 um from its spare group.
+- Release 1.3 with F6: `make release` from a fresh clone of `6e78d7e` (both
+  levels' release runs and `make signoff` with every own check) had not ended
+  when this commit was made.
 - For the next full-layer release: lane setup margin (+0.078 ns), flat hold
   (+0.007 ns) and the longest scan stitch (149.0 um against 150) have no margin
   held by any step; a full-layer release would repair timing with a hold and
@@ -141,8 +123,12 @@ Open:
   within the flop's setup and hold window of the release may go either way. In
   RTL no start after the release was rejected, so the rejection branch of the
   new check was seen only on the RTL before the fix.
-- The matcher's spare swap shortens a patch's own nets only; T41's TAP patch
-  still spans spare groups 25 to 29 (4,153 um of its own nets).
+- The matcher weighs a new register's clock by its distance to the nearest
+  clock net of its edge and that net's drive strength, not by a computed slew;
+  sign-off's `clocks` check is what judges it. The TAP patch of T42 still spans
+  spare groups 25 to 29 (about 3,970 um of its own nets).
+- `frozen` counts one cell added in T42 where the databases list the same
+  instances; what the count holds was not found.
 - Release 1.2's weaknesses stand: small margins, mutant survivors (lane 6, top 1,
   18 and 30 caught by own checks), and the notes on DRC density, RAM diodes and
   the IR solver in `runs/release_1_2.rst`.
