@@ -139,7 +139,10 @@ The test command is `bash .ci/run`, which checks the tools and runs `make ci`:
 sign-off's lock, design, bench, coverage and mutants, the sweeps, the bench and
 formal checks with their fault cases, the lane through placement with the
 floorplan check, and early sign-off of both levels, in four groups side by side.
-A CI run at `ecd08f9` took 1,513 s (25 min 13 s, beside the release run and a sign-off run) from a fresh clone with an empty HOME.
+A CI run at `6e78d7e` took 3,225 s (53 min 45 s) from a fresh clone with an
+empty HOME, beside the release run; the last CI run on record, at `e8d7bea`,
+took 2,638 s. Both are over the 20-minute aim; which of the four groups sets
+the time was not measured.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on each and then
 `make own-checks`, and fails at the end if any step failed. `make release` runs it
