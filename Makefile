@@ -53,17 +53,21 @@ ci-formal:
 # SIGN-OFF
 # Every level to GDS, the full sign-off of the lane and then the top, and the
 # project's own checks. The lane's sign-off runs beside the top's flow, which
-# reads only the lane's views and GDS. Each step runs even when one before it
-# failed, and the target fails at the end if any did.
+# reads only the lane's views and GDS. The own checks that read no sign-off
+# report run beside both sign-off runs, and flat timing and the targets, which
+# read them, run last. Each step runs even when one before it failed, and the
+# target fails at the end if any did.
 signoff: lane-gds lane-abstract
 	@failed=""; mkdir -p $(SIGNOFF_OUT); \
 	$(MAKE) --no-print-directory signoff-lane > $(SIGNOFF_OUT)/signoff-lane.log 2>&1 & lane=$$!; \
 	$(MAKE) --no-print-directory top-gds || failed="$$failed top-gds"; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_LAYOUT)" > $(SIGNOFF_OUT)/own-checks.log 2>&1 & own=$$!; \
 	wait $$lane || failed="$$failed signoff-lane"; \
 	cat $(SIGNOFF_OUT)/signoff-lane.log; \
-	for step in signoff-top own-checks; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
+	wait $$own || failed="$$failed own-checks"; \
+	cat $(SIGNOFF_OUT)/own-checks.log; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_SIGNOFF)" || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF STEPS FAILED:$$failed"; exit 1; fi; \
 	echo "SIGN-OFF STEPS PASSED"
 
@@ -74,6 +78,8 @@ OWN_CHECKS := xcheck xcheck-fault scan-shift-lane scan-shift-lane-fault scan-shi
               sparse-batches sparse-batches-fault handoff handoff-check handoff-check-fault \
               clock-channels clock-channels-fault survivor-tests survivor-tests-fault \
               random-start random-start-fault eco-stop-fault
+OWN_CHECKS_SIGNOFF := flat-sta flat-sta-fault targets targets-fault
+OWN_CHECKS_LAYOUT  := $(filter-out $(OWN_CHECKS_SIGNOFF),$(OWN_CHECKS))
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \

@@ -9,7 +9,7 @@ comes with a failing case, and every fix is now part of the `specification`_ or 
 `interface`_ document. The third review and its findings (C1 to C9) follow the first
 table, then the findings of writing the test document (T1), of the review of the
 clock gates for sustained power (G1 and G2) and of the review of the metal-set
-IDCODE (M1 to M6), and the functional review of release 1.2 (F1 to F5, W1 and
+IDCODE (M1 to M6), and the functional review of release 1.2 (F1 to F7, W1 and
 W2).
 
 .. list-table::
@@ -568,8 +568,9 @@ and M1 records what that model showed and how the project's flow differs.
 A functional review of release 1.2 read its RTL against the `interface`_
 document, by reading only (F1 to F5, W1 and W2). Each finding became steps of a
 bench run that fail on release 1.2's RTL with their own message, before any RTL
-change. The fixes are revision 1.3, made on release 1.2's layouts by the
-metal-only ECO stage.
+change. F6 and F7 were found at the ports, by BIST starts around a core reset,
+and their runs fail on the RTL without their fix. The fixes are revision 1.3,
+made on release 1.2's layouts by the metal-only ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -649,6 +650,19 @@ metal-only ECO stage.
      - ``resets +seed=5`` (13 starts around the release); ``reset_release`` at
        ``tck`` 40 and 200 ns in ``make bench``
      - fixed in the RTL and in the top's layout by metal only (T42)
+   * - F7
+     - A BIST start given while ``rst_n`` is asserted, in a reset that began
+       0 to 5 ``clk`` cycles after an earlier start's Update-DR, finds that
+       start's request still in the handshake (``request_seen`` 1), is stored in
+       ``mbist_wanted`` and runs in full after the reset: MBIST_STATUS reads
+       0x000002, then 0x000001, against 0.
+     - medium
+     - A start is taken at once only with ``reset_clear`` set, and every other
+       start waits one cycle in ``start_held`` and is kept only if ``rst_n`` has
+       stayed high (``top_tap.sv``, gates only).
+     - ``reset_handshake`` at ``tck`` 40 and 200 ns in ``make bench``;
+       ``bench_reset_handshake_kept.sed`` fails it
+     - fixed in the RTL and in the top's layout by metal only (T44)
    * - W1
      - A BIST start whose request the core's first synchronizer stage has
        sampled is taken even if ``trst_n`` is asserted before the second stage,

@@ -627,7 +627,7 @@ Revision 1.3
 
 Revision 1.3 is release 1.2's layout of both levels with new metal and via
 masks only. Its base layers (cells, places, fill and every layer below the
-first metal) are release 1.2's. It mends five faults at the ports that a
+first metal) are release 1.2's. It mends seven faults at the ports that a
 functional review of release 1.2 found, and raises the ``IDCODE`` version to 2.
 
 .. list-table:: ``IDCODE`` by release
@@ -669,6 +669,14 @@ functional review of release 1.2 found, and raises the ``IDCODE`` version to 2.
      - A destage start that aborted a BIST run in its first cycles began up to
        15 cycles late, against 8.
      - At most 4 cycles late.
+   * - F6
+     - A BIST start given up to about 100 ns after the release of ``rst_n`` met
+       the acknowledge that the reset left and was dropped, with no run.
+     - Runs, or is rejected while a lane is still in reset.
+   * - F7
+     - A BIST start given during a core reset that began in an earlier start's
+       handshake was kept by the TAP and ran in full after the reset.
+     - Dropped. The status stays 0.
 
 The text on the resets during a BIST start's handshake and on the order of lane
 requests against descriptor reads was settled to the design, which is unchanged

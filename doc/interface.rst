@@ -430,17 +430,26 @@ port B of each two-port RAM, all RAMs of an engine in parallel. A run takes 10,3
 cycles or fewer.
 
 A start crosses from ``tck`` to ``clk`` by a four-phase handshake of about six
-``tck`` cycles, and the resets act on it as follows:
+``tck`` cycles. The TAP samples ``rst_n`` on the falling edge of ``tck`` in
+Update-DR, where the start is given, and the resets act on it as follows:
 
-- A start given while ``rst_n`` is asserted is dropped. No run follows the reset,
-  and the status stays 0. The TAP samples ``rst_n`` on the falling edge of ``tck``
-  in Update-DR, where the start is given.
-- A start given after the release of ``rst_n`` is never dropped. It runs, or it is
-  rejected while a lane is still in reset.
-- A start given in the handshake of an earlier start waits for it and is sent
-  next. This holds also when ``rst_n`` is asserted during that handshake, so that
-  the waiting start is taken after the core reset.
-- A core reset drops a start that the core has not yet accepted.
+- A start given while ``rst_n`` is asserted is dropped, also when an earlier
+  start is still in the handshake. No run follows the reset, and the status
+  stays 0.
+- A start given with ``rst_n`` high since the previous falling edge of ``tck``,
+  and the handshake free, is sent at once. It runs, or it is rejected while a
+  lane is still in reset. A core reset asserted before the core accepts it drops
+  it.
+- A start given with ``rst_n`` high since the previous falling edge of ``tck``,
+  in the handshake of an earlier start, waits for that handshake and is sent
+  next. A core reset asserted after the start was given does not drop it. It is
+  sent after the reset, and it runs or is rejected while a lane is still in
+  reset.
+- A start given with ``rst_n`` high at its edge but asserted in the ``tck`` cycle
+  before it, or while the handshake is held by the acknowledge that a core reset
+  left, is decided one ``tck`` cycle later. If ``rst_n`` has stayed high until
+  the next falling edge, it is sent once the handshake is free, and it runs or is
+  rejected. If ``rst_n`` is asserted again in that cycle, it is dropped.
 - ``trst_n`` drops a start whose request the core's first synchronizer stage has
   not yet sampled. A start that it has sampled is taken.
 

@@ -844,11 +844,13 @@ reset and for a few cycles after it, so the TAP tells a request of its own still
 the handshake (``request_seen``, on the rising edge of ``tck``) from an acknowledge
 that a reset left. A reset synchronizer in ``tck`` (``reset_meta`` on the falling
 edge, ``reset_clear`` on the rising edge) reads whether ``rst_n`` was high at a
-start's falling edge and has stayed high since. A start with no request of the
-TAP's behind it is sent at once only when ``reset_clear`` is set and the handshake
-is free. Otherwise it is held for one ``tck`` cycle in ``start_held``, then kept and
-sent once the handshake is free if ``rst_n`` was high at its edge, and dropped if
-not. The request therefore never reaches the core's synchronizer in the cycles
+start's falling edge and has stayed high since. A start is taken at once only when
+``reset_clear`` is set: it is sent if the handshake is free, and it waits in
+``mbist_wanted`` if a request of the TAP's is behind it. Every other start is held
+for one ``tck`` cycle in ``start_held``, then kept and sent once the handshake is
+free if ``rst_n`` was high at its edge and has stayed high, and dropped if not. A
+request of the TAP's that a core reset met therefore keeps no start given during
+that reset, and the request never reaches the core's synchronizer in the cycles
 after a release in which the core would take it as held across the reset.
 
 Floorplan

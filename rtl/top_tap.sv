@@ -288,12 +288,15 @@ module top_tap #(
     end
   end
 
-  // A start with no request of ours behind it is sent at once only with no
-  // core reset in the last cycle and a free handshake. Otherwise it is held one
-  // cycle, until reset_clear tells whether rst_n was high at its edge: then it
-  // is kept and sent once the handshake is free, since an acknowledge that is
-  // still high is the one that the reset left, and otherwise it is dropped.
-  assign start_now  = start_update && (mbist_request || request_seen || reset_clear);
+  // A start is taken at once only with no core reset in the last cycle: it is
+  // sent if the handshake is free, and it waits for a busy handshake if a
+  // request of ours is behind it. Any other start is held one cycle, until
+  // reset_clear tells whether rst_n was high at its edge and has stayed high:
+  // then it is kept and sent once the handshake is free, since an acknowledge
+  // that is still high is the one that a reset left, and otherwise it is
+  // dropped. A request of ours that a core reset met does not keep a start
+  // given during that reset.
+  assign start_now  = start_update && reset_clear;
   assign start_kept = start_held && reset_clear;
 
   always_ff @(negedge tck or negedge trst_n) begin
@@ -302,12 +305,12 @@ module top_tap #(
       mbist_request <= 1'b0;
       start_held    <= 1'b0;
     end else begin
-      start_held <= start_update && !(mbist_request || request_seen) && (handshake_busy || !reset_clear);
+      start_held <= start_update && (!reset_clear || (handshake_busy && !(mbist_request || request_seen)));
       if (!handshake_busy && (start_now || mbist_wanted || start_kept)) begin
         mbist_wanted  <= 1'b0;
         mbist_request <= 1'b1;
       end else begin
-        if ((start_update && (mbist_request || request_seen)) || start_kept) begin
+        if ((start_now && (mbist_request || request_seen)) || start_kept) begin
           mbist_wanted <= 1'b1;
         end
         if (acknowledge_sync) begin

@@ -49,7 +49,9 @@ BENCH_RUNS := +test=workload \
               +test=stall \
               +test=lanes,+seed=7 \
               +test=reset_release,+seed=8 \
-              +test=reset_release,+seed=9,+tck_ns=200
+              +test=reset_release,+seed=9,+tck_ns=200 \
+              +test=reset_handshake,+seed=10 \
+              +test=reset_handshake,+seed=11,+tck_ns=200
 
 .PHONY: bench bench-build
 
@@ -76,7 +78,7 @@ bench: $(BENCH_DIR)/obj/destage_tb
 	    verdict=FAIL; failed=1; \
 	  fi; \
 	  printf '%-28s %s %6.1f s  %s\n' "$$args" $$verdict $$seconds \
-	    "$$(grep -E '^test |^FIGURE|^stall |^reset_release: tck [0-9]+ ns:' $(BENCH_DIR)/$$name.log | tr '\n' ' ')"; \
+	    "$$(grep -E '^test |^FIGURE|^stall |^reset_release: tck [0-9]+ ns:|^reset_handshake: tck' $(BENCH_DIR)/$$name.log | tr '\n' ' ')"; \
 	done; \
 	exit $$failed
 
@@ -86,9 +88,10 @@ bench: $(BENCH_DIR)/obj/destage_tb
 # for tready, an idle cycle per segment, a read request one cycle later than
 # the room rule allows, a BIST status that misses an abort after the top's
 # engine has finished, a march without its reads in every engine, a BIST start
-# that trst_n does not drop before the core samples it, descriptor reads ahead
-# of waiting lane requests, and lane engines that keep done through a start in
-# test mode. The last two only the lane monitors can see. Logs go to
+# that trst_n does not drop before the core samples it, a BIST start given in a
+# core reset that the TAP keeps behind its own busy handshake, descriptor reads
+# ahead of waiting lane requests, and lane engines that keep done through a
+# start in test mode. The last two only the lane monitors can see. Logs go to
 # build/bench_fault/CASE.
 # A case is NAME:RUN:MESSAGE, with commas between the run's plusargs and dots
 # for the spaces of the message, which is a regular expression.
@@ -100,6 +103,7 @@ BENCH_FAULT_CASES := bench_reset_release_early:+test=resets,+seed=5:after.reset:
                      bench_mbist_late_abort:+test=mbist:past.the.top.engine:.MBIST_STATUS.fail.00000.aborted.0 \
                      bench_mbist_reads_skipped:+test=mbist:10220.cycles.after.the.start:.MBIST_STATUS.fail.00000.aborted.0.running.0.done.1 \
                      bench_trst_keeps_request:+test=crossing,+seed=6:expected.the.start.dropped \
+                     bench_reset_handshake_kept:+test=reset_handshake,+seed=10:start.before.it.at.tck.40.ns:.MBIST_STATUS.fail.00000.aborted.0.running.1.done.0 \
                      bench_descriptor_reads_first:+test=lanes,+seed=7:goes.before.lane \
                      bench_lane_done_kept:+test=mbist:keeps.mbist_done.1.after.a.BIST.start.with.test_mode.set
 

@@ -2090,6 +2090,98 @@ module destage_tb;
     sweep_release_starts(offsets, lows, reads, "");
   endtask
 
+  // Two BIST starts with Update-DR five tck periods apart. rst_n falls 0 to 5
+  // cycles after the first, while its handshake is still busy, and rises 4
+  // cycles after the second, so the second start is given in the reset. It
+  // must be dropped, and the reset ends whatever became of the first.
+  task automatic test_mbist_reset_handshake();
+    logic [21:0] status;
+    longint read_after[2] = '{200, 11000};
+    longint released;
+    longint started;
+    bit run_seen;
+    int ran;
+
+    watchdog_cycles = cycle + 15000 * 7;
+    ran = 0;
+    for (int delay = 0; delay <= 5; delay++) begin
+      // end any run left from before
+      core_reset(8, 1'b1);
+      wait_ports_open();
+
+      // two scans of a 1 without Run-Test/Idle between them, then 16 cycles there
+      load_ir(IR_MBIST_CTRL);
+      @(posedge tck);
+      repeat (2) begin
+        tap_queue(1'b1, 1'b0);
+        tap_queue(1'b0, 1'b0);
+        tap_queue(1'b0, 1'b0);
+        tap_queue(1'b1, 1'b1);
+        tap_queue(1'b1, 1'b0);
+      end
+      repeat (17)
+        tap_queue(1'b0, 1'b0);
+
+      fork
+        tap_play();
+
+        // reset after the first Update-DR
+        begin
+          @(negedge tck);
+          repeat (5)
+            @(negedge tck);
+          if (u_tap.state.name() != "UPDATE_DR")
+            fail($sformatf("bench: TAP in %s where the first Update-DR of MBIST_CTRL was due", u_tap.state.name()));
+          #(period_ns * real'(delay));
+          rst_n = 1'b0;
+          flush();
+          shadow = '0;
+          shadow_arm = 1'b0;
+        end
+
+        // release after the second
+        begin
+          @(negedge tck);
+          repeat (10)
+            @(negedge tck);
+          if (u_tap.state.name() != "UPDATE_DR" || rst_n)
+            fail($sformatf("bench: TAP in %s with rst_n %0d where the second Update-DR of MBIST_CTRL was due",
+                           u_tap.state.name(), rst_n));
+          #(period_ns * 4.0);
+          rst_n = 1'b1;
+          released = cycle;
+          wait_ports_open();
+        end
+      join
+
+      // status soon after the release and after a run's length
+      run_seen = 1'b0;
+      foreach (read_after[k]) begin
+        while (cycle < released + read_after[k])
+          @(posedge clk);
+        if (k == 0)
+          mbist_status(status);
+        else
+          mbist_read(status);
+        if (status[1:0] != 2'b00)
+          run_seen = 1'b1;
+        if (status != 22'd0)
+          fail($sformatf("BIST start given in a core reset that began %0d cycles after the Update-DR of the start before it at tck %.0f ns: MBIST_STATUS fail %05x aborted %0d running %0d done %0d %0d cycles after the release, expected no run and 0",
+                         delay, tck_ns, status[21:3], status[2], status[1], status[0], cycle - released));
+      end
+      if (run_seen)
+        ran++;
+    end
+    $display("reset_handshake: tck %.0f ns: 6 starts in a core reset, %0d ran", tck_ns, ran);
+
+    // a start with rst_n high runs
+    mbist_run_for(2000, started);
+    while (cycle < started + 10300)
+      @(posedge clk);
+    mbist_read(status);
+    check_status(status, 1'b1, 1'b0, 1'b0, $sformatf("start after the core resets at tck %.0f ns", tck_ns));
+  endtask
+
   // FURTHER STEPS
   // Each task below runs after the steps of one of the runs above (see RUN),
   // and alone under its own +test name. Its watchdog counts from the cycle in
@@ -2630,6 +2722,7 @@ module destage_tb;
       "request_order":   test_request_order();
       "reset_release":   test_mbist_reset_release();
       "reset_release_brief": test_mbist_reset_release_brief();
+      "reset_handshake": test_mbist_reset_handshake();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
