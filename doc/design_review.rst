@@ -662,7 +662,7 @@ made on release 1.2's layouts by the metal-only ECO stage.
        stayed high (``top_tap.sv``, gates only).
      - ``reset_handshake`` at ``tck`` 40 and 200 ns in ``make bench``;
        ``bench_reset_handshake_kept.sed`` fails it
-     - fixed in the RTL and in the top's layout by metal only (T44)
+     - fixed in the RTL and in the top's layout by metal only (T45)
    * - W1
      - A BIST start whose request the core's first synchronizer stage has
        sampled is taken even if ``trst_n`` is asserted before the second stage,

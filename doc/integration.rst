@@ -694,10 +694,13 @@ there (`interface`_ document).
      - 1 used, 587 left
    * - ``destage_top``
      - the same nine layers
-     - 36 used, 426 left
+     - 55 used, 407 left
 
-The base layers are release 1.2's: sign-off's ``frozen`` check finds no cell
-added, removed, resized or moved in either level.
+The base layers are release 1.2's: sign-off's ``frozen`` check passes on base
+layers, ports, pins and outline in both levels and finds no cell removed,
+resized or moved. In the top its count of cells added reads 3, the number of
+spare tie-high cells that the patch joins, while both databases list the same
+84,905 instances.
 
 The revision is built by ``make``: release 1.2's RTL is ``rtl/`` with
 ``eco/revision_1_3.patch`` taken back (``flow/base.mk``), from which both levels
@@ -740,9 +743,12 @@ as revision 1.3 did:
   netlist with the base database by random simulation. Each changed bit's net
   moves from one tie cell of its ``metal_bit`` to the other. Other changes are
   built from spare cells (groups of 14 named ``spare_NN_KIND``, with a flop and
-  nine gates each) near the pins they drive. Where a change sits above a wide
-  fanout, such as a counter's enable, one base net is given the new function
-  and its loads are kept.
+  nine gates each) near the pins they drive. Patches that only feed base
+  registers take spares first, and a patch with registers of its own goes
+  last. A spare of another kind may serve a gate with its other inputs held low,
+  or a nor2 with one input on a spare tie-high cell. Where a change sits above a
+  wide fanout, such as a counter's enable, one base net is given the new
+  function and its loads are kept.
 - No cell is added, removed, moved or resized, so only metal and via masks
   change. Sign-off's ``frozen`` check holds the base layers, ports, pins and
   outline to the base database.
@@ -754,14 +760,12 @@ Open
 ----
 
 Release 1.2 (runs L35 and T32) is routed to GDS on the present outline and
-released (``runs/release_1_2.rst``). Revision 1.3 of it, by metal only, was
-signed off without F6 as release runs on a clean clone's build (L37, T39,
-``runs/release_1_3.rst``); with F6, the top is signed off in the development run
-T42 and the unchanged lane in L38 (``runs/revision_1_3.rst``). These items are
-open:
+released (``runs/release_1_2.rst``). Revision 1.3 of it, by metal only, holds
+F1 to F7 in the development runs L40 and T45 (``runs/revision_1_3.rst``). These
+items are open:
 
-- One ``make release`` of revision 1.3 with F6 from a fresh clone at the
-  release commit.
+- One ``make release`` of revision 1.3 with F7 from a fresh clone at the release
+  commit. The release runs of ``runs/release_1_3.rst`` hold F1 to F6.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field, which it then sets by a metal revision
   (Metal revisions).

@@ -762,6 +762,51 @@ every run used 8 threads.
      - 0
      - 0
      - 132 nets rerouted by the stage, 53 spares; clock-pin slew 85.3 ps at worst; 266.521 mW
+   * - L39, release_1_3.rst
+     - lane
+     - fresh clone of 6e78d7e, release run, SIGNOFF PASS (29 checks)
+     - +0.078
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - F1 to F6; lane's final netlist and ECO operations equal L38's build's
+   * - T43, release_1_3.rst
+     - top
+     - fresh clone of 6e78d7e, release run, SIGNOFF PASS (31 checks)
+     - +0.247
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - F1 to F6; top's final netlist and ECO operations equal T42's; make release passed in 6 h 8 min
+   * - T44, revision_1_3.rst
+     - top
+     - revision 1.3 with F7, matcher with a 375 um step; routed, flow's final report only
+     - -0.199
+     - not read
+     - +0.028
+     - 0
+     - 0
+     - F1's discard-counter patch pushed to 225 um by the TAP's patch; 141 nets rerouted
+   * - L40, revision_1_3.rst
+     - lane
+     - full sign-off at f8eeb53, SIGNOFF PASS (30 checks)
+     - +0.078
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - L36's layout; run again since rtl/top_tap.sv changed
+   * - T45, revision_1_3.rst
+     - top
+     - revision 1.3 with F7, registers-last matcher with tie-high nor2; full sign-off, 30 checks passed, levels failed on L38's stale report; second run after L40 not ended at the record
+     - +0.167
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 136 nets rerouted by the stage, 55 spares; clock-pin slew 105.16 ps at worst; 266.516 mW
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)

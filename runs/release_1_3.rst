@@ -1,14 +1,66 @@
-Release 1.3: runs L37 and T39
-=============================
+Release 1.3: runs L39 and T43 (F1 to F6), L37 and T39 (F1 to F5)
+=================================================================
 
 Release 1.3 is revision 1.3 of release 1.2: the same base layers (release 1.2's
 cells, places, fill and every layer below the first metal), with new metal and
-via masks that mend findings F1 to F5 of the functional review and set
+via masks that mend findings F1 to F7 of the functional review and set
 ``IDCODE`` to 0x20001001. The development runs that led to it are in
-``revision_1_3.rst`` (L36, T33 to T38).
+``revision_1_3.rst`` (L36, L38, L40, T33 to T45).
 
-How it was made
----------------
+With F7: make release at f8eeb53, not ended
+-------------------------------------------
+
+A fresh clone of commit ``f8eeb53`` (F1 to F7, the matcher of T45) ran ``make
+release`` from 18:42 UTC on 2026-12-30, beside T45's sign-off runs and own
+checks. It was stopped at 19:32 in the lane's base routing
+(``lane-flow exit 2 after 2972 s`` in ``build/release/steps.txt``): the
+release of ``6e78d7e`` took 6 h 8 min, and this one could not have ended in the
+time left. No release run of the layout with F7 exists; the development runs
+L40 and T45 stand for it (``revision_1_3.rst``).
+
+With F6: make release at 6e78d7e
+--------------------------------
+
+A fresh clone of commit ``6e78d7e``, with no ``build/``, ran ``make release``
+(``scripts/release/run.sh``) from 02:43 UTC on 2026-12-30, at 4 threads a layout
+stage, beside a CI run (``.ci/run``) of the same commit for its first 54
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - result at ``6e78d7e``
+   * - ``lane-flow`` (base lane, lane ECO, lane views)
+     - 6,510 s
+     - made; the lane's final netlist and ECO operations equal T42's build's
+       (L38's layout); the GDS files differ in bytes and were not compared by
+       shape
+   * - ``release-lane`` (L39)
+     - 623 s
+     - SIGNOFF PASS, release, 29 checks; setup +0.078 ns, hold +0.021 ns,
+       58.263 mW
+   * - ``top-flow`` (base top, top ECO, top views)
+     - 5,440 s
+     - made; the top's final netlist and ECO operations equal T42's build's
+   * - ``release-top`` (T43)
+     - 1,318 s
+     - SIGNOFF PASS, release, 31 checks; setup +0.247 ns, hold +0.028 ns,
+       266.52 mW
+   * - ``make signoff`` (both levels' sign-off runs, then every own check)
+     - 10,145 s
+     - SIGNOFF PASS on both levels (29 and 31 checks); OWN CHECKS PASSED, each
+       fault case failing as it must; SIGN-OFF STEPS PASSED
+
+The run ended at 08:51 UTC with ``failed: none`` in ``build/release/steps.txt``,
+6 h 8 min after it began. ``make signoff`` ran its sign-off runs and own checks
+one after another, 2 h 49 min of the total. Release 1.3 was then changed again
+(F7 in the design review), so this run is the record of the layout with F6
+only, and the release itself is the run at the head of this record.
+
+Before F6: make release at ecd08f9, release runs at 4f1f445
+-----------------------------------------------------------
 
 A clean clone of commit ``ecd08f9``, with no ``build/``, ran ``make release``
 (``scripts/release/run.sh``) from 22:16 to 01:22 UTC, at 4 threads a layout
@@ -81,8 +133,8 @@ clean clone ran at ``ecd08f9`` and failed; the release runs passed at
 ``4f1f445`` on that clone's build, and ``make release`` was not repeated in a
 fresh clone at ``4f1f445``.
 
-Base rebuilt against release 1.2
---------------------------------
+Base rebuilt against release 1.2 (at ecd08f9)
+---------------------------------------------
 
 ``scripts/records/compare_builds.sh`` compared the clean clone's
 ``build/base/`` with release 1.2's own release build (``3a4bdf6``, L35 and T32),
@@ -99,8 +151,8 @@ file by file (``release_1_3_compare.txt``):
   delivered GDS is the ECO stage's, and ``frozen`` holds it to the base
   database.
 
-Verdicts and figures
---------------------
+Verdicts and figures before F6
+------------------------------
 
 Figures of the clean build at ``ecd08f9``: the lane from L37 (release run,
 SIGNOFF PASS), the top from its ``make signoff`` run (SIGNOFF FAIL on ``record``
@@ -147,8 +199,8 @@ mode and corner of both levels.
   each fault case failing.
 - Run time: 3 h 6 min for the clean ``make release`` (steps above).
 
-Spares, ``frozen`` and mask layers
-----------------------------------
+Spares, ``frozen`` and mask layers before F6
+--------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -181,11 +233,14 @@ sign-off's judge of the base layers; the list is for the mask order.
 Not run or not checked
 ----------------------
 
-- No ``make release`` ran from a clean clone at the release commit itself (above).
 - The ECO matcher finds the patch by random simulation on two sets of 4,096
   patterns; sign-off's ``equiv`` and ``rtl`` are its proof.
 - Flat hold stays +0.007 ns and the longest scan stitch 149.0 um against 150, as
-  in release 1.2. The lane's setup margin stays +0.078 ns. The top's setup margin
-  fell from +0.248 to +0.091 ns on F1's patch (``revision_1_3.rst``).
+  in release 1.2. The lane's setup margin stays +0.078 ns. Before F6 the top's
+  setup margin had fallen from +0.248 to +0.091 ns on F1's patch; with F6 (T42)
+  the top reads +0.247 ns and F1's paths +0.474 ns (``revision_1_3.rst``).
+- The mask-layer list above was made on T38's GDS; with F6 it was not made
+  again, since release 1.2's GDS was not at hand in the build. ``frozen`` holds
+  T42's base layers to release 1.2's database.
 - Three mutants survive each level's draw, as in release 1.2, and are caught by
   own checks.

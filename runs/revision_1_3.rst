@@ -1,13 +1,13 @@
 Revision 1.3
 ============
 
-Revision 1.3 mends the five port faults of the functional review of release 1.2
-(F1 to F5 in the design review) and raises the IDCODE version to 2, by new metal
-and via masks only on release 1.2's layouts (L35 and T32). This record covers the
+Revision 1.3 mends the port faults of the functional review of release 1.2 (F1
+to F7 in the design review) and raises the IDCODE version to 2, by new metal and
+via masks only on release 1.2's layouts (L35 and T32). This record covers the
 bench runs that show each fault, the RTL fixes, the base rebuild, the metal-only
-ECO stage's work on both levels and its sign-off: lane run L36 and top runs T33
-to T38. Both are signed off in development runs (L36, T38); the release is
-recorded in ``release_1_3.rst``.
+ECO stage's work on both levels and its sign-off: lane runs L36, L38 and L40,
+top runs T33 to T38 for F1 to F5, T40 to T42 for F6 and T44 and T45 for F7. The
+release is recorded in ``release_1_3.rst``.
 
 Findings shown on release 1.2
 -----------------------------
@@ -393,3 +393,109 @@ build, gives SIGNOFF PASS on 30 checks with L36's figures (setup +0.078 ns, hold
 
 The routed top of run T42, drawn from its GDS: T32's layout with 53 spare cells
 joined by metal, which the picture does not tell apart at this scale.
+
+Top, runs T44 and T45 (F7)
+--------------------------
+
+F7 (``doc/design_review.rst``) changes three lines of the TAP's start handshake
+and adds no register. The new bench run ``reset_handshake`` gives two starts
+five ``tck`` periods apart with a core reset from 0 to 5 ``clk`` cycles after the
+first Update-DR to 4 cycles after the second. On the RTL before the mend every
+point fails at ``tck`` 40 and 200 ns (MBIST_STATUS 0x000002 at the first read,
+0x000001 at the second, "6 starts in a core reset, 6 ran"), and on ``rtl/`` all
+pass ("0 ran"), with ``reset_release`` (63 and 263 starts, 0 wrong), ``resets``,
+``crossing`` and ``mbist``. ``bench_reset_handshake_kept.sed`` puts the three old
+lines back and the bench fails as it must.
+
+T44 is the ECO stage on the mended RTL. The TAP's cone now maps to eight nor2
+among 17 cells, and five free nor2 lie within 300 um of its pins, so the matcher
+stopped; with a fourth step of the spare reach (375 um) it mapped the cone
+without nor2 (21 cells) and took spares in group 25 that F1's discard-counter
+patch had used. That patch then went to 225 um, and the flow's final report read
+setup -0.199 ns::
+
+    spare_23_nand2/Y (sg13g2_nand2_1)   0.535    6.841 v
+    spare_25_o21ai/Y (sg13g2_o21ai_1)   0.355    7.196 ^
+    ...
+    u_cmd_parser.packets_discarded[29]$_DFFE_PN0P_/D   11.916
+    -0.199   slack (VIOLATED)
+
+Two matcher changes replace the fourth step, which was taken out again:
+
+- Patches that only feed base registers take spares first, and a patch with
+  registers of its own (the TAP's) goes last.
+- A nor2 may come from a spare a21oi (``A2``) or o21ai (``B1``) with one input on
+  a spare tie-high cell, the nearest one that the patch has already joined or a
+  free one.
+
+T45 is the ECO stage with them, at commit ``f8eeb53``. Every patch but the TAP's
+fits within 150 um, F1's discard counter on group 25 again with a ``buf_16``
+driving its three loads, and the TAP's within 300 um on groups 25 to 29: 17
+cells, four nor2 on a21oi or o21ai, the four registers on the same spare flops
+as T42, own nets 5,521 um. One antenna round (``net5460`` to ``net5461``), 136
+nets rerouted, cells 84,905 before and after, 55 spares (9 inv, 9 buf_16, 9
+a21oi, 8 o21ai, 6 nor2, 6 nand2, 4 flops, 3 tiehi, 1 xnor2) of 462. The flow's
+final report reads setup +0.167 ns and hold +0.028 ns.
+
+T45's full sign-off (``build/signoff/destage_top``, with ``--record``) passed 30
+checks and failed ``levels``: the lane's report in the build, L38's, was older
+than the change to ``rtl/top_tap.sv``. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T42
+     - T45
+   * - setup, slow, ``func`` and ``mbist``
+     - +0.247 ns (``rd_arready`` port path)
+     - +0.167 ns (``mbist_running_q[2]`` to ``u_mbist_ctrl.settle_count[1]``, F5's
+       patch)
+   * - setup, slow, ``shift`` and ``capture``
+     - +1.624 ns
+     - +1.624 ns
+   * - hold, fast, every mode
+     - +0.028 ns
+     - +0.028 ns
+   * - worst clock-pin slew, typical
+     - 85.3 ps, ``spare_28_flop/CLK``
+     - 105.16 ps, ``spare_28_flop/CLK`` (``start_held``)
+   * - power, sustained window
+     - 266.521 mW
+     - 266.516 mW
+   * - IR drop, VDD and VSS
+     - 0.440%, 0.318%
+     - 0.440%, 0.318%
+   * - DRC markers (862 rules), LVS
+     - 0, pass
+     - 0, pass
+   * - ``frozen``: cells added, nets rerouted
+     - 1, 148
+     - 3, 152
+   * - spares used
+     - 53
+     - 55
+
+``frozen`` passes its four items in both. Its count of cells added equals the
+number of spare tie-high cells that the patch joins (one in T42, three in T45),
+while the start and final databases list the same 84,905 instances; that it
+counts those cells was inferred from the two runs and not read in the command.
+
+L40 is the lane's full sign-off again at this commit: SIGNOFF PASS on 30 checks
+with L36's figures (setup +0.078 ns, hold +0.021 ns, 58.263 mW). T45's sign-off
+ran a second time after it, with ``--record``, and had passed every check but
+DRC, ``levels`` and ``record`` when this record was written.
+
+The project's own checks on T45's build pass, each with its fault case:
+``scan-shift``, ``chain-lists``, ``mbist-netlist``, ``strict-antenna`` (20 items
+within the allowance in each level), ``handoff-check``, ``clock-channels``,
+``eco-stop-fault``, ``flat-sta`` (setup +0.156 ns, hold +0.007 ns, skew 0.625 and
+0.313 ns) and ``targets`` (23 checks, IR at 1.25 times 0.962% and 0.833%,
+``metal-bits-top`` 0x20001001, 55 spares used and 407 left). ``flat-sta`` and
+``targets`` read copies of L40's report and of T45's first sign-off report,
+since the second run empties its folder.
+
+.. image:: destage_top_T45.png
+
+The routed top of run T45, drawn from its GDS. At this scale it shows no
+difference from T42.

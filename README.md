@@ -13,7 +13,7 @@ for memory BIST and scan. It is built in IHP SG13G2 at 120 MHz as a top level
 levels carry spare cells, and bits 31 to 1 of `IDCODE` are set in metal, so that
 a late fix or a new `IDCODE` needs new metal and via masks only.
 
-![routed top level with its four lanes, run T42 (revision 1.3)](runs/destage_top_T42.png)
+![routed top level with its four lanes, run T45 (revision 1.3)](runs/destage_top_T45.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review
@@ -22,34 +22,36 @@ needs a reason from a report, a review or a failing test.
 
 ## Release 1.3
 
-Release 1.3 is revision 1.3 of release 1.2. It mends six faults at the ports
-(F1 to F6 in `doc/design_review.rst`) and sets `IDCODE` to 0x20001001, with new
+Release 1.3 is revision 1.3 of release 1.2. It mends seven faults at the ports
+(F1 to F7 in `doc/design_review.rst`) and sets `IDCODE` to 0x20001001, with new
 metal and via masks only on release 1.2's layouts. `rtl/` holds the revision;
 release 1.2's RTL is `rtl/` with `eco/revision_1_3.patch` taken back, and `make`
 builds both levels from it into `build/base/` before the metal-only ECO stage
 makes the delivered levels. The record is `runs/release_1_3.rst`, the
 development runs are in `runs/revision_1_3.rst`.
 
-Figures come from the development build: lane L38 (at `632e19b`; the lane's
-layout is unchanged since) and top T42 (at `4cfce08`, its record committed in
-`6e78d7e`), both full sign-off runs with SIGNOFF PASS, T42 with `--record`. T42
-holds F1 to F6. The release runs L37 and T39 of `runs/release_1_3.rst` gave SIGNOFF
-PASS on the layout without F6 at `4f1f445`. `make release` from a fresh clone of
-`6e78d7e`, with F6, was running when this commit was made; its result is not
-part of these figures.
+Figures come from the development build at `f8eeb53`: lane L40 and top T45,
+both full sign-off runs, T45 with `--record` (`runs/revision_1_3.rst`). T45 holds
+F1 to F7. L40 gives SIGNOFF PASS. T45's first full run passed 30 checks and
+failed `levels` only, since the lane's report in the build was older than the
+change to `rtl/top_tap.sv`; its second run, after L40, had passed every check
+but DRC, `levels` and `record` when this commit was made, so T45 is not yet
+signed off here. No release run holds F7: `make release` from a fresh clone of
+`f8eeb53` was stopped before its end (`runs/release_1_3.rst`). The last release,
+at `6e78d7e` with F1 to F6, passed (L39, T43).
 
-| target | specification | lane, L35 (1.2) | lane, L38 (1.3) | top, T32 (1.2) | top, T42 (1.3) |
+| target | specification | lane, L35 (1.2) | lane, L40 (1.3) | top, T32 (1.2) | top, T45 (1.3) |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | pass | pass | pass | pass |
-| setup, slow, func and mbist | 0 ns or better | +0.078 ns | +0.078 ns | +0.248 ns | +0.247 ns |
+| sign-off | SIGNOFF PASS | pass | pass | pass | open (see above) |
+| setup, slow, func and mbist | 0 ns or better | +0.078 ns | +0.078 ns | +0.248 ns | +0.167 ns |
 | setup, slow, shift and capture | 0 ns or better | +0.763 ns | +0.763 ns | +1.618 ns | +1.624 ns |
 | hold, fast, every mode | 0 ns or better | +0.021 ns | +0.021 ns | +0.028 ns | +0.028 ns |
 | flat setup and hold (`make flat-sta`) | 0 ns or better | | | +0.156, +0.007 ns | +0.156, +0.007 ns |
-| frozen: cells added, removed, resized, moved | 0 | | 0, 0, 0, 0 | | 1, 0, 0, 0 (see below) |
-| nets rerouted (sign-off's count) | near what the change needs | | 6 | | 148 |
-| spare cells used, left | | | 1, 587 | | 53, 409 |
-| clock-pin slew, typical corner | 150 ps | | 50.4 ps | | 85.3 ps |
-| power, sustained window | 266.9 mW | 58.263 mW | 58.263 mW | 266.490 mW | 266.521 mW |
+| frozen: cells added, removed, resized, moved | 0 | | 0, 0, 0, 0 | | 3, 0, 0, 0 (see below) |
+| nets rerouted (sign-off's count) | near what the change needs | | 6 | | 152 |
+| spare cells used, left | | | 1, 587 | | 55, 407 |
+| clock-pin slew, typical corner | 150 ps | | 50.4 ps | | 105.16 ps |
+| power, sustained window | 266.9 mW | 58.263 mW | 58.263 mW | 266.490 mW | 266.516 mW |
 | IR drop at 1.25 times, VDD and VSS (`make targets`) | 2.0% | | | 0.961%, 0.833% | 0.962%, 0.833% |
 | stripe interval, read beat to flash word | 2,560 and 9 cycles | 2,560, 5 | 2,560, 5 | 2,560, 5 | 2,560, 5 |
 
@@ -59,19 +61,19 @@ release build in every stage database and final netlist
 (`scripts/records/compare_builds.sh`, `runs/release_1_3_compare.txt`). Both
 levels' new masks are Metal1 to Metal5 and Via1 to Via4.
 
-T42's worst setup path is a port path of the base (`rd_arready` to
-`u_read_arbiter.queue_count[5]`); F1's packet-counter paths, T38's worst at
-+0.091 ns, read +0.474 ns. `frozen` passes on base layers, ports, pins and
-outline; its figures count one cell added, while the start and final databases
-list the same 84,905 instances with the same masters and places, and what that
-count holds was not found. The own checks on T42's build pass, each with its
-fault case: `scan-shift`, `chain-lists`, `mbist-netlist`, `handoff-check`,
-`clock-channels`, `strict-antenna`, `flat-sta` and `targets` (23 checks; IR as
-above, `metal-bits-top` reads 0x20001001), and `eco-stop-fault` stops with its
-reason under the new matcher; `make handoff` rebuilt the hand-off
-views from T42. The own checks on the RTL and the bench (`xcheck`,
-`mbist-port-b`, `mbist-march`, `sparse-batches`, `survivor-tests`,
-`random-start`) last passed on the same RTL at `e8d7bea`.
+T45's worst setup path is F5's patch (`mbist_running_q[2]` to
+`u_mbist_ctrl.settle_count[1]`, +0.167 ns); T42 read +0.247 ns on a port path of
+the base. `frozen` passes on base layers, ports, pins and outline; its count of
+cells added equals the spare tie-high cells that the patch joins (1 in T42, 3 in
+T45), while the start and final databases list the same 84,905 instances.
+The own checks on T45's build pass, each with its fault case:
+`scan-shift`, `chain-lists`, `mbist-netlist`, `strict-antenna`, `handoff-check`,
+`clock-channels`, `flat-sta` and `targets` (23 checks; IR as above,
+`metal-bits-top` reads 0x20001001), and `eco-stop-fault` stops with its reason
+under the new matcher; `flat-sta` and `targets` read copies of L40's report and
+T45's first report. `make handoff` rebuilt the hand-off views from T45.The own checks on the RTL and the bench (`xcheck`,
+`bench-fault`, `mbist-port-b`, `mbist-march`, `sparse-batches`,
+`survivor-tests`, `random-start`) pass in CI at `f8eeb53`.
 
 ## Closed and open
 
@@ -81,26 +83,34 @@ Closed:
   and lane-port checks in `make bench`.
 - F6 fixed in `rtl/` (the TAP samples `rst_n` on the falling `tck` edge), with a
   13-start sweep in the `resets` run and the full sweeps `reset_release` at
-  `tck` 40 and 200 ns in `make bench`; all fail on the RTL before the fix and on
-  release 1.2, and pass now. The interface states the reset rules after the fix.
-  F6 is in the top's layout by metal only (T42: SIGNOFF PASS, recorded, and the
-  own checks on its build pass).
+  `tck` 40 and 200 ns in `make bench`.
+- F7 fixed in `rtl/` (a start given during a core reset is dropped even when an
+  earlier start's request is still in the handshake), with `reset_handshake` at
+  `tck` 40 and 200 ns in `make bench`, which fails at every point on the RTL
+  before the fix; `bench_reset_handshake_kept.sed` is its fault case. The
+  interface gives one outcome to each case of a start against the resets.
+- F6 and F7 are in the top's layout by metal only (T45), with every own check
+  passing on it.
 - The interface and production-test note give the ports' behaviour in seven
   more places (no lane enabled, a second `SW_START`, the flash latency's empty
   FIFO, the counting window of final record words 3 and 8, when a lane counts as
   sending P or Q, reading MBIST_STATUS after a wait, and the aborted bit).
 - The top's revision: F4 by four two-input gates, F1 by one patch per packet
-  counter with its own driver, F2's `request_seen` and F6's three registers on
-  spare flops off the chains, each falling-edge register within 66 um of its
-  clock net; `equiv` and `rtl` pass against `rtl/`.
+  counter with its own driver, and the TAP's start handshake (F2, F6 and F7) as
+  one patch of 17 cells and four registers on spare flops off the chains, each
+  falling-edge register within 66 um of its clock net; `equiv` and `rtl` pass
+  against `rtl/`.
 - Release 1.2's base rebuilt from the committed patch and shown equal to release
   1.2's build; `tb/pending` is empty; `make targets` knows the spares that an ECO
   used.
 
 Open:
-- Release 1.3 with F6: `make release` from a fresh clone of `6e78d7e` (both
-  levels' release runs and `make signoff` with every own check) had not ended
-  when this commit was made.
+- T45's SIGNOFF PASS: its second full run, after L40, had not ended at this
+  commit.
+- Release 1.3 with F7: `make release` from a fresh clone at the release commit.
+  A run at `f8eeb53` was stopped in the lane's base routing because it could
+  not end in the time left (`runs/release_1_3.rst`); the last full release run,
+  at `6e78d7e` with F1 to F6 (L39, T43), passed in 6 h 8 min.
 - For the next full-layer release: lane setup margin (+0.078 ns), flat hold
   (+0.007 ns) and the longest scan stitch (149.0 um against 150) have no margin
   held by any step; a full-layer release would repair timing with a hold and
@@ -116,19 +126,21 @@ Open:
 - The top-port check of F4 has a tolerance of 8 cycles and cannot see a read
   between a batch's fetch and its dispatch; the exact rule is checked only in
   `make bench` by the bound lane monitor.
-- F2's fix leaves one case: a start given during a core reset that began inside
-  an earlier start's handshake is still taken after the reset
-  (`doc/interface.rst`).
 - F6's exactness rests on sampling `rst_n` at the falling `tck` edge: a start
   within the flop's setup and hold window of the release may go either way. In
   RTL no start after the release was rejected, so the rejection branch of the
   new check was seen only on the RTL before the fix.
 - The matcher weighs a new register's clock by its distance to the nearest
   clock net of its edge and that net's drive strength, not by a computed slew;
-  sign-off's `clocks` check is what judges it. The TAP patch of T42 still spans
-  spare groups 25 to 29 (about 3,970 um of its own nets).
-- `frozen` counts one cell added in T42 where the databases list the same
-  instances; what the count holds was not found.
+  sign-off's `clocks` check is what judges it. The TAP patch of T45 spans spare
+  groups 25 to 29 (5,521 um of its own nets), and three of its gates take a
+  high input from spare tie-high cells.
+- The spares near the TAP are nearly used up: T45's patch took every free nor2
+  within 300 um of its pins and four a21oi or o21ai in their place, so a later
+  change there would reach further.
+- `frozen` counts a cell added for each spare tie-high cell joined (3 in T45)
+  where the databases list the same instances; this was inferred from T42 and
+  T45 and not read in the command.
 - Release 1.2's weaknesses stand: small margins, mutant survivors (lane 6, top 1,
   18 and 30 caught by own checks), and the notes on DRC density, RAM diodes and
   the IR solver in `runs/release_1_2.rst`.
@@ -139,17 +151,19 @@ The test command is `bash .ci/run`, which checks the tools and runs `make ci`:
 sign-off's lock, design, bench, coverage and mutants, the sweeps, the bench and
 formal checks with their fault cases, the lane through placement with the
 floorplan check, and early sign-off of both levels, in four groups side by side.
-A CI run at `6e78d7e` took 3,225 s (53 min 45 s) from a fresh clone with an
-empty HOME, beside the release run; the last CI run on record, at `e8d7bea`,
-took 2,638 s. Both are over the 20-minute aim; which of the four groups sets
-the time was not measured.
+A CI run at `f8eeb53` took 3,962 s (66 min) from a fresh clone with an empty
+HOME, beside the top's ECO stage and sign-off runs of T45; at `6e78d7e` it took
+3,225 s beside a release run. Both are over the 20-minute aim; which of the four
+groups sets the time was not measured.
 
-`make signoff` builds both levels to GDS, runs `signoff run` on each and then
-`make own-checks`, and fails at the end if any step failed. `make release` runs it
-from a clean checkout and then `signoff run --release` on both levels. Release
-1.3's clean run took 3 h 6 min (`runs/release_1_3.rst`): 50 min for the lane,
-47 min for the top, each from release 1.2's RTL through the ECO stage, and 89 min
-for `make signoff`. Stages rerun only when the content of their inputs
+`make signoff` builds both levels to GDS, runs `signoff run` on the lane and
+then the top, with the own checks that read no sign-off report beside them, then
+flat timing and the targets, and fails at the end if any step failed. `make
+release` runs it from a clean checkout together with `signoff run --release` on
+both levels. The release of `6e78d7e` took 6 h 8 min, 2 h 49 min of it in `make
+signoff` with its steps one after another. Since `9de7663`, `make signoff` runs
+the own checks beside the sign-off runs; that order has not yet run in full.
+Stages rerun only when the content of their inputs
 changes (`build/stamps`).
 
 | target | what it does |
