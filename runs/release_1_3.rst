@@ -1,5 +1,5 @@
 Release 1.3: runs L39 and T43 (F1 to F6), L37 and T39 (F1 to F5)
-=================================================================
+================================================================
 
 Release 1.3 is revision 1.3 of release 1.2: the same base layers (release 1.2's
 cells, places, fill and every layer below the first metal), with new metal and
