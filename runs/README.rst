@@ -800,7 +800,7 @@ every run used 8 threads.
      - L36's layout; run again since rtl/top_tap.sv changed
    * - T45, revision_1_3.rst
      - top
-     - revision 1.3 with F7, registers-last matcher with tie-high nor2; full sign-off, 30 checks passed, levels failed on L38's stale report; second run after L40 not ended at the record
+     - revision 1.3 with F7, registers-last matcher with tie-high nor2; full sign-off, 30 checks passed, levels failed on L38's stale report; second run after L40, SIGNOFF PASS (31 checks, recorded)
      - +0.167
      - 0
      - +0.028

@@ -483,8 +483,8 @@ counts those cells was inferred from the two runs and not read in the command.
 
 L40 is the lane's full sign-off again at this commit: SIGNOFF PASS on 30 checks
 with L36's figures (setup +0.078 ns, hold +0.021 ns, 58.263 mW). T45's sign-off
-ran a second time after it, with ``--record``, and had passed every check but
-DRC, ``levels`` and ``record`` when this record was written.
+ran a second time after it, with ``--record``: SIGNOFF PASS on 31 checks, with
+the figures above (DRC 4,136 s, beside other runs).
 
 The project's own checks on T45's build pass, each with its fault case:
 ``scan-shift``, ``chain-lists``, ``mbist-netlist``, ``strict-antenna`` (20 items

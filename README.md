@@ -34,15 +34,14 @@ Figures come from the development build at `f8eeb53`: lane L40 and top T45,
 both full sign-off runs, T45 with `--record` (`runs/revision_1_3.rst`). T45 holds
 F1 to F7. L40 gives SIGNOFF PASS. T45's first full run passed 30 checks and
 failed `levels` only, since the lane's report in the build was older than the
-change to `rtl/top_tap.sv`; its second run, after L40, had passed every check
-but DRC, `levels` and `record` when this commit was made, so T45 is not yet
-signed off here. No release run holds F7: `make release` from a fresh clone of
+change to `rtl/top_tap.sv`; its second run, after L40 and with `--record`, gives
+SIGNOFF PASS on 31 checks with the same figures. No release run holds F7: `make release` from a fresh clone of
 `f8eeb53` was stopped before its end (`runs/release_1_3.rst`). The last release,
 at `6e78d7e` with F1 to F6, passed (L39, T43).
 
 | target | specification | lane, L35 (1.2) | lane, L40 (1.3) | top, T32 (1.2) | top, T45 (1.3) |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | pass | pass | pass | open (see above) |
+| sign-off | SIGNOFF PASS | pass | pass | pass | pass |
 | setup, slow, func and mbist | 0 ns or better | +0.078 ns | +0.078 ns | +0.248 ns | +0.167 ns |
 | setup, slow, shift and capture | 0 ns or better | +0.763 ns | +0.763 ns | +1.618 ns | +1.624 ns |
 | hold, fast, every mode | 0 ns or better | +0.021 ns | +0.021 ns | +0.028 ns | +0.028 ns |
@@ -89,8 +88,8 @@ Closed:
   `tck` 40 and 200 ns in `make bench`, which fails at every point on the RTL
   before the fix; `bench_reset_handshake_kept.sed` is its fault case. The
   interface gives one outcome to each case of a start against the resets.
-- F6 and F7 are in the top's layout by metal only (T45), with every own check
-  passing on it.
+- F6 and F7 are in the top's layout by metal only (T45: SIGNOFF PASS, recorded,
+  and every own check passing on it; L40: SIGNOFF PASS).
 - The interface and production-test note give the ports' behaviour in seven
   more places (no lane enabled, a second `SW_START`, the flash latency's empty
   FIFO, the counting window of final record words 3 and 8, when a lane counts as
@@ -105,8 +104,6 @@ Closed:
   used.
 
 Open:
-- T45's SIGNOFF PASS: its second full run, after L40, had not ended at this
-  commit.
 - Release 1.3 with F7: `make release` from a fresh clone at the release commit.
   A run at `f8eeb53` was stopped in the lane's base routing because it could
   not end in the time left (`runs/release_1_3.rst`); the last full release run,
