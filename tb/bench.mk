@@ -129,6 +129,48 @@ bench-fault:
 	done; \
 	exit $$failed
 
+# FINDINGS ON RELEASE 1.2
+# Builds the bench, lane monitors included, on release 1.2's RTL (make
+# base-rtl) and runs each run that shows a finding of revision 1.3. Each run
+# must fail with BENCH FAIL and an ERROR line; the target prints the first
+# ERROR line of each, its count of ERROR lines and its summary lines, and
+# fails if any run passes or fails otherwise. Given the present RTL
+# (BENCH_BASE_RTL='$(BENCH_RTL)'), every run passes and so the target fails.
+# Logs go to build/bench_base/RUN.log.
+BENCH_BASE_DIR  ?= $(BUILD)/bench_base
+BENCH_BASE_RTL  ?= $(patsubst rtl/%,$(BASE_RTL)/%,$(BENCH_RTL))
+BENCH_BASE_RUNS := +test=config,+seed=4 \
+                   +test=resets,+seed=5 \
+                   +test=mbist \
+                   +test=descriptors,+seed=3 \
+                   +test=lanes,+seed=7 \
+                   +test=tap \
+                   +test=reset_release,+seed=8 \
+                   +test=reset_release,+seed=9,+tck_ns=200 \
+                   +test=reset_handshake,+seed=10 \
+                   +test=reset_handshake,+seed=11,+tck_ns=200
+
+.PHONY: bench-base
+bench-base: $(if $(filter $(BASE_RTL)/%,$(BENCH_BASE_RTL)),$(BASE_RTL)/ready)
+	@mkdir -p $(BENCH_BASE_DIR)
+	@verilator $(BENCH_FLAGS) --Mdir $(abspath $(BENCH_BASE_DIR))/obj -o destage_tb \
+	  $(addprefix $(ROOT)/,$(BENCH_FILES) $(BENCH_MONITORS) $(BENCH_BASE_RTL) $(BENCH_CELLS)) $(BENCH_SRAMS) \
+	  > $(BENCH_BASE_DIR)/build.log 2>&1 || { tail -40 $(BENCH_BASE_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for run in $(BENCH_BASE_RUNS); do \
+	  args="$$(echo $$run | tr ',' ' ')"; \
+	  name="$$(echo $$run | tr -d '+' | tr ',' '_' | tr '=' '-')"; \
+	  log=$(BENCH_BASE_DIR)/$$name.log; \
+	  $(BENCH_BASE_DIR)/obj/destage_tb $$args $(BENCH_MONITOR_ARGS) $(BENCH_PERIOD) > $$log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$log && grep -q '^ERROR: ' $$log; then \
+	    echo "$$args: fails, $$(grep -c '^ERROR: ' $$log) ERROR lines; first: $$(grep -m1 '^ERROR: ' $$log)"; \
+	    grep -E '^reset_release: tck [0-9]+ ns:|^reset_handshake: tck' $$log | sed 's/^/  /'; \
+	  else \
+	    echo "$$args: did not fail with an ERROR line, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # PLANTED PORT-B FAULT
 # The mbist run with a port-B address fault planted in lane 0's four parity
 # RAMs, which only port B's pass can find. The kit's model cannot take the

@@ -70,9 +70,12 @@ The own checks on T45's build pass, each with its fault case:
 `clock-channels`, `flat-sta` and `targets` (23 checks; IR as above,
 `metal-bits-top` reads 0x20001001), and `eco-stop-fault` stops with its reason
 under the new matcher; `flat-sta` and `targets` read copies of L40's report and
-T45's first report. `make handoff` rebuilt the hand-off views from T45.The own checks on the RTL and the bench (`xcheck`,
+T45's first report. `make handoff` rebuilt the hand-off views from T45. The own checks on the RTL and the bench (`xcheck`,
 `bench-fault`, `mbist-port-b`, `mbist-march`, `sparse-batches`,
-`survivor-tests`, `random-start`) pass in CI at `f8eeb53`.
+`survivor-tests`, `random-start`) pass in CI at `f8eeb53`. `make bench-base`
+(not in CI) runs the bench on release 1.2's RTL and passes only if each of its
+ten runs fails there; `reset_handshake` runs each of its 6 starts in the reset
+at both `tck` periods (doc/test.rst, Bench runs).
 
 ## Closed and open
 
