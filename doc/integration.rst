@@ -764,8 +764,9 @@ released (``runs/release_1_2.rst``). Revision 1.3 of it, by metal only, holds
 F1 to F7 in the development runs L40 and T45 (``runs/revision_1_3.rst``). These
 items are open:
 
-- One ``make release`` of revision 1.3 with F7 from a fresh clone at the release
-  commit. The release runs of ``runs/release_1_3.rst`` hold F1 to F6.
+- The end of ``make release`` of revision 1.3 with F7 at ``cecb294``: its
+  release runs L41 and T46 pass and hold F1 to F7, and its ``make signoff`` had
+  not ended when this was written (``runs/release_1_3.rst``).
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field, which it then sets by a metal revision
   (Metal revisions).

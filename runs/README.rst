@@ -807,6 +807,24 @@ every run used 8 threads.
      - 0
      - 0
      - 136 nets rerouted by the stage, 55 spares; clock-pin slew 105.16 ps at worst; 266.516 mW
+   * - L41, release_1_3.rst
+     - lane
+     - fresh clone of cecb294, release run, SIGNOFF PASS (29 checks)
+     - +0.078
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - F1 to F7; delivered lane equal to L40's build (compare_builds)
+   * - T46, release_1_3.rst
+     - top
+     - fresh clone of cecb294, release run, SIGNOFF PASS (31 checks)
+     - +0.167
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - F1 to F7; delivered top equal to T45's build (compare_builds); 266.52 mW
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)

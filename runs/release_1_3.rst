@@ -1,5 +1,5 @@
-Release 1.3: runs L39 and T43 (F1 to F6), L37 and T39 (F1 to F5)
-================================================================
+Release 1.3: runs L41 and T46 (F1 to F7), L39 and T43 (F1 to F6), L37 and T39 (F1 to F5)
+========================================================================================
 
 Release 1.3 is revision 1.3 of release 1.2: the same base layers (release 1.2's
 cells, places, fill and every layer below the first metal), with new metal and
@@ -7,16 +7,64 @@ via masks that mend findings F1 to F7 of the functional review and set
 ``IDCODE`` to 0x20001001. The development runs that led to it are in
 ``revision_1_3.rst`` (L36, L38, L40, T33 to T45).
 
-With F7: make release at f8eeb53, not ended
--------------------------------------------
+With F7: make release at cecb294
+--------------------------------
+
+A fresh clone of commit ``cecb294`` (F1 to F7; its design, bench, scripts and
+matcher equal ``f8eeb53``'s), with no ``build/``, ran ``make release``
+(``scripts/release/run.sh``) from 22:22 UTC on 2026-12-30 with an empty HOME, at
+4 threads a layout stage. For its first 35 minutes two builds of the bench ran
+beside it (``make bench-base``); nothing else ran with it but a build comparison
+at the end of ``top-flow``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - result at ``cecb294``
+   * - ``lane-flow`` (base lane, lane ECO, lane views)
+     - 7,604 s
+     - made; the base lane's detailed routing took 3,094 s and its two ECO rounds
+       969 and 1,205 s
+   * - ``release-lane`` (L41)
+     - 737 s
+     - SIGNOFF PASS, release, 29 checks; setup +0.078 ns, hold +0.021 ns,
+       58.263 mW
+   * - ``top-flow`` (base top, top ECO, top views)
+     - 6,573 s
+     - made; the top's metal-only ECO stage took 1,215 s
+   * - ``release-top`` (T46)
+     - 1,378 s
+     - SIGNOFF PASS, release, 31 checks; setup +0.167 ns, hold +0.028 ns,
+       266.52 mW
+   * - ``make signoff`` (the lane's sign-off beside the own checks that read no
+       report, then the top's sign-off, then ``flat-sta`` and ``targets``)
+     - running at 04:09 UTC
+     - SIGNOFF PASS on both levels (29 and 31 checks); OWN CHECKS PASSED on the
+       checks that read no report, each fault case failing as it must;
+       ``flat-sta`` and ``targets`` running
+
+At 04:09 UTC, when this was written, ``make signoff`` had run both sign-off runs
+and the own checks beside them, and was in ``flat-sta``; the run had not ended.
+
+``scripts/records/compare_builds.sh`` compared the clone's delivered levels
+(``build/destage_lane`` and ``build/destage_top``) with the development build of
+L40 and T45 (``runs/release_1_3_compare_f7.txt``): 44 files are the same, the
+GDS of both levels by KLayout's comparison among them. The top's ``synth.v``
+differs only in its ``(* src *)`` attributes, which hold each build's own path
+to its copy of the RTL; without them the files are equal. T46's figures are
+T45's, and L41's are L39's and L40's.
+
+With F7: make release at f8eeb53, stopped
+-----------------------------------------
 
 A fresh clone of commit ``f8eeb53`` (F1 to F7, the matcher of T45) ran ``make
 release`` from 18:42 UTC on 2026-12-30, beside T45's sign-off runs and own
 checks. It was stopped at 19:32 in the lane's base routing
 (``lane-flow exit 2 after 2972 s`` in ``build/release/steps.txt``): the
 release of ``6e78d7e`` took 6 h 8 min, and this one could not have ended in the
-time left. No release run of the layout with F7 exists; the development runs
-L40 and T45 stand for it (``revision_1_3.rst``).
+time left. The release of the layout with F7 is the run at ``cecb294`` above.
 
 With F6: make release at 6e78d7e
 --------------------------------

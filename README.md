@@ -35,9 +35,12 @@ both full sign-off runs, T45 with `--record` (`runs/revision_1_3.rst`). T45 hold
 F1 to F7. L40 gives SIGNOFF PASS. T45's first full run passed 30 checks and
 failed `levels` only, since the lane's report in the build was older than the
 change to `rtl/top_tap.sv`; its second run, after L40 and with `--record`, gives
-SIGNOFF PASS on 31 checks with the same figures. No release run holds F7: `make release` from a fresh clone of
-`f8eeb53` was stopped before its end (`runs/release_1_3.rst`). The last release,
-at `6e78d7e` with F1 to F6, passed (L39, T43).
+SIGNOFF PASS on 31 checks with the same figures. `make release` from a fresh
+clone of `cecb294` (the design of `f8eeb53`) gave the release runs L41 and T46
+SIGNOFF PASS with the same figures, and its delivered levels equal L40's and
+T45's build (`runs/release_1_3.rst`, `runs/release_1_3_compare_f7.txt`).
+Its `make signoff` had passed both sign-off runs and every own check but
+`flat-sta` and `targets` when this was written, and had not ended.
 
 | target | specification | lane, L35 (1.2) | lane, L40 (1.3) | top, T32 (1.2) | top, T45 (1.3) |
 |---|---|---|---|---|---|
@@ -107,10 +110,9 @@ Closed:
   used.
 
 Open:
-- Release 1.3 with F7: `make release` from a fresh clone at the release commit.
-  A run at `f8eeb53` was stopped in the lane's base routing because it could
-  not end in the time left (`runs/release_1_3.rst`); the last full release run,
-  at `6e78d7e` with F1 to F6 (L39, T43), passed in 6 h 8 min.
+- Release 1.3 with F7: the end of `make release` at `cecb294`. Its release runs
+  L41 and T46 passed and its `make signoff` was in `flat-sta` and `targets`
+  (`runs/release_1_3.rst`).
 - For the next full-layer release: lane setup margin (+0.078 ns), flat hold
   (+0.007 ns) and the longest scan stitch (149.0 um against 150) have no margin
   held by any step; a full-layer release would repair timing with a hold and
