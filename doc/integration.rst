@@ -761,12 +761,10 @@ Open
 
 Release 1.2 (runs L35 and T32) is routed to GDS on the present outline and
 released (``runs/release_1_2.rst``). Revision 1.3 of it, by metal only, holds
-F1 to F7 in the development runs L40 and T45 (``runs/revision_1_3.rst``). These
-items are open:
+F1 to F7 in the development runs L40 and T45 (``runs/revision_1_3.rst``) and
+is released by ``make release`` at ``cecb294``, release runs L41 and T46
+(``runs/release_1_3.rst``). These items are open:
 
-- The end of ``make release`` of revision 1.3 with F7 at ``cecb294``: its
-  release runs L41 and T46 pass and hold F1 to F7, and its ``make signoff`` had
-  not ended when this was written (``runs/release_1_3.rst``).
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field, which it then sets by a metal revision
   (Metal revisions).

@@ -40,13 +40,18 @@ at the end of ``top-flow``.
        266.52 mW
    * - ``make signoff`` (the lane's sign-off beside the own checks that read no
        report, then the top's sign-off, then ``flat-sta`` and ``targets``)
-     - running at 04:09 UTC
-     - SIGNOFF PASS on both levels (29 and 31 checks); OWN CHECKS PASSED on the
-       checks that read no report, each fault case failing as it must;
-       ``flat-sta`` and ``targets`` running
+     - 7,100 s
+     - SIGNOFF PASS on both levels (29 and 31 checks); OWN CHECKS PASSED, each
+       fault case failing as it must; ``flat-sta`` +0.156 ns setup and +0.007 ns
+       hold, ``targets`` 23 checks (IR at 1.25 times 0.962% and 0.833%,
+       ``metal-bits-top`` 0x20001001, 55 spares used in the top and 1 in the
+       lane), 16 of 16 target faults caught; SIGN-OFF STEPS PASSED
 
-At 04:09 UTC, when this was written, ``make signoff`` had run both sign-off runs
-and the own checks beside them, and was in ``flat-sta``; the run had not ended.
+The run ended at 04:17 UTC on 2026-12-31 with ``failed: none`` in
+``build/release/steps.txt``, 5 h 55 min after it began. ``make signoff``, with
+the own checks beside the sign-off runs, took 1 h 58 min where the run of
+``6e78d7e``, one step after another, took 2 h 49 min. This is the release of
+revision 1.3.
 
 ``scripts/records/compare_builds.sh`` compared the clone's delivered levels
 (``build/destage_lane`` and ``build/destage_top``) with the development build of

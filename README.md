@@ -39,8 +39,8 @@ SIGNOFF PASS on 31 checks with the same figures. `make release` from a fresh
 clone of `cecb294` (the design of `f8eeb53`) gave the release runs L41 and T46
 SIGNOFF PASS with the same figures, and its delivered levels equal L40's and
 T45's build (`runs/release_1_3.rst`, `runs/release_1_3_compare_f7.txt`).
-Its `make signoff` had passed both sign-off runs and every own check but
-`flat-sta` and `targets` when this was written, and had not ended.
+The release run passed in full (`failed: none`, 5 h 55 min), `make signoff`
+with every own check included.
 
 | target | specification | lane, L35 (1.2) | lane, L40 (1.3) | top, T32 (1.2) | top, T45 (1.3) |
 |---|---|---|---|---|---|
@@ -96,6 +96,9 @@ Closed:
   interface gives one outcome to each case of a start against the resets.
 - F6 and F7 are in the top's layout by metal only (T45: SIGNOFF PASS, recorded,
   and every own check passing on it; L40: SIGNOFF PASS).
+- Release 1.3 made: `make release` from a fresh clone of `cecb294` passed in
+  full, with release runs L41 and T46 SIGNOFF PASS and `make signoff` passing
+  every own check with its fault case (`runs/release_1_3.rst`).
 - The interface and production-test note give the ports' behaviour in seven
   more places (no lane enabled, a second `SW_START`, the flash latency's empty
   FIFO, the counting window of final record words 3 and 8, when a lane counts as
@@ -110,9 +113,6 @@ Closed:
   used.
 
 Open:
-- Release 1.3 with F7: the end of `make release` at `cecb294`. Its release runs
-  L41 and T46 passed and its `make signoff` was in `flat-sta` and `targets`
-  (`runs/release_1_3.rst`).
 - For the next full-layer release: lane setup margin (+0.078 ns), flat hold
   (+0.007 ns) and the longest scan stitch (149.0 um against 150) have no margin
   held by any step; a full-layer release would repair timing with a hold and
@@ -162,9 +162,9 @@ groups sets the time was not measured.
 then the top, with the own checks that read no sign-off report beside them, then
 flat timing and the targets, and fails at the end if any step failed. `make
 release` runs it from a clean checkout together with `signoff run --release` on
-both levels. The release of `6e78d7e` took 6 h 8 min, 2 h 49 min of it in `make
-signoff` with its steps one after another. Since `9de7663`, `make signoff` runs
-the own checks beside the sign-off runs; that order has not yet run in full.
+both levels. The release of `cecb294` took 5 h 55 min, 1 h 58 min of it in
+`make signoff` with the own checks beside the sign-off runs; that of `6e78d7e`,
+with them one after another, took 6 h 8 min, 2 h 49 min in `make signoff`.
 Stages rerun only when the content of their inputs
 changes (`build/stamps`).
 
