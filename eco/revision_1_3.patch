@@ -106,7 +106,7 @@ index 6778502..1885f81 100644
    // ARBITER
    // Round robin over the lanes starting after the last one served; descriptor
 diff --git a/rtl/top_tap.sv b/rtl/top_tap.sv
-index a58e67b..8e00667 100644
+index a58e67b..ebada1f 100644
 --- a/rtl/top_tap.sv
 +++ b/rtl/top_tap.sv
 @@ -1,10 +1,11 @@
@@ -136,7 +136,7 @@ index a58e67b..8e00667 100644
    logic        start_update;
    logic        handshake_busy;
    logic        acknowledge_sync;
-@@ -246,19 +254,68 @@ module top_tap #(
+@@ -246,19 +254,70 @@ module top_tap #(
    assign start_update   = (state == UPDATE_DR) && select_mbist_ctrl && mbist_shift;
    assign handshake_busy = mbist_request || acknowledge_sync;
  
@@ -181,7 +181,9 @@ index a58e67b..8e00667 100644
 +  // then it is kept and sent once the handshake is free, since an acknowledge
 +  // that is still high is the one that a reset left, and otherwise it is
 +  // dropped. A request of ours that a core reset met does not keep a start
-+  // given during that reset.
++  // given during that reset. A start is sent only with reset_clear set, so
++  // that one that waits stays in mbist_wanted through a core reset asserted
++  // while it waits and is sent after it.
 +  assign start_now  = start_update && reset_clear;
 +  assign start_kept = start_held && reset_clear;
 +
@@ -200,7 +202,7 @@ index a58e67b..8e00667 100644
 -      if (acknowledge_sync) begin
 -        mbist_request <= 1'b0;
 +      start_held <= start_update && (!reset_clear || (handshake_busy && !(mbist_request || request_seen)));
-+      if (!handshake_busy && (start_now || mbist_wanted || start_kept)) begin
++      if (!handshake_busy && reset_clear && (start_now || mbist_wanted || start_kept)) begin
 +        mbist_wanted  <= 1'b0;
 +        mbist_request <= 1'b1;
 +      end else begin

@@ -295,7 +295,9 @@ module top_tap #(
   // then it is kept and sent once the handshake is free, since an acknowledge
   // that is still high is the one that a reset left, and otherwise it is
   // dropped. A request of ours that a core reset met does not keep a start
-  // given during that reset.
+  // given during that reset. A start is sent only with reset_clear set, so
+  // that one that waits stays in mbist_wanted through a core reset asserted
+  // while it waits and is sent after it.
   assign start_now  = start_update && reset_clear;
   assign start_kept = start_held && reset_clear;
 
@@ -306,7 +308,7 @@ module top_tap #(
       start_held    <= 1'b0;
     end else begin
       start_held <= start_update && (!reset_clear || (handshake_busy && !(mbist_request || request_seen)));
-      if (!handshake_busy && (start_now || mbist_wanted || start_kept)) begin
+      if (!handshake_busy && reset_clear && (start_now || mbist_wanted || start_kept)) begin
         mbist_wanted  <= 1'b0;
         mbist_request <= 1'b1;
       end else begin
