@@ -9,7 +9,7 @@ comes with a failing case, and every fix is now part of the `specification`_ or 
 `interface`_ document. The third review and its findings (C1 to C9) follow the first
 table, then the findings of writing the test document (T1), of the review of the
 clock gates for sustained power (G1 and G2) and of the review of the metal-set
-IDCODE (M1 to M6), and the functional review of release 1.2 (F1 to F7, W1 and
+IDCODE (M1 to M6), and the functional review of release 1.2 (F1 to F8, W1 and
 W2).
 
 .. list-table::
@@ -568,7 +568,7 @@ and M1 records what that model showed and how the project's flow differs.
 A functional review of release 1.2 read its RTL against the `interface`_
 document, by reading only (F1 to F5, W1 and W2). Each finding became steps of a
 bench run that fail on release 1.2's RTL with their own message, before any RTL
-change. F6 and F7 were found at the ports, by BIST starts around a core reset,
+change. F6 to F8 were found at the ports, by BIST starts around a core reset,
 and their runs fail on the RTL without their fix. The fixes are revision 1.3,
 made on release 1.2's layouts by the metal-only ECO stage.
 
@@ -663,6 +663,20 @@ made on release 1.2's layouts by the metal-only ECO stage.
      - ``reset_handshake`` at ``tck`` 40 and 200 ns in ``make bench``;
        ``bench_reset_handshake_kept.sed`` fails it
      - fixed in the RTL and in the top's layout by metal only (T45)
+   * - F8
+     - A BIST start waits in ``mbist_wanted`` behind the acknowledge that a core
+       reset left, and a second core reset is asserted in the last ``tck``
+       cycles of its wait (from about 20 ns after the start is kept until it is
+       sent, at ``tck`` 25 MHz). The acknowledge reaches the TAP two ``tck``
+       edges late, so the TAP sends the start with ``rst_n`` low, the core in
+       reset answers it, and MBIST_STATUS reads 0 with no run, against
+       0x000002 and then 0x000001.
+     - medium
+     - The TAP sends a start only with ``reset_clear`` set (``top_tap.sv``, one
+       gate input).
+     - ``reset_wait`` at ``tck`` 40 and 200 ns in ``make bench``;
+       ``bench_reset_wait_sent.sed`` fails it
+     - fixed in the RTL and in the top's layout by metal only (T47)
    * - W1
      - A BIST start whose request the core's first synchronizer stage has
        sampled is taken even if ``trst_n`` is asserted before the second stage,

@@ -627,7 +627,7 @@ Revision 1.3
 
 Revision 1.3 is release 1.2's layout of both levels with new metal and via
 masks only. Its base layers (cells, places, fill and every layer below the
-first metal) are release 1.2's. It mends seven faults at the ports that a
+first metal) are release 1.2's. It mends eight faults at the ports that a
 functional review of release 1.2 found, and raises the ``IDCODE`` version to 2.
 
 .. list-table:: ``IDCODE`` by release
@@ -677,10 +677,14 @@ functional review of release 1.2 found, and raises the ``IDCODE`` version to 2.
      - A BIST start given during a core reset that began in an earlier start's
        handshake was kept by the TAP and ran in full after the reset.
      - Dropped. The status stays 0.
+   * - F8
+     - A BIST start that waited for the handshake was lost, with no run, when a
+       core reset was asserted in the last ``tck`` cycles of its wait.
+     - Sent after the reset. It runs, or is rejected while a lane is still in
+       reset.
 
-The text on the resets during a BIST start's handshake and on the order of lane
-requests against descriptor reads was settled to the design, which is unchanged
-there (`interface`_ document).
+The text on the order of lane requests against descriptor reads was settled to
+the design (`interface`_ document).
 
 .. list-table:: Revision 1.3's mask order
    :header-rows: 1

@@ -438,18 +438,23 @@ Update-DR, where the start is given, and the resets act on it as follows:
   stays 0.
 - A start given with ``rst_n`` high since the previous falling edge of ``tck``,
   and the handshake free, is sent at once. It runs, or it is rejected while a
-  lane is still in reset. A core reset asserted before the core accepts it drops
-  it.
+  lane is still in reset.
 - A start given with ``rst_n`` high since the previous falling edge of ``tck``,
-  in the handshake of an earlier start, waits for that handshake and is sent
-  next. A core reset asserted after the start was given does not drop it. It is
-  sent after the reset, and it runs or is rejected while a lane is still in
-  reset.
+  in the handshake of an earlier start, also one that a core reset met, waits
+  for that handshake and is sent next. A core reset asserted while it waits does
+  not drop it. It is sent after the reset, and it runs or is rejected while a
+  lane is still in reset.
 - A start given with ``rst_n`` high at its edge but asserted in the ``tck`` cycle
   before it, or while the handshake is held by the acknowledge that a core reset
-  left, is decided one ``tck`` cycle later. If ``rst_n`` has stayed high until
-  the next falling edge, it is sent once the handshake is free, and it runs or is
-  rejected. If ``rst_n`` is asserted again in that cycle, it is dropped.
+  left with no start in the handshake, is decided one ``tck`` cycle later. If
+  ``rst_n`` is asserted again in that cycle, it is dropped. If ``rst_n`` has
+  stayed high until the next falling edge, it is kept and sent once the
+  handshake is free, and it runs or is rejected. A core reset asserted while it
+  waits does not drop it.
+- The TAP sends a start only while ``rst_n`` is high. Once a start is sent, a
+  core reset asserted before the core accepts it drops it, and one asserted
+  after that ends its run. A start that the core ignored because a run was in
+  progress is not run after a later reset.
 - ``trst_n`` drops a start whose request the core's first synchronizer stage has
   not yet sampled. A start that it has sampled is taken.
 

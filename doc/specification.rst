@@ -847,11 +847,16 @@ edge, ``reset_clear`` on the rising edge) reads whether ``rst_n`` was high at a
 start's falling edge and has stayed high since. A start is taken at once only when
 ``reset_clear`` is set: it is sent if the handshake is free, and it waits in
 ``mbist_wanted`` if a request of the TAP's is behind it. Every other start is held
-for one ``tck`` cycle in ``start_held``, then kept and sent once the handshake is
-free if ``rst_n`` was high at its edge and has stayed high, and dropped if not. A
-request of the TAP's that a core reset met therefore keeps no start given during
-that reset, and the request never reaches the core's synchronizer in the cycles
-after a release in which the core would take it as held across the reset.
+for one ``tck`` cycle in ``start_held``, then kept in ``mbist_wanted`` if
+``rst_n`` was high at its edge and has stayed high, and dropped if not. A request
+of the TAP's that a core reset met therefore keeps no start given during that
+reset, and the request never reaches the core's synchronizer in the cycles after
+a release in which the core would take it as held across the reset. The request
+rises only on a falling edge at which ``reset_clear`` is set and the handshake is
+free. The core's acknowledge reaches the TAP two rising edges of ``tck`` late, so
+the handshake can look free in the first cycles of a core reset. ``reset_clear``
+covers them, and a start waiting in ``mbist_wanted`` stays there through a core
+reset asserted while it waits and is sent after it.
 
 Floorplan
 ---------
