@@ -22,13 +22,19 @@ needs a reason from a report, a review or a failing test.
 
 ## Release 1.3
 
-Release 1.3 is revision 1.3 of release 1.2. It mends seven faults at the ports
-(F1 to F7 in `doc/design_review.rst`) and sets `IDCODE` to 0x20001001, with new
+Release 1.3 is revision 1.3 of release 1.2. It mends eight faults at the ports
+(F1 to F8 in `doc/design_review.rst`) and sets `IDCODE` to 0x20001001, with new
 metal and via masks only on release 1.2's layouts. `rtl/` holds the revision;
 release 1.2's RTL is `rtl/` with `eco/revision_1_3.patch` taken back, and `make`
 builds both levels from it into `build/base/` before the metal-only ECO stage
 makes the delivered levels. The record is `runs/release_1_3.rst`, the
 development runs are in `runs/revision_1_3.rst`.
+
+F8 (a BIST start that waited for the handshake was lost when a core reset was
+asserted in the last `tck` cycles of its wait) is mended in `rtl/top_tap.sv`
+since `47ef0ab`. The last finished layouts (L40, T45) and the last release
+(`cecb294`, release runs L41 and T46) hold F1 to F7 and not F8; the figures
+below are theirs.
 
 Figures come from the development build at `f8eeb53`: lane L40 and top T45,
 both full sign-off runs, T45 with `--record` (`runs/revision_1_3.rst`). T45 holds
@@ -92,11 +98,10 @@ Closed:
 - F7 fixed in `rtl/` (a start given during a core reset is dropped even when an
   earlier start's request is still in the handshake), with `reset_handshake` at
   `tck` 40 and 200 ns in `make bench`, which fails at every point on the RTL
-  before the fix; `bench_reset_handshake_kept.sed` is its fault case. The
-  interface gives one outcome to each case of a start against the resets.
+  before the fix; `bench_reset_handshake_kept.sed` is its fault case.
 - F6 and F7 are in the top's layout by metal only (T45: SIGNOFF PASS, recorded,
   and every own check passing on it; L40: SIGNOFF PASS).
-- Release 1.3 made: `make release` from a fresh clone of `cecb294` passed in
+- Release of F1 to F7 made: `make release` from a fresh clone of `cecb294` passed in
   full, with release runs L41 and T46 SIGNOFF PASS and `make signoff` passing
   every own check with its fault case (`runs/release_1_3.rst`).
 - The interface and production-test note give the ports' behaviour in seven
@@ -113,6 +118,9 @@ Closed:
   used.
 
 Open:
+- F8 is mended in `rtl/` and not yet in the layouts: the top's metal-only ECO
+  with F1 to F8, sign-off of both levels, the own checks, the hand-off views and
+  `make release` from a fresh clone at the release commit.
 - For the next full-layer release: lane setup margin (+0.078 ns), flat hold
   (+0.007 ns) and the longest scan stitch (149.0 um against 150) have no margin
   held by any step; a full-layer release would repair timing with a hold and
