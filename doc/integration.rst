@@ -750,7 +750,9 @@ as revision 1.3 did:
   nine gates each) near the pins they drive. Patches that only feed base
   registers take spares first, and a patch with registers of its own goes
   last. A spare of another kind may serve a gate with its other inputs held low,
-  or a nor2 with one input on a spare tie-high cell. Where a change sits above a
+  or a nor2 with one input on a spare tie-high cell. A patch that fits nowhere
+  within 300 um is mapped again with two-input AND gates, each on a spare mux2
+  with ``A0`` held low. Where a change sits above a
   wide fanout, such as a counter's enable, one base net is given the new
   function and its loads are kept.
 - No cell is added, removed, moved or resized, so only metal and via masks
