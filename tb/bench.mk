@@ -51,7 +51,9 @@ BENCH_RUNS := +test=workload \
               +test=reset_release,+seed=8 \
               +test=reset_release,+seed=9,+tck_ns=200 \
               +test=reset_handshake,+seed=10 \
-              +test=reset_handshake,+seed=11,+tck_ns=200
+              +test=reset_handshake,+seed=11,+tck_ns=200 \
+              +test=reset_wait,+seed=12 \
+              +test=reset_wait,+seed=13,+tck_ns=200
 
 .PHONY: bench bench-build
 
@@ -78,7 +80,7 @@ bench: $(BENCH_DIR)/obj/destage_tb
 	    verdict=FAIL; failed=1; \
 	  fi; \
 	  printf '%-28s %s %6.1f s  %s\n' "$$args" $$verdict $$seconds \
-	    "$$(grep -E '^test |^FIGURE|^stall |^reset_release: tck [0-9]+ ns:|^reset_handshake: tck' $(BENCH_DIR)/$$name.log | tr '\n' ' ')"; \
+	    "$$(grep -E '^test |^FIGURE|^stall |^reset_release: tck [0-9]+ ns:|^reset_handshake: tck|^reset_wait: tck' $(BENCH_DIR)/$$name.log | tr '\n' ' ')"; \
 	done; \
 	exit $$failed
 
@@ -89,9 +91,10 @@ bench: $(BENCH_DIR)/obj/destage_tb
 # the room rule allows, a BIST status that misses an abort after the top's
 # engine has finished, a march without its reads in every engine, a BIST start
 # that trst_n does not drop before the core samples it, a BIST start given in a
-# core reset that the TAP keeps behind its own busy handshake, descriptor reads
-# ahead of waiting lane requests, and lane engines that keep done through a
-# start in test mode. The last two only the lane monitors can see. Logs go to
+# core reset that the TAP keeps behind its own busy handshake, a waiting BIST
+# start that the TAP sends while rst_n is low, descriptor reads ahead of waiting
+# lane requests, and lane engines that keep done through a start in test mode.
+# The last two only the lane monitors can see. Logs go to
 # build/bench_fault/CASE.
 # A case is NAME:RUN:MESSAGE, with commas between the run's plusargs and dots
 # for the spaces of the message, which is a regular expression.
@@ -104,6 +107,7 @@ BENCH_FAULT_CASES := bench_reset_release_early:+test=resets,+seed=5:after.reset:
                      bench_mbist_reads_skipped:+test=mbist:10220.cycles.after.the.start:.MBIST_STATUS.fail.00000.aborted.0.running.0.done.1 \
                      bench_trst_keeps_request:+test=crossing,+seed=6:expected.the.start.dropped \
                      bench_reset_handshake_kept:+test=reset_handshake,+seed=10:start.before.it.at.tck.40.ns:.MBIST_STATUS.fail.00000.aborted.0.running.1.done.0 \
+                     bench_reset_wait_sent:+test=reset_wait,+seed=12:kept.behind.the.acknowledge.of.a.core.reset.at.tck.40.ns:.*lost.or.wrong \
                      bench_descriptor_reads_first:+test=lanes,+seed=7:goes.before.lane \
                      bench_lane_done_kept:+test=mbist:keeps.mbist_done.1.after.a.BIST.start.with.test_mode.set
 
@@ -112,11 +116,11 @@ bench-fault:
 	@failed=0; \
 	for entry in $(BENCH_FAULT_CASES); do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; pattern=$${rest#*:}; \
-	  dir=$(BENCH_FAULT_DIR)/$$name; \
+	  dir=$(abspath $(BENCH_FAULT_DIR))/$$name; \
 	  rm -rf $$dir; \
 	  $(call edited_copy,$$dir/rtl,$(BENCH_RTL)); \
-	  if ! verilator $(BENCH_FLAGS) --Mdir $(ROOT)/$$dir/obj -o destage_tb \
-	       $(addprefix $(ROOT)/,$(BENCH_FILES) $(BENCH_MONITORS)) $$(for file in $(BENCH_RTL); do echo $(ROOT)/$$dir/rtl/$$(basename $$file); done) \
+	  if ! verilator $(BENCH_FLAGS) --Mdir $$dir/obj -o destage_tb \
+	       $(addprefix $(ROOT)/,$(BENCH_FILES) $(BENCH_MONITORS)) $$(for file in $(BENCH_RTL); do echo $$dir/rtl/$$(basename $$file); done) \
 	       $(addprefix $(ROOT)/,$(BENCH_CELLS)) $(BENCH_SRAMS) > $$dir/build.log 2>&1; then \
 	    echo "$$name: build failed, see $$dir/build.log"; failed=1; continue; \
 	  fi; \
@@ -148,13 +152,15 @@ BENCH_BASE_RUNS := +test=config,+seed=4 \
                    +test=reset_release,+seed=8 \
                    +test=reset_release,+seed=9,+tck_ns=200 \
                    +test=reset_handshake,+seed=10 \
-                   +test=reset_handshake,+seed=11,+tck_ns=200
+                   +test=reset_handshake,+seed=11,+tck_ns=200 \
+                   +test=reset_wait,+seed=12 \
+                   +test=reset_wait,+seed=13,+tck_ns=200
 
 .PHONY: bench-base
 bench-base: $(if $(filter $(BASE_RTL)/%,$(BENCH_BASE_RTL)),$(BASE_RTL)/ready)
 	@mkdir -p $(BENCH_BASE_DIR)
 	@verilator $(BENCH_FLAGS) --Mdir $(abspath $(BENCH_BASE_DIR))/obj -o destage_tb \
-	  $(addprefix $(ROOT)/,$(BENCH_FILES) $(BENCH_MONITORS) $(BENCH_BASE_RTL) $(BENCH_CELLS)) $(BENCH_SRAMS) \
+	  $(abspath $(BENCH_FILES) $(BENCH_MONITORS) $(BENCH_BASE_RTL) $(BENCH_CELLS)) $(BENCH_SRAMS) \
 	  > $(BENCH_BASE_DIR)/build.log 2>&1 || { tail -40 $(BENCH_BASE_DIR)/build.log; exit 1; }
 	@failed=0; \
 	for run in $(BENCH_BASE_RUNS); do \
@@ -164,7 +170,7 @@ bench-base: $(if $(filter $(BASE_RTL)/%,$(BENCH_BASE_RTL)),$(BASE_RTL)/ready)
 	  $(BENCH_BASE_DIR)/obj/destage_tb $$args $(BENCH_MONITOR_ARGS) $(BENCH_PERIOD) > $$log 2>&1; \
 	  if grep -q 'BENCH FAIL' $$log && grep -q '^ERROR: ' $$log; then \
 	    echo "$$args: fails, $$(grep -c '^ERROR: ' $$log) ERROR lines; first: $$(grep -m1 '^ERROR: ' $$log)"; \
-	    grep -E '^reset_release: tck [0-9]+ ns:|^reset_handshake: tck' $$log | sed 's/^/  /'; \
+	    grep -E '^reset_release: tck [0-9]+ ns:|^reset_handshake: tck|^reset_wait: tck' $$log | sed 's/^/  /'; \
 	  else \
 	    echo "$$args: did not fail with an ERROR line, see $$log"; failed=1; \
 	  fi; \

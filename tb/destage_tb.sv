@@ -31,12 +31,19 @@ module destage_tb;
   logic trst_n = 1'b1;
   logic power_fault = 1'b0;
   real  tck_ns = 40.0;
+  real  clk_stretch_ns = 0.0;   // added once to a low phase of clk
 
   initial begin
     real value;
     if ($value$plusargs("period_ns=%f", value))
       period_ns = value;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+      if (!clk && clk_stretch_ns > 0.0) begin
+        #(clk_stretch_ns);
+        clk_stretch_ns = 0.0;
+      end
+    end
   end
 
   // tck runs free, with a phase that drifts against clk
@@ -2182,6 +2189,260 @@ module destage_tb;
     check_status(status, 1'b1, 1'b0, 1'b0, $sformatf("start after the core resets at tck %.0f ns", tck_ns));
   endtask
 
+  // A BIST start that waits for the handshake stays through a core reset
+  // asserted while it waits, and is sent after it. In the first form a start
+  // given 2 ns after the release of a reset that met an earlier start is kept
+  // at the next falling edge and waits behind the acknowledge that the reset
+  // left. A second reset of 8 cycles falls at each point from that edge to one
+  // tck period past the send, which a first point without that reset gives. In
+  // the second form a start given five tck periods after an earlier one waits
+  // in some clk phases behind the earlier request, and the reset falls within
+  // the next tck cycle. A start whose request rose before the reset reads 0,
+  // and any other runs or is rejected. Only the request monitor of make bench
+  // shows when the request rose, so the run needs it.
+  typedef enum {WAIT_RAN, WAIT_REJECTED, WAIT_SENT, WAIT_WRONG} wait_outcome_t;
+
+  int  wait_counts[4];
+  real wait_first_wrong;
+  real wait_last_wrong;
+
+  // Stretches a low phase of clk so that its last rising edge before the
+  // falling tck edge at at_ns comes phase_ns ahead of it.
+  task automatic set_clk_phase(real at_ns, real phase_ns);
+    real phase;
+    phase = at_ns - edge_ns;
+    phase = phase - period_ns * $floor(phase / period_ns);
+    clk_stretch_ns = phase - phase_ns;
+    if (clk_stretch_ns < 0.0)
+      clk_stretch_ns += period_ns;
+  endtask
+
+  // One point of reset_wait. offset_ns runs from the falling tck edge that
+  // kept or queued the second start to the second reset, and a negative offset
+  // leaves that reset out. send_ns is the time from the same edge to the rise
+  // of the second start's request, or -1 if it never rose.
+  task automatic wait_point(bit behind_start, real phase_ns, real offset_ns, output wait_outcome_t outcome,
+                            output string wrong, output real send_ns);
+    logic [21:0] early;
+    logic [21:0] late;
+    longint released;
+    longint read_cycle;
+    real first_ns;
+    real second_ns;
+    real decided_ns;
+    bit sent;
+
+    watchdog_cycles = cycle + 20000;
+    core_reset(8, 1'b1);
+    wait_ports_open();
+
+    // two scans of a 1 back to back, then 15 cycles in Run-Test/Idle
+    load_ir(IR_MBIST_CTRL);
+    @(posedge tck);
+    repeat (2) begin
+      tap_queue(1'b1, 1'b0);
+      tap_queue(1'b0, 1'b0);
+      tap_queue(1'b0, 1'b0);
+      tap_queue(1'b1, 1'b1);
+      tap_queue(1'b1, 1'b0);
+    end
+    repeat (16)
+      tap_queue(1'b0, 1'b0);
+
+    sent = 1'b0;
+    second_ns = 1.0e18;
+    fork
+      tap_play();
+      begin
+        @(negedge tck);
+        repeat (4)
+          @(negedge tck);
+        set_clk_phase($realtime + tck_ns, phase_ns);
+
+        // first start
+        @(negedge tck);
+        first_ns = $realtime;
+        if (u_tap.state.name() != "UPDATE_DR")
+          fail($sformatf("bench: TAP in %s where the first Update-DR of MBIST_CTRL was due", u_tap.state.name()));
+        // The half period of clk is rounded to 1 ps, so the phase set a tck
+        // period earlier can be off by up to 1 ps per clk cycle.
+        if ($realtime - edge_ns < phase_ns - 0.05 || $realtime - edge_ns > phase_ns + 0.05)
+          fail($sformatf("bench: clk rose %.3f ns before the first Update-DR, expected %.3f ns", $realtime - edge_ns, phase_ns));
+        if (!behind_start) begin
+          #(period_ns);
+          rst_n = 1'b0;
+          flush();
+          shadow = '0;
+          shadow_arm = 1'b0;
+          #(5.0 * tck_ns - period_ns - 2.0);
+          rst_n = 1'b1;
+        end
+
+        // second start
+        while ($realtime < first_ns + 5.0 * tck_ns - 1.0)
+          @(negedge tck);
+        second_ns = $realtime;
+        if (u_tap.state.name() != "UPDATE_DR")
+          fail($sformatf("bench: TAP in %s where the second Update-DR of MBIST_CTRL was due", u_tap.state.name()));
+        if (!behind_start)
+          @(negedge tck);
+        decided_ns = $realtime;
+
+        if (offset_ns >= 0.0) begin
+          #(offset_ns);
+          sent = request_rise_ns >= second_ns;
+          rst_n = 1'b0;
+          flush();
+          shadow = '0;
+          shadow_arm = 1'b0;
+          #(8.0 * period_ns);
+          rst_n = 1'b1;
+        end
+        released = cycle;
+      end
+    join
+
+    // status after the release and after a run's length
+    while (cycle < released + 300)
+      @(posedge clk);
+    read_cycle = cycle;
+    mbist_status(early);
+    while (cycle < read_cycle + 11000)
+      @(posedge clk);
+    mbist_read(late);
+
+    send_ns = request_rise_ns >= second_ns ? request_rise_ns - decided_ns : -1.0;
+    if (sent)
+      outcome = early == 22'h0 && late == 22'h0 ? WAIT_SENT : WAIT_WRONG;
+    else if (early == 22'h2 && late == 22'h1)
+      outcome = WAIT_RAN;
+    else if (early == 22'h4 && late == 22'h4)
+      outcome = WAIT_REJECTED;
+    else
+      outcome = WAIT_WRONG;
+
+    wrong = "";
+    if (outcome == WAIT_WRONG) begin
+      wrong = $sformatf("tck %.0f ns, clk phase %.2f ns, ", tck_ns, phase_ns);
+      if (offset_ns < 0.0)
+        wrong = {wrong, "no second reset"};
+      else if (behind_start)
+        wrong = {wrong, $sformatf("second reset %.1f ns after the edge that queued the start", offset_ns)};
+      else
+        wrong = {wrong, $sformatf("second reset %.1f ns after the edge that kept the start", offset_ns)};
+      wrong = {wrong, $sformatf(": MBIST_STATUS %06x %0d cycles and %06x %0d cycles after the release, expected ", early,
+                                read_cycle - released, late, read_cycle + 11000 - released)};
+      if (sent)
+        wrong = {wrong, "0 twice, since the request rose before the reset"};
+      else
+        wrong = {wrong, "a run (000002 then 000001) or a rejection (000004 twice)"};
+    end
+  endtask
+
+  function automatic void tally_wait(wait_outcome_t outcome, string wrong, real offset_ns);
+    wait_counts[outcome]++;
+    if (outcome == WAIT_WRONG) begin
+      $display("reset_wait: wrong point: %s", wrong);
+      if (wait_counts[WAIT_WRONG] == 1 || offset_ns < wait_first_wrong)
+        wait_first_wrong = offset_ns;
+      if (wait_counts[WAIT_WRONG] == 1 || offset_ns > wait_last_wrong)
+        wait_last_wrong = offset_ns;
+    end
+  endfunction
+
+  task automatic test_mbist_reset_wait();
+    wait_outcome_t outcome;
+    string wrong;
+    real step_ns;
+    real phase;
+    real offset;
+    real send_ns;
+    real ignored_ns;
+    real send_first;
+    real send_last;
+    int points;
+    int rises;
+    int waited_phases;
+    bit waited;
+
+    if (request_monitors != 1) begin
+      fail("reset_wait needs the request monitor that make bench binds (tb/tb_lane_monitor.sv)");
+      return;
+    end
+    tap_reset_tms();
+    step_ns = tck_ns / 40.0;
+
+    // KEPT BEHIND THE ACKNOWLEDGE OF A RESET
+    // The offsets sit half a step off the tck edges, since a reset on an edge
+    // races it in the simulator. Past the send the steps are four times longer.
+    wait_counts = '{0, 0, 0, 0};
+    points = 0;
+    rises = request_rises;
+    send_first = 1.0e18;
+    send_last = 0.0;
+    for (int p = 0; p < 4; p++) begin
+      phase = period_ns * (real'(p) + 0.5) / 4.0;
+      wait_point(1'b0, phase, -1.0, outcome, wrong, send_ns);
+      tally_wait(outcome, wrong, -1.0);
+      points++;
+      if (send_ns < 0.0) begin
+        fail($sformatf("BIST start kept behind the acknowledge of a core reset at tck %.0f ns, clk phase %.2f ns: no request without a second reset",
+                       tck_ns, phase));
+        send_ns = 2.0 * tck_ns;
+      end
+      if (send_ns < send_first)
+        send_first = send_ns;
+      if (send_ns > send_last)
+        send_last = send_ns;
+      for (offset = step_ns / 2.0; offset < send_ns + tck_ns; offset += offset < send_ns ? step_ns : 4.0 * step_ns) begin
+        wait_point(1'b0, phase, offset, outcome, wrong, ignored_ns);
+        tally_wait(outcome, wrong, offset);
+        points++;
+      end
+    end
+    $display("reset_wait: tck %.0f ns: %0d starts kept behind the acknowledge of a core reset, 4 clk phases, sent %.0f to %.0f ns after the edge that kept them, second reset every %.1f ns up to the send and on to a tck period past it: %0d ran, %0d rejected, %0d sent before the reset, %0d wrong, %0d requests checked",
+             tck_ns, points, send_first, send_last, step_ns, wait_counts[WAIT_RAN], wait_counts[WAIT_REJECTED],
+             wait_counts[WAIT_SENT], wait_counts[WAIT_WRONG], request_rises - rises);
+    if (wait_counts[WAIT_WRONG] > 0)
+      fail($sformatf("BIST start kept behind the acknowledge of a core reset at tck %.0f ns: %0d of %0d starts lost or wrong, second reset %.1f to %.1f ns after the edge that kept the start",
+                     tck_ns, wait_counts[WAIT_WRONG], points, wait_first_wrong, wait_last_wrong));
+
+    // FIVE CYCLES BEHIND AN EARLIER START
+    // At a tck period of 40 ns some clk phases make the start wait. At a
+    // slower tck the earlier handshake ends within five periods, and every
+    // start is sent at once.
+    wait_counts = '{0, 0, 0, 0};
+    points = 0;
+    rises = request_rises;
+    waited_phases = 0;
+    for (int p = 0; p < 16; p++) begin
+      phase = period_ns * (real'(p) + 0.5) / 16.0;
+      waited = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        offset = tck_ns * (real'(k) + 0.5) / 8.0;
+        wait_point(1'b1, phase, offset, outcome, wrong, send_ns);
+        tally_wait(outcome, wrong, offset);
+        points++;
+        if (send_ns < 0.0 || send_ns > offset)
+          waited = 1'b1;
+      end
+      if (waited)
+        waited_phases++;
+    end
+    $display("reset_wait: tck %.0f ns: %0d starts five tck periods behind an earlier start, 16 clk phases, core reset at 8 points of the next tck cycle: %0d ran, %0d rejected, %0d sent before the reset, %0d wrong, waits in %0d phases, %0d requests checked",
+             tck_ns, points, wait_counts[WAIT_RAN], wait_counts[WAIT_REJECTED], wait_counts[WAIT_SENT],
+             wait_counts[WAIT_WRONG], waited_phases, request_rises - rises);
+    if (wait_counts[WAIT_WRONG] > 0)
+      fail($sformatf("BIST start five tck periods behind an earlier start at tck %.0f ns: %0d of %0d starts lost or wrong, core reset %.1f to %.1f ns after the edge of the start",
+                     tck_ns, wait_counts[WAIT_WRONG], points, wait_first_wrong, wait_last_wrong));
+    if (tck_ns <= 40.0 && waited_phases == 0)
+      fail($sformatf("BIST start five tck periods behind an earlier start at tck %.0f ns: no clk phase made it wait", tck_ns));
+
+    // end the last run
+    core_reset(8, 1'b1);
+    wait_ports_open();
+  endtask
+
   // FURTHER STEPS
   // Each task below runs after the steps of one of the runs above (see RUN),
   // and alone under its own +test name. Its watchdog counts from the cycle in
@@ -2676,9 +2937,9 @@ module destage_tb;
     tap_move(1'b0);
 
     // make bench binds the lane monitors and says so with +lane_monitors
-    if ($test$plusargs("lane_monitors") && (lane_monitors != 4 || read_order_monitors != 1))
-      fail($sformatf("%0d lane monitors and %0d read order monitors bound, expected 4 and 1", lane_monitors,
-                     read_order_monitors));
+    if ($test$plusargs("lane_monitors") && (lane_monitors != 4 || read_order_monitors != 1 || request_monitors != 1))
+      fail($sformatf("%0d lane monitors, %0d read order monitors and %0d request monitors bound, expected 4, 1 and 1",
+                     lane_monitors, read_order_monitors, request_monitors));
 
     case (test)
       "workload":     test_workload(batches, 1'b0);
@@ -2723,6 +2984,7 @@ module destage_tb;
       "reset_release":   test_mbist_reset_release();
       "reset_release_brief": test_mbist_reset_release_brief();
       "reset_handshake": test_mbist_reset_handshake();
+      "reset_wait":      test_mbist_reset_wait();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 

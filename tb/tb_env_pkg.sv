@@ -125,11 +125,15 @@ package tb_env_pkg;
   endfunction
 
   // LANE MONITORS
-  // make bench binds monitors to the lanes' ports (tb_lane_monitor.sv), which
-  // sign-off's bench may not reach. A step that needs a case of theirs sets its
-  // flag, and at the end of the run each monitor checks that the case happened.
+  // make bench binds monitors to the lanes' ports and to the TAP's BIST
+  // request (tb_lane_monitor.sv), which sign-off's bench may not reach. A step
+  // that needs a case of theirs sets its flag, and at the end of the run each
+  // monitor checks that the case happened.
   int lane_monitors = 0;
   int read_order_monitors = 0;
+  int request_monitors = 0;
+  real request_rise_ns = -1.0;           // last rise of the TAP's mbist_request
+  int request_rises = 0;
   bit run_ended = 1'b0;
   bit want_test_mode_start = 1'b0;       // a BIST start at each lane with test_mode set
   bit want_same_cycle_request = 1'b0;    // a lane request in the cycle in which a descriptor read is chosen

@@ -181,10 +181,77 @@ module tb_read_order_monitor (
 
 endmodule
 
+module tb_request_monitor (
+  input logic tck,
+  input logic trst_n,
+  input logic rst_n,
+  input logic mbist_request
+);
+
+  import tb_env_pkg::*;
+
+  real edge_ns = -1.0;
+  real previous_edge_ns = -1.0;
+  real fall_ns = -2.0;
+  real rise_ns = -1.0;
+  int  violations = 0;
+
+  initial
+    request_monitors++;
+
+  always @(negedge tck) begin
+    previous_edge_ns = edge_ns;
+    edge_ns = $realtime;
+  end
+
+  always @(negedge rst_n)
+    fall_ns = $realtime;
+
+  always @(posedge rst_n)
+    rise_ns = $realtime;
+
+  // BIST REQUEST AGAINST THE CORE RESET
+  // The request may rise only at a falling tck edge with rst_n high since the
+  // edge before. A change of rst_n at either edge itself is a race in the
+  // simulator and is not counted, and the check waits a picosecond so that it
+  // sees every event of the edge's time step.
+  always @(posedge mbist_request) begin
+    real rose_ns;
+    bit  still_low;
+
+    rose_ns = $realtime;
+    request_rise_ns = rose_ns;
+    #0.001;
+    if (trst_n && edge_ns == rose_ns) begin
+      request_rises++;
+      still_low = fall_ns < rose_ns && rise_ns < fall_ns;
+      if (still_low || rise_ns > previous_edge_ns) begin
+        violations++;
+        if (violations == 1 && still_low)
+          fail($sformatf("mbist_request rose at the falling tck edge at %.3f ns with rst_n low since %.3f ns, after the edge before at %.3f ns",
+                         rose_ns, fall_ns, previous_edge_ns));
+        else if (violations == 1)
+          fail($sformatf("mbist_request rose at the falling tck edge at %.3f ns with rst_n low until %.3f ns, after the edge before at %.3f ns",
+                         rose_ns, rise_ns, previous_edge_ns));
+      end
+    end
+  end
+
+  initial begin
+    wait (run_ended);
+    if (violations > 1)
+      fail($sformatf("mbist_request rose with rst_n low since the falling tck edge before at %0d edges in all",
+                     violations));
+  end
+
+endmodule
+
 // BINDINGS
 // The lane monitor is bound by the lane's module name and reads only its
 // ports. The read order monitor sees the top's read and flash ports and the
-// lanes' job, completion and request ports by their instance names.
+// lanes' job, completion and request ports by their instance names. The
+// request monitor takes the TAP's request by its instance name, since the
+// TAP of release 1.2 has no rst_n port.
 
 bind destage_lane tb_lane_monitor u_lane_monitor (
   .clk           (clk),
@@ -209,4 +276,11 @@ bind destage_top tb_read_order_monitor u_read_order_monitor (
   .cpl_valid    ({u_lane3.cpl_valid, u_lane2.cpl_valid, u_lane1.cpl_valid, u_lane0.cpl_valid}),
   .cpl_member   ({u_lane3.cpl_member, u_lane2.cpl_member, u_lane1.cpl_member, u_lane0.cpl_member}),
   .rdreq_valid  ({u_lane3.rdreq_valid, u_lane2.rdreq_valid, u_lane1.rdreq_valid, u_lane0.rdreq_valid})
+);
+
+bind destage_top tb_request_monitor u_request_monitor (
+  .tck           (tck),
+  .trst_n        (trst_n),
+  .rst_n         (rst_n),
+  .mbist_request (u_tap.mbist_request)
 );
