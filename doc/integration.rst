@@ -702,7 +702,7 @@ the design (`interface`_ document).
 
 The base layers are release 1.2's: sign-off's ``frozen`` check passes on base
 layers, ports, pins and outline in both levels and finds no cell removed,
-resized or moved. In the top its count of cells added reads 3, the number of
+resized or moved. In the top its count of cells added reads 1, the number of
 spare tie-high cells that the patch joins, while both databases list the same
 84,905 instances.
 
@@ -767,10 +767,11 @@ Open
 
 Release 1.2 (runs L35 and T32) is routed to GDS on the present outline and
 released (``runs/release_1_2.rst``). Revision 1.3 of it, by metal only, holds
-F1 to F7 in the development runs L40 and T45 (``runs/revision_1_3.rst``) and
-is released by ``make release`` at ``cecb294``, release runs L41 and T46
-(``runs/release_1_3.rst``). These items are open:
+F1 to F8 in the development runs L42 and T47 (``runs/revision_1_3.rst``). The
+last ``make release``, at ``cecb294`` (release runs L41 and T46,
+``runs/release_1_3.rst``), holds F1 to F7. These items are open:
 
+- ``make release`` from a fresh clone of the commit that holds F8.
 - The chip has to confirm the reset length of its read interconnect and memory, and
   choose the ``IDCODE`` manufacturer field, which it then sets by a metal revision
   (Metal revisions).

@@ -825,6 +825,24 @@ every run used 8 threads.
      - 0
      - 0
      - F1 to F7; delivered top equal to T45's build (compare_builds); 266.52 mW
+   * - L42, revision_1_3.rst
+     - lane
+     - full sign-off of a build made anew at 1e71033, SIGNOFF PASS (30 checks)
+     - +0.078
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - L40's ECO (one a21oi); base rebuilt from the committed patch
+   * - T47, revision_1_3.rst
+     - top
+     - revision 1.3 with F8, matcher with and2 on spare mux2; full sign-off after L42, SIGNOFF PASS (31 checks, recorded)
+     - +0.126
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 136 nets rerouted by the stage, 55 spares; clock-pin slew 106.89 ps at worst; 266.52 mW
    * - T13, top_outline_run.rst
      - top
      - global route (scratch)

@@ -3,9 +3,21 @@ Release 1.3: runs L41 and T46 (F1 to F7), L39 and T43 (F1 to F6), L37 and T39 (F
 
 Release 1.3 is revision 1.3 of release 1.2: the same base layers (release 1.2's
 cells, places, fill and every layer below the first metal), with new metal and
-via masks that mend findings F1 to F7 of the functional review and set
-``IDCODE`` to 0x20001001. The development runs that led to it are in
-``revision_1_3.rst`` (L36, L38, L40, T33 to T45).
+via masks that mend findings of the functional review and set ``IDCODE`` to
+0x20001001. The last release made, at ``cecb294`` (L41 and T46), holds F1 to F7.
+F8 is in the development runs L42 and T47 and has no release yet. The
+development runs are in ``revision_1_3.rst`` (L36, L38, L40, L42, T33 to T47).
+
+With F8: make release at c8587d6, stopped
+-----------------------------------------
+
+A fresh clone of commit ``c8587d6`` (F1 to F8 in ``rtl/``, with the matcher of
+T45) ran ``make release`` from 15:26 UTC on 2026-12-31 at ``nice`` 10, beside the
+development build of L42 and T47. ``lane-flow`` made the lane in 3,628 s and
+its release run passed (``release-lane exit 0 after 1209 s``). It was stopped at
+17:24 in ``top-flow``: the development build's match of the same top had stopped
+with ``ECO STOP`` on the TAP's patch (``revision_1_3.rst``, T47), which this
+clone's matcher would meet too. The release with F8 has not been made.
 
 With F7: make release at cecb294
 --------------------------------

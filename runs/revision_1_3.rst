@@ -2,12 +2,12 @@ Revision 1.3
 ============
 
 Revision 1.3 mends the port faults of the functional review of release 1.2 (F1
-to F7 in the design review) and raises the IDCODE version to 2, by new metal and
+to F8 in the design review) and raises the IDCODE version to 2, by new metal and
 via masks only on release 1.2's layouts (L35 and T32). This record covers the
 bench runs that show each fault, the RTL fixes, the base rebuild, the metal-only
 ECO stage's work on both levels and its sign-off: lane runs L36, L38 and L40,
-top runs T33 to T38 for F1 to F5, T40 to T42 for F6 and T44 and T45 for F7. The
-release is recorded in ``release_1_3.rst``.
+top runs T33 to T38 for F1 to F5, T40 to T42 for F6, T44 and T45 for F7, and
+L42 and T47 for F8. The release is recorded in ``release_1_3.rst``.
 
 Findings shown on release 1.2
 -----------------------------
@@ -499,3 +499,106 @@ since the second run empties its folder.
 
 The routed top of run T45, drawn from its GDS. At this scale it shows no
 difference from T42.
+
+Top, run T47, and lane, run L42 (F8)
+------------------------------------
+
+F8 (``doc/design_review.rst``) is one term of the TAP's start handshake: a start
+is sent only with ``reset_clear`` set (commit ``47ef0ab``). Before it, a start
+that waited in ``mbist_wanted`` behind the acknowledge that a core reset left was
+sent with ``rst_n`` low, once that acknowledge had passed the TAP's synchronizer,
+if a second core reset was asserted in the last cycles of the wait. The core in
+reset answered the request, and the start was lost.
+
+The bench run ``reset_wait`` (commit ``0574619``) shows it. On the RTL before the
+mend, at ``tck`` 40 ns, the kept start was lost for a second reset 20.5 to
+79.5 ns after the edge that kept it, at each of 4 ``clk`` phases (240 of 364
+starts), and the start five periods behind an earlier one in the 3 of 16 phases
+where it waits (24 of 128). At 200 ns 70 of 204 starts were lost. The new
+request monitor fired at 264 and 160 edges. On ``rtl/`` both runs pass with 0
+wrong, and ``make bench`` passes its 18 runs. ``bench_reset_wait_sent.sed`` puts
+the old condition back and the run fails as it must.
+
+The machine had no build of the earlier runs, so ``make`` rebuilt release 1.2's
+base of both levels and the lane's revision in a new build from the committed
+files (lane base, lane ECO and views in about an hour, 4 threads a stage). The
+lane's ECO is L40's (one a21oi from ``spare_20_a21oi``, 5 operations), since no
+lane file changed.
+
+The top's first match at ``47ef0ab`` stopped::
+
+    mapping again without sg13g2_nand2_1: 7 wanted, 8 within 300 um
+    mapping again without sg13g2_nor2_1: 10 wanted, 12 within 300 um
+    ECO STOP: the change needs 10 sg13g2_nor2_1 within 300 um of (3278.4, 2279.3) um, and the free spares there hold 12
+
+The TAP's patch now has 14 gates and 4 registers in the new netlist, and within
+300 um of its pins the free spares were 5 a21oi, 3 o21ai, 3 nand2, 4 nor2, 3 inv,
+5 xnor2, 6 mux2 and 6 buf2: the spare kinds cannot give ABC's mapping of 29 cells,
+12 of them inverters. With ``sg13g2_and2_1`` allowed, ABC maps the patch to 20
+cells, and six of the mux2 serve as and2 with ``A0`` held low. The matcher
+(commit ``1e71033``) maps a patch again with and2 only when it fits nowhere
+within 300 um, so every other patch keeps its mapping. The TAP's patch then
+mapped within 300 um on groups 25 to 29, its registers on the spare flops of
+groups 26 to 29, 55 spares in all (9 a21oi, 8 buf_16, 10 inv, 4 mux2, 6 nand2,
+6 nor2, 6 o21ai, 4 flops, 1 tiehi, 1 xnor2), 196 operations.
+
+T47 is the ECO stage with that matcher. Two antenna rounds (``net5460`` to
+``net5461``, as in T45, and ``u_cmd_parser.applied_pulse`` to ``net7334``, the
+output of its hold buffer), 136 nets rerouted by the stage, cells 84,905 before
+and after. The flow's final report reads setup +0.126 ns and hold +0.028 ns. Its
+worst path is F1's applied-counter patch, whose new pin the antenna round moved
+behind the 1.45 ns hold buffer::
+
+    u_cmd_parser.applied_pulse$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)   0.672    4.836 ^
+    hold7335/X (sg13g2_dlygate4sd3_1)                           1.450    6.286 ^
+    spare_26_nand2/Y (sg13g2_nand2_1)                           0.339    6.625 v
+    ...
+    u_cmd_parser.packets_applied[31]$_DFFE_PN0P_/D                      11.565
+    0.126   slack (MET)
+
+L42 is the lane's full sign-off on the new build: SIGNOFF PASS on 30 checks,
+setup +0.078 ns, hold +0.021 ns, 58.263 mW. T47's full sign-off after it, with
+``--record``: SIGNOFF PASS on 31 checks (DRC 2,154 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T45
+     - T47
+   * - setup, slow, ``func`` and ``mbist``
+     - +0.167 ns (F5's patch)
+     - +0.126 ns (F1's applied-counter patch)
+   * - setup, slow, ``shift`` and ``capture``
+     - +1.624 ns
+     - +1.623 ns
+   * - hold, fast, every mode
+     - +0.028 ns
+     - +0.028 ns
+   * - worst clock-pin slew, typical
+     - 105.16 ps, ``spare_28_flop/CLK``
+     - 106.89 ps, ``spare_28_flop/CLK`` (``reset_meta``)
+   * - power, sustained window
+     - 266.516 mW
+     - 266.520 mW
+   * - IR drop, VDD and VSS
+     - 0.440%, 0.318%
+     - 0.440%, 0.318%
+   * - DRC markers (862 rules), LVS
+     - 0, pass
+     - 0, pass
+   * - ``frozen``: cells added, nets rerouted
+     - 3, 152
+     - 1, 159
+   * - spares used
+     - 55
+     - 55
+
+``frozen`` passes its four items. Its count of cells added is 1, the one spare
+tie-high cell that the patch joins. ``equiv`` and ``rtl`` pass against
+``rtl/``, with the mux2 in place of and2.
+
+.. image:: destage_top_T47.png
+
+The routed top of run T47, drawn from its GDS. At this scale it shows no
+difference from T45.

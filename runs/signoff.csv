@@ -28,8 +28,8 @@ destage_top,exceptions,21
 destage_top,hold_slack_ns,0.027845
 destage_top,max_delays_ns,11.5
 destage_top,period_ns,8.333
-destage_top,power_mw,266.516
-destage_top,setup_slack_ns,0.166734
-destage_top,synth_cells,14266
+destage_top,power_mw,266.52
+destage_top,setup_slack_ns,0.125913
+destage_top,synth_cells,14308
 destage_top,timed_endpoints,41646
-destage_top,wire_length_um,3.66751e+06
+destage_top,wire_length_um,3.66814e+06
