@@ -827,7 +827,7 @@ every run used 8 threads.
      - F1 to F7; delivered top equal to T45's build (compare_builds); 266.52 mW
    * - L42, revision_1_3.rst
      - lane
-     - full sign-off of a build made anew at 1e71033, SIGNOFF PASS (30 checks)
+     - full sign-off of a build made anew at c8587d6, SIGNOFF PASS (30 checks)
      - +0.078
      - 0
      - +0.021

@@ -598,6 +598,18 @@ setup +0.078 ns, hold +0.021 ns, 58.263 mW. T47's full sign-off after it, with
 tie-high cell that the patch joins. ``equiv`` and ``rtl`` pass against
 ``rtl/``, with the mux2 in place of and2.
 
+The project's own checks on this build pass, each with its fault case: ``make
+own-checks`` with every check but ``flat-sta`` and ``targets`` (from 17:50 to
+19:03 UTC), and those two after T47. ``flat-sta`` reads setup +0.126 ns and hold
++0.007 ns (skew 0.625 and 0.313 ns), ``targets`` 23 checks (IR at 1.25 times
+0.962% and 0.833%, ``metal-bits-top`` 0x20001001, 55 spares used and 407 left in
+the top, 1 used in the lane) with 16 of 16 faults caught, and ``eco-stop-fault``
+still stops under the matcher with and2. ``make handoff`` rebuilt the hand-off
+views from L42 and T47. The checks that build the bench (``xcheck``,
+``mbist-port-b``, ``mbist-march``, ``survivor-tests``, ``random-start``) ran
+partly while the bench files were being changed in the work tree, before commit
+``0574619``; CI runs them again at the landed commit.
+
 .. image:: destage_top_T47.png
 
 The routed top of run T47, drawn from its GDS. At this scale it shows no

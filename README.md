@@ -13,7 +13,7 @@ for memory BIST and scan. It is built in IHP SG13G2 at 120 MHz as a top level
 levels carry spare cells, and bits 31 to 1 of `IDCODE` are set in metal, so that
 a late fix or a new `IDCODE` needs new metal and via masks only.
 
-![routed top level with its four lanes, run T45 (revision 1.3)](runs/destage_top_T45.png)
+![routed top level with its four lanes, run T47 (revision 1.3 with F8)](runs/destage_top_T47.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review
@@ -30,36 +30,33 @@ builds both levels from it into `build/base/` before the metal-only ECO stage
 makes the delivered levels. The record is `runs/release_1_3.rst`, the
 development runs are in `runs/revision_1_3.rst`.
 
-F8 (a BIST start that waited for the handshake was lost when a core reset was
-asserted in the last `tck` cycles of its wait) is mended in `rtl/top_tap.sv`
-since `47ef0ab`. The last finished layouts (L40, T45) and the last release
-(`cecb294`, release runs L41 and T46) hold F1 to F7 and not F8; the figures
-below are theirs.
+Figures come from the development build of `1e71033` (F1 to F8): lane L42
+and top T47, both full sign-off runs, T47 with `--record`
+(`runs/revision_1_3.rst`). The build was made anew from the committed files,
+release 1.2's base of both levels included; its lane was made and signed off at
+`c8587d6`, whose lane files and flow are those of `1e71033`. L42 and T47 give SIGNOFF PASS (30
+and 31 checks), and the project's own checks pass on the build, each with its
+fault case.
 
-Figures come from the development build at `f8eeb53`: lane L40 and top T45,
-both full sign-off runs, T45 with `--record` (`runs/revision_1_3.rst`). T45 holds
-F1 to F7. L40 gives SIGNOFF PASS. T45's first full run passed 30 checks and
-failed `levels` only, since the lane's report in the build was older than the
-change to `rtl/top_tap.sv`; its second run, after L40 and with `--record`, gives
-SIGNOFF PASS on 31 checks with the same figures. `make release` from a fresh
-clone of `cecb294` (the design of `f8eeb53`) gave the release runs L41 and T46
-SIGNOFF PASS with the same figures, and its delivered levels equal L40's and
-T45's build (`runs/release_1_3.rst`, `runs/release_1_3_compare_f7.txt`).
-The release run passed in full (`failed: none`, 5 h 55 min), `make signoff`
-with every own check included.
+The last `make release` is that of `cecb294`, whose layouts hold F1 to F7 and not
+F8: a fresh clone passed in full (`failed: none`, 5 h 55 min), with the release
+runs L41 and T46 SIGNOFF PASS and `make signoff` passing every own check
+(`runs/release_1_3.rst`). The release with F8 has not been made. A fresh clone
+of `c8587d6` was stopped in the top's flow, since its matcher stops on the TAP's
+patch with F8.
 
-| target | specification | lane, L35 (1.2) | lane, L40 (1.3) | top, T32 (1.2) | top, T45 (1.3) |
+| target | specification | lane, L35 (1.2) | lane, L42 (1.3) | top, T32 (1.2) | top, T47 (1.3) |
 |---|---|---|---|---|---|
 | sign-off | SIGNOFF PASS | pass | pass | pass | pass |
-| setup, slow, func and mbist | 0 ns or better | +0.078 ns | +0.078 ns | +0.248 ns | +0.167 ns |
-| setup, slow, shift and capture | 0 ns or better | +0.763 ns | +0.763 ns | +1.618 ns | +1.624 ns |
+| setup, slow, func and mbist | 0 ns or better | +0.078 ns | +0.078 ns | +0.248 ns | +0.126 ns |
+| setup, slow, shift and capture | 0 ns or better | +0.763 ns | +0.763 ns | +1.618 ns | +1.623 ns |
 | hold, fast, every mode | 0 ns or better | +0.021 ns | +0.021 ns | +0.028 ns | +0.028 ns |
-| flat setup and hold (`make flat-sta`) | 0 ns or better | | | +0.156, +0.007 ns | +0.156, +0.007 ns |
-| frozen: cells added, removed, resized, moved | 0 | | 0, 0, 0, 0 | | 3, 0, 0, 0 (see below) |
-| nets rerouted (sign-off's count) | near what the change needs | | 6 | | 152 |
+| flat setup and hold (`make flat-sta`) | 0 ns or better | | | +0.156, +0.007 ns | +0.126, +0.007 ns |
+| frozen: cells added, removed, resized, moved | 0 | | 0, 0, 0, 0 | | 1, 0, 0, 0 (see below) |
+| nets rerouted (sign-off's count) | near what the change needs | | 6 | | 159 |
 | spare cells used, left | | | 1, 587 | | 55, 407 |
-| clock-pin slew, typical corner | 150 ps | | 50.4 ps | | 105.16 ps |
-| power, sustained window | 266.9 mW | 58.263 mW | 58.263 mW | 266.490 mW | 266.516 mW |
+| clock-pin slew, typical corner | 150 ps | | 50.4 ps | | 106.89 ps |
+| power, sustained window | 266.9 mW | 58.263 mW | 58.263 mW | 266.490 mW | 266.520 mW |
 | IR drop at 1.25 times, VDD and VSS (`make targets`) | 2.0% | | | 0.961%, 0.833% | 0.962%, 0.833% |
 | stripe interval, read beat to flash word | 2,560 and 9 cycles | 2,560, 5 | 2,560, 5 | 2,560, 5 | 2,560, 5 |
 
@@ -69,22 +66,21 @@ release build in every stage database and final netlist
 (`scripts/records/compare_builds.sh`, `runs/release_1_3_compare.txt`). Both
 levels' new masks are Metal1 to Metal5 and Via1 to Via4.
 
-T45's worst setup path is F5's patch (`mbist_running_q[2]` to
-`u_mbist_ctrl.settle_count[1]`, +0.167 ns); T42 read +0.247 ns on a port path of
-the base. `frozen` passes on base layers, ports, pins and outline; its count of
-cells added equals the spare tie-high cells that the patch joins (1 in T42, 3 in
-T45), while the start and final databases list the same 84,905 instances.
-The own checks on T45's build pass, each with its fault case:
-`scan-shift`, `chain-lists`, `mbist-netlist`, `strict-antenna`, `handoff-check`,
-`clock-channels`, `flat-sta` and `targets` (23 checks; IR as above,
-`metal-bits-top` reads 0x20001001), and `eco-stop-fault` stops with its reason
-under the new matcher; `flat-sta` and `targets` read copies of L40's report and
-T45's first report. `make handoff` rebuilt the hand-off views from T45. The own checks on the RTL and the bench (`xcheck`,
-`bench-fault`, `mbist-port-b`, `mbist-march`, `sparse-batches`,
-`survivor-tests`, `random-start`) pass in CI at `f8eeb53`. `make bench-base`
-(not in CI) runs the bench on release 1.2's RTL and passes only if each of its
-ten runs fails there; `reset_handshake` runs each of its 6 starts in the reset
-at both `tck` periods (doc/test.rst, Bench runs).
+T47's worst setup path is F1's applied-counter patch (`applied_pulse` to
+`packets_applied[31]`, +0.126 ns), whose new pin an antenna round moved behind
+its 1.45 ns hold buffer. `frozen` passes on base layers, ports, pins and
+outline; its count of cells added equals the spare tie-high cells that the
+patch joins (1 in T47), while the start and final databases list the same
+84,905 instances. The own checks on the build of L42 and T47 pass, each with its
+fault case (`make own-checks`, the full list, with `flat-sta` and `targets`
+after T47): among them `scan-shift`, `chain-lists`, `mbist-netlist`,
+`strict-antenna`, `handoff-check`, `clock-channels`, `eco-stop-fault`,
+`flat-sta` (+0.126 ns setup, +0.007 ns hold) and `targets` (23 checks; IR as
+above, `metal-bits-top` reads 0x20001001, 55 spares used and 407 left in the
+top, 16 of 16 faults caught). `make handoff` rebuilt the hand-off views from L42
+and T47 in the build; they are not committed. `make bench` passes its 18 runs,
+and `make bench-base` (not in CI) runs the bench on release 1.2's RTL and passes
+only if each of its twelve runs fails there (`runs/bench_base.txt`).
 
 ## Closed and open
 
@@ -99,8 +95,15 @@ Closed:
   earlier start's request is still in the handshake), with `reset_handshake` at
   `tck` 40 and 200 ns in `make bench`, which fails at every point on the RTL
   before the fix; `bench_reset_handshake_kept.sed` is its fault case.
-- F6 and F7 are in the top's layout by metal only (T45: SIGNOFF PASS, recorded,
-  and every own check passing on it; L40: SIGNOFF PASS).
+- F8 fixed in `rtl/` (the TAP sends a start only with `reset_clear` set, so a
+  waiting start survives a core reset asserted while it waits), with
+  `reset_wait` at `tck` 40 and 200 ns in `make bench`, which loses 240 of 364
+  and 70 of 204 starts on the RTL before the fix, and a request monitor that
+  fails any rise of `mbist_request` with `rst_n` low;
+  `bench_reset_wait_sent.sed` is its fault case. The interface gives one outcome
+  to each case of a start against the resets.
+- F6 to F8 are in the top's layout by metal only (T47: SIGNOFF PASS, recorded,
+  and every own check passing on its build; L42: SIGNOFF PASS).
 - Release of F1 to F7 made: `make release` from a fresh clone of `cecb294` passed in
   full, with release runs L41 and T46 SIGNOFF PASS and `make signoff` passing
   every own check with its fault case (`runs/release_1_3.rst`).
@@ -109,18 +112,16 @@ Closed:
   FIFO, the counting window of final record words 3 and 8, when a lane counts as
   sending P or Q, reading MBIST_STATUS after a wait, and the aborted bit).
 - The top's revision: F4 by four two-input gates, F1 by one patch per packet
-  counter with its own driver, and the TAP's start handshake (F2, F6 and F7) as
-  one patch of 17 cells and four registers on spare flops off the chains, each
-  falling-edge register within 66 um of its clock net; `equiv` and `rtl` pass
-  against `rtl/`.
+  counter with its own driver, and the TAP's start handshake (F2 and F6 to F8) as
+  one patch of 20 cells, six of them and2 on spare mux2, and four registers on
+  spare flops off the chains; `equiv` and `rtl` pass against `rtl/`.
 - Release 1.2's base rebuilt from the committed patch and shown equal to release
   1.2's build; `tb/pending` is empty; `make targets` knows the spares that an ECO
   used.
 
 Open:
-- F8 is mended in `rtl/` and not yet in the layouts: the top's metal-only ECO
-  with F1 to F8, sign-off of both levels, the own checks, the hand-off views and
-  `make release` from a fresh clone at the release commit.
+- `make release` from a fresh clone of a commit with F8. The last release,
+  `cecb294`, holds F1 to F7 and not F8.
 - For the next full-layer release: lane setup margin (+0.078 ns), flat hold
   (+0.007 ns) and the longest scan stitch (149.0 um against 150) have no margin
   held by any step; a full-layer release would repair timing with a hold and
@@ -142,15 +143,17 @@ Open:
   new check was seen only on the RTL before the fix.
 - The matcher weighs a new register's clock by its distance to the nearest
   clock net of its edge and that net's drive strength, not by a computed slew;
-  sign-off's `clocks` check is what judges it. The TAP patch of T45 spans spare
-  groups 25 to 29 (5,521 um of its own nets), and three of its gates take a
-  high input from spare tie-high cells.
-- The spares near the TAP are nearly used up: T45's patch took every free nor2
-  within 300 um of its pins and four a21oi or o21ai in their place, so a later
-  change there would reach further.
-- `frozen` counts a cell added for each spare tie-high cell joined (3 in T45)
-  where the databases list the same instances; this was inferred from T42 and
-  T45 and not read in the command.
+  sign-off's `clocks` check is what judges it. The TAP patch of T47 spans spare
+  groups 25 to 29, and its worst clock-pin slew is 106.89 ps (`reset_meta` on
+  `spare_28_flop`) against 150.
+- The spares near the TAP are used up: with F8 the TAP's patch fitted within
+  300 um only with six and2 on spare mux2, and a later change there would reach
+  further.
+- The matcher maps a patch without regard to its timing, and an antenna round
+  may move a new pin behind a hold buffer (T47's worst path, +0.126 ns).
+- `frozen` counts a cell added for each spare tie-high cell joined (1 in T47)
+  where the databases list the same instances; this was inferred from T42, T45
+  and T47 and not read in the command.
 - Release 1.2's weaknesses stand: small margins, mutant survivors (lane 6, top 1,
   18 and 30 caught by own checks), and the notes on DRC density, RAM diodes and
   the IR solver in `runs/release_1_2.rst`.
@@ -161,9 +164,9 @@ The test command is `bash .ci/run`, which checks the tools and runs `make ci`:
 sign-off's lock, design, bench, coverage and mutants, the sweeps, the bench and
 formal checks with their fault cases, the lane through placement with the
 floorplan check, and early sign-off of both levels, in four groups side by side.
-A CI run at `f8eeb53` took 3,962 s (66 min) from a fresh clone with an empty
-HOME, beside the top's ECO stage and sign-off runs of T45; at `6e78d7e` it took
-3,225 s beside a release run. Both are over the 20-minute aim; which of the four
+A CI run at `ed43eaf` passed in 3,591 s; one at `f8eeb53` took 3,962 s (66
+min) from a fresh clone with an empty HOME, beside the top's ECO stage and
+sign-off runs of T45, and at `6e78d7e` 3,225 s beside a release run. Both are over the 20-minute aim; which of the four
 groups sets the time was not measured.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on the lane and
