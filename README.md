@@ -149,6 +149,12 @@ Open:
 - The spares near the TAP are used up: with F8 the TAP's patch fitted within
   300 um only with six and2 on spare mux2, and a later change there would reach
   further.
+- `reset_wait` needs the request monitor of `make bench` to tell a start sent
+  before the second reset, so sign-off's bench cannot run it. In its 4 `clk`
+  phases the kept start was always sent at the same `tck` edge, and at `tck`
+  200 ns the start five periods behind an earlier one never waits, so that case
+  there checks only starts sent before the reset. The monitor does not judge an
+  `rst_n` change in the same time step as a `tck` edge.
 - The matcher maps a patch without regard to its timing, and an antenna round
   may move a new pin behind a hold buffer (T47's worst path, +0.126 ns).
 - `frozen` counts a cell added for each spare tie-high cell joined (1 in T47)
