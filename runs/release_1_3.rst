@@ -18,6 +18,10 @@ its release run passed (``release-lane exit 0 after 1209 s``). It was stopped at
 17:24 in ``top-flow``: the development build's match of the same top had stopped
 with ``ECO STOP`` on the TAP's patch (``revision_1_3.rst``, T47), which this
 clone's matcher would meet too. The release with F8 has not been made.
+``scripts/records/compare_builds.sh`` compared the clone's delivered lane with
+that of the development build of L42 and T47: 19 files are the same, the GDS
+among them, and ``synth.v`` differs only in its ``(* src *)`` paths
+(``release_1_3_compare_f8_lane.txt``).
 
 With F7: make release at cecb294
 --------------------------------
