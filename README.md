@@ -170,9 +170,10 @@ The test command is `bash .ci/run`, which checks the tools and runs `make ci`:
 sign-off's lock, design, bench, coverage and mutants, the sweeps, the bench and
 formal checks with their fault cases, the lane through placement with the
 floorplan check, and early sign-off of both levels, in four groups side by side.
-A CI run at `ed43eaf` passed in 3,591 s; one at `f8eeb53` took 3,962 s (66
-min) from a fresh clone with an empty HOME, beside the top's ECO stage and
-sign-off runs of T45, and at `6e78d7e` 3,225 s beside a release run. Both are over the 20-minute aim; which of the four
+`bash .ci/run` from a fresh clone of `358ec79` with an empty HOME passed in
+2,353 s (39 min), with nothing else running. A CI run at `ed43eaf` passed in
+3,591 s, and one at `f8eeb53` took 3,962 s beside the top's ECO stage and
+sign-off runs of T45. Both are over the 20-minute aim; which of the four
 groups sets the time was not measured.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on the lane and
