@@ -173,7 +173,7 @@ floorplan check, and early sign-off of both levels, in four groups side by side.
 `bash .ci/run` from a fresh clone of `358ec79` with an empty HOME passed in
 2,353 s (39 min), with nothing else running. A CI run at `ed43eaf` passed in
 3,591 s, and one at `f8eeb53` took 3,962 s beside the top's ECO stage and
-sign-off runs of T45. Both are over the 20-minute aim; which of the four
+sign-off runs of T45. All three are over the 20-minute aim; which of the four
 groups sets the time was not measured.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on the lane and
